@@ -1,0 +1,337 @@
+Europa-EVB event builder: specification
+=======================================
+
+The event builder sits between the four front-end link receivers and the four
+serializer groups of the detector data concentrator. Each link delivers event
+fragments. A fragment is parsed and CRC-checked in its port slice and queued by
+destination. A rotating 4x4 shifter in the top level moves 32-cycle slots
+between the slices, so that in slot *t* source *s* sends to destination
+(*s* + *t*) mod 4. Each destination collects the four fragments of an event in
+its reassembly buffer, matched by event number in its event-context table, and
+emits the built event with a header from the trigger record and a CRC-32
+trailer. Event *e* is built by destination *e* mod 4, and its context is opened
+when its trigger accept arrives.
+
+The block is ``evb_top`` (sign-off name ``evb``) in IHP SG13G2. It holds four
+copies of the port slice ``evb_slice`` (sign-off name ``slice``), hardened once,
+and a hub with the shifter, slot sequencer, trigger record, counters, register
+port and BIST controller. Pins and registers are in the interface description
+(Europa-EVB interface). This page gives the behaviour, the formats and the
+physical plan.
+
+Operating range
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core clock ``core_clk``
+     - 160 MHz (6.25 ns) in functional and BIST modes, 25 MHz in scan shift
+   * - register clock ``reg_clk``
+     - 40 MHz (25 ns), asynchronous to ``core_clk``; 25 MHz in scan shift
+   * - supply and temperature
+     - 1.08 V to 1.32 V, -40 C to 125 C; setup at 1.08 V and 125 C, hold at both ends
+   * - throughput
+     - 31 payload words in every 32 cycles at each destination, 39,680 Mb/s in all
+   * - full-rate fragments
+     - up to 45 payload words
+   * - contexts per destination
+     - ``CONTEXTS`` in ``evb_pkg`` (32; 8 to 48 allowed)
+
+Words
+-----
+
+Every word inside the block is 72 bits, ``data[63:0]`` and ``flags[7:0]``, and
+travels as ``{flags, data}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flags bits
+     - meaning
+   * - [2:0]
+     - kind: 0 idle, 1 slot header, 2 fragment header, 3 payload, 4 event header, 5 event trailer
+   * - [3]
+     - last word of a fragment (on the header of a fragment without payload)
+   * - [4]
+     - CRC error, on the last word of a fragment
+   * - [5]
+     - cut, on the last word of a fragment that was cut
+   * - [6]
+     - an uncorrectable ECC error was found in this word
+   * - [7]
+     - zero
+
+An idle word is all zeros.
+
+Fragments on the link
+~~~~~~~~~~~~~~~~~~~~~
+
+A fragment is a header, *L* payload words and a trailer. The header is the
+word with ``rx_flags[0]`` high; its ``data[23:0]`` is the event number and
+``data[35:24]`` is *L* (0 to 4,095). ``data[63:36]`` is carried along. The
+trailer's ``data[31:0]`` holds the CRC-32 of the fragment. The other link flag
+bits are ignored.
+
+The CRC is the IEEE 802.3 CRC-32 (reflected, initial value and final XOR
+0xFFFFFFFF) over the header and payload words, each word taken as eight bytes
+with ``data[7:0]`` first. It equals ``zlib.crc32`` over the little-endian byte
+string of those words.
+
+Outside a fragment the parser waits for a header. A word without the start
+flag there is discarded and counted in ``FRAMING``. Inside a fragment the words
+are counted by *L*, whatever their flags.
+
+Stored fragments
+~~~~~~~~~~~~~~~~
+
+The parser stores the header (kind 2, data as received) and at most
+``CUT_WORDS`` (96) payload words (kind 3). The last stored word carries the
+last flag. When *L* is 96 or less, it also carries the CRC result. When *L* is
+over 96, the parser stores the first 96 payload words, marks the 96th with last
+and cut, discards the rest, and still checks the CRC against the trailer: a
+mismatch then counts in ``CRC_ERRORS`` but no stored word carries it. A cut
+fragment counts in ``CUT``. The link is never held while words are discarded.
+
+The destination is ``event[1:0]`` of the header.
+
+Slot headers
+~~~~~~~~~~~~
+
+A slot header (kind 1) carries the source in ``data[1:0]``, the destination in
+``data[3:2]``, the slot number *t* = (*d* - *s*) mod 4 in ``data[5:4]`` and the
+word count, 0 to 31, in ``data[10:6]``. The other data bits are zero.
+
+Built events
+~~~~~~~~~~~~
+
+A built event on ``tx`` is an event header, the stored fragments of sources 0
+to 3 that belong to it, in source order, each as stored (header first), and an
+event trailer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event header bits (kind 4)
+     - meaning
+   * - [23:0]
+     - event number
+   * - [35:24]
+     - bunch-crossing ID from the trigger record
+   * - [43:36]
+     - trigger type from the trigger record
+   * - [47:44]
+     - missing-source mask: bit *s* is set when source *s* sent no fragment
+   * - [51:48]
+     - CRC-error mask, one bit a source
+   * - [55:52]
+     - cut mask: bit *s* is set when source *s*'s fragment was cut by the parser or closed before its end
+   * - [56]
+     - emitted because the context timed out
+   * - [57]
+     - the trigger record at ``event[7:0]`` holds another event number
+   * - [63:58]
+     - zero
+
+The event trailer (kind 5) holds in ``data[31:0]`` the CRC-32 (as above) over
+the data of every word of the event from the event header to the last fragment
+word, and in ``data[47:32]`` the number of those words. ``data[63:48]`` is zero.
+
+Flow through a slice
+--------------------
+
+Ingress
+~~~~~~~
+
+The parser takes one link word a cycle. It frames fragments, checks the CRC at
+64 bits a cycle and passes the stored words to the ingress buffer. The ingress
+buffer keeps one queue of 128 words for each destination in its 512 words (two
+256x64 macros hold the even and odd word of a row, one 256x32 macro holds the
+check bits and flags of both). Writes are staged in pairs, and a lone word at
+the end of a fragment is written alone with the bit mask. ``rx_ready`` falls
+when the queue of the fragment's destination is full or the write stage is
+busy.
+
+Slots and the shifter
+~~~~~~~~~~~~~~~~~~~~~
+
+The slot sequencer in the top counts 32-cycle slots. It sends every slice a
+one-cycle ``slot_sync`` with the slot's destination ``slot_dest`` = (*s* + *t*)
+mod 4, ``SLOT_LEAD`` (12) cycles before the slot header is due in the slice's
+slot register ``shf_out_word``. All four slices send their headers in the same
+cycle.
+
+A slot from source *s* to destination *d* carries a slot header and *n* words
+of queue *d*, with *n* = min(31, words queued for *d*, ``credit_in`` field
+*d*), then idle words to the end of the 32 cycles. Fragments travel inline, so
+a slot may end inside a fragment and carry the start of the next.
+
+The shifter registers each source at the hub centre, selects the source for
+each destination with a 4:1 rotation mux, and registers the result. All 16
+paths have the same latency, counted from the slot register in slice *s*
+(cycle 0): top input register (1), rotation mux and output register (2), input
+register at slice *d* (3), ECC encode and pair staging (4), write of the odd
+word of a pair (5) and of the even word (6). No stage may be added.
+
+Credit
+~~~~~~
+
+Credit is counted in words. Each slice drives in ``credit_out`` field *s* the
+free words of its queue for source *s*: 128 less the words stored and the words
+accepted and not yet written. The top passes destination *d*'s field *s* to
+slice *s*'s ``credit_in`` field *d* through one register. A source sends to a
+given destination once every 128 cycles, so the credit it reads already counts
+every word that it sent before. A full queue therefore gives an empty slot,
+never a lost word.
+
+Contexts
+~~~~~~~~
+
+Each destination keeps ``CONTEXTS`` contexts in a ring. An accept for event *e*
+is sent by the top to destination *e* mod 4 as ``ctx_open``, and opens the next
+context of the ring, holding the event number and the time of the accept. When
+no context is free the accept is counted in ``CTX_LOST`` and the event is lost.
+A context lives from its accept until its event is selected for emission,
+whatever the buffers hold.
+
+A fragment header that arrives in a slot from source *s* is compared with the
+event number of every live, open context. It is accepted when it matches a
+context that
+
+* has no fragment from source *s* yet, and
+* was opened after the context of the last fragment accepted from source *s*,
+  if that context is still live.
+
+Otherwise it is dropped before any of its words is written, and counted as
+unmatched (no open context has the number), repeated (the matching context has
+source *s* already) or out of order (the matching context is older than the last
+one accepted from source *s*). Source *s*'s queue therefore holds fragments in
+exactly the order in which their events will be emitted, and a corrupt event
+number costs only that fragment and, at most, the event that it wrongly
+matched.
+
+The words of an accepted fragment are written to the reassembly queue of
+source *s*, and the context counts them (12 bits for each source) and records
+the arrival of the header, the last word, and the CRC and cut flags of the last
+word.
+
+Emission
+~~~~~~~~
+
+The emitter waits for the oldest live context. It takes it when all four
+fragments have arrived complete, or when the context's age reaches the timeout
+(``TIMEOUT`` x 64 cycles). The age counts from the accept, and stops in every
+slice while any ``tx`` port has ``tx_valid`` high and ``tx_ready`` low
+(``cfg_age_hold``), so that a stalled serializer delays events but never times
+them out. ``TIMEOUT`` must be at least 2 x ``CONTEXTS`` x 192 / 64 (192 for 32
+contexts), enough to emit a full set of contexts with 45-word fragments twice
+over.
+
+On taking a context, the emitter closes it: from that cycle no fragment header
+matches it, and further words of a fragment of it that is still arriving are
+dropped until that source's next fragment header, and the fragment counts once
+in ``DROP_CLOSED``. The context is freed at the same time, so a new accept can
+use it while the event is still being sent. The emitter then requests the
+trigger record at ``event[7:0]``, sends the event header, and for each source in
+turn sends exactly the words that the context counted: the header and all its
+payload words for a complete fragment; for a fragment closed before its end,
+the words written so far, with the cut flag set on the last of them. A source
+without a fragment sends nothing and sets its bit in the missing mask. If the
+header read from a queue does not carry the context's event number (an
+uncorrectable ECC error can cause this), it is still sent and consumed and
+counted in ``HEADER_MISMATCH``. The trailer follows the last fragment word.
+
+Events therefore leave each destination in the order in which their accepts
+arrived, never by comparing event numbers, and the 24-bit event number may wrap
+freely.
+
+Timeouts count in ``TIMEOUTS`` and every built event in ``EVENTS``.
+
+Fragment limits
+~~~~~~~~~~~~~~~
+
+A reassembly queue holds 128 words, and source 3's queue must take its next
+fragment while the current event is emitted. Full rate is therefore specified
+for fragments of up to 45 payload words, and the parser cuts fragments after
+96 payload words, which is the longest fragment that a queue can take with
+room to spare.
+
+Trigger record
+~~~~~~~~~~~~~~
+
+The top registers the trigger bus, writes ``{4'b0, type, bcid, event}`` into
+the 256x48 record at ``event[7:0]``, and sends the open to the destination.
+Lookups from the four emitters go through the same macro port; an accept write
+goes first. With at most 4 x 48 live events, a record is never overwritten
+while its event is live unless accepts were lost.
+
+ECC
+~~~
+
+Both buffers protect each stored word (64 data bits and 8 flag bits) with an
+(80,72) SEC-DED Hsiao code. A single error is corrected on read and counted in
+``ECC_CORRECTED``; a double error is counted in ``ECC_FAILED``, and the word
+goes on with flag bit 6 set. Each word counts once, so two corrections in one
+row count two.
+
+The ``INJECT`` register arms a slice to corrupt the next row that it writes
+into the chosen buffer: a single error flips data bit 0 of each word of the row,
+a double error flips data bits 0 and 1 of the even word.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain. With ``test_mode`` high both synchronizers
+are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - ports while it acts
+     - minimum length
+   * - ``core_rst_n``
+     - every core-domain register: queues, contexts, counters, ``TIMEOUT``,
+       BIST state and results; samples ``bist_mode``
+     - ``rx_ready`` and ``tx_valid`` low, ``trg_busy`` high, accepts ignored,
+       ``reg_ack`` withheld
+     - 16 ``core_clk`` cycles and 4 ``reg_clk`` cycles
+   * - ``reg_rst_n``
+     - the register-clock side of the register port
+     - ``reg_ack`` low, ``reg_rdata`` zero
+     - 4 ``reg_clk`` cycles and 8 ``core_clk`` cycles
+
+Either reset can act alone. During core reset a register request waits and is
+performed once the core is out of reset. A transfer cut by ``reg_rst_n`` is
+performed once or not at all, and the next request after the reset is
+performed normally. After core reset the ports open within 4 cycles of the
+release; an accept or link word in the first cycle after that is taken.
+
+Memory BIST
+-----------
+
+``bist_mode`` is sampled only while ``core_rst_n`` is low, and the sampled bit
+drives every macro's ``A_BIST_EN``. BIST is left only through a core reset with
+``bist_mode`` low, because the macros allow no access in the cycle before or
+after ``A_BIST_EN`` changes. In BIST the ports accept nothing.
+
+The BIST controller runs March C- over all 25 macros in parallel at 160 MHz,
+once with a solid background and once with a checkerboard, starting 4 cycles
+after the reset is released: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
+down (r1, w0); up (r0). Each slice's collar compares the read data of its six
+macros with the background and keeps a sticky fail bit for each. When the run
+ends, ``bist_done`` rises and ``bist_fail`` shows whether any macro failed.
+Both stay until the next core reset.
+
+Test
+----
+
+Full scan with 20 chains: four in each slice, three in the top's core domain
+and one on ``reg_clk``, shifted at 25 MHz. Clock gates are ``sg13g2_slgcp_1``
+behind the ``evb_clock_gate`` wrapper, with the test enable on ``scan_en``.
+
+.. include:: spec_physical.rst

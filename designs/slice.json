@@ -1,0 +1,91 @@
+{
+  "top": "evb_slice",
+  "files": [
+    "rtl/evb_pkg.sv",
+    "rtl/evb_sram_256x64.sv",
+    "rtl/evb_sram_256x32.sv",
+    "rtl/evb_clock_gate.sv",
+    "rtl/evb_sync.sv",
+    "rtl/evb_reset_sync.sv",
+    "rtl/evb_ecc_encode.sv",
+    "rtl/evb_ecc_decode.sv",
+    "rtl/evb_crc32_64.sv",
+    "rtl/evb_pair_store.sv",
+    "rtl/evb_ingress_parser.sv",
+    "rtl/evb_ingress_buffer.sv",
+    "rtl/evb_slot_tx.sv",
+    "rtl/evb_bist_collar.sv",
+    "rtl/evb_context_table.sv",
+    "rtl/evb_reassembly_buffer.sv",
+    "rtl/evb_emitter.sv",
+    "rtl/evb_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "evb_tb",
+    "files": [
+      "rtl/evb_sram_256x48.sv",
+      "rtl/evb_shifter.sv",
+      "rtl/evb_slot_seq.sv",
+      "rtl/evb_trigger_record.sv",
+      "rtl/evb_monitor.sv",
+      "rtl/evb_reg_port.sv",
+      "rtl/evb_bist_ctrl.sv",
+      "rtl/evb_top.sv",
+      "tb/evb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=sustained",
+      "+test=virus",
+      "+test=lag",
+      "+test=lengths",
+      "+test=wrap",
+      "+test=header_bits",
+      "+test=resets",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=bist",
+      "+test=review_cases"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/evb_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it
+and had only the requirements and the plan. Each row is a fault that they
+could show with a concrete case. The fixes are part of the specification, and
+each row names the bench run (``+test=NAME`` of ``evb_tb``) or the flow run
+that covers it. A second review of the plan followed, with the cases in rows
+S1 to S5.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With contexts opened by fragments, a shortage of free contexts held
+       every source, the lagging one too. With 22 contexts waiting for a
+       paused link 1 and a threshold of 11 free, link 1 was held when it
+       resumed, and nothing moved until the timeouts.
+     - serious
+     - Contexts are opened by trigger accepts, never by fragments, so no
+       source is held for contexts. Flow control is per-source credit only.
+     - ``lag``: one source lags by ``CONTEXTS`` - 1 events at full rate, with
+       no timeout and no drop
+   * - 2
+     - Fragments longer than a per-source reassembly queue (128 words) never
+       complete, stall their link and through it all four destinations. Full
+       rate fails above about 48 stored words, because the next fragment must
+       fit while the current event is emitted.
+     - serious
+     - The parser cuts fragments after 96 payload words (flagged and
+       counted). Full rate is specified up to 45 payload words. Slot counts
+       follow exact credit.
+     - ``lengths``: 45, 96, 97 and 4,095 payload words, full rate at 45
+   * - 3
+     - The virus run could not have every context live at full rate, since
+       the leading source's queue holds only 4 or 5 fragments of 31 words.
+     - serious
+     - Contexts live from accept to emission. The virus run lets accepts lead
+       the fragments by 4 x ``CONTEXTS`` events.
+     - ``virus``: reads ``CTX_STATUS`` of every destination over its window
+   * - 4
+     - Ordering by event number failed at the 24-bit wrap (0xFFFFFC then
+       0x000000 dropped as older) and after a core reset (first event
+       0x900000 behind a reset value of 0).
+     - serious
+     - No numeric ordering. Events leave in the order their contexts were
+       opened, and fragments match live contexts exactly.
+     - ``wrap``: through the wrap, a first event in each half of the range,
+       a late fragment after its event timed out
+   * - 5
+     - A bit error in a header's event number (0x001008 read as 0x401008) put
+       a false fragment in a queue, after which every event of that
+       destination lost or borrowed that source.
+     - serious
+     - Unmatched and repeated fragments are dropped before any write. The
+       emitter checks the event number at each queue head.
+     - ``header_bits``: each header bit flipped in turn in one fragment
+   * - 6
+     - The payload figure could read 39,665 Mb/s on a design that loses
+       nothing, because the emitter's idle gap falls 3 or 4 times in a
+       16,000-cycle window.
+     - minor
+     - The window is a whole number of the sustained pattern's 4,096-cycle
+       periods.
+     - ``sustained``: window printed and checked as a multiple of 4,096 cycles
+   * - 7
+     - Slice standard cells of 0.42 to 0.55 mm2 exceed the 0.39 mm2 that 62%
+       leaves in a 1,455 x 955 um slice, and the die passes 7 mm2.
+     - serious
+     - ``CONTEXTS`` is set at the first synthesis, and the outline follows
+       from the measured area at 62%. Above 7 mm2 the hub and periphery
+       shrink first, then ``CONTEXTS`` falls.
+     - first synthesis and placed area table at both levels in runs/; the
+       floorplan check script
+   * - 8
+     - Only one of four SRAM strips can face the logic. A 256x64 with a
+       256x32 needs a 70 to 80 um escape channel, and without them the logic
+       band fills past 100%.
+     - serious
+     - The macro plan is drawn with measured escape channels or back-to-back
+       pairs and proved at global route. The slice height follows.
+     - slice global route with no overflow; layout picture of the macro plan
+   * - 9
+     - The 30 um central channel has 124 vertical tracks against 126 register
+       and test signals.
+     - serious
+     - Test pins sit at the ends of the north edge and run down the west and
+       east peripheries. The register port is alone in the channel.
+     - top global route with no overflow; pin sides in the floorplan check
+   * - 10
+     - The per-level IR figures did not bound the flat drop. With strap ends
+       as the slice's pins, the inner end of a 955 um strap sat 4 times the
+       slice's own figure below the bar, and the hub hung on the channels
+       alone (15 mV).
+     - serious
+     - The slice's pins are its whole TopMetal1 straps, and the top's straps
+       run bar to bar over them and through the hub. The split is 1.2% for
+       the top and 0.4% for a slice at virus power. A flat solve at 1.25
+       times from the twelve feed points fails above 24 mV.
+     - sign-off ``ir`` at both levels and the flat IR run
+   * - 11
+     - Shifter hops are 0.9 to 1.0 mm, not 0.8 mm.
+     - minor
+     - Stated as such, and each hop's slack is recorded.
+     - placed and routed timing of the hops in runs/
+   * - 12
+     - A change of ``bist_mode`` during traffic breaks the macros' rule of no
+       access next to an ``A_BIST_EN`` change, and a later return to
+       functional mode emits zeros with valid check bits.
+     - minor
+     - ``bist_mode`` is sampled only in core reset, BIST is left only through
+       reset, the ports are closed in BIST, and ``A_CLK`` and ``A_BIST_CLK``
+       share one net.
+     - ``errors``: ``bist_mode`` toggled during traffic; ``bist``
+   * - 13
+     - One ECC strobe per slice counts two corrections in one row as one.
+     - minor
+     - One strobe per word. The interface states what each counter counts.
+     - ``errors``: one error in each word of one row advances the counter
+       by two
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Events 5, 9 and 13 are live at destination 1. Source 2's header for
+       event 5 reads 13 after a bit error, matches and is written. The real
+       13 is then dropped as a repeat, event 9 finds 13 at the head of the
+       queue, and either the queue blocks or every later fragment is thrown
+       away.
+     - serious
+     - A fragment is accepted only if its context was opened after that of
+       the last fragment accepted from its source; the others are dropped
+       and counted (``DROP_ORDER``). Queue order then always equals emission
+       order, and the emitter consumes exactly the words that the context
+       counted.
+     - ``review_cases``, ``header_bits``
+   * - S2
+     - ``tx0_ready`` stays low for longer than the timeout. Events of the
+       other three destinations whose fragments wait behind the stalled links
+       time out, are emitted with every source missing, and their intact
+       fragments are dropped later: about 70 events lost to backpressure.
+     - serious
+     - The age of every context stops while any ``tx`` port has valid high
+       and ready low. The specification gives a minimum timeout that covers
+       emitting a full set of contexts twice.
+     - ``backpressure``, ``review_cases``
+   * - S3
+     - A 60-word fragment is half written when its event times out. Waiting
+       for its end hangs the emitter on a dead link; freeing the context lets
+       the other 30 words land in the queue without a header, where the next
+       event finds payload in place of a header.
+     - serious
+     - The emitter closes the context when it takes it, sends the words
+       written so far with the cut flag on the last, and the write side drops
+       the rest of that fragment (``DROP_CLOSED``).
+     - ``review_cases``
+   * - S4
+     - With payload alternating 0xAAAA... and 0x5555..., every even word goes
+       to one macro and every odd word to the other, so the 64 data pins of
+       all 16 data macros stay almost static while the run looks busy. Power
+       and drop near the SRAM strips are then understated.
+     - serious
+     - The virus run sends payload in the order 0xAAAA..., 0xAAAA...,
+       0x5555..., 0x5555..., which toggles every macro data pin on every row.
+       The drop of both orders is to be compared once the routed block
+       exists.
+     - ``virus``; the IR comparison of both orders is open until the first
+       routed sign-off
+   * - S5
+     - Credit counted in rows but used as words. With 45-word payloads,
+       source 3's queue holds 76 words (38 rows) at its next slot, so the
+       slot carries 26 words in place of 31 and full rate is lost.
+     - serious
+     - Credit is counted in words, in the reassembly buffer and in the slot
+       transmitter alike.
+     - ``lengths`` and ``review_cases``: full rate at 45 payload words

@@ -334,4 +334,6 @@ Full scan with 20 chains: four in each slice, three in the top's core domain
 and one on ``reg_clk``, shifted at 25 MHz. Clock gates are ``sg13g2_slgcp_1``
 behind the ``evb_clock_gate`` wrapper, with the test enable on ``scan_en``.
 
+.. include:: spec_timing.rst
+
 .. include:: spec_physical.rst

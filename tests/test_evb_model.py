@@ -1,0 +1,164 @@
+"""Unit tests of the reference model against the specification's rules."""
+
+import pathlib
+import sys
+import zlib
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+
+import evb_model as m  # noqa: E402
+
+CONTEXTS = 8
+
+
+def build(events, lengths=None, contexts=CONTEXTS):
+    builder = m.EventBuilder(contexts)
+    for e in events:
+        builder.accept(e, *m.trigger_fields(e))
+    for e in events:
+        for s in range(m.PORTS):
+            length = 3 if lengths is None else lengths[s]
+            builder.send(m.Fragment(s, e, length))
+    return builder
+
+
+def split_events(words):
+    events = []
+    for flags, data in words:
+        if flags & 7 == m.KIND_EVENT_HEADER:
+            events.append([])
+        events[-1].append((flags, data))
+    return events
+
+
+def test_crc_is_zlib_over_little_endian_words():
+    assert m.crc32_words([0x3837363534333231]) == zlib.crc32(b"12345678")
+    assert zlib.crc32(b"123456789") == 0xCBF43926
+
+
+def test_complete_event_layout():
+    builder = build([0x000102])
+    (event,) = split_events(builder.tx[2])
+    flags, header = event[0]
+    bcid, trigger_type = m.trigger_fields(0x000102)
+    assert header & m.MASK24 == 0x000102
+    assert (header >> 24) & 0xFFF == bcid
+    assert (header >> 36) & 0xFF == trigger_type
+    assert header >> 44 == 0
+    assert len(event) == 1 + 4 * 4 + 1
+    assert [w[0] & 7 for w in event[1:5]] == [2, 3, 3, 3]
+    assert event[4][0] & m.FLAG_LAST
+    trailer = event[-1][1]
+    assert (trailer >> 32) & 0xFFFF == len(event) - 1
+    assert trailer & 0xFFFFFFFF == m.crc32_words([w[1] for w in event[:-1]])
+    assert builder.counters[2]["EVENTS"] == 1
+
+
+def test_events_leave_in_accept_order_through_the_wrap():
+    events = [0xFFFFFC, 0x000000, 0xFFFFF8, 0x000004]
+    builder = build(events)
+    order = [data & m.MASK24 for flags, data in builder.tx[0] if flags & 7 == m.KIND_EVENT_HEADER]
+    assert order == events
+
+
+def test_cut_after_96_payload_words_keeps_crc_out_of_the_flags():
+    builder = m.EventBuilder(CONTEXTS)
+    builder.accept(0x10, 0, 0)
+    builder.send(m.Fragment(0, 0x10, 97, bad_crc=True))
+    for s in range(1, 4):
+        builder.send(m.Fragment(s, 0x10, 0))
+    (event,) = split_events(builder.tx[0])
+    fragment = event[1:98]
+    assert len(fragment) == 97
+    assert fragment[-1][0] & m.FLAG_CUT and fragment[-1][0] & m.FLAG_LAST
+    assert not fragment[-1][0] & m.FLAG_CRC_ERROR
+    assert (event[0][1] >> 52) & 0xF == 0b0001
+    assert builder.counters[0]["CUT"] == 1
+    assert builder.counters[0]["CRC_ERRORS"] == 1
+    assert builder.counters[0]["WORDS"] == 96
+
+
+def test_empty_fragment_carries_its_crc_error_on_the_header():
+    builder = m.EventBuilder(CONTEXTS)
+    builder.accept(0x21, 0, 0)
+    builder.send(m.Fragment(0, 0x21, 0, bad_crc=True))
+    for s in range(1, 4):
+        builder.send(m.Fragment(s, 0x21, 2))
+    (event,) = split_events(builder.tx[1])
+    assert event[1][0] == m.KIND_FRAGMENT_HEADER | m.FLAG_LAST | m.FLAG_CRC_ERROR
+    assert (event[0][1] >> 48) & 0xF == 0b0001
+
+
+def test_wrong_header_matching_a_later_event_costs_the_events_between():
+    base = 0x340000
+    builder = m.EventBuilder(CONTEXTS)
+    for e in (base + 5, base + 9, base + 13):
+        builder.accept(e, 0, 0)
+    for e in (base + 5, base + 9, base + 13):
+        for s in range(4):
+            builder.send(m.Fragment(s, e, 2, header_xor=8 if (e == base + 5 and s == 2) else 0))
+    counters = builder.counters[1]
+    assert counters["DROP_ORDER"] == 1
+    assert counters["DROP_REPEAT"] == 1
+    assert builder.tx[1] == []
+    builder.timeout(1)
+    builder.timeout(1)
+    events = split_events(builder.tx[1])
+    assert [e[0][1] & m.MASK24 for e in events] == [base + 5, base + 9, base + 13]
+    assert [(e[0][1] >> 44) & 0xF for e in events] == [0b0100, 0b0100, 0]
+    assert [(e[0][1] >> 56) & 1 for e in events] == [1, 1, 0]
+    assert (events[2][0][1] >> 48) & 0xF == 0b0100
+
+
+def test_timeout_in_a_fragment_cuts_it_and_drops_the_rest_once():
+    builder = m.EventBuilder(CONTEXTS)
+    builder.accept(0x2, 0, 0)
+    for s in range(3):
+        builder.send(m.Fragment(s, 0x2, 10))
+    words = m.Fragment(3, 0x2, 10).link_words()
+    builder.link(3, words[:5])
+    builder.timeout(2)
+    builder.link(3, words[5:])
+    (event,) = split_events(builder.tx[2])
+    last = event[-2]
+    assert last[0] & m.FLAG_CUT and last[0] & m.FLAG_LAST
+    assert len(event) == 1 + 3 * 11 + 5 + 1
+    assert (event[0][1] >> 52) & 0xF == 0b1000
+    assert builder.counters[2]["DROP_CLOSED"] == 1
+    assert builder.counters[2]["TIMEOUTS"] == 1
+
+
+def test_unmatched_repeat_and_lost_accept():
+    builder = m.EventBuilder(2)
+    builder.send(m.Fragment(0, 0x7, 1))
+    assert builder.counters[3]["DROP_UNMATCHED"] == 1
+    for e in (0x3, 0x7, 0xB):
+        builder.accept(e, 0, 0)
+    assert builder.counters[3]["CTX_LOST"] == 1
+    builder.send(m.Fragment(1, 0x3, 1))
+    builder.send(m.Fragment(1, 0x3, 1))
+    assert builder.counters[3]["DROP_REPEAT"] == 1
+
+
+def test_overwritten_record_sets_bit_57():
+    builder = m.EventBuilder(CONTEXTS)
+    builder.accept(0x0105, 1, 2)
+    builder.accept(0x0205, 3, 4)
+    for s in range(4):
+        builder.send(m.Fragment(s, 0x0105, 1))
+    header = builder.tx[1][0][1]
+    assert (header >> 57) & 1
+    assert (header >> 24) & 0xFFF == 3
+
+
+def test_framing_words_are_counted():
+    builder = m.EventBuilder(CONTEXTS)
+    builder.link(2, [(0x00, 1), (0xFE, 2)])
+    assert builder.counters[2]["FRAMING"] == 2
+
+
+def test_committed_cases_match_the_model(tmp_path):
+    committed = pathlib.Path(__file__).resolve().parent / "cases"
+    m.write_cases(tmp_path, m.package_contexts())
+    for path in sorted(tmp_path.iterdir()):
+        assert path.read_text() == (committed / path.name).read_text(), path.name

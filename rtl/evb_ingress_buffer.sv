@@ -61,6 +61,8 @@ module evb_ingress_buffer
   logic                                 write_lone;
   logic                                 write_pair;
   logic [1:0]                           write_words;
+  logic [PORTS-1:0]                     room_single;
+  logic [PORTS-1:0]                     room_pair;
   logic                                 room;
   logic                                 write_issue;
 
@@ -137,7 +139,17 @@ module evb_ingress_buffer
   assign write_lone = (fifo_count != '0) & (head_position[0] | head_last);
   assign write_pair = (fifo_count >= (FIFO_BITS + 1)'(2)) & ~head_position[0] & ~head_last;
   assign write_words = write_pair ? 2'd2 : 2'd1;
-  assign room = (stored[head_dest] + count_t'(write_words)) <= count_t'(QUEUE_WORDS);
+
+  // room is found for every queue first and then selected, which keeps the
+  // count compare off the path from the FIFO pointer
+  always_comb begin
+    for (int queue = 0; queue < PORTS; queue++) begin
+      room_single[queue] = stored[queue] <= count_t'(QUEUE_WORDS - 1);
+      room_pair[queue] = stored[queue] <= count_t'(QUEUE_WORDS - 2);
+    end
+  end
+
+  assign room = write_pair ? room_pair[head_dest] : room_single[head_dest];
   assign write_issue = ~read_issue & room & (write_lone | write_pair);
   assign pop_count = write_issue ? write_words : 2'd0;
 

@@ -37,10 +37,15 @@ module evb_ingress_parser
   logic                                      link_ready;
   logic                                      take;
 
-  // framing state
+  // framing state; the flags are kept beside the counts so that no
+  // counter compare sits on the path from the link registers
   logic                                      in_fragment;
   logic [LENGTH_BITS-1:0]                    remaining;
+  logic                                      trailer_due;
+  logic                                      last_due;
   logic [STORED_BITS-1:0]                    stored;
+  logic                                      cut_due;
+  logic                                      cut_reached;
   logic [1:0]                                dest;
   logic [31:0]                               crc_state;
   logic [31:0]                               crc_next;
@@ -65,11 +70,9 @@ module evb_ingress_parser
   logic [WORD_BITS-1:0]                      push_word;
   logic [1:0]                                push_dest;
 
-  // next framing state, also used for rx_ready
-  logic                                      in_fragment_next;
-  logic [LENGTH_BITS-1:0]                    remaining_next;
-  logic [STORED_BITS-1:0]                    stored_next;
+  // ready
   logic                                      discarding_next;
+  logic                                      room_next;
 
   // FIFO to the ingress buffer
   logic [FIFO_DEPTH-1:0][WORD_BITS+1:0]      fifo_entry;
@@ -100,11 +103,11 @@ module evb_ingress_parser
   assign header_length = link_data[35:24];
   assign is_header = take & ~in_fragment & link_flags[RX_FLAG_START];
   assign is_stray = take & ~in_fragment & ~link_flags[RX_FLAG_START];
-  assign is_payload = take & in_fragment & (remaining != '0);
-  assign is_trailer = take & in_fragment & (remaining == '0);
-  assign keep_payload = is_payload & (stored != STORED_BITS'(CUT_WORDS));
-  assign payload_last = remaining == LENGTH_BITS'(1);
-  assign payload_cut = (stored == STORED_BITS'(CUT_WORDS - 1)) & ~payload_last;
+  assign is_payload = take & in_fragment & ~trailer_due;
+  assign is_trailer = take & in_fragment & trailer_due;
+  assign keep_payload = is_payload & ~cut_reached;
+  assign payload_last = last_due;
+  assign payload_cut = cut_due & ~last_due;
   assign crc_mismatch = ~crc_state != link_data[31:0];
 
   // flags of a stored word
@@ -150,37 +153,36 @@ module evb_ingress_parser
   end
 
   // framing counters
-  always_comb begin
-    in_fragment_next = in_fragment;
-    remaining_next = remaining;
-    stored_next = stored;
-    if (is_header) begin
-      in_fragment_next = 1'b1;
-      remaining_next = header_length;
-      stored_next = '0;
-    end else if (is_payload) begin
-      remaining_next = remaining - LENGTH_BITS'(1);
-      if (keep_payload) begin
-        stored_next = stored + STORED_BITS'(1);
-      end
-    end else if (is_trailer) begin
-      in_fragment_next = 1'b0;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_fragment <= 1'b0;
       remaining <= '0;
+      trailer_due <= 1'b0;
+      last_due <= 1'b0;
       stored <= '0;
+      cut_due <= 1'b0;
+      cut_reached <= 1'b0;
       dest <= '0;
-    end else begin
-      in_fragment <= in_fragment_next;
-      remaining <= remaining_next;
-      stored <= stored_next;
-      if (is_header) begin
-        dest <= link_data[1:0];
+    end else if (is_header) begin
+      in_fragment <= 1'b1;
+      remaining <= header_length;
+      trailer_due <= header_length == LENGTH_BITS'(0);
+      last_due <= header_length == LENGTH_BITS'(1);
+      stored <= '0;
+      cut_due <= 1'b0;
+      cut_reached <= 1'b0;
+      dest <= link_data[1:0];
+    end else if (is_payload) begin
+      remaining <= remaining - LENGTH_BITS'(1);
+      trailer_due <= last_due;
+      last_due <= remaining == LENGTH_BITS'(2);
+      if (keep_payload) begin
+        stored <= stored + STORED_BITS'(1);
+        cut_due <= stored == STORED_BITS'(CUT_WORDS - 2);
+        cut_reached <= cut_due;
       end
+    end else if (is_trailer) begin
+      in_fragment <= 1'b0;
     end
   end
 
@@ -229,13 +231,21 @@ module evb_ingress_parser
   // Ready needs room for the two words that may still arrive after it falls.
   // Past the cut, the rest of the fragment and its trailer are dropped, so the
   // link keeps moving then whatever the FIFO holds.
-  assign discarding_next = in_fragment_next & (stored_next == STORED_BITS'(CUT_WORDS)) & (remaining_next != '0);
+  always_comb begin
+    case ({push, pop})
+      2'b10: room_next = fifo_count <= (FIFO_BITS + 1)'(FIFO_DEPTH - 3);
+      2'b01: room_next = fifo_count <= (FIFO_BITS + 1)'(FIFO_DEPTH - 1);
+      default: room_next = fifo_count <= (FIFO_BITS + 1)'(FIFO_DEPTH - 2);
+    endcase
+  end
+
+  assign discarding_next = (in_fragment & cut_reached & ~trailer_due & ~(take & last_due)) | (keep_payload & payload_cut);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_ready <= 1'b0;
     end else begin
-      rx_ready <= ~ports_closed & ((fifo_count_next <= (FIFO_BITS + 1)'(FIFO_DEPTH - 2)) | discarding_next);
+      rx_ready <= ~ports_closed & (room_next | discarding_next);
     end
   end
 

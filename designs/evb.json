@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/evb/config.mk",
     "sdc": [
-      "constraints/evb_func.sdc"
+      "constraints/evb_layout.sdc"
     ]
   },
   "goal": {

@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/slice/config.mk",
     "sdc": [
-      "constraints/slice_func.sdc"
+      "constraints/slice_layout.sdc"
     ]
   },
   "goal": {

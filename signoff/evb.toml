@@ -26,3 +26,43 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The hardened port slice, placed four times
+[[macro]]
+name = "evb_slice"
+lef = "build/slice/views/evb_slice.lef"
+gds = "build/slice/final/evb_slice.gds"
+lib = { slow = "build/slice/views/evb_slice_slow.lib", typical = "build/slice/views/evb_slice_typ.lib", fast = "build/slice/views/evb_slice_fast.lib" }
+
+# Register port: request and acknowledge levels into two-stage synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.ack"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+# Register port: words held around the request and the acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.core_read_data"]
+reason = "held from the request until the acknowledge, and taken only after the synchronized level has stayed high for three cycles"
+
+# Resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset is released through a two-stage synchronizer in its own clock domain"
+
+# Scan shift: test_mode bypasses both reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset pins drive the registers directly, so that the tester controls reset while the chains shift"
+
+# Scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the scan outputs low until the layout stitches the chains"

@@ -23,3 +23,55 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Port budgets of the slice, derived from the top's in the specification
+# (Timing, Port slice). Each holds against the mean clock arrival at the
+# slice's own registers.
+
+# Scan shift: the top's test share of 20 % and the route across the top
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Test pins in the other modes, alike
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Link receiver: the west edge's 2.5 ns and up to 1.5 mm across the hub
+[[timing.port]]
+name = ["rx_*"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Serializer: the east edge's 2.8 ns and up to 1.5 mm across the hub
+[[timing.port]]
+name = ["tx_*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Hub: one hop of about 1 mm to or from a register of the top
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the scan outputs low until the layout stitches the chains"

@@ -1,0 +1,40 @@
+# Port budgets at the top level, against the mean clock arrival at the port registers
+
+# Every input is driven by a 4x buffer and every output loads 10 fF
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set reg_edge [at_mean_arrival reg_clk]
+
+# In scan shift every port takes the test share of the period, which is
+# larger there than any edge budget.
+
+# West edge: link receivers
+set budget [expr {max(2.5, $test_share * $core_period)}]
+set_input_delay {*}$core_edge -max $budget [get_ports {rx*_data* rx*_flags* rx*_valid}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {rx*_data* rx*_flags* rx*_valid}]
+set_output_delay {*}$core_edge -max $budget [get_ports rx*_ready]
+set_output_delay {*}$core_edge -min 0.0 [get_ports rx*_ready]
+
+# East edge: serializers
+set budget [expr {max(2.8, $test_share * $core_period)}]
+set_output_delay {*}$core_edge -max $budget [get_ports {tx*_data* tx*_flags* tx*_valid}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {tx*_data* tx*_flags* tx*_valid}]
+set_input_delay {*}$core_edge -max $budget [get_ports tx*_ready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports tx*_ready]
+
+# South edge: trigger accepts from the timing block
+set budget [expr {max(3.4, $test_share * $core_period)}]
+set_input_delay {*}$core_edge -max $budget [get_ports {trg_valid trg_event* trg_bcid* trg_type*}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {trg_valid trg_event* trg_bcid* trg_type*}]
+set_output_delay {*}$core_edge -max $budget [get_ports trg_busy]
+set_output_delay {*}$core_edge -min 0.0 [get_ports trg_busy]
+
+# North edge: register port
+set budget [expr {max(12.5, $test_share * $reg_period)}]
+set_input_delay {*}$reg_edge -max $budget [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$reg_edge -min 0.0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$reg_edge -max $budget [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$reg_edge -min 0.0 [get_ports {reg_ack reg_rdata*}]

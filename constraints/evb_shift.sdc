@@ -1,0 +1,20 @@
+# Top level, scan shift at 25 MHz on both clocks
+
+set core_period 40.0
+set reg_period 40.0
+set test_share 0.2
+
+# The flow reads a copy of this file from its own folder, so fall back to
+# the project's folder for the files that it sources.
+set constraints [file dirname [info script]]
+if {![file exists [file join $constraints evb_clocks.sdc]]} { set constraints constraints }
+
+source [file join $constraints evb_clocks.sdc]
+
+# Shift mode: every scan flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: reset synchronizers bypassed, so the reset pins reach the flops
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join $constraints evb_ports.sdc]
+source [file join $constraints evb_test.sdc]

@@ -48,12 +48,18 @@ module evb_monitor import evb_pkg::*; (
   logic [PORTS-1:0][CTX_COUNT_BITS-1:0]     fewest;
   logic [PORTS-1:0][CTX_COUNT_BITS-1:0]     most;
   logic                                     write_strobe;
+  logic                                     in_reset;
   logic                                     read_clk;
   logic [PORTS-1:0][31:0]                   counter_read;
   logic [31:0]                              other_read;
   logic [4:0]                               counter_index;
 
   assign write_strobe = access_valid & access_write;
+
+  // The gates also open in reset. A flop behind a closed gate is still cleared
+  // by its asynchronous reset in silicon, but a simulation that starts with
+  // the reset already low gives it no edge to act on.
+  assign in_reset = ~rst_n;
 
   // strobe and stall input registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,7 +101,7 @@ module evb_monitor import evb_pkg::*; (
 
       evb_clock_gate u_gate (
         .clk(clk),
-        .enable(write_hit | (|increment[s][k])),
+        .enable(in_reset | write_hit | (|increment[s][k])),
         .test_enable(scan_en),
         .gated_clk(gated_clk)
       );
@@ -119,7 +125,7 @@ module evb_monitor import evb_pkg::*; (
 
   evb_clock_gate u_accepts_gate (
     .clk(clk),
-    .enable(accepts_write_hit | accept),
+    .enable(in_reset | accepts_write_hit | accept),
     .test_enable(scan_en),
     .gated_clk(accepts_clk)
   );
@@ -171,7 +177,7 @@ module evb_monitor import evb_pkg::*; (
 
   evb_clock_gate u_read_gate (
     .clk(clk),
-    .enable(access_valid),
+    .enable(in_reset | access_valid),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );

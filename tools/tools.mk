@@ -1,0 +1,23 @@
+# Tool commands and their options, included by the Makefile
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# The sign-off helper that the SDC files source
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# Synthesis of level $(1) into build/$(1)/synth, against the layout SDC
+define synthesize
+	rm -rf build/$(1)/synth
+	mkdir -p build/$(1)/synth
+	SYNTH_TOP=$(TOP_$(1)) SYNTH_OUT=build/$(1)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_FILES="$(FILES_$(1))" \
+	SYNTH_SDC=constraints/$(1)_layout.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(SYNTH_EXE) tools/synth.tcl >build/$(1)/synth/synth.log 2>&1 \
+	    || { tail -n 30 build/$(1)/synth/synth.log; exit 1; }
+	grep -h 'FLOW-040\|FLOW-042\|PROOF-001' build/$(1)/synth/synth.log
+	cat build/$(1)/synth/area.txt
+endef

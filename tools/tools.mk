@@ -2,8 +2,6 @@
 
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
-SIM_EXE ?= poppy
-EQUIV_EXE ?= eqcheck
 
 # The sign-off helper that the SDC files source
 SIGNOFF_SDC_DIR ?= /opt/signoff

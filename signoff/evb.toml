@@ -30,9 +30,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # The hardened port slice, placed four times
 [[macro]]
 name = "evb_slice"
-lef = "build/slice/views/evb_slice.lef"
+lef = "build/slice/abstract/evb_slice.lef"
 gds = "build/slice/final/evb_slice.gds"
-lib = { slow = "build/slice/views/evb_slice_slow.lib", typical = "build/slice/views/evb_slice_typ.lib", fast = "build/slice/views/evb_slice_fast.lib" }
+lib = { slow = "build/slice/abstract/evb_slice_slow.lib", typical = "build/slice/abstract/evb_slice_typ.lib", fast = "build/slice/abstract/evb_slice_fast.lib" }
 
 # Register port: request and acknowledge levels into two-stage synchronizers
 [[crossing]]

@@ -1,0 +1,95 @@
+# Europa-EVB event builder: synthesis, layout and checks for both levels
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+# Threads for synthesis, layout and sign-off; CI sets its own
+THREADS ?= 4
+
+LEVELS := slice evb
+TOP_slice := evb_slice
+TOP_evb := evb_top
+
+# The slice is hardened once, so the top builds it as a black box
+BLACKBOXES_slice :=
+BLACKBOXES_evb := evb_slice
+
+# RTL of each level, as its design description lists it
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+FILES_slice := $(call design_files,slice)
+FILES_evb := $(call design_files,evb)
+
+# IHP SG13G2, slow corner (1.08 V, 125 C)
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+include tools/tools.mk
+
+# Synthesis
+SYNTH_NETLIST_slice := build/slice/synth/evb_slice.v
+SYNTH_NETLIST_evb := build/evb/synth/evb_top.v
+
+.PHONY: synth synth-slice synth-evb
+synth: synth-slice synth-evb
+synth-slice: $(SYNTH_NETLIST_slice)
+synth-evb: $(SYNTH_NETLIST_evb)
+
+$(SYNTH_NETLIST_slice): $(FILES_slice) $(wildcard constraints/slice_*.sdc) tools/synth.tcl tools/tools.mk
+	$(call synthesize,slice)
+
+$(SYNTH_NETLIST_evb): $(FILES_evb) $(wildcard constraints/evb_*.sdc) tools/synth.tcl tools/tools.mk
+	$(call synthesize,evb)
+
+# Layout stages of each level
+include $(sort $(wildcard flow/*.mk))
+
+# The layout stages come from flow/*.mk: place-LEVEL leaves the placed DEF
+# below, final-LEVEL the routed DEF and GDS that signoff/LEVEL.toml names,
+# and check-floorplan holds the placed designs to the floorplan targets.
+PLACED_DEF_slice ?= build/slice/place/evb_slice.def
+PLACED_DEF_evb ?= build/evb/place/evb_top.def
+
+# Sign-off: the design description and the testbench of one level
+.PHONY: bench-slice bench-evb
+bench-slice bench-evb: bench-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench_$*
+
+# Sign-off: constraints and taps of one level on its placed design
+.PHONY: early-slice early-evb
+early-slice early-evb: early-%:
+	signoff run signoff/$*.toml -j $(THREADS) --early $(PLACED_DEF_$*) --out build/signoff_early_$*
+
+# Continuous integration: every step runs, and any failure fails the whole
+CI_STEPS := bench-slice bench-evb place-slice early-slice place-evb early-evb check-floorplan
+
+.PHONY: ci
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    echo "=== $$step: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
+	echo "CI passed"
+
+# Full sign-off from a clean build, the slice first since the top needs its views
+.PHONY: signoff
+signoff:
+	rm -rf build/slice build/evb build/signoff
+	$(MAKE) --no-print-directory final-slice
+	signoff run signoff/slice.toml -j $(THREADS)
+	$(MAKE) --no-print-directory final-evb
+	signoff run signoff/evb.toml -j $(THREADS)
+
+.PHONY: clean
+clean:
+	rm -rf build/slice build/evb build/signoff build/signoff_*

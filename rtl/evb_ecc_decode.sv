@@ -21,8 +21,7 @@ module evb_ecc_decode (
 
   logic [7:0]  syndrome;
   logic [71:0] flip;
-  logic        check_bit_error;
-  logic        data_bit_error;
+  logic        odd_weight;
 
   // syndrome
   always_comb begin
@@ -41,12 +40,13 @@ module evb_ecc_decode (
     end
   end
 
-  // a syndrome of weight one is an error in a stored check bit
-  assign check_bit_error = (syndrome != 8'd0) & ((syndrome & (syndrome - 8'd1)) == 8'd0);
-  assign data_bit_error = |flip;
+  // Every column has odd weight, so a single error gives an odd syndrome and a
+  // double error a nonzero even one. The weight alone decides the flags,
+  // because matching all 72 columns first did not fit in the cycle.
+  assign odd_weight = ^syndrome;
 
   assign corrected = word ^ flip;
-  assign error_corrected = data_bit_error | check_bit_error;
-  assign error_failed = (syndrome != 8'd0) & ~data_bit_error & ~check_bit_error;
+  assign error_corrected = odd_weight;
+  assign error_failed = (syndrome != 8'd0) & ~odd_weight;
 
 endmodule

@@ -171,13 +171,14 @@ module evb_pair_store
   end
 
   // The macro output arrives late in the cycle, so it goes straight into
-  // these registers. In BIST they load every cycle for the collar.
+  // these registers, with no load enable in front. They load every cycle,
+  // which costs nothing because the macro holds its output between reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dout_even <= '0;
       dout_odd <= '0;
       dout_check <= '0;
-    end else if (read_stage1 | bist_en) begin
+    end else begin
       dout_even <= macro_dout_even;
       dout_odd <= macro_dout_odd;
       dout_check <= macro_dout_check;
@@ -212,11 +213,13 @@ module evb_pair_store
     result_odd[DATA_BITS + FLAG_ECC_ERROR] = corrected_odd[DATA_BITS + FLAG_ECC_ERROR] | failed_flag_odd;
   end
 
+  // no load enable here: the DOUT registers hold between reads, so these
+  // reload the same value and the enable would only add a wide fanout
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_even <= '0;
       read_odd <= '0;
-    end else if (read_stage2) begin
+    end else begin
       read_even <= result_even;
       read_odd <= result_odd;
     end

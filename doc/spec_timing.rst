@@ -1,0 +1,203 @@
+Timing
+------
+
+Both levels are timed for setup at the slow corner (1.08 V, 125 C) and for
+hold at the fast corner as well. Every clock has a setup uncertainty of
+0.2 ns and a hold uncertainty of 0.05 ns, and cells and nets get derates of
+5% early and late. The constraints are written per level and per mode, and
+each mode's file takes its clocks, port budgets and test pins from files
+shared by all modes of that level.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``reg_clk`` (top only)
+     - inputs held by case analysis
+   * - ``func``
+     - 6.25 ns
+     - 25 ns
+     - ``scan_en`` = ``test_mode`` = ``bist_mode`` = 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``scan_en`` = ``test_mode`` = 1
+   * - ``bist``
+     - 6.25 ns
+     - 25 ns
+     - ``bist_mode`` = 1, ``scan_en`` = ``test_mode`` = 0
+
+The slice has no ``bist_mode`` pin. Its ``bist`` mode holds ``scan_en`` and
+``test_mode`` low like ``func``, and ``bist_en`` is timed as an ordinary
+input, since the top drives it from a register.
+
+Synthesis and layout use a fourth set of constraints: the functional clocks
+with ``scan_en``, ``test_mode`` and ``bist_mode`` left free. The tools then
+time and repair the scan, reset-bypass and BIST paths at 160 MHz too, and
+the sign-off modes hold each input at its value.
+
+Clock insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 5.1 ns from the ``core_clk`` pin at the south-west
+corner to any flop or macro clock pin, and 0.7 ns of skew, both measured
+flat. We share them between the levels as below. The top's tree reaches the
+four slice clock pins and its own registers, and the hub's registers are
+balanced to the slice pins plus the slice's own latency, because the
+shifter paths run between hub and slice registers. A hub register therefore
+sees about the same 4.0 ns as a slice register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top
+     - slice
+     - flat limit
+   * - insertion delay, planned
+     - 1.8 ns to each slice clock pin
+     - 2.2 ns from its clock pin
+     - 
+   * - insertion delay, budget
+     - 2.3 ns to each slice clock pin
+     - 2.8 ns from its clock pin
+     - 5.1 ns
+   * - skew, budget
+     - 0.4 ns between slice pins and hub registers, with the slice latency added
+     - 0.3 ns inside the slice
+     - 0.7 ns
+
+The budgets keep the plan's 1.1 ns of margin on the insertion delay in
+proportion to each level's planned share. The SRAM clocks may be advanced
+inside the slice's 0.3 ns, since their read path binds.
+
+Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is an input or output delay against the mean clock arrival at
+the port registers, applied to both directions of its edge. Every input is
+driven by ``sg13g2_buf_4`` and every output loads 10 fF. The minimum delay is
+0 ns on every port, so the hold checks at the ports stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - clock
+     - ``func``, ``bist``
+     - ``shift``
+   * - west
+     - ``rxP_*``
+     - ``core_clk``
+     - 2.5 ns
+     - 8 ns
+   * - east
+     - ``txP_*``
+     - ``core_clk``
+     - 2.8 ns
+     - 8 ns
+   * - south
+     - ``trg_*``
+     - ``core_clk``
+     - 3.4 ns
+     - 8 ns
+   * - north
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 12.5 ns
+     - 12.5 ns
+   * - north ends
+     - ``scan_*``, ``test_mode``, ``bist_*``
+     - ``core_clk``, and ``reg_clk`` for chain 19
+     - 20% (1.25 ns)
+     - 20% (8 ns)
+
+In scan shift every port gets at least 20% of the 40 ns period. The register
+port keeps its 12.5 ns there, which is the tighter figure.
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's budgets are derived from the top's. Of the 6.25 ns period,
+6.05 ns are left after the setup uncertainty, and each path that crosses
+the slice edge shares them between the slice and the top. Every data port of
+the slice goes straight to or from a register inside it.
+
+Most slice ports are one hop of about 1 mm to or from a register in the hub
+(the shifter, slot, credit, context, trigger-record, counter, configuration,
+BIST and synchronized reset ports). We give the top 3.5 ns of each hop: a
+millimetre of repeated wire, the top register's clock-to-output or setup
+time, and up to 0.7 ns of skew between the levels. The slice keeps 2.55 ns
+between its register and its pin, which holds a clock-to-output and the
+buffering to the edge. For example, ``shf_out_word`` must be at the slice
+pin 2.55 ns after the slice's mean clock arrival, so the slice is
+constrained with an output delay of 3.5 ns.
+
+The ``rx`` and ``tx`` ports reach the die edge through the top with no
+register on the way, so their slice budget is the top's edge budget plus the
+wire across the hub. The east slices' ``rx`` pins and the west slices' ``tx``
+pins are about 1.5 mm from their edge, and we allow 1.2 ns for that wire.
+
+The test pins come from the north ends of the die through up to 4 mm of
+wire, and get 30% of the period: the top's 20% and 10% for the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func``, ``bist``
+     - ``shift``
+     - slice keeps
+   * - ``rx_data``, ``rx_flags``, ``rx_valid``, ``rx_ready``
+     - 3.7 ns (2.5 + 1.2)
+     - 12 ns
+     - 2.35 ns
+   * - ``tx_data``, ``tx_flags``, ``tx_valid``, ``tx_ready``
+     - 4.0 ns (2.8 + 1.2)
+     - 12 ns
+     - 2.05 ns
+   * - all other data ports, and ``core_rst_n``
+     - 3.5 ns
+     - 12 ns
+     - 2.55 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 30% (1.875 ns)
+     - 30% (12 ns)
+     -
+
+In scan shift every slice port gets 30% of the period, for the same reason
+as the test pins. ``core_rst_n`` of the slice comes from the top's reset
+synchronizer, so it is timed like any other hub input.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+There are no clock groups and no false paths for setup. The exceptions
+below are all that the constraints hold besides the modes' case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level
+     - reason
+   * - maximum delay of one ``core_clk`` period, clock latency ignored, from
+       ``reg_clk`` to ``core_clk`` and back; no hold check between the two
+     - top
+     - The clocks are asynchronous. The register port holds its address,
+       write data and read data from the request until the acknowledge, and
+       takes them only after the request or acknowledge has passed a
+       synchronizer, so each path must settle within one core cycle and no
+       more is asked of it.
+   * - maximum delay of one ``core_clk`` period from ``core_rst_n``, and of
+       one ``reg_clk`` period from ``reg_rst_n``, clock latency ignored; no
+       hold check from either pin
+     - top
+     - Both resets are asserted asynchronously. Their release passes a
+       two-stage synchronizer (or, with ``test_mode`` high, comes straight
+       from the tester), so only the delay of the reset net is bounded.

@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow on one level, at the slow corner (1.08 V,
+125 C). Slack at synthesis is timed with ideal clocks and wires by fan-out,
+before any repair. Area is the standard-cell area in mm2, macros aside, with
+the area after the scan swap in brackets where the flops are not yet scan
+flops. A run that decided something has its own record, named in the last
+column by its title.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC count
+     - area (mm2)
+     - cells
+     - record
+   * - synthesis, ``CONTEXTS`` = 32
+     - slice
+     - synthesis
+     - -0.73
+     - -27.0
+     - not timed
+     - 
+     - 
+     - 0.671 (0.784)
+     - 38,145
+     - First synthesis and the choice of CONTEXTS
+   * - synthesis, ``CONTEXTS`` = 32
+     - top
+     - synthesis
+     - -0.64
+     - -53.7
+     - not timed
+     - 
+     - 
+     - 0.343 (0.400)
+     - 19,466
+     - First synthesis and the choice of CONTEXTS
+   * - synthesis, ``CONTEXTS`` = 8
+     - slice
+     - synthesis
+     - -0.65
+     - -27.4
+     - not timed
+     - 
+     - 
+     - 0.473 (0.554)
+     - 26,062
+     - First synthesis and the choice of CONTEXTS
+   * - synthesis, ``CONTEXTS`` = 8
+     - top
+     - synthesis
+     - -0.65
+     - -46.5
+     - not timed
+     - 
+     - 
+     - 0.343 (0.401)
+     - 19,536
+     - First synthesis and the choice of CONTEXTS

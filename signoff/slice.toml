@@ -75,3 +75,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low until the layout stitches the chains"
+
+# Inputs that the slice reads nowhere
+[[allow]]
+what = "unread_input"
+names = ["rx_flags[1]", "rx_flags[2]", "rx_flags[3]", "rx_flags[4]", "rx_flags[5]", "rx_flags[6]", "rx_flags[7]"]
+reason = "the link flags other than the fragment start are ignored, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["trs_record[44]", "trs_record[45]", "trs_record[46]", "trs_record[47]"]
+reason = "the trigger record's four spare bits are zero and carry nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer or test mux of its own; the pin matches the top's test inputs"

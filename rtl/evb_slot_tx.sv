@@ -21,7 +21,7 @@ module evb_slot_tx
 );
 
   // must equal the ingress buffer's FETCH_LATENCY
-  localparam int FETCH_LATENCY = 4;
+  localparam int FETCH_LATENCY = 5;
 
   // steps counted from the registered slot_sync (step 0)
   localparam int HEADER_STEP = SLOT_LEAD - 2;
@@ -75,8 +75,9 @@ module evb_slot_tx
   assign limit = (queued[dest] < credit[dest]) ? queued[dest] : credit[dest];
   assign slot_count = (limit < count_t'(SLOT_WORDS)) ? limit : count_t'(SLOT_WORDS);
 
-  // The previous slot's last fetch is one step before DECIDE_STEP, so the
-  // queue count seen here already has it taken off.
+  // The previous slot's last fetches may not have reached the buffer's
+  // counts yet. They were from another queue, because the destination
+  // changes with every slot, so the count of this slot's queue is exact.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;

@@ -1,7 +1,11 @@
 # Port budgets of the slice, against the mean clock arrival at its registers
 
-# The top drives every input with a 4x buffer and loads every output with 10 fF
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top drives every input with a 4x buffer and loads every output with
+# 10 fF. The timing views for the top leave the driver out, because a view
+# would count it into every arc and the top's own buffer drives the pin.
+if {![info exists timing_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -9,7 +9,7 @@ foreach lib $::env(SYNTH_LIBS) {
     read_liberty $lib
 }
 
-# Ports of the flow's own choosing and cells that the scan swap adds later
+# Cells that the platform bars, and scan flops, which only the scan swap places
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # Wires from the technology LEF, so that no wire-load model is used

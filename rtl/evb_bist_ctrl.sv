@@ -34,6 +34,7 @@ module evb_bist_ctrl import evb_pkg::*; (
     DONE
   } state_t;
 
+  logic [1:0]                    mode_delay;
   state_t                        state;
   logic [1:0]                    start_count;
   logic                          checkerboard;
@@ -60,11 +61,15 @@ module evb_bist_ctrl import evb_pkg::*; (
   logic                          record_fail;
   logic [PORTS-1:0][SLICE_MACROS-1:0] slice_fail_seen;
 
-  // Sampled only in reset, so no reset value. The macros allow no access next
-  // to a change of A_BIST_EN, and nothing accesses them while the core is held.
+  // bist_mode is delayed by two edges to match the reset synchronizer, so the
+  // last sample is the pin's value at the last edge before core_rst_n rose.
+  // These flops have no reset because they must sample while the core is
+  // held. The macros allow no access next to a change of A_BIST_EN, and
+  // nothing accesses them in reset.
   always_ff @(posedge clk) begin
+    mode_delay <= {mode_delay[0], bist_mode};
     if (!rst_n) begin
-      bist_en <= bist_mode;
+      bist_en <= mode_delay[1];
     end
   end
 

@@ -1,0 +1,56 @@
+# Abstract and timing view of a placed level, one corner a session
+
+# Each corner is written in a session of its own: with several corners
+# loaded, the fast view takes the slow clock-to-output and hides hold at
+# the top. The clock port's driving cell is left out of the SDC, since the
+# timing model would count it into every arc.
+set corner $::env(CORNER)
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ODB_IN)
+
+set sdc [open $::env(SDC_IN)]
+set kept [open $::env(OUT_DIR)/view_$corner.sdc w]
+foreach line [split [read $sdc] "\n"] {
+    if {![string match "set_driving_cell*" $line]} {
+        puts $kept $line
+    }
+}
+close $sdc
+close $kept
+read_sdc $::env(OUT_DIR)/view_$corner.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$corner $::env(OUT_DIR)/${design}_$corner.lib
+if {$corner ne "slow"} {
+    return
+}
+
+# Every TopMetal1 shape of the slice belongs to its supply straps, which are
+# its pins, so the obstruction that the abstract writer draws over them on
+# that layer is taken out. The top lays its own straps over these.
+write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$design.full.lef
+set full [open $::env(OUT_DIR)/$design.full.lef]
+set lef [open $::env(OUT_DIR)/$design.lef w]
+set in_obs 0
+set skip 0
+foreach line [split [read $full] "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+        set skip 0
+    }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set skip [expr {$layer eq "TopMetal1"}]
+    }
+    if {!$skip} {
+        puts $lef $line
+    }
+}
+close $full
+close $lef

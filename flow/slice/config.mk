@@ -1,0 +1,61 @@
+# Port slice evb_slice, hardened once and placed four times in the top
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+include $(FLOW_DIR)/outline.mk
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = evb_slice
+export DESIGN_NICKNAME = slice
+
+# Inputs: the synthesized netlist and the functional constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/slice/synth/evb_slice.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/slice_func.sdc
+
+# SRAM views come from the kit, since the 256x32 is not in the platform
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLICE_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_.*
+export ADDITIONAL_GDS = $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Setup at the slow corner, hold at the fast one
+export CORNERS = slow fast
+
+# Floorplan: pins on the inner (north) edge. The core stops half a row short
+# of the north and south edges, so that no rail or strap end leaves the die.
+export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = 0 1.89 $(SLICE_WIDTH) $(shell echo "$(SLICE_HEIGHT) - 1.89" | bc)
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/slice/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slice/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(FLOW_DIR)/slice/pdn.tcl
+
+# Scan: four chains on core_clk, stitched by location after a first placement
+export SCAN_PLAN = core_clk {0 1 2 3}
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
+
+# Routing: signals on Metal2 to Metal5, the grid on Metal5 and TopMetal1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1

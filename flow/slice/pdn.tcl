@@ -1,0 +1,36 @@
+# Slice power grid: Metal1 rails, TopMetal1 straps, Metal5 over the SRAMs
+
+# supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The TopMetal1 straps run the full height and are the slice's supply pins.
+# The top draws its own straps exactly over them, at the same pitch over
+# both slice columns and the channel between them, so the centre line of
+# the first strap (VSS) lies STRAP_PHASE from the slice's west edge.
+set strap_width $::env(STRAP_WIDTH)
+set strap_pitch $::env(STRAP_PITCH)
+set strap_spacing [expr {$strap_pitch / 2.0 - $strap_width}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+    -spacing $strap_spacing -offset $::env(STRAP_PHASE) -starts_with GROUND -extend_to_boundary
+
+# Narrow via stacks leave the Metal2 and Metal4 tracks under the straps open
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
+
+# Each SRAM strip takes Metal5 stripes across it, down to the macros'
+# Metal4 supply pins (VDD! and VDDARRAY! share their shapes) and up to the
+# straps.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE \
+    -grid_over_boundary -halo 0
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 6.0 -starts_with POWER
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

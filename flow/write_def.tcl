@@ -1,0 +1,3 @@
+# DEF of a saved stage, for the tools that cannot read the database
+read_db $::env(ODB_IN)
+write_def $::env(DEF_OUT)

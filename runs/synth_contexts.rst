@@ -5,10 +5,10 @@ We synthesized both levels at the slow corner against their layout
 constraints, with registers kept by name, the slice whole and the top with
 the slice as a black box. The RTL was that of commit 6801907, with the
 slice's top module and an edit of the ingress buffer that were not yet
-committed, and ``CONTEXTS`` was set in a copy of the package for each value. Every build met
-160 MHz by the synthesis tool's layout estimate, with 0.005 to 0.06 ns to
-spare, and read -0.48 to -0.87 ns with ideal clocks and wires by fan-out
-before any repair. The tool's own lines are kept with the other tool logs.
+committed, and ``CONTEXTS`` was set in a copy of the package for each
+value. Every build met 160 MHz by the synthesis tool's layout estimate, with
+0.005 to 0.06 ns to spare, and read -0.48 to -0.87 ns with ideal clocks and
+wires by fan-out before any repair. The tool's own lines are kept with the other tool logs.
 
 Cells are counted as synthesized, buffers and tie cells included. The
 flops are not yet scan flops, and the scan swap after the floorplan keeps

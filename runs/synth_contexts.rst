@@ -97,7 +97,8 @@ take 0.554 mm2, and the clock tree and repair add 15 to 20%, about
 1.5 mm2 before the escape channels, and the floorplan is to be derived
 again from these figures.
 
-A later build, on the RTL of commit c86f861 (after the ingress buffer took
+A later build, on the RTL of commit c86f861 and the same uncommitted slice
+top module (after the ingress buffer took
 a row stage), gave 24,811 cells a slice at 8 contexts and 29,564 at 16, with
 19,476 at the top: 118,720 and 137,732 in all, which leaves the choice as it
 is.

@@ -98,10 +98,9 @@ take 0.554 mm2, and the clock tree and repair add 15 to 20%, about
 again from these figures.
 
 A later build, on the RTL of commit c86f861 and the same uncommitted slice
-top module (after the ingress buffer took
-a row stage), gave 24,811 cells a slice at 8 contexts and 29,564 at 16, with
-19,476 at the top: 118,720 and 137,732 in all, which leaves the choice as it
-is.
+top module (after the ingress buffer took a row stage), gave 24,811 cells a
+slice at 8 contexts and 29,564 at 16, with 19,476 at the top: 118,720 and
+137,732 in all, which leaves the choice as it is.
 
 The package still holds 32. The change and the outline that follows from it
 are the next step, and the table above should be read again once the RTL is

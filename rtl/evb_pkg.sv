@@ -2,7 +2,7 @@
 package evb_pkg;
 
   // sizing parameter, allowed range 8 to 48
-  localparam int CONTEXTS = 32;
+  localparam int CONTEXTS = 8;
   localparam int CTX_BITS = $clog2(CONTEXTS);
   localparam int CTX_COUNT_BITS = 6;
 

@@ -14,11 +14,13 @@ UTILIZATION = 0.62
 ASPECT = 1.3
 DIE_AREA_MAX = 7.0e6
 
-# die margins around the slices and the hub
+# die margins around the slices and the hub; north-south sizes are whole
+# rows, so that the slices sit on the top's row grid
 PERIPHERY_WE = 15.36
-PERIPHERY_NS = 25.2
+PERIPHERY_NS = 26.46
 CHANNEL = 29.76
-HUB_HEIGHT = 264.6
+CHANNEL_NS = 28.35
+HUB_HEIGHT = 340.2
 
 # TopMetal1 straps run at one pitch over both slice columns and the central
 # channel, so slice width plus channel must be a whole number of pitches
@@ -126,7 +128,7 @@ def main():
 
     # width: nearest whole number of strap pitches that keeps the die at 1.3:1
     margin_x = 2 * PERIPHERY_WE + CHANNEL
-    margin_y = 2 * PERIPHERY_NS + 2 * CHANNEL + HUB_HEIGHT
+    margin_y = 2 * PERIPHERY_NS + 2 * CHANNEL_NS + HUB_HEIGHT
     a = ASPECT
     b = (ASPECT * margin_y - margin_x) / 2
     height_ideal = (-b + math.sqrt(b * b + 4 * a * slice_area)) / (2 * a)
@@ -192,6 +194,7 @@ def main():
         f"export EVB_PERIPHERY_WE = {PERIPHERY_WE}",
         f"export EVB_PERIPHERY_NS = {PERIPHERY_NS}",
         f"export EVB_CHANNEL = {CHANNEL}",
+        f"export EVB_CHANNEL_NS = {CHANNEL_NS}",
         f"export EVB_HUB_HEIGHT = {HUB_HEIGHT}",
         "",
     ]

@@ -376,6 +376,7 @@ class Case:
         self.contexts = contexts
         self.model = EventBuilder(contexts)
         self.ops = []
+        self.unwaited = [0] * PORTS
         self.op(OP_CONTEXTS, contexts, 0, 0)
         self._generator_samples()
 
@@ -397,9 +398,17 @@ class Case:
             bcid, trigger_type = trigger_fields(event)
             self.op(OP_GENERATOR, event, (1 << 28), (trigger_type << 12) | bcid)
 
-    def accept(self, event, bcid=None, trigger_type=None):
+    def accept(self, event, bcid=None, trigger_type=None, may_be_lost=False):
+        """An accept. The bench runs links in parallel with later steps, so an
+        event that the model has already emitted may still hold its context
+        until the next wait_tx; a script must not count on that context."""
         if bcid is None:
             bcid, trigger_type = trigger_fields(event)
+        destination = event & 3
+        emitted = sum(1 for flags, _ in self.model.tx[destination] if flags == KIND_EVENT_HEADER)
+        busy = len(self.model.rings[destination]) + emitted - self.unwaited[destination]
+        if busy >= self.contexts and not may_be_lost:
+            raise ValueError(f"case {self.name}: accept {event:06x} may find no free context")
         self.model.accept(event, bcid, trigger_type)
         self.op(OP_ACCEPT, event, (trigger_type << 12) | bcid, 0)
 
@@ -437,6 +446,8 @@ class Case:
 
     def wait_tx(self):
         counts = [len(self.model.tx[d]) for d in range(PORTS)]
+        self.unwaited = [sum(1 for flags, _ in self.model.tx[d] if flags == KIND_EVENT_HEADER)
+                         for d in range(PORTS)]
         self.op(OP_WAIT_TX, 0, 0, sum(n << (16 * d) for d, n in enumerate(counts)))
 
     def reg_write(self, address, value):
@@ -549,6 +560,7 @@ def case_wrap(contexts):
         for e in group:
             for s in range(PORTS):
                 case.fragment(s, e, 31)
+        case.wait_tx()
     case.check_counters()
 
     # source 3 sends after its event has timed out, and source 0 sends
@@ -637,8 +649,9 @@ def case_errors(contexts):
     # a full ring at destination 0 loses the next accept
     ring = [0x0E0000 + 4 * i for i in range(contexts)]
     lost = 0x0E0000 + 4 * contexts
-    for e in ring + [lost]:
+    for e in ring:
         case.accept(e)
+    case.accept(lost, may_be_lost=True)
     case.wait(40)
     for e in ring + [lost]:
         for s in range(PORTS):

@@ -26,31 +26,30 @@ set_clock_latency -source 0 [all_clocks]
 
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$corner $::env(OUT_DIR)/${design}_$corner.lib
-if {$corner ne "slow"} {
-    return
-}
 
 # Every TopMetal1 shape of the slice belongs to its supply straps, which are
 # its pins, so the obstruction that the abstract writer draws over them on
 # that layer is taken out. The top lays its own straps over these.
-write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$design.full.lef
-set full [open $::env(OUT_DIR)/$design.full.lef]
-set lef [open $::env(OUT_DIR)/$design.lef w]
-set in_obs 0
-set skip 0
-foreach line [split [read $full] "\n"] {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-        set in_obs 1
-    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
-        set in_obs 0
-        set skip 0
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$design.full.lef
+    set full [open $::env(OUT_DIR)/$design.full.lef]
+    set lef [open $::env(OUT_DIR)/$design.lef w]
+    set in_obs 0
+    set skip 0
+    foreach line [split [read $full] "\n"] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+            set skip 0
+        }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set skip [expr {$layer eq "TopMetal1"}]
+        }
+        if {!$skip} {
+            puts $lef $line
+        }
     }
-    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set skip [expr {$layer eq "TopMetal1"}]
-    }
-    if {!$skip} {
-        puts $lef $line
-    }
+    close $full
+    close $lef
 }
-close $full
-close $lef

@@ -2,11 +2,12 @@
 
 # The slices stand in two rows with the hub between them. The south ones
 # are placed as drawn (R0), the north ones mirrored about the x axis (MX),
-# so that every slice's pin edge faces the hub. The record SRAM sits in the
-# hub against its south channel with its pins facing north into the hub. It
-# stands a quarter of a slice width in from the west end, not beside the
-# central channel: there it closed off the hub's centre, where the shifter,
-# the counters and the register port meet, and global routing overflowed.
+# so that every slice's pin edge faces the hub. The record SRAM sits at the
+# hub's mid-height with its pins facing north, so that routes pass both
+# above and below it. It stands a quarter of a slice width in from the west
+# end, not beside the central channel: there it closed off the hub's centre,
+# where the shifter, the counters and the register port meet, and global
+# routing overflowed.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,6 +52,8 @@ foreach {name x y orientation} $placement {
 set record [find_instance RM_IHPSG13_1P_256x48_c2_bm_bist {trigger_record}]
 set record_width [expr {[[$record getMaster] getWidth] / double($dbu)}]
 set record_x [expr {floor(($west + $slice_width / 4.0) / 0.48) * 0.48}]
-place_macro -macro_name [$record getName] -location [list $record_x $hub_bottom] -orientation MX -exact
+set record_height [expr {[[$record getMaster] getHeight] / double($dbu)}]
+set record_y [expr {$hub_bottom + round(($::env(EVB_HUB_HEIGHT) - $record_height) / 2.0 / 3.78) * 3.78}]
+place_macro -macro_name [$record getName] -location [list $record_x $record_y] -orientation MX -exact
 $record setPlacementStatus LOCKED
-puts [format "macro %-50s %8.2f %8.2f MX" [$record getName] $record_x $hub_bottom]
+puts [format "macro %-50s %8.2f %8.2f MX" [$record getName] $record_x $record_y]

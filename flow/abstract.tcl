@@ -2,24 +2,13 @@
 
 # Each corner is written in a session of its own: with several corners
 # loaded, the fast view takes the slow clock-to-output and hides hold at
-# the top. The clock port's driving cell is left out of the SDC, since the
-# timing model would count it into every arc.
+# the top.
 set corner $::env(CORNER)
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_db $::env(ODB_IN)
-
-set sdc [open $::env(SDC_IN)]
-set kept [open $::env(OUT_DIR)/view_$corner.sdc w]
-foreach line [split [read $sdc] "\n"] {
-    if {![string match "set_driving_cell*" $line]} {
-        puts $kept $line
-    }
-}
-close $sdc
-close $kept
-read_sdc $::env(OUT_DIR)/view_$corner.sdc
+read_sdc $::env(SDC_IN)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]

@@ -30,10 +30,10 @@ endef
 
 .PHONY: floorplan-evb place-evb grt-evb picture-evb clean-evb
 
-$(EVB_RESULTS)/1_2_yosys.v: $(EVB_NETLIST) constraints/evb_func.sdc
+$(EVB_RESULTS)/1_2_yosys.v: $(EVB_NETLIST) constraints/evb_layout.sdc
 	mkdir -p $(EVB_RESULTS)
 	cp $(EVB_NETLIST) $(EVB_RESULTS)/1_2_yosys.v
-	cp constraints/evb_func.sdc $(EVB_RESULTS)/1_2_yosys.sdc
+	cp constraints/evb_layout.sdc $(EVB_RESULTS)/1_2_yosys.sdc
 
 floorplan-evb: $(EVB_RESULTS)/1_2_yosys.v
 	test -f $(SLICE_VIEWS)/evb_slice.lef || { echo "no slice abstract: make abstract-slice first"; exit 1; }
@@ -44,7 +44,7 @@ place-evb: floorplan-evb
 	taskset -c 0-$$(($(PNR_THREADS) - 1)) $(EVB_FLOW) place
 	$(call evb_save,place,3_place)
 	mkdir -p build/evb/place/timing
-	ODB_IN=build/evb/place/evb_top.odb SDC_IN=$(EVB_RESULTS)/3_place.sdc \
+	ODB_IN=build/evb/place/evb_top.odb SDC_IN=constraints/evb_func.sdc \
 	    OUT_DIR=build/evb/place/timing SLOW_LIBS="$(EVB_SLOW_LIBS)" \
 	    PORT_GROUPS="$(EVB_PORT_GROUPS)" PNR_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	    taskset -c 0-$$(($(PNR_THREADS) - 1)) $(PNR_EXE) -exit flow/report_timing.tcl \

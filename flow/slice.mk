@@ -40,10 +40,10 @@ plan: $(SLICE_NETLIST)
 	    --lef $(foreach m,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef) \
 	    -o flow/outline.mk
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) constraints/slice_func.sdc
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) constraints/slice_layout.sdc
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
-	cp constraints/slice_func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	cp constraints/slice_layout.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 
 floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v
 	taskset -c 0-$$(($(PNR_THREADS) - 1)) $(SLICE_FLOW) floorplan
@@ -53,7 +53,7 @@ place-slice: floorplan-slice
 	taskset -c 0-$$(($(PNR_THREADS) - 1)) $(SLICE_FLOW) place
 	$(call slice_save,place,3_place)
 	mkdir -p build/slice/place/timing
-	ODB_IN=build/slice/place/evb_slice.odb SDC_IN=$(SLICE_RESULTS)/3_place.sdc \
+	ODB_IN=build/slice/place/evb_slice.odb SDC_IN=constraints/slice_func.sdc \
 	    OUT_DIR=build/slice/place/timing SLOW_LIBS="$(SLICE_SLOW_LIBS)" \
 	    PORT_GROUPS="$(SLICE_PORT_GROUPS)" PNR_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	    taskset -c 0-$$(($(PNR_THREADS) - 1)) $(PNR_EXE) -exit flow/report_timing.tcl \
@@ -79,7 +79,7 @@ SLICE_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32
 abstract-slice: place-slice
 	mkdir -p build/slice/abstract
 	$(foreach corner,slow typ fast,\
-	    ODB_IN=build/slice/place/evb_slice.odb SDC_IN=$(SLICE_RESULTS)/3_place.sdc \
+	    ODB_IN=build/slice/place/evb_slice.odb SDC_IN=constraints/slice_views.sdc \
 	    OUT_DIR=build/slice/abstract CORNER=$(corner) FLOW_HOME=$(FLOW_HOME) \
 	    LIBS="$(SLICE_LIBS_$(corner))" \
 	    taskset -c 0-$$(($(PNR_THREADS) - 1)) $(PNR_EXE) -exit flow/abstract.tcl \

@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = evb
 
 # Inputs: the synthesized netlist and the functional constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/evb/synth/evb_top.v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/evb_func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/evb_layout.sdc
 
 # The record SRAM from the kit, and the slice's abstract and timing views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

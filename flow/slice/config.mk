@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = slice
 
 # Inputs: the synthesized netlist and the functional constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/slice/synth/evb_slice.v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/slice_func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/slice_layout.sdc
 
 # SRAM views come from the kit, since the 256x32 is not in the platform
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -1,0 +1,184 @@
+Europa-EVB verification
+=======================
+
+The block is verified at its pins by one self-checking testbench, ``evb_tb``
+(``tb/evb_tb.sv``), against the specification (Europa-EVB event builder:
+specification) and the interface description (Europa-EVB interface). A Python
+reference model (``model/evb_model.py``) was written from the same two
+documents before the RTL. The bench instantiates ``evb_top`` as ``dut`` with
+the kit's SRAM models, so the four slices are tested where they stand
+(``dut.u_slice0`` to ``dut.u_slice3``).
+
+How the checking works
+----------------------
+
+The bench plays the four link receivers, the timing block, the four
+serializers and the register master. ``core_clk`` runs at the period that
+sign-off passes (``+period_ns``, 6.25 ns by default) and ``reg_clk`` at 25 ns
+with a phase of about 3.14 ns, so the two clocks never share an edge.
+
+Every word taken on a ``tx`` port is compared with the next word expected for
+that port, which checks the event header fields, every fragment word and its
+flags, the trailer's CRC-32 and word count, and the order of events at each
+destination. The expected words come from one of two places:
+
+* In the scripted runs the reference model writes a script of bench
+  operations (accepts, fragments, pauses, register writes, waits) and the
+  words it expects on each port, into ``tests/cases``. The bench reads both
+  with ``$readmemh`` and executes the script. Where the outcome depends on
+  timing (a timeout, or how far a fragment got before its context closed),
+  the script is built so that only one outcome is possible, and the model is
+  told that outcome.
+* In the generated runs (sustained load, backpressure, resets) every event is
+  complete, and the bench builds the expected words itself when it sends the
+  accept. Its generator and CRC are the model's, word for word. Every scripted
+  case starts with a few sample words from the model that the bench compares
+  with its own generator.
+
+Counters are read over the register port after traffic has drained and
+compared with the model's values, or with the bench's own count for
+generated traffic. ``TX_STALL`` and ``RX_STALL`` are compared with the stall
+cycles that the bench saw at the pins.
+
+Monitors run through every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - monitor
+     - rule
+   * - tx hold
+     - once ``txP_valid`` is high, valid, data and flags hold until the word is taken
+   * - closed ports
+     - ``rxP_ready`` and ``txP_valid`` low and ``trg_busy`` high while ``core_rst_n`` is low, in the first three ``core_clk`` edges after its release, and in BIST
+   * - ports open
+     - a link word offered at the fifth edge after a core reset is taken
+   * - read data
+     - ``reg_rdata`` is zero whenever ``reg_ack`` is low
+   * - watchdog
+     - a run that passes 400,000 core cycles, a drain or a wait that does not finish, or a register transfer without acknowledge ends with ``BENCH FAIL``
+
+A run prints ``BENCH FAIL`` with the port, the time, the expected and received
+words (decoded for headers and trailers) and the last words before it, and
+stops. A run that passes ends with ``BENCH PASS``. The bench writes no files.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. The second and third columns say
+what a run drives and checks beyond the monitors above. The last column gives
+the finding of the design review (Europa-EVB design review) and the row of
+"Requests that meet" in the interface description that the run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``sustained``
+     - all four links at full rate, 31-word payloads, accepts 24 events ahead and held off by ``trg_busy``
+     - payload rate over 2 x 4,096 cycles after a 2,048-cycle warm-up, at least 39,660 Mb/s; prints ``FIGURE payload_mbps``, ``steady_start_ns`` and ``steady_end_ns``
+     - finding 6; reassembly write before read
+   * - ``virus``
+     - all ports at full rate, payload 0xAAAA..., 0xAAAA..., 0x5555..., 0x5555..., accepts 4 x ``CONTEXTS`` events ahead of the fragments, each one sent as soon as a context is free
+     - ``CTX_STATUS`` of every destination over a 4,096-cycle window: most live equal to ``CONTEXTS``, fewest at least ``CONTEXTS`` - 1; prints the window
+     - findings 3 and S4; accept meeting the release of a context
+   * - ``lag``
+     - link 1 starts ``CONTEXTS`` - 1 fragment times behind the others and falls behind by as much again in mid-run, all links at full rate
+     - every event complete, no timeout, no drop, no lost accept
+     - finding 1
+   * - ``lengths``
+     - payloads of 0, 1, 2, 45, 95, 96, 97 and 4,095 words, with CRC errors and start flags inside fragments, then full rate at 45 words
+     - cut at 96 words with the cut flag and no CRC flag, ``CUT``, ``WORDS`` and ``CRC_ERRORS``; payload rate over 32 x 184 cycles at least 39,660 Mb/s
+     - findings 2 and S5
+   * - ``wrap``
+     - first events 0x900000 and 0x100000 after core resets, 48 events from 0xFFFFE8 through the wrap, a fragment after its event timed out and one before its accept
+     - events in accept order through the wrap; the late and the early fragment dropped as unmatched, the next events intact
+     - finding 4; fragment ahead of its accept
+   * - ``header_bits``
+     - 24 events, each with one fragment header whose event-number bit 0 to 23 is flipped on the link
+     - only the flipped event loses that source (timed out), ``DROP_UNMATCHED`` and ``CRC_ERRORS`` count each flip, the sources go on normally
+     - findings 5 and S1
+   * - ``resets``
+     - random inputs before the first reset; both resets together; core reset alone and register reset alone in traffic; both together in traffic; each reset in every core cycle of a register write; requests during and right after each reset; an accept and link words in the first cycle after the ports open
+     - closed ports during reset; the rest of a cut fragment counted in ``FRAMING``; an accept in reset ignored; a cut write done once or not at all, and the next one normal; a request waiting in core reset performed after it
+     - access in the first cycle after each reset
+   * - ``errors``
+     - single and double errors through ``INJECT`` in both buffers, a double error on a reassembly header, CRC errors on empty, short and cut fragments, framing words, a full ring at one destination, an accept that reuses a live record index; ``bist_mode`` toggled in traffic
+     - corrected words and ``ECC_CORRECTED`` counting 2 for one row, uncorrectable words flagged with bit 6, ``HEADER_MISMATCH``, ``CTX_LOST``, bit 57, ``STATUS`` unchanged by ``bist_mode``
+     - findings 12 and 13; trigger record write before lookup
+   * - ``backpressure``
+     - random ``txP_ready`` on every port, 700-cycle stalls on each in turn, and one stall 800 cycles longer than the minimum timeout while events keep arriving
+     - every event whole, no timeout, ``TX_STALL`` equal to the stalled cycles, ``STATUS`` stall bits
+     - finding S2
+   * - ``registers``
+     - every register, 17 unlisted addresses, writes to read-only registers, a counter written while it counts, ``CTX_STATUS`` written with live contexts
+     - reset values, read-back, unlisted addresses read zero and change nothing, fewest and most fields
+     - counter write meeting an increment; ``CTX_STATUS`` write
+   * - ``bist``
+     - core reset with ``bist_mode`` high, link words and an accept during BIST, ``bist_mode`` dropped during BIST, then a functional reset and traffic
+     - ``bist_done`` 5,120 to 5,320 cycles after the reset, ``bist_fail`` low, ``STATUS``, ``BIST_RESULT``, nothing taken in BIST, clean traffic after
+     - finding 12
+   * - ``review_cases``
+     - S1: event 5's header from source 2 reads 13 while events 5, 9 and 13 are live at destination 1; S3: source 3 stops after 22 words of a 60-word fragment until its event has timed out; S5: full rate at 45 words; S2: a stall of ``tx0`` longer than the timeout
+     - S1: 5 and 9 time out without source 2, 13 carries the wrong fragment, one drop for order and one repeat; S3: 22 words with cut on the last, one ``DROP_CLOSED``, the next event intact; S5 and S2 as in ``lengths`` and ``backpressure``
+     - findings S1, S2, S3 and S5
+
+Runs with timeouts set ``TIMEOUT`` to the specification's minimum,
+2 x ``CONTEXTS`` x 192 / 64 (48 for 8 contexts, or 3,072 cycles), so that a
+timeout costs little simulation time. The sizes of the runs follow
+``CONTEXTS`` from ``evb_pkg``.
+
+Readings taken
+--------------
+
+The specification leaves some points open. The bench and model take the
+following readings, which the RTL must share.
+
+* The last word of a fragment closed before its end carries the last flag as
+  well as the cut flag, like the 96th word of a fragment cut by the parser.
+* ``TRG_ACCEPTS`` counts every accept outside reset and BIST, also one that
+  found no free context, and such an accept still writes the trigger record.
+* A word with an uncorrectable error keeps the data that was read, so a double
+  error from ``INJECT`` leaves data bits 0 and 1 flipped.
+* Bits of a register that the interface does not list are not checked.
+* The rule that the timing block stops within 8 cycles of ``trg_busy`` cannot
+  hold in the ``virus`` run, because ``trg_busy`` rises at ``BUSY_RESERVE``
+  free contexts and every context must be live. The bench there sends an
+  accept whenever its destination has a free context, which the block must
+  take.
+* With a flipped event-number bit that matches a later live event, the
+  events between the two at that destination also lose the source (dropped
+  for order), not only the event that was matched.
+* ``bist_mode`` may be sampled until the synchronized core reset ends, two
+  edges after ``core_rst_n`` rises, so the bench holds it for eight cycles
+  after every core reset.
+
+What is not checked exactly
+---------------------------
+
+Three rows of "Requests that meet" need two requests in one named cycle,
+which the pins cannot place: a counter write meeting an increment, a
+``CTX_STATUS`` write meeting a change of the live count, and a fragment header
+meeting the timeout of its context. The bench checks that a counter written
+while it counts every cycle holds the written value plus the cycles after the
+write, within the few cycles that the register port's crossing leaves open,
+and that ``CTX_STATUS`` takes the live count of the write. The timeout row is
+covered only by a fragment that is cut by its timeout.
+
+Model and case files
+--------------------
+
+``python3 model/evb_model.py cases`` writes the case files from the model and
+``CONTEXTS`` in ``rtl/evb_pkg.sv``. They must be written again whenever
+``CONTEXTS`` or the model changes; a case written for another ``CONTEXTS``
+fails at its first line. The bench runs a script's links in parallel with its
+later steps, so an event that the model has already emitted may still hold
+its context in the design. The model therefore refuses a script in which an
+accept could find no free context, unless the case means it to. ``python3 -m pytest tests`` runs the model's own
+tests, one of which checks that the committed case files are the model's
+current output. ``python3 model/evb_model.py show NAME`` prints the words
+expected on each port and the counters of one case.

@@ -6,7 +6,7 @@
 
 EVB_WORK = $(CURDIR)/build/evb/orfs
 EVB_RESULTS = $(EVB_WORK)/results/ihp-sg13g2/evb/base
-EVB_NETLIST ?= $(CURDIR)/build/evb/synth/evb_top.v
+EVB_NETLIST ?= build/evb/synth/evb_top.v
 SLICE_VIEWS = $(CURDIR)/build/slice/abstract
 
 EVB_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -17,7 +17,7 @@ EVB_PORT_GROUPS = rx0_* rx1_* rx2_* rx3_* tx0_* tx1_* tx2_* tx3_* trg_* reg_*
 EVB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/evb/config.mk WORK_HOME=$(EVB_WORK) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
-	SYNTH_NETLIST_FILES=$(EVB_NETLIST) SLICE_VIEWS=$(SLICE_VIEWS) \
+	SYNTH_NETLIST_FILES=$(abspath $(EVB_NETLIST)) SLICE_VIEWS=$(SLICE_VIEWS) \
 	-o $(EVB_RESULTS)/1_2_yosys.v -o $(EVB_RESULTS)/1_2_yosys.sdc
 
 # database and DEF of one stage: $(1) stage folder, $(2) result stem
@@ -35,8 +35,7 @@ $(EVB_RESULTS)/1_2_yosys.v: $(EVB_NETLIST) constraints/evb_layout.sdc
 	cp $(EVB_NETLIST) $(EVB_RESULTS)/1_2_yosys.v
 	cp constraints/evb_layout.sdc $(EVB_RESULTS)/1_2_yosys.sdc
 
-floorplan-evb: $(EVB_RESULTS)/1_2_yosys.v
-	test -f $(SLICE_VIEWS)/evb_slice.lef || { echo "no slice abstract: make abstract-slice first"; exit 1; }
+floorplan-evb: $(EVB_RESULTS)/1_2_yosys.v abstract-slice
 	taskset -c 0-$$(($(PNR_THREADS) - 1)) $(EVB_FLOW) floorplan
 	$(call evb_save,floorplan,2_floorplan)
 

@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 SLICE_WORK = $(CURDIR)/build/slice/orfs
 SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/slice/base
-SLICE_NETLIST ?= $(CURDIR)/build/slice/synth/evb_slice.v
+SLICE_NETLIST ?= build/slice/synth/evb_slice.v
 
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLICE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -19,7 +19,7 @@ SLICE_PORT_GROUPS = rx_* tx_* shf_out_word* shf_in_word* credit_* ctx_* trq_* tr
 SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(SLICE_WORK) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
-	SYNTH_NETLIST_FILES=$(SLICE_NETLIST) \
+	SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) \
 	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
 # database and DEF of one stage: $(1) stage folder, $(2) result stem

@@ -66,3 +66,58 @@ column by its title.
      - 0.343 (0.401)
      - 19,536
      - First synthesis and the choice of CONTEXTS
+   * - placement, first macro plan, ``CONTEXTS`` = 32
+     - slice
+     - global route
+     - -0.65
+     - 
+     - not timed
+     - 8,404
+     - 
+     - 
+     - 39,147 synthesized
+     - Slice macro plan at global route
+   * - placement, facing pairs, ``CONTEXTS`` = 32
+     - slice
+     - global route
+     - -0.34
+     - -19.0
+     - not timed
+     - 58
+     - 
+     - 
+     - 39,147 synthesized
+     - Slice macro plan at global route
+   * - placement, hub 264.6 um, ``CONTEXTS`` = 32
+     - top
+     - global route
+     - 0.00
+     - 0.00
+     - not timed
+     - 43,914
+     - 
+     - 
+     - 
+     - Top hub height and the record SRAM
+   * - placement, ``CONTEXTS`` = 8
+     - slice
+     - global route
+     - 0.00
+     - 0.00
+     - not timed
+     - 588
+     - 
+     - 0.576
+     - 29,661
+     - Placement of both levels at CONTEXTS = 8
+   * - placement, ``CONTEXTS`` = 8
+     - top
+     - global route
+     - -0.24
+     - -1.55
+     - not timed
+     - 8,893
+     - 
+     - 0.442
+     - 24,333
+     - Placement of both levels at CONTEXTS = 8

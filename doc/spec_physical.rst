@@ -1,0 +1,285 @@
+Physical design
+---------------
+
+The block is laid out in two levels. The slice ``evb_slice`` is placed and
+routed once and used four times as a hard block, and the top ``evb_top``
+places the four copies in two rows with its own logic, the hub, in a band
+between the rows. Signals are routed on Metal2 to Metal5, the supply grid
+uses Metal5 and TopMetal1, and TopMetal2 is left to the chip. The outline
+follows from the synthesized cell area, and ``flow/floorplan.py`` writes it
+into ``flow/outline.mk``, from which both levels and the floorplan check take
+their sizes.
+
+Outline
+~~~~~~~
+
+A slice is sized for 62% utilization. Its synthesized cells, with every flop
+counted as its scan twin, and its six SRAMs fill 62% of the outline. The
+width is then chosen so that the die comes out at 1.3:1, rounded so that one
+slice plus the central channel is a whole number of TopMetal1 strap pitches
+(see below), and the height follows in whole rows. With ``CONTEXTS`` = 8 a
+slice has 24,908 cells of 0.537 mm2 and macros of 0.472 mm2, so it needs
+1.627 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - how it is found
+   * - slice
+     - 1,569.60 x 1,039.50
+     - 28 strap pitches less the central channel, then the area at 62%
+   * - hub
+     - 3,168.96 x 340.20
+     - full core width; height from global routing of the top (see runs)
+   * - central channel
+     - 29.76 wide
+     - at most 30
+   * - channels between slices and hub
+     - 28.35 high
+     - at most 30, and hub plus both channels in whole rows
+   * - periphery, west and east
+     - 15.36
+     - at least 15, holds the test routes
+   * - periphery, north and south
+     - 26.46
+     - at least 25, holds the supply bars, in whole rows
+   * - die
+     - 3,199.68 x 2,528.82 (8.09 mm2, 1.27:1)
+     - 2 slices + channel + periphery in each direction
+
+The die is over the specification's 7 mm2. Even at the smallest
+``CONTEXTS`` the slice's cells take 0.537 mm2, against the 0.39 mm2 that the
+planned 1,455 x 955 um slice leaves at 62%. A 7 mm2 die at 1.3:1 holds
+slices of about 1,478 x 935 um, that is 73% utilization with today's cells.
+
+Slice macro plan
+~~~~~~~~~~~~~~~~
+
+The slice's pins are all on its north edge, which faces the hub, so its six
+SRAMs lie in four strips along the south edge with the logic above them. A
+256x64 (784.48 um) is wider than half the slice, so each strip holds one
+256x64, and each 256x32 shares a strip with one. All signal pins of an SRAM
+lie on one long edge, and the macro blocks Metal1 to Metal4 over itself, so
+a strip's pins must face open space. We pair the even and odd macros of
+each buffer face to face across a channel, which holds the buffer's capture
+registers and ECC logic, and stand the two middle strips back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - west end
+     - east end
+     - orientation
+     - pins face
+     - y (um)
+   * - 4
+     - open logic
+     - reassembly odd
+     - R0
+     - south, into the reassembly channel
+     - 593.46
+   * - 3
+     - reassembly check
+     - reassembly even
+     - MX
+     - north, into the reassembly channel
+     - 340.20
+   * - 2
+     - ingress odd
+     - open logic
+     - R0
+     - south, into the ingress channel
+     - 219.24
+   * - 1
+     - ingress even
+     - ingress check
+     - MX
+     - north, into the ingress channel
+     - 3.78
+
+The ingress channel is 94.5 um high and the reassembly channel 132.3 um,
+since the reassembly channel also opens to the logic band and carries its
+traffic. Corridors at both ends of the strips take what the widest strip
+leaves of the width, (1,569.60 - 784.48 - 416.64 - 4.8) / 2 = 181.44 um, and
+lead the channels up to the logic band. Macros in one strip stand 4.8 um
+apart. The ingress buffer therefore lies near the link pins at the west end
+and the reassembly buffer reaches the serializer pins at the east end through
+the open east corridor.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - pins
+     - layer, pitch
+   * - slice
+     - north, west end
+     - ``rx_*``
+     - Metal4, 1.92 um
+   * - slice
+     - north, middle
+     - counters, contexts, record lookup, ``credit_out``, ``shf_out_word``,
+       ``core_clk``, ``core_rst_n``, ``slot_*``, ``shf_in_word``, ``credit_in``,
+       ``cfg_*``, ``bist_*``, scan
+     - Metal4, 1.92 um
+   * - slice
+     - north, east end
+     - ``tx_*``
+     - Metal4, 1.92 um
+   * - top
+     - west, level with the hub
+     - ``rx0_*``, ``rx2_*``, ``rx3_*``, ``rx1_*`` from south to north
+     - Metal3, 0.84 um
+   * - top
+     - east, level with the hub
+     - ``tx2_*``, ``tx0_*``, ``tx1_*``, ``tx3_*`` from south to north
+     - Metal3, 0.84 um
+   * - top
+     - south, at the central channel
+     - ``trg_*``
+     - Metal4, 0.96 um
+   * - top
+     - south, west corner
+     - ``core_clk``, ``core_rst_n``
+     - Metal4, 0.96 um
+   * - top
+     - north, at the central channel
+     - ``reg_*``
+     - Metal4, 0.96 um
+   * - top
+     - north, west end
+     - ``scan_en``, ``test_mode``, ``scan_in``/``scan_out`` 0 to 7
+     - Metal4, 0.96 um
+   * - top
+     - north, east end
+     - ``bist_mode``, ``bist_done``, ``bist_fail``, ``scan_in``/``scan_out`` 8 to 19
+     - Metal4, 0.96 um
+
+The slices block every signal layer, so the top's link and serializer pins
+lie in the band of the hub and its channels. The ports of the west slices
+(0 and 1) are at the ends of the west group, close to their slices' link
+pins, and those of the east slices cross the hub in its middle. The north
+slices are mirrored about the x axis (MX), which keeps the order of their
+pins from west to east.
+
+The record SRAM (256x48) stands in the hub at mid-height, a quarter of a
+slice width from the west end, with its pins facing north. Beside the
+central channel it overflowed global routing at the hub's centre, where the
+shifter, the counters and the register port meet.
+
+Clock
+~~~~~
+
+``core_clk`` enters at the south-west corner. Its trunk runs along the south
+periphery and up the central channel to the hub's centre, and from there to
+the four slice clock pins and the hub's registers. The tree itself is built
+after placement and is not part of this section yet. At placement the
+clocks are ideal, and the SRAM read paths (clock to ``A_DOUT`` of 5.4 to
+5.5 ns, straight into a register) have the least slack of each level; the
+SRAM clocks may be advanced within the slice's skew budget.
+
+Power grid
+~~~~~~~~~~
+
+TopMetal1 straps, 10 um wide, run north to south over the whole die at a
+pitch of 57.12 um, each pitch holding one VSS and one VDD strap 28.56 um
+apart. The pitch divides the 1,599.36 um from one slice column to the next,
+so the straps lie at the same places over all four slices. Inside a slice
+the first strap (VSS) is centred 13.68 um from the west edge, which puts a
+VDD strap down the middle of the central channel and no strap across a
+slice edge. Each slice has 28 VSS and 27 VDD straps over its full height,
+and these are its supply pins; its abstract has no other TopMetal1. The top
+draws its own straps exactly over them and through the hub, the channels and
+the periphery.
+
+Below the straps, Metal1 rails along the cell rows are tied to every strap
+of their net by via stacks, four cuts wide so that the Metal2 and Metal4
+tracks under the straps stay open. Over each SRAM, Metal5 stripes 3 um wide
+at a 20 um pitch cross the macro's Metal4 supply pins (``VDD!`` and
+``VDDARRAY!`` to VDD, ``VSS!`` to VSS) and rise to the straps.
+
+The north and south periphery each carry two TopMetal1 bars over the die
+width: VDD outside (1 to 11 um from the edge) and VSS inside (13 to 23 um).
+VSS straps end on the inner bar. VDD straps stop 2 um short of it and reach
+the outer bar through a Metal5 bridge under the VSS bar, with a TopVia1
+array (11 x 4 cuts) at each end. The bars are the top's supply pins, and
+the chip's TopMetal2 taps land on them at x = W/6, W/2 and 5W/6 of each
+edge, VDD and VSS side by side. These twelve points are the feed points of
+the sign-off drop analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - feed points (x, y in um, on TopMetal1)
+   * - VDD
+     - (527.28, 6.0), (1,593.84, 6.0), (2,660.40, 6.0),
+       (527.28, 2,522.82), (1,593.84, 2,522.82), (2,660.40, 2,522.82)
+   * - VSS
+     - (539.28, 18.0), (1,605.84, 18.0), (2,672.40, 18.0),
+       (539.28, 2,510.82), (1,605.84, 2,510.82), (2,672.40, 2,510.82)
+
+TopMetal1 has 0.021 ohm a square, so a 10 um strap or bar has 2.1 mohm/um.
+A VDD strap fed from both bars runs 1,250 um to the die's middle (2.6 ohm),
+and a bar runs 533 um from a tap to the point midway between taps
+(1.1 ohm). The kit asks for TopMetal1 at least 1.64 um wide and 1.64 um
+apart (TM1.a, TM1.b) and has no wide-line spacing rule for it; the wide-line
+rule TM2.bR (5 um beside lines over 5 um wide) applies to TopMetal2, which
+the block does not use. The narrowest TopMetal1 gap is 2 um, between the
+bars, and straps and bars cover 35% of the die, inside the global density
+window of 25% to 70% (TM1.c, TM1.d).
+
+The drop is shared as the specification's IR section sets it: at
+power-virus power the top may drop 1.2% (14.4 mV) from the taps through the
+bars and straps to the via stacks, and each slice 0.4% (4.8 mV) from its
+straps down through the stacks, rails and SRAM feeds. The slice's run sees
+its strap pins as ideal, and the top's run sees every strap's resistance, so
+the two figures add.
+
+Scan
+~~~~
+
+Every flop is swapped for its scan twin right after the floorplan
+(``sg13g2_dfrbp*`` to ``sg13g2_sdfrbp*``, ``SCE`` on ``scan_en``), before the
+power grid. After a first global placement the flops of each clock are cut
+into bands of equal count, one chain a band, and each band is walked down
+its west half and back up its east half, so that both ends of a chain lie
+near the scan pins. No chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - chains
+     - flops a chain
+   * - slice
+     - ``core_clk``
+     - 0 to 3 (slice *s* on ``scan_in[4s+3:4s]`` of the top)
+     - 1,373
+   * - top
+     - ``core_clk``
+     - 16, 17, 18
+     - 1,290 to 1,291
+   * - top
+     - ``reg_clk``
+     - 19
+     - 119
+
+Checks
+~~~~~~
+
+``scripts/check_floorplan.py`` holds each placed level to the figures above:
+the outline, utilization (62% planned, at most 72% once placed), the die
+area and aspect, channels and periphery, macro orientation and overlap,
+cells outside the core or over a macro, pin sides, routing and supply
+layers, and the scan chains traced through the netlist (count, ends,
+coverage, balance within a clock, synchronizer ends). A faulty slice in
+``tests/cases/floorplan_bad`` must fail on exactly seven items.

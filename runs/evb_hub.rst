@@ -3,10 +3,10 @@ Top hub height and the record SRAM
 
 The top's first placement, with the slices' abstract from a placed slice at
 ``CONTEXTS`` = 32 and the planned hub of 264.6 um, met timing (worst slack
-+0.18 ns) but overflowed in global routing across the hub's centre::
-
-    GRT-9011 Tightest area (1641.6, 1238.4) (1670.4, 1267.2) um: 437% of what
-    detailed routing can fill; 4.8% of the die is above 100%.
++0.18 ns) but overflowed in global routing across the hub's centre. The
+worst spot, at (1642, 1238) um next to the record SRAM, asked for 437% of
+the tracks that detailed routing can fill, and 4.8% of the die was over
+100%.
 
 Cause
 -----

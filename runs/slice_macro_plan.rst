@@ -17,10 +17,9 @@ third, and corridors of 100.8 um at the slice's ends. The two single 256x64
 strips then overlap by only 30 um, one at each end, and enclose a pocket of
 about 750 x 230 um east of the ingress odd macro and under the reassembly
 odd one. The placer filled it with logic, whose wires all left through the
-narrow channel under the reassembly macro::
-
-    GRT-9011 Tightest area (864.0, 547.2) (892.8, 576.0) um: 210% of what
-    detailed routing can fill; 4.1% of the die is above 100%.
+narrow channel under the reassembly macro. The router's worst spot, at
+(864, 547) um where the two strips overlap, asked for 210% of the tracks
+that detailed routing can fill, and 4.1% of the slice was over 100%.
 
 Holding the channels to half density with partial blockages pushed the
 cells out of the channels into the pocket and made it worse (19,740 tracks

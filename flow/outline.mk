@@ -2,7 +2,7 @@
 # slice cells 536776 um2 (24908 cells, 5492 flops as scan flops) from evb_slice.v
 # slice macros 471699 um2, utilization 61.8 %
 # die 8.091 mm2, aspect 1.265
-# hub cells 400258 um2
+# hub cells 401313 um2
 
 export SLICE_CELL_AREA = 536776
 export SLICE_WIDTH = 1569.60
@@ -24,3 +24,6 @@ export EVB_PERIPHERY_NS = 26.46
 export EVB_CHANNEL = 29.76
 export EVB_CHANNEL_NS = 28.35
 export EVB_HUB_HEIGHT = 340.2
+export EVB_BAR_MARGIN = 1.0
+export EVB_BAR_WIDTH = 10.0
+export EVB_BAR_SPACING = 2.0

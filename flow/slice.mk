@@ -38,7 +38,7 @@ plan: $(SLICE_NETLIST)
 	    $(if $(wildcard build/evb/synth/evb_top.v),--top-netlist build/evb/synth/evb_top.v) \
 	    --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --lef $(foreach m,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef) \
-	    -o flow/outline.mk
+	    -o flow/outline.mk --sources build/evb/power_sources.toml
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) constraints/slice_layout.sdc
 	mkdir -p $(SLICE_RESULTS)

@@ -17,9 +17,9 @@ set die_height $::env(EVB_DIE_HEIGHT)
 set periphery $::env(EVB_PERIPHERY_NS)
 
 # bar geometry, in um from the die edge
-set edge_margin 1.0
-set bar_width 10.0
-set bar_spacing 2.0
+set edge_margin $::env(EVB_BAR_MARGIN)
+set bar_width $::env(EVB_BAR_WIDTH)
+set bar_spacing $::env(EVB_BAR_SPACING)
 set outer_bar [list $edge_margin [expr {$edge_margin + $bar_width}]]
 set inner_bar [list [expr {$edge_margin + $bar_width + $bar_spacing}] \
     [expr {$edge_margin + 2 * $bar_width + $bar_spacing}]]
@@ -82,7 +82,8 @@ proc add_via {net via x y} {
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 
-# straps as pdngen drew them, from die edge to die edge
+# straps as pdngen drew them, some in pieces around the record SRAM; each
+# is redrawn whole below
 set straps {}
 foreach net [list $vdd $vss] {
     foreach swire [$net getSWires] {
@@ -91,7 +92,10 @@ foreach net [list $vdd $vss] {
                 continue
             }
             if {[$sbox getDY] > [$sbox getDX]} {
-                lappend straps [list $net [$sbox xMin] [$sbox xMax]]
+                set strap [list $net [$sbox xMin] [$sbox xMax]]
+                if {[lsearch -exact $straps $strap] < 0} {
+                    lappend straps $strap
+                }
                 odb::dbSBox_destroy $sbox
             }
         }

@@ -9,8 +9,9 @@ foreach lib $::env(SYNTH_LIBS) {
     read_liberty $lib
 }
 
-# Cells that the platform bars, and scan flops, which only the scan swap places
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
+# Cells that the platform bars, and scan flops, which only the scan swap places.
+# The scan clock gate stays free, since it is the one gate that may be inferred.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # Wires from the technology LEF, so that no wire-load model is used
 read_lef -tech $::env(SYNTH_TECH_LEF)
@@ -21,6 +22,13 @@ read_lef $::env(SYNTH_LEFS)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Register banks with a load enable get a clock gate in place of their hold
+# multiplexers. The tool ties the gate's SCE low, and layout moves it to
+# scan_en right after the scan swap. The register port's hold registers are
+# left out: their enable is unknown in reset, so behind a gate they would
+# keep their multiplexers as well.
+set_clock_gating -cells sg13g2_slgcp_1 -except {u_reg_port.*}
 
 set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
@@ -35,7 +43,10 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -stages $out/stages
+# The stages and the gating hints share one folder, which the equivalence
+# check needs with clock gates
+synthesize -stages $out/hints
+write_hints $out/hints
 
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt

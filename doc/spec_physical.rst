@@ -248,7 +248,10 @@ Scan
 
 Every flop is swapped for its scan twin right after the floorplan
 (``sg13g2_dfrbp*`` to ``sg13g2_sdfrbp*``, ``SCE`` on ``scan_en``), before the
-power grid. After a first global placement the flops of each clock are cut
+power grid. The same step puts the ``SCE`` of every clock gate
+(``sg13g2_slgcp_1``) on ``scan_en``, so that every gated clock runs during
+shift. This matters for the gates that synthesis infers for register banks
+with a load enable, because synthesis ties their ``SCE`` low. After a first global placement the flops of each clock are cut
 into bands of equal count, one chain a band, and each band is walked down
 its west half and back up its east half, so that both ends of a chain lie
 near the scan pins. No chain ends on a synchronizer's first stage.
@@ -280,6 +283,7 @@ Checks
 the outline, utilization (62% planned, at most 72% once placed), the die
 area and aspect, channels and periphery, macro orientation and overlap,
 cells outside the core or over a macro, pin sides, routing and supply
-layers, and the scan chains traced through the netlist (count, ends,
-coverage, balance within a clock, synchronizer ends). A faulty slice in
+layers, the scan chains traced through the netlist (count, ends,
+coverage, balance within a clock, synchronizer ends), and the ``SCE`` of
+every clock gate, traced through buffers to ``scan_en``. A faulty slice in
 ``tests/cases/floorplan_bad`` must fail on exactly seven items.

@@ -21,6 +21,29 @@ if {[llength $dout_pins]} {
     report_checks -path_delay max -through $dout_pins -group_path_count 6 -digits 3 > $out/sram_read_paths.txt
 }
 
+# Clock gate enables, checked at the gate's clock pin
+set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
+set enables [get_pins -quiet -of_objects $gates -filter "direction == input && name == GATE"]
+set gate_slack {}
+if {[llength $enables]} {
+    report_checks -path_delay max -to $enables -group_path_count 6 -digits 3 > $out/gate_enable_paths.txt
+    set paths [find_timing_paths -to $enables -path_delay max -group_path_count [llength $enables] -endpoint_path_count 1]
+    set gate_slack [lsort -real [lmap path $paths {get_property $path slack}]]
+}
+set report [open $out/worst_gate_enable.txt w]
+if {[llength $gate_slack]} {
+    set failing 0
+    foreach slack $gate_slack {
+        if {$slack < 0} {
+            incr failing
+        }
+    }
+    puts $report [format "worst slack %.3f at %d clock gate enables, %d negative" [lindex $gate_slack 0] [llength $gate_slack] $failing]
+} else {
+    puts $report "no clock gates"
+}
+close $report
+
 # Port hops, one worst path for each group of ports
 set hops [open $out/port_hops.txt w]
 foreach group $::env(PORT_GROUPS) {
@@ -38,6 +61,6 @@ foreach group $::env(PORT_GROUPS) {
 }
 close $hops
 
-foreach file {wns tns worst_slack} {
+foreach file {wns tns worst_slack worst_gate_enable} {
     puts "$file: [string trim [read [open $out/$file.txt]]]"
 }

@@ -47,3 +47,46 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 911 "scan swap: $swapped flops replaced by scan flops"
+
+# Clock gates: synthesis ties the test enable of the gates that it infers
+# low, so every gate's SCE is moved to scan_en here, to hold the gated
+# clocks open during shift.
+set released {}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set test_enable [$inst findITerm SCE]
+    set old_net [$test_enable getNet]
+    if {$old_net eq $scan_enable} {
+        continue
+    }
+    if {$old_net ne "NULL"} {
+        $test_enable disconnect
+        lappend released $old_net
+    }
+    $test_enable connect $scan_enable
+    incr moved
+}
+
+# Tie cells that drive nothing any more
+foreach net [lsort -unique $released] {
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach tie $ties {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+utl::info FLW 912 "scan swap: $moved clock gates moved to scan_en"

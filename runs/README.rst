@@ -121,3 +121,36 @@ column by its title.
      - 0.442
      - 24,333
      - Placement of both levels at CONTEXTS = 8
+   * - synthesis, inferred clock gates
+     - slice
+     - synthesis
+     - -0.84
+     - -14.2
+     - not timed
+     - 
+     - 
+     - 0.421 (0.500)
+     - 18,510
+     - Clock gates inferred in synthesis
+   * - placement, inferred clock gates, ``CONTEXTS`` = 8 outline
+     - slice
+     - global route
+     - 0.00
+     - 0.00
+     - not timed
+     - 438
+     - 
+     - 0.548
+     - 24,059
+     - Clock gates inferred in synthesis
+   * - placement, inferred clock gates, ``CONTEXTS`` = 8 outline
+     - top
+     - global route
+     - -0.18
+     - -0.33
+     - not timed
+     - 6,143
+     - 
+     - 0.433
+     - 23,999
+     - Clock gates inferred in synthesis

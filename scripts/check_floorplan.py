@@ -18,6 +18,7 @@ SUPPLY_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 PLAIN_FLOP = re.compile(r"sg13g2_df\w+$")
+CLOCK_GATE = "sg13g2_slgcp_1"
 
 # DEF orientations of the slice's strips and the top's blocks
 SLICE_MACROS = [
@@ -243,25 +244,24 @@ def check_pins_by_rule(check, design, rules):
                    f"{len(names)} pins, {len(wrong)} misplaced" + (f" ({wrong[0]})" if wrong else ""))
 
 
-def trace_chains(design):
-    """Scan chains as lists of flops, keyed by the scan_in index that starts them."""
+def net_drivers(design):
+    """Driver of each net, and the net on each pin."""
     driver = {}
-    loads = collections.defaultdict(list)
+    net_of = {}
     for net, terms in design.nets.items():
         for inst, pin in terms:
+            net_of[(inst, pin)] = net
             if inst == "PIN":
                 if design.pins.get(pin, {}).get("direction") == "INPUT":
                     driver[net] = ("PIN", pin)
-                else:
-                    loads[net].append(("PIN", pin))
             elif pin in ("Q", "Q_N", "X", "Y"):
                 driver[net] = (inst, pin)
-            else:
-                loads[net].append((inst, pin))
-    net_of = {}
-    for net, terms in design.nets.items():
-        for term in terms:
-            net_of[term] = net
+    return driver, net_of
+
+
+def trace_chains(design):
+    """Scan chains as lists of flops, keyed by the scan_in index that starts them."""
+    driver, net_of = net_drivers(design)
 
     def source(net):
         for _ in range(64):
@@ -306,6 +306,29 @@ def trace_chains(design):
     return flops, chains, ends
 
 
+def check_gate_enables(check, design):
+    """Every clock gate's test enable must come from scan_en, through buffers only."""
+    driver, net_of = net_drivers(design)
+    gates = [n for n, c in design.components.items() if c[0] == CLOCK_GATE]
+    wrong = []
+    for gate in gates:
+        net = net_of.get((gate, "SCE"))
+        inverted = False
+        for _ in range(64):
+            inst, pin = driver.get(net, (None, None))
+            if inst is None or inst == "PIN":
+                break
+            master = design.components.get(inst, ("",))[0]
+            if not PASS_THROUGH.match(master) or (inst, "A") not in net_of:
+                break
+            inverted ^= master.startswith("sg13g2_inv")
+            net = net_of[(inst, "A")]
+        if net is None or (inst, pin) != ("PIN", "scan_en") or inverted:
+            wrong.append(gate)
+    check.item("scan_gate_enables", not wrong,
+               f"{len(gates)} clock gates, {len(wrong)} with SCE off scan_en" + (f" ({wrong[0]})" if wrong else ""))
+
+
 def scan_plan(config):
     """Chains of each clock from SCAN_PLAN, such as 'core_clk {16 17 18} reg_clk {19}'."""
     return {clock: [int(i) for i in chains.split()]
@@ -327,6 +350,7 @@ def check_scan(check, design, plan):
     twice = [f for f, count in on_chain.items() if count > 1]
     check.item("scan_coverage", missed == 0 and not twice,
                f"{len(flops)} scan flops, {missed} on no chain, {len(twice)} on two")
+    check_gate_enables(check, design)
     sync_ends = [i for i, chain in chains.items() if "sync_stage1" in chain[-1]]
     check.item("scan_sync_end", not sync_ends, f"{len(sync_ends)} chains end on a synchronizer's first stage")
     for clock, indices in plan.items():

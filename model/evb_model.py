@@ -207,6 +207,8 @@ class EventBuilder:
         self.tx = [[] for _ in range(PORTS)]
         self.opened = 0
         self.pending_ecc = None
+        self.ingress_words = [[0] * PORTS for _ in range(PORTS)]
+        self.staged = [[None] * PORTS for _ in range(PORTS)]
 
     # trigger side
     def accept(self, event, bcid, trigger_type):
@@ -246,8 +248,20 @@ class EventBuilder:
             word[0] |= FLAG_ECC_ERROR
 
     def store(self, source, destination, word):
+        """The ingress buffer writes a queue in pairs of words. A word in the
+        even place waits for the odd one unless it ends its fragment, so it
+        cannot travel on before its partner arrives."""
         word = list(word)
         self._ecc(source, destination, word, "ingress")
+        position = self.ingress_words[source][destination]
+        self.ingress_words[source][destination] += 1
+        waiting = self.staged[source][destination]
+        if waiting is not None:
+            self.staged[source][destination] = None
+            self.arrive(source, destination, waiting)
+        elif position % 2 == 0 and not word[0] & FLAG_LAST:
+            self.staged[source][destination] = word
+            return
         self.arrive(source, destination, word)
 
     # destination side
@@ -364,6 +378,7 @@ OP_CONTEXTS = 0x0A
 OP_GENERATOR = 0x0B
 OP_EXPECT_ACCEPTS = 0x0C
 OP_CORE_RESET = 0x0D
+OP_EXPECT_LIVE = 0x0E
 
 FRAGMENT_BAD_CRC = 1 << 0
 FRAGMENT_VIRUS = 1 << 1
@@ -461,6 +476,8 @@ class Case:
                     continue
                 self.op(OP_EXPECT_COUNTER, (s << 8) | k, self.model.counters[s][name], 0)
         self.op(OP_EXPECT_ACCEPTS, 0, self.model.trg_accepts, 0)
+        for d in range(PORTS):
+            self.op(OP_EXPECT_LIVE, d, len(self.model.rings[d]), 0)
         self.op(OP_CHECK_COUNTERS)
 
     def files(self):
@@ -593,45 +610,67 @@ def case_wrap(contexts):
 
 
 def case_errors(contexts):
-    """ECC through INJECT, CRC errors, framing, a lost accept and an overwritten trigger record."""
+    """ECC through INJECT, CRC errors, framing, repeats, a lost accept and an overwritten trigger record."""
     case = Case("errors", contexts)
 
     # ECC first, while every queue starts on an even word: the paused
     # fragment has its header pair written, so the armed row is the next
-    # pair of payload words
+    # pair of payload words. Every slice and both buffers.
     case.core_reset()
-    ecc_plan = [("ingress", "single", 0), ("ingress", "double", 1),
-                ("reassembly", "single", 2), ("reassembly", "double", 3)]
-    for number, (stage, kind, source) in enumerate(ecc_plan):
-        e = 0x0D0000 + 4 * number + (number + 1) % 4
+    number = 0
+    for target in range(PORTS):
+        for stage in ("ingress", "reassembly"):
+            for kind in ("single", "double"):
+                other = (target + 1 + number) % PORTS
+                source, destination = (target, other) if stage == "ingress" else (other, target)
+                e = 0x0D0000 + 4 * number + destination
+                number += 1
+                case.accept(e)
+                case.wait(40)
+                for s in range(PORTS):
+                    if s != source:
+                        case.fragment(s, e, 31)
+                case.wait(600)
+                words = case.fragment(source, e, 31, pause_after=1)
+                case.wait(600)
+                inject = (1 if kind == "single" else 2) | (4 if stage == "reassembly" else 0) | (target << 4)
+                case.reg_write(REG_INJECT, inject)
+                case.wait(40)
+                case.model.corrupt_next_word(stage, kind)
+                case.resume(source, words[2:])
+                case.wait_tx()
+    case.check_counters()
+
+    # a double error on a fragment header in reassembly, at every destination
+    for destination in range(PORTS):
+        e = 0x0D0100 + 4 * destination + destination
+        late = (destination + 2) % PORTS
         case.accept(e)
         case.wait(40)
         for s in range(PORTS):
-            if s != source:
+            if s != late:
                 case.fragment(s, e, 31)
         case.wait(600)
-        words = case.fragment(source, e, 31, pause_after=1)
-        case.wait(600)
-        target = source if stage == "ingress" else e & 3
-        inject = (1 if kind == "single" else 2) | (4 if stage == "reassembly" else 0) | (target << 4)
-        case.reg_write(REG_INJECT, inject)
+        case.reg_write(REG_INJECT, 2 | 4 | (destination << 4))
         case.wait(40)
-        case.model.corrupt_next_word(stage, kind)
-        case.resume(source, words[2:])
+        case.model.corrupt_next_word("reassembly", "double")
+        case.fragment(late, e, 31)
         case.wait_tx()
     case.check_counters()
 
-    # the double error lands on a fragment header in reassembly
-    e = 0x0D0101
-    case.accept(e)
-    case.wait(40)
-    for s in range(1, PORTS):
-        case.fragment(s, e, 31)
-    case.wait(600)
-    case.reg_write(REG_INJECT, 2 | 4 | ((e & 3) << 4))
-    case.wait(40)
-    case.model.corrupt_next_word("reassembly", "double")
-    case.fragment(0, e, 31)
+    # a fragment sent twice while its event waits for the others
+    for destination in range(PORTS):
+        e = 0x0D0200 + 4 * destination + destination
+        twice = (destination + 1) % PORTS
+        case.accept(e)
+        case.wait(40)
+        case.fragment(twice, e, 5)
+        case.fragment(twice, e, 5)
+        case.wait(600)
+        for s in range(PORTS):
+            if s != twice:
+                case.fragment(s, e, 5)
+        case.wait_tx()
     case.check_counters()
 
     # CRC errors, with framing words between fragments
@@ -672,43 +711,71 @@ def case_errors(contexts):
 
 
 def case_review(contexts):
-    """Second-review cases S1 (a header error that matches a later live event) and S3 (timeout mid-fragment)."""
+    """Second-review cases S1 and S3 at every destination, with a plain order drop beside them.
+
+    S1: event e's header from one source reads e + 8 while e, e + 4 and
+    e + 8 are live at its destination. S3: one source stops after 22 words
+    of a 60-word fragment until its event has timed out. Contexts that may
+    time out together are opened 300 cycles apart from those that must not,
+    so that no complete event reaches its timeout while it waits.
+    """
     case = Case("review_cases", contexts)
     case.reg_write(REG_TIMEOUT, minimum_timeout(contexts))
     base = 0x340000
+    first = [base + 0x10 * d + d for d in range(PORTS)]
+    s1_flipped = [(d + 2) % PORTS for d in range(PORTS)]
+    order_source = [(d + 1) % PORTS for d in range(PORTS)]
+    cut_source = [(d + 3) % PORTS for d in range(PORTS)]
+    order_first = [base + 0x200 + d for d in range(PORTS)]
+    order_second = [base + 0x300 + d for d in range(PORTS)]
+    cut_events = [base + 0x100 + d for d in range(PORTS)]
 
-    # S1: events 5, 9 and 13 at destination 1; 13 opens later, so that it
-    # is complete and still young when 5 and 9 time out
-    early = [base + i for i in range(5, 13)]
-    for e in early:
-        case.accept(e)
+    for d in range(PORTS):
+        case.accept(first[d])
+        case.accept(first[d] + 4)
     case.wait(300)
-    case.accept(base + 13)
-
-    # S3: one event at destination 2, whose source 3 stops after 22 words
-    cut_event = base + 0x102
-    case.accept(cut_event)
+    for d in range(PORTS):
+        case.accept(first[d] + 8)
+        case.accept(order_first[d])
+    case.wait(300)
+    for d in range(PORTS):
+        case.accept(order_second[d])
+        case.accept(cut_events[d])
     case.wait(40)
 
-    for e in early + [base + 13]:
+    for d in range(PORTS):
+        for e in (first[d], first[d] + 4, first[d] + 8):
+            for s in range(PORTS):
+                flip = 0x8 if (e == first[d] and s == s1_flipped[d]) else 0
+                case.fragment(s, e, 10, header_xor=flip)
+    for d in range(PORTS):
+        late = order_source[d]
+        case.fragment(late, order_second[d], 6)
+        case.fragment(late, order_first[d], 6)
         for s in range(PORTS):
-            flip = 0x8 if (e == base + 5 and s == 2) else 0
-            case.fragment(s, e, 10, header_xor=flip)
-    for s in range(3):
-        case.fragment(s, cut_event, 60)
-    cut_words = case.fragment(3, cut_event, 60, pause_after=21)
-    case.model.timeout(1)
-    case.model.timeout(1)
-    case.model.timeout(2)
+            if s != late:
+                case.fragment(s, order_first[d], 6)
+                case.fragment(s, order_second[d], 6)
+    cut_words = []
+    for d in range(PORTS):
+        for s in range(PORTS):
+            if s != cut_source[d]:
+                case.fragment(s, cut_events[d], 60)
+    for d in range(PORTS):
+        cut_words.append(case.fragment(cut_source[d], cut_events[d], 60, pause_after=21))
+    case.model.timeout_all()
     case.wait_tx()
 
-    # the rest of the cut fragment is dropped, the next event is intact
-    case.resume(3, cut_words[22:])
-    next_event = base + 0x106
-    case.accept(next_event)
+    # the rest of each cut fragment is dropped, the next events are intact
+    for d in range(PORTS):
+        case.resume(cut_source[d], cut_words[d][22:])
+    following = [base + 0x400 + d for d in range(PORTS)]
+    for e in following:
+        case.accept(e)
     case.wait(40)
-    for s in range(PORTS):
-        case.fragment(s, next_event, 20)
+    for e in following:
+        for s in range(PORTS):
+            case.fragment(s, e, 20)
     case.check_counters()
     return case
 

@@ -116,16 +116,28 @@ def test_timeout_in_a_fragment_cuts_it_and_drops_the_rest_once():
     for s in range(3):
         builder.send(m.Fragment(s, 0x2, 10))
     words = m.Fragment(3, 0x2, 10).link_words()
-    builder.link(3, words[:5])
+    builder.link(3, words[:6])
     builder.timeout(2)
-    builder.link(3, words[5:])
+    builder.link(3, words[6:])
     (event,) = split_events(builder.tx[2])
     last = event[-2]
     assert last[0] & m.FLAG_CUT and last[0] & m.FLAG_LAST
-    assert len(event) == 1 + 3 * 11 + 5 + 1
+    assert len(event) == 1 + 3 * 11 + 6 + 1
     assert (event[0][1] >> 52) & 0xF == 0b1000
     assert builder.counters[2]["DROP_CLOSED"] == 1
     assert builder.counters[2]["TIMEOUTS"] == 1
+
+
+def test_a_word_waits_in_the_ingress_for_its_partner():
+    builder = m.EventBuilder(CONTEXTS)
+    builder.accept(0x2, 0, 0)
+    for s in range(3):
+        builder.send(m.Fragment(s, 0x2, 10))
+    words = m.Fragment(3, 0x2, 10).link_words()
+    builder.link(3, words[:5])
+    builder.timeout(2)
+    (event,) = split_events(builder.tx[2])
+    assert len(event) == 1 + 3 * 11 + 4 + 1
 
 
 def test_unmatched_repeat_and_lost_accept():

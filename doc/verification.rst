@@ -35,10 +35,13 @@ destination. The expected words come from one of two places:
   case starts with a few sample words from the model that the bench compares
   with its own generator.
 
-Counters are read over the register port after traffic has drained and
-compared with the model's values, or with the bench's own count for
-generated traffic. ``TX_STALL`` and ``RX_STALL`` are compared with the stall
-cycles that the bench saw at the pins.
+Counters are read over the register port after the links and the tx ports
+have gone quiet, and compared with the model's values, or with the bench's own
+count for generated traffic. ``TX_STALL`` and ``RX_STALL`` are compared with
+the stall cycles that the bench saw at the pins. The same check reads the live
+count of every ``CTX_STATUS`` register and the ``trg_busy`` bit of
+``STATUS``, and compares ``trg_busy`` at the pin with the value that those
+live counts imply.
 
 Monitors run through every run:
 
@@ -55,6 +58,8 @@ Monitors run through every run:
      - a link word offered at the fifth edge after a core reset is taken
    * - read data
      - ``reg_rdata`` is zero whenever ``reg_ack`` is low
+   * - acknowledge
+     - ``reg_ack`` rises only while ``reg_req`` is high
    * - watchdog
      - a run that passes 400,000 core cycles, a drain or a wait that does not finish, or a register transfer without acknowledge ends with ``BENCH FAIL``
 
@@ -79,15 +84,15 @@ the finding of the design review (Europa-EVB design review) and the row of
      - checks
      - covers
    * - ``sustained``
-     - all four links at full rate, 31-word payloads, accepts 24 events ahead and held off by ``trg_busy``
+     - all four links at full rate, 31-word payloads, accepts 24 events ahead and held off by ``trg_busy``, minimum timeout
      - payload rate over 2 x 4,096 cycles after a 2,048-cycle warm-up, at least 39,660 Mb/s; prints ``FIGURE payload_mbps``, ``steady_start_ns`` and ``steady_end_ns``
      - finding 6; reassembly write before read
    * - ``virus``
-     - all ports at full rate, payload 0xAAAA..., 0xAAAA..., 0x5555..., 0x5555..., accepts 4 x ``CONTEXTS`` events ahead of the fragments, each one sent as soon as a context is free
+     - all ports at full rate, payload 0xAAAA..., 0xAAAA..., 0x5555..., 0x5555..., accepts 4 x ``CONTEXTS`` events ahead of the fragments, each one sent as soon as a context is free, minimum timeout
      - ``CTX_STATUS`` of every destination over a 4,096-cycle window: most live equal to ``CONTEXTS``, fewest at least ``CONTEXTS`` - 1; prints the window
      - findings 3 and S4; accept meeting the release of a context
    * - ``lag``
-     - link 1 starts ``CONTEXTS`` - 1 fragment times behind the others and falls behind by as much again in mid-run, all links at full rate
+     - link 1 starts ``CONTEXTS`` - 1 fragment times behind the others and falls behind by as much again in mid-run, all links at full rate, minimum timeout
      - every event complete, no timeout, no drop, no lost accept
      - finding 1
    * - ``lengths``
@@ -103,16 +108,16 @@ the finding of the design review (Europa-EVB design review) and the row of
      - only the flipped event loses that source (timed out), ``DROP_UNMATCHED`` and ``CRC_ERRORS`` count each flip, the sources go on normally
      - findings 5 and S1
    * - ``resets``
-     - random inputs before the first reset; both resets together; core reset alone and register reset alone in traffic; both together in traffic; each reset in every core cycle of a register write; requests during and right after each reset; an accept and link words in the first cycle after the ports open
-     - closed ports during reset; the rest of a cut fragment counted in ``FRAMING``; an accept in reset ignored; a cut write done once or not at all, and the next one normal; a request waiting in core reset performed after it
+     - random inputs before the first reset, ending with every port busy; both resets together; core reset alone and register reset alone in traffic; both together in traffic; each reset in every core cycle of a register write; requests during and right after each reset; a core reset with ``test_mode`` high; an accept and link words in the first cycle after the ports open
+     - closed ports during reset; the rest of a cut fragment counted in ``FRAMING``; an accept in reset ignored; a cut write done once or not at all, and the next one normal; a request waiting in core reset performed after it; ports open at the third edge when the synchronizer is bypassed
      - access in the first cycle after each reset
    * - ``errors``
-     - single and double errors through ``INJECT`` in both buffers, a double error on a reassembly header, CRC errors on empty, short and cut fragments, framing words, a full ring at one destination, an accept that reuses a live record index; ``bist_mode`` toggled in traffic
-     - corrected words and ``ECC_CORRECTED`` counting 2 for one row, uncorrectable words flagged with bit 6, ``HEADER_MISMATCH``, ``CTX_LOST``, bit 57, ``STATUS`` unchanged by ``bist_mode``
+     - single and double errors through ``INJECT`` in both buffers of every slice, a double error on a reassembly header and a fragment sent twice at every destination, CRC errors on empty, short and cut fragments, framing words, a full ring at one destination, an accept that reuses a live record index; ``bist_mode`` toggled in traffic
+     - corrected words and ``ECC_CORRECTED`` counting 2 for one row, uncorrectable words flagged with bit 6, ``HEADER_MISMATCH``, ``DROP_REPEAT``, ``CTX_LOST``, bit 57, ``STATUS`` unchanged by ``bist_mode``
      - findings 12 and 13; trigger record write before lookup
    * - ``backpressure``
-     - random ``txP_ready`` on every port, 700-cycle stalls on each in turn, and one stall 800 cycles longer than the minimum timeout while events keep arriving
-     - every event whole, no timeout, ``TX_STALL`` equal to the stalled cycles, ``STATUS`` stall bits
+     - ``tx0`` held while link 0 sends five 63-word fragments for destination 0; then random ``txP_ready`` on every port, 700-cycle stalls on each in turn, and one stall 800 cycles longer than the minimum timeout while events keep arriving
+     - link 0 takes at least 4 x 65 words before it stops (two queues of 128 words); every event whole, no timeout, ``TX_STALL`` equal to the stalled cycles, ``STATUS`` stall bits
      - finding S2
    * - ``registers``
      - every register, 17 unlisted addresses, writes to read-only registers, a counter written while it counts, ``CTX_STATUS`` written with live contexts
@@ -123,8 +128,8 @@ the finding of the design review (Europa-EVB design review) and the row of
      - ``bist_done`` 5,120 to 5,320 cycles after the reset, ``bist_fail`` low, ``STATUS``, ``BIST_RESULT``, nothing taken in BIST, clean traffic after
      - finding 12
    * - ``review_cases``
-     - S1: event 5's header from source 2 reads 13 while events 5, 9 and 13 are live at destination 1; S3: source 3 stops after 22 words of a 60-word fragment until its event has timed out; S5: full rate at 45 words; S2: a stall of ``tx0`` longer than the timeout
-     - S1: 5 and 9 time out without source 2, 13 carries the wrong fragment, one drop for order and one repeat; S3: 22 words with cut on the last, one ``DROP_CLOSED``, the next event intact; S5 and S2 as in ``lengths`` and ``backpressure``
+     - at every destination: S1, event *e*'s header from one source reads *e* + 8 while *e*, *e* + 4 and *e* + 8 are live; a source that sends two events in the wrong order; S3, a source that stops after 22 words of a 60-word fragment until its event has timed out. Then S5, full rate at 45 words, and S2, a stall of ``tx0`` longer than the timeout
+     - S1: *e* and *e* + 4 time out without that source, *e* + 8 carries the wrong fragment, one drop for order and one repeat; the older event of the wrong order times out; S3: the words written before the timeout with cut on the last, one ``DROP_CLOSED``, the next event intact; S5 and S2 as in ``lengths`` and ``backpressure``
      - findings S1, S2, S3 and S5
 
 Runs with timeouts set ``TIMEOUT`` to the specification's minimum,
@@ -156,6 +161,12 @@ following readings, which the RTL must share.
 * ``bist_mode`` may be sampled until the synchronized core reset ends, two
   edges after ``core_rst_n`` rises, so the bench holds it for eight cycles
   after every core reset.
+* The ingress buffer writes each queue in pairs of words, so a word in the
+  even place of its queue waits for the next one unless it ends its fragment.
+  When a link stops in mid-fragment, that word is not written and is lost
+  with the rest of the fragment if the context closes. A word that has
+  reached the destination is counted by the context and is sent, even if it
+  still waits there for its partner.
 
 What is not checked exactly
 ---------------------------
@@ -168,6 +179,10 @@ while it counts every cycle holds the written value plus the cycles after the
 write, within the few cycles that the register port's crossing leaves open,
 and that ``CTX_STATUS`` takes the live count of the write. The timeout row is
 covered only by a fragment that is cut by its timeout.
+
+Memory BIST is checked on good memories only, because the bench cannot place
+a fault in a macro from the pins: it checks the duration, the result bits and
+the closed ports, not that a fault would be found.
 
 Model and case files
 --------------------

@@ -290,10 +290,11 @@ module evb_emitter
     slot_event[send_slot]
   };
 
-  // a fragment closed before its end gets the cut flag on its last word
+  // the last word of a fragment closed before its end is marked as a cut end
   always_comb begin
     loaded_word = fetch_word;
     if (fragment_end & slot_partial[send_slot][load_source]) begin
+      loaded_word[DATA_BITS + FLAG_LAST] = 1'b1;
       loaded_word[DATA_BITS + FLAG_CUT] = 1'b1;
     end
   end

@@ -62,6 +62,8 @@ module evb_reassembly_buffer
   logic [PORTS-1:0][CREDIT_BITS-1:0]          credit;
   logic [PORTS-1:0]                           arrived;
   logic [PORTS-1:0][1:0]                      freed;
+  logic [PORTS-1:0]                           arrived_last;
+  logic [PORTS-1:0][1:0]                      freed_last;
 
   position_t                                  arrival_position;
   logic                                       arrival_last;
@@ -187,7 +189,9 @@ module evb_reassembly_buffer
     end
   end
 
-  // credit: free words of each queue, counting words accepted but not written
+  // Credit counts a word out when it is accepted and back in when its row is
+  // read. Both counts are registered first and applied one cycle later, to keep
+  // the read decision out of the credit adders.
   always_comb begin
     for (int source = 0; source < PORTS; source++) begin
       arrived[source] = word_accepted & (word_source == 2'(source));
@@ -200,10 +204,14 @@ module evb_reassembly_buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      arrived_last <= '0;
+      freed_last <= '0;
       credit <= {PORTS{CREDIT_BITS'(QUEUE_WORDS)}};
     end else begin
+      arrived_last <= arrived;
+      freed_last <= freed;
       for (int source = 0; source < PORTS; source++) begin
-        credit[source] <= credit[source] - CREDIT_BITS'(arrived[source]) + CREDIT_BITS'(freed[source]);
+        credit[source] <= credit[source] - CREDIT_BITS'(arrived_last[source]) + CREDIT_BITS'(freed_last[source]);
       end
     end
   end

@@ -507,6 +507,19 @@ def case_lengths(contexts):
                 case.fragment(s, e, length, bad_crc=bad and s == (e & 3), start_noise=True)
         case.wait_tx()
 
+    # fragments of odd length back to back into one queue, so that a
+    # fragment starts in the odd half of a row
+    for d in range(PORTS):
+        events = [event + 4 * i + d for i in range(4)]
+        for e in events:
+            case.accept(e)
+        case.wait(40)
+        for e in events:
+            for s in range(PORTS):
+                case.fragment(s, e, (e >> 2) % 2 * 2 + (s % 2) * 2)
+        case.wait_tx()
+    event += 16
+
     # two sources send 4,095 payload words, the others 45
     case.accept(event)
     case.wait(40)
@@ -533,11 +546,27 @@ def case_header_bits(contexts):
     events = [base | even_weight(k + 1) for k in range(24)]
     for e in events:
         case.accept(e)
+
+    # two more events a destination lose one fragment on the way, so that
+    # eight timeouts follow each other through a ring of eight
+    missing = []
+    k = 30
+    while len(missing) < 2 * PORTS:
+        e = base | even_weight(k)
+        k += 1
+        if sum(1 for m in missing if m & 3 == e & 3) < 2:
+            missing.append(e)
+    for e in missing:
+        case.accept(e)
     case.wait(40)
     for bit, e in enumerate(events):
         flipped = bit % 4
         for s in range(PORTS):
             case.fragment(s, e, 5 + bit % 7, header_xor=(1 << bit) if s == flipped else 0)
+    for number, e in enumerate(missing):
+        for s in range(PORTS):
+            if s != number % PORTS:
+                case.fragment(s, e, 3)
     case.model.timeout_all()
     case.wait_tx()
 
@@ -725,7 +754,10 @@ def case_review(contexts):
     first = [base + 0x10 * d + d for d in range(PORTS)]
     s1_flipped = [(d + 2) % PORTS for d in range(PORTS)]
     order_source = [(d + 1) % PORTS for d in range(PORTS)]
-    cut_source = [(d + 3) % PORTS for d in range(PORTS)]
+    # at destinations 0 and 2 the cut source is the one whose fragment was
+    # dropped for order, so its reassembly queue is one word out of step with
+    # its ingress queue and the last word written waits there at the close
+    cut_source = [order_source[d] if d % 2 == 0 else (d + 3) % PORTS for d in range(PORTS)]
     order_first = [base + 0x200 + d for d in range(PORTS)]
     order_second = [base + 0x300 + d for d in range(PORTS)]
     cut_events = [base + 0x100 + d for d in range(PORTS)]

@@ -158,9 +158,9 @@ following readings, which the RTL must share.
 * With a flipped event-number bit that matches a later live event, the
   events between the two at that destination also lose the source (dropped
   for order), not only the event that was matched.
-* ``bist_mode`` may be sampled until the synchronized core reset ends, two
-  edges after ``core_rst_n`` rises, so the bench holds it for eight cycles
-  after every core reset.
+* ``bist_mode`` is sampled while ``core_rst_n`` is low. The bench holds it
+  for eight cycles after every core reset, so that the sample does not depend
+  on the delay of the reset synchronizer.
 * The ingress buffer writes each queue in pairs of words, so a word in the
   even place of its queue waits for the next one unless it ends its fragment.
   When a link stops in mid-fragment, that word is not written and is lost

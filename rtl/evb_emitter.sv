@@ -52,7 +52,7 @@ module evb_emitter
 
   typedef logic [PORTS-1:0][COUNT_BITS-1:0] count_set_t;
 
-  // first source at or after start whose bit is set in mask, and whether one is
+  // first source at or after start with its mask bit set, bit 2 high when none is
   function automatic logic [2:0] first_source(input logic [PORTS-1:0] mask, input logic [1:0] start);
     logic [2:0] found;
     found = 3'b100;

@@ -203,7 +203,8 @@ Slice ports
 ``u_slice3``). All its signal pins lie on the inner edge, the one that faces
 the hub. Every data input goes straight into a register and every output comes
 straight from one, except ``core_clk``, ``core_rst_n``, ``scan_en`` and
-``test_mode``.
+``test_mode``, and ``tx_ready``, which drives the load of the output register
+directly so that a word can leave in every cycle.
 
 .. list-table::
    :header-rows: 1

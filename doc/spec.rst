@@ -213,9 +213,12 @@ number costs only that fragment and, at most, the event that it wrongly
 matched.
 
 The words of an accepted fragment are written to the reassembly queue of
-source *s*, and the context counts them (12 bits for each source) and records
-the arrival of the header, the last word, and the CRC and cut flags of the last
-word.
+source *s*, and the context counts them and records the arrival of the last
+word and its CRC and cut flags. A count of 8 bits for each source is enough,
+since a stored fragment holds at most 97 words. When two live contexts carry
+the same event number, the older one that can take the fragment takes it. A
+dropped fragment is counted under the first cause that applies, in the order
+closed, unmatched, repeated, out of order.
 
 Emission
 ~~~~~~~~
@@ -247,7 +250,9 @@ Events therefore leave each destination in the order in which their accepts
 arrived, never by comparing event numbers, and the 24-bit event number may wrap
 freely.
 
-Timeouts count in ``TIMEOUTS`` and every built event in ``EVENTS``.
+An event that times out but is complete when it is taken leaves as a
+complete event. Bit 56 of its header, and ``TIMEOUTS``, mark only events that
+leave incomplete after their timeout. Every built event counts in ``EVENTS``.
 
 Fragment limits
 ~~~~~~~~~~~~~~~

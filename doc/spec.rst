@@ -228,9 +228,9 @@ fragments have arrived complete, or when the context's age reaches the timeout
 (``TIMEOUT`` x 64 cycles). The age counts from the accept, and stops in every
 slice while any ``tx`` port has ``tx_valid`` high and ``tx_ready`` low
 (``cfg_age_hold``), so that a stalled serializer delays events but never times
-them out. ``TIMEOUT`` must be at least 2 x ``CONTEXTS`` x 192 / 64 (192 for 32
+them out. ``TIMEOUT`` must be at least 2 x ``CONTEXTS`` x 192 / 64 (48 for 8
 contexts), enough to emit a full set of contexts with 45-word fragments twice
-over.
+over, and at most 0xFFF0, because the age is kept modulo 65,536 ticks.
 
 On taking a context, the emitter closes it: from that cycle no fragment header
 matches it, and further words of a fragment of it that is still arriving are

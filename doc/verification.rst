@@ -90,7 +90,7 @@ the finding of the design review (Europa-EVB design review) and the row of
    * - ``virus``
      - all ports at full rate, payload 0xAAAA..., 0xAAAA..., 0x5555..., 0x5555..., accepts 4 x ``CONTEXTS`` events ahead of the fragments, each one sent as soon as a context is free, minimum timeout
      - ``CTX_STATUS`` of every destination over a 4,096-cycle window: most live equal to ``CONTEXTS``, fewest at least ``CONTEXTS`` - 1; prints the window
-     - findings 3 and S4; accept meeting the release of a context
+     - findings 3 and S4
    * - ``lag``
      - link 1 starts ``CONTEXTS`` - 1 fragment times behind the others and falls behind by as much again in mid-run, all links at full rate, minimum timeout
      - every event complete, no timeout, no drop, no lost accept
@@ -112,9 +112,9 @@ the finding of the design review (Europa-EVB design review) and the row of
      - closed ports during reset; the rest of a cut fragment counted in ``FRAMING``; an accept in reset ignored; a cut write done once or not at all, and the next one normal; a request waiting in core reset performed after it; ports open at the third edge when the synchronizer is bypassed
      - access in the first cycle after each reset
    * - ``errors``
-     - single and double errors through ``INJECT`` in both buffers of every slice, a double error on a reassembly header and a fragment sent twice at every destination, CRC errors on empty, short and cut fragments, framing words, a full ring at one destination, an accept that reuses a live record index; ``bist_mode`` toggled in traffic
-     - corrected words and ``ECC_CORRECTED`` counting 2 for one row, uncorrectable words flagged with bit 6, ``HEADER_MISMATCH``, ``DROP_REPEAT``, ``CTX_LOST``, bit 57, ``STATUS`` unchanged by ``bist_mode``
-     - findings 12 and 13; trigger record write before lookup
+     - single and double errors through ``INJECT`` in both buffers of every slice, a double error on a reassembly header and a fragment sent twice at every destination, CRC errors on empty, short and cut fragments, framing words, a full ring at one destination, an accept that reuses a live record index; ``bist_mode`` toggled in traffic; accepts swept cycle by cycle across the release of the head of a full ring
+     - corrected words and ``ECC_CORRECTED`` counting 2 for one row, uncorrectable words flagged with bit 6, ``HEADER_MISMATCH``, ``DROP_REPEAT``, ``CTX_LOST``, bit 57, ``STATUS`` unchanged by ``bist_mode``; accepts lost before the release and taken from it on, and the live count right afterwards
+     - findings 12 and 13; trigger record write before lookup; accept meeting the release of a context
    * - ``backpressure``
      - ``tx0`` held while link 0 sends five 63-word fragments for destination 0; then random ``txP_ready`` on every port, 700-cycle stalls on each in turn, and one stall 800 cycles longer than the minimum timeout while events keep arriving
      - link 0 takes at least 4 x 65 words before it stops (two queues of 128 words); every event whole, no timeout, ``TX_STALL`` equal to the stalled cycles, ``STATUS`` stall bits
@@ -174,7 +174,10 @@ What is not checked exactly
 Three rows of "Requests that meet" need two requests in one named cycle,
 which the pins cannot place: a counter write meeting an increment, a
 ``CTX_STATUS`` write meeting a change of the live count, and a fragment header
-meeting the timeout of its context. The bench checks that a counter written
+meeting the timeout of its context. The accept that meets the release of a
+context is swept over every cycle around the release, so one trial hits it,
+but the bench cannot tell which one; it checks that the outcome changes once,
+from lost to taken, and that the live count is right afterwards. The bench checks that a counter written
 while it counts every cycle holds the written value plus the cycles after the
 write, within the few cycles that the register port's crossing leaves open,
 and that ``CTX_STATUS`` takes the live count of the write. The timeout row is

@@ -570,6 +570,19 @@ def case_header_bits(contexts):
     case.model.timeout_all()
     case.wait_tx()
 
+    # no context times out early: in every entry of every ring, the
+    # fragments come half a timeout after the accept
+    half = minimum_timeout(contexts) * 64 // 2
+    for round_number in range(contexts):
+        events = [0x5B0000 + 4 * round_number + d for d in range(PORTS)]
+        for e in events:
+            case.accept(e)
+        case.wait(half)
+        for e in events:
+            for s in range(PORTS):
+                case.fragment(s, e, 2)
+        case.wait_tx()
+
     # the sources that lost a fragment go on normally
     after = [base | even_weight(k + 60) for k in range(8)]
     for e in after:
@@ -754,10 +767,10 @@ def case_review(contexts):
     first = [base + 0x10 * d + d for d in range(PORTS)]
     s1_flipped = [(d + 2) % PORTS for d in range(PORTS)]
     order_source = [(d + 1) % PORTS for d in range(PORTS)]
-    # at destinations 0 and 2 the cut source is the one whose fragment was
-    # dropped for order, so its reassembly queue is one word out of step with
-    # its ingress queue and the last word written waits there at the close
-    cut_source = [order_source[d] if d % 2 == 0 else (d + 3) % PORTS for d in range(PORTS)]
+    # the cut source is the one whose fragment was dropped for order, so its
+    # reassembly queue is one word out of step with its ingress queue and the
+    # last word written waits there for its partner at the close
+    cut_source = order_source
     order_first = [base + 0x200 + d for d in range(PORTS)]
     order_second = [base + 0x300 + d for d in range(PORTS)]
     cut_events = [base + 0x100 + d for d in range(PORTS)]

@@ -104,8 +104,8 @@ the finding of the design review (Europa-EVB design review) and the row of
      - events in accept order through the wrap; the late and the early fragment dropped as unmatched, the next events intact
      - finding 4; fragment ahead of its accept
    * - ``header_bits``
-     - 24 events, each with one fragment header whose event-number bit 0 to 23 is flipped on the link
-     - only the flipped event loses that source (timed out), ``DROP_UNMATCHED`` and ``CRC_ERRORS`` count each flip, the sources go on normally
+     - 24 events, each with one fragment header whose event-number bit 0 to 23 is flipped on the link, and two more events a destination that lose a fragment, so that a whole ring times out; then one event a destination at a time whose fragments come half a timeout after its accept, through a whole ring
+     - only the flipped event loses that source (timed out), ``DROP_UNMATCHED`` and ``CRC_ERRORS`` count each flip, no context times out early, the sources go on normally
      - findings 5 and S1
    * - ``resets``
      - random inputs before the first reset, ending with every port busy; both resets together; core reset alone and register reset alone in traffic; both together in traffic; each reset in every core cycle of a register write; requests during and right after each reset; a core reset with ``test_mode`` high; an accept and link words in the first cycle after the ports open
@@ -116,8 +116,8 @@ the finding of the design review (Europa-EVB design review) and the row of
      - corrected words and ``ECC_CORRECTED`` counting 2 for one row, uncorrectable words flagged with bit 6, ``HEADER_MISMATCH``, ``DROP_REPEAT``, ``CTX_LOST``, bit 57, ``STATUS`` unchanged by ``bist_mode``; accepts lost before the release and taken from it on, and the live count right afterwards
      - findings 12 and 13; trigger record write before lookup; accept meeting the release of a context
    * - ``backpressure``
-     - ``tx0`` held while link 0 sends five 63-word fragments for destination 0; then random ``txP_ready`` on every port, 700-cycle stalls on each in turn, and one stall 800 cycles longer than the minimum timeout while events keep arriving
-     - link 0 takes at least 4 x 65 words before it stops (two queues of 128 words); every event whole, no timeout, ``TX_STALL`` equal to the stalled cycles, ``STATUS`` stall bits
+     - for each link, the serializer of one destination held while the link sends it five 62-word fragments; then random ``txP_ready`` on every port, 700-cycle stalls on each in turn, and one stall 800 cycles longer than the minimum timeout while events keep arriving
+     - each link takes at least four whole fragments before it stops (two queues of 128 words, filled to 127 on the way); every event whole, no timeout, ``TX_STALL`` equal to the stalled cycles, ``STATUS`` stall bits
      - finding S2
    * - ``registers``
      - every register, 17 unlisted addresses, writes to read-only registers, a counter written while it counts, ``CTX_STATUS`` written with live contexts
@@ -129,7 +129,7 @@ the finding of the design review (Europa-EVB design review) and the row of
      - finding 12
    * - ``review_cases``
      - at every destination: S1, event *e*'s header from one source reads *e* + 8 while *e*, *e* + 4 and *e* + 8 are live; a source that sends two events in the wrong order; S3, a source that stops after 22 words of a 60-word fragment until its event has timed out. Then S5, full rate at 45 words, and S2, a stall of ``tx0`` longer than the timeout
-     - S1: *e* and *e* + 4 time out without that source, *e* + 8 carries the wrong fragment, one drop for order and one repeat; the older event of the wrong order times out; S3: the words written before the timeout with cut on the last, one ``DROP_CLOSED``, the next event intact; S5 and S2 as in ``lengths`` and ``backpressure``
+     - S1: *e* and *e* + 4 time out without that source, *e* + 8 carries the wrong fragment, one drop for order and one repeat; the older event of the wrong order times out; S3: the words written before the timeout with cut on the last, including one that waits for its partner in the reassembly buffer, one ``DROP_CLOSED``, the next event intact; S5 and S2 as in ``lengths`` and ``backpressure``
      - findings S1, S2, S3 and S5
 
 Runs with timeouts set ``TIMEOUT`` to the specification's minimum,
@@ -185,7 +185,10 @@ covered only by a fragment that is cut by its timeout.
 
 Memory BIST is checked on good memories only, because the bench cannot place
 a fault in a macro from the pins: it checks the duration, the result bits and
-the closed ports, not that a fault would be found.
+the closed ports, not that a fault would be found. Some of the design cannot
+be seen at the pins at all: the source and slot fields of a slot header,
+which no destination reads, and the exact cycle in which a counter or a
+synchronizer stage changes.
 
 Model and case files
 --------------------

@@ -108,32 +108,37 @@ class Design:
 
 
 class Checker:
-    def __init__(self, level, pending):
+    """Items print as floorplan.LEVEL.ITEM; a failure is listed by the row check_floorplan.LEVEL.ITEM."""
+
+    def __init__(self, level, pending, pending_path):
         self.level = level
         self.pending = pending
+        self.pending_path = pending_path
         self.failed = []
-        self.waived = []
+        self.listed = []
 
     def item(self, key, ok, detail):
         key = f"floorplan.{self.level}.{key}"
+        row = f"check_{key}"
         if ok:
             print(f"pass  {key}: {detail}")
-        elif key in self.pending:
-            print(f"open  {key}: {detail} (pending: {self.pending[key]})")
-            self.waived.append(key)
+        elif row in self.pending:
+            print(f"FAIL  {key}: {detail} (listed in {self.pending_path} as {row}: {self.pending[row]})")
+            self.listed.append(row)
         else:
             print(f"FAIL  {key}: {detail}")
             self.failed.append(key)
 
 
 def read_pending(path):
+    """The project's own rows of the pending list: a key without a colon, then the figure and cause."""
     rows = {}
     try:
         for line in open(path):
             line = line.strip()
             if line and not line.startswith("#"):
                 key, _, reason = line.partition(" ")
-                if ":" not in key:
+                if ":" not in key and key.startswith("check_floorplan."):
                     rows[key] = reason.strip()
     except FileNotFoundError:
         pass
@@ -457,7 +462,7 @@ def main():
     config = read_make_vars([args.config])
     sizes = read_lef_sizes(args.lef)
     design = Design(args.def_file)
-    check = Checker(args.level, read_pending(args.pending))
+    check = Checker(args.level, read_pending(args.pending), args.pending)
 
     check.item("placed", design.unplaced == 0 and design.components,
                f"{len(design.components)} placed components, {design.unplaced} unplaced")
@@ -466,10 +471,10 @@ def main():
     else:
         check_top(args, check, design, settings, config, sizes)
 
-    stale = [k for k in check.pending if k.startswith(f"floorplan.{args.level}.") and k not in check.waived]
-    for key in stale:
-        print(f"FAIL  {key}: listed as pending but passes; remove the row")
-    print(f"{len(check.failed) + len(stale)} failed, {len(check.waived)} pending")
+    stale = [k for k in check.pending if k.startswith(f"check_floorplan.{args.level}.") and k not in check.listed]
+    for row in stale:
+        print(f"FAIL  {row}: listed in {args.pending} but passes; remove the row")
+    print(f"{len(check.failed) + len(stale)} failed, {len(check.listed)} failed as listed in {args.pending}")
     sys.exit(1 if check.failed or stale else 0)
 
 

@@ -17,9 +17,9 @@ A slice is sized for 62% utilization. Its synthesized cells, with every flop
 counted as its scan twin, and its six SRAMs fill 62% of the outline. The
 width is then chosen so that the die comes out at 1.3:1, rounded so that one
 slice plus the central channel is a whole number of TopMetal1 strap pitches
-(see below), and the height follows in whole rows. With ``CONTEXTS`` = 8 a
-slice has 24,908 cells of 0.537 mm2 and macros of 0.472 mm2, so it needs
-1.627 mm2.
+(see below), and the height follows in whole rows. With ``CONTEXTS`` = 8
+and clock gates in place of the hold multiplexers, a slice has 18,542 cells
+of 0.501 mm2 and macros of 0.472 mm2, so it needs 1.569 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ slice has 24,908 cells of 0.537 mm2 and macros of 0.472 mm2, so it needs
      - size (um)
      - how it is found
    * - slice
-     - 1,569.60 x 1,039.50
+     - 1,569.60 x 1,001.70
      - 28 strap pitches less the central channel, then the area at 62%
    * - hub
      - 3,168.96 x 340.20
@@ -46,13 +46,16 @@ slice has 24,908 cells of 0.537 mm2 and macros of 0.472 mm2, so it needs
      - 26.46
      - at least 25, holds the supply bars, in whole rows
    * - die
-     - 3,199.68 x 2,528.82 (8.09 mm2, 1.27:1)
+     - 3,199.68 x 2,453.22 (7.85 mm2, 1.30:1)
      - 2 slices + channel + periphery in each direction
 
-The die is over the specification's 7 mm2. Even at the smallest
-``CONTEXTS`` the slice's cells take 0.537 mm2, against the 0.39 mm2 that the
-planned 1,455 x 955 um slice leaves at 62%. A 7 mm2 die at 1.3:1 holds
-slices of about 1,478 x 935 um, that is 73% utilization with today's cells.
+The die is over the specification's 7 mm2, and ``signoff/pending`` lists
+it. Even at the smallest ``CONTEXTS`` the slice's cells take 0.501 mm2,
+against the 0.39 mm2 that the planned 1,455 x 955 um slice leaves at 62%,
+and the hub needs 340.2 um where 264.6 um were planned: at 264.6 and
+302.4 um global routing overflowed by 26,670 and 15,346 tracks, against
+3,365 at 340.2 um. A 7 mm2 die at 1.3:1 with this hub holds slices of about
+1,478 x 935 um, that is 70% utilization with today's cells.
 
 Slice macro plan
 ~~~~~~~~~~~~~~~~
@@ -169,10 +172,16 @@ pins, and those of the east slices cross the hub in its middle. The north
 slices are mirrored about the x axis (MX), which keeps the order of their
 pins from west to east.
 
-The record SRAM (256x48) stands in the hub at mid-height, a quarter of a
-slice width from the west end, with its pins facing north. Beside the
-central channel it overflowed global routing at the hub's centre, where the
-shifter, the counters and the register port meet.
+The record SRAM (256x48) stands in the hub at mid-height with its pins
+facing north, at the hub's west end, 10 um past the east end of the west
+slices' link pins (x = 190.08 um). There it covers the least of the west
+slices' middle pins (x = 437 to 1,161 um), whose shifter, record and
+counter wires have to pass it. Further east, and at the centre, global
+routing overflowed at its ends. The shifter's flops, and the unnamed
+cells that connect only to them, are held in a region across the full hub
+height at the die's centre, sized for 35% density (1,371 to 1,828 um), so
+that the 16 shifter paths of the four slices are equally long; without it
+the placer put the shifter at the hub's east end.
 
 Clock
 ~~~~~
@@ -221,13 +230,13 @@ the sign-off drop analysis.
      - feed points (x, y in um, on TopMetal1)
    * - VDD
      - (527.28, 6.0), (1,593.84, 6.0), (2,660.40, 6.0),
-       (527.28, 2,522.82), (1,593.84, 2,522.82), (2,660.40, 2,522.82)
+       (527.28, 2,447.22), (1,593.84, 2,447.22), (2,660.40, 2,447.22)
    * - VSS
      - (539.28, 18.0), (1,605.84, 18.0), (2,672.40, 18.0),
-       (539.28, 2,510.82), (1,605.84, 2,510.82), (2,672.40, 2,510.82)
+       (539.28, 2,435.22), (1,605.84, 2,435.22), (2,672.40, 2,435.22)
 
 TopMetal1 has 0.021 ohm a square, so a 10 um strap or bar has 2.1 mohm/um.
-A VDD strap fed from both bars runs 1,250 um to the die's middle (2.6 ohm),
+A VDD strap fed from both bars runs 1,215 um to the die's middle (2.6 ohm),
 and a bar runs 533 um from a tap to the point midway between taps
 (1.1 ohm). The kit asks for TopMetal1 at least 1.64 um wide and 1.64 um
 apart (TM1.a, TM1.b) and has no wide-line spacing rule for it; the wide-line
@@ -285,5 +294,9 @@ area and aspect, channels and periphery, macro orientation and overlap,
 cells outside the core or over a macro, pin sides, routing and supply
 layers, the scan chains traced through the netlist (count, ends,
 coverage, balance within a clock, synchronizer ends), and the ``SCE`` of
-every clock gate, traced through buffers to ``scan_en``. A faulty slice in
+every clock gate, traced through buffers to ``scan_en``. Each item prints
+as ``floorplan.LEVEL.ITEM``. A failing item still prints ``FAIL``, but the
+check lets it pass when ``signoff/pending`` has the row
+``check_floorplan.LEVEL.ITEM`` with its figure and cause, and it fails on a
+row whose item passes. A faulty slice in
 ``tests/cases/floorplan_bad`` must fail on exactly seven items.

@@ -154,3 +154,47 @@ column by its title.
      - 0.433
      - 23,999
      - Clock gates inferred in synthesis
+   * - placement, hub 264.6 um, record SRAM at the west end, shifter region
+     - top
+     - global route
+     - -0.08
+     - -0.47
+     - not timed
+     - 26,670
+     - 
+     - 0.440
+     - 24,842
+     - Outline with clock-gated slices, hub height and shifter region
+   * - placement, hub 302.4 um, record SRAM at the west end, shifter region
+     - top
+     - global route
+     - -0.06
+     - -0.46
+     - not timed
+     - 15,346
+     - 
+     - 0.438
+     - 24,516
+     - Outline with clock-gated slices, hub height and shifter region
+   * - placement, slice 1,569.60 x 1,001.70 um, clean build
+     - slice
+     - global route
+     - 0.00
+     - 0.00
+     - not timed
+     - 220
+     - 
+     - 0.543
+     - 23,643
+     - Outline with clock-gated slices, hub height and shifter region
+   * - placement, hub 340.2 um, record SRAM at the west end, shifter region, clean build
+     - top
+     - global route
+     - -0.02
+     - -0.04
+     - not timed
+     - 3,232
+     - 
+     - 0.433
+     - 24,043
+     - Outline with clock-gated slices, hub height and shifter region

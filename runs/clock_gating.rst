@@ -35,7 +35,8 @@ gating hints to ``build/LEVEL/synth/hints``, which the equivalence check
 needs once gates are inferred.
 
 Both builds read the RTL of commit 737ce7b, with the slice's top module as
-it stood uncommitted in the work tree.
+it stood uncommitted in the work tree (committed unchanged since, as
+20f1eff).
 
 .. list-table::
    :header-rows: 1

@@ -46,7 +46,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/evb/bars.tcl
 export SCAN_PLAN = core_clk {16 17 18} reg_clk {19}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# Placement
+# Placement, with the shifter in a region at the hub's centre
+export EVB_SHIFTER_DENSITY = 0.35
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

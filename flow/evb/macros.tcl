@@ -4,10 +4,10 @@
 # are placed as drawn (R0), the north ones mirrored about the x axis (MX),
 # so that every slice's pin edge faces the hub. The record SRAM sits at the
 # hub's mid-height with its pins facing north, so that routes pass both
-# above and below it. It stands a quarter of a slice width in from the west
-# end, not beside the central channel: there it closed off the hub's centre,
-# where the shifter, the counters and the register port meet, and global
-# routing overflowed.
+# above and below it, at the hub's west end just past the west slices' link
+# pins. There it covers the least of the west slices' middle pins, whose
+# shifter, record and counter wires have to pass it; further east, and at
+# the centre, global routing overflowed at its ends.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,10 +50,19 @@ foreach {name x y orientation} $placement {
 }
 
 set record [find_instance RM_IHPSG13_1P_256x48_c2_bm_bist {trigger_record}]
-set record_width [expr {[[$record getMaster] getWidth] / double($dbu)}]
-set record_x [expr {floor(($west + $slice_width / 4.0) / 0.48) * 0.48}]
+
+# east end of u_slice0's link pins, then a gap for their turn into the hub
+set link_end 0
+foreach iterm [[find_instance evb_slice {^u_slice0$}] getITerms] {
+    if {[string match rx_* [[$iterm getMTerm] getName]]} {
+        set link_end [expr {max($link_end, [[$iterm getBBox] xMax])}]
+    }
+}
+set record_x [expr {ceil(($link_end / double($dbu) + 10.0) / 0.48) * 0.48}]
 set record_height [expr {[[$record getMaster] getHeight] / double($dbu)}]
 set record_y [expr {$hub_bottom + round(($::env(EVB_HUB_HEIGHT) - $record_height) / 2.0 / 3.78) * 3.78}]
 place_macro -macro_name [$record getName] -location [list $record_x $record_y] -orientation MX -exact
 $record setPlacementStatus LOCKED
 puts [format "macro %-50s %8.2f %8.2f MX" [$record getName] $record_x $record_y]
+
+source [file join [file dirname [info script]] regions.tcl]

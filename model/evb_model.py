@@ -276,14 +276,16 @@ class EventBuilder:
             if not matches:
                 counters["DROP_UNMATCHED"] += 1
                 return
-            context = matches[0]
             last = self.last_accepted[destination][source]
-            if context.words[source] is not None:
-                counters["DROP_REPEAT"] += 1
+            takers = [c for c in matches if c.words[source] is None
+                      and (last is None or last not in ring or c.order > last.order)]
+            if not takers:
+                if any(c.words[source] is not None for c in matches):
+                    counters["DROP_REPEAT"] += 1
+                else:
+                    counters["DROP_ORDER"] += 1
                 return
-            if last is not None and last in ring and context.order < last.order:
-                counters["DROP_ORDER"] += 1
-                return
+            context = takers[0]
             self.last_accepted[destination][source] = context
             self.receiving[destination][source] = context
             context.words[source] = []

@@ -152,6 +152,17 @@ def test_unmatched_repeat_and_lost_accept():
     assert builder.counters[3]["DROP_REPEAT"] == 1
 
 
+def test_the_older_context_that_can_take_a_fragment_takes_it():
+    builder = m.EventBuilder(CONTEXTS)
+    builder.accept(0x9, 0, 0)
+    builder.accept(0x9, 0, 0)
+    builder.send(m.Fragment(0, 0x9, 1))
+    builder.send(m.Fragment(0, 0x9, 1))
+    builder.send(m.Fragment(0, 0x9, 1))
+    assert builder.counters[1]["DROP_REPEAT"] == 1
+    assert [c.words[0] is not None for c in builder.rings[1]] == [True, True]
+
+
 def test_overwritten_record_sets_bit_57():
     builder = m.EventBuilder(CONTEXTS)
     builder.accept(0x0105, 1, 2)

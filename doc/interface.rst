@@ -170,10 +170,13 @@ Trigger side
 ~~~~~~~~~~~~
 
 An accept is one cycle with ``trg_valid`` high. The timing block keeps at
-least 4 cycles between accepts, and sends no new accept later than 8 cycles
-after it sees ``trg_busy`` high. The block takes an accept while ``trg_busy``
-is high if a context is free at its destination, and otherwise counts it in
-``CTX_LOST`` of that destination and loses the event. Accepts are ignored, and
+least 4 cycles between accepts, and in normal operation sends no new accept
+later than 8 cycles after it sees ``trg_busy`` high. The block takes an accept
+while ``trg_busy`` is high if a context is free at its destination, and
+otherwise counts it in ``CTX_LOST`` of that destination and loses the event.
+The power-virus run relies on this: its trigger source ignores ``trg_busy``
+and sends each accept as soon as a context is free, so that every context
+stays live. Accepts are ignored, and
 not counted, during core reset and in BIST.
 
 ``trg_busy`` is high while any destination has ``BUSY_RESERVE`` (2) or fewer

@@ -208,9 +208,10 @@ Otherwise it is dropped before any of its words is written, and counted as
 unmatched (no open context has the number), repeated (the matching context has
 source *s* already) or out of order (the matching context is older than the last
 one accepted from source *s*). Source *s*'s queue therefore holds fragments in
-exactly the order in which their events will be emitted, and a corrupt event
-number costs only that fragment and, at most, the event that it wrongly
-matched.
+exactly the order in which their events will be emitted. A corrupt event
+number that matches a later live event costs that fragment's own event and
+the events between the two at that destination their fragment from this
+source (dropped as out of order), and never blocks the source.
 
 The words of an accepted fragment are written to the reassembly queue of
 source *s*, and the context counts them and records the arrival of the last

@@ -56,10 +56,14 @@ include $(sort $(wildcard flow/*.mk))
 PLACED_DEF_slice ?= build/slice/place/evb_slice.def
 PLACED_DEF_evb ?= build/evb/place/evb_top.def
 
-# Sign-off: the design description and the testbench of one level
+# Sign-off: the design description and the testbench of one level; at the
+# top, where the bench covers all the RTL, coverage and mutants too
+BENCH_CHECKS_slice := lock,design,bench
+BENCH_CHECKS_evb := lock,design,bench,coverage,mutants
+
 .PHONY: bench-slice bench-evb
 bench-slice bench-evb: bench-%:
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench_$*
+	signoff run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS_$*) --out build/signoff_bench_$*
 
 # Sign-off: constraints and taps of one level on its placed design
 .PHONY: early-slice early-evb

@@ -28,7 +28,7 @@ define evb_save
 	    taskset -c 0-$$(($(PNR_THREADS) - 1)) $(PNR_EXE) -exit flow/write_def.tcl >build/evb/$(1)/write_def.log 2>&1
 endef
 
-.PHONY: floorplan-evb place-evb grt-evb picture-evb clean-evb
+.PHONY: floorplan-evb place-evb grt-evb picture-evb readme-picture clean-evb
 
 $(EVB_RESULTS)/1_2_yosys.v: $(EVB_NETLIST) constraints/evb_layout.sdc
 	mkdir -p $(EVB_RESULTS)
@@ -69,6 +69,13 @@ picture-evb:
 	    PICTURE_PNG=$(CURDIR)/build/evb/place/evb_top.png PICTURE_RESOLUTION=3.5 \
 	    PICTURE_HIDE="Layers/Metal1 Layers/Metal5" \
 	    openroad -no_init -exit flow/picture.tcl >build/evb/place/picture.log 2>&1
+
+# The README's picture, smaller, from the same placed top
+readme-picture: picture-evb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(EVB_LEFS)" PICTURE_DEF=build/evb/place/evb_top.def \
+	    PICTURE_PNG=$(CURDIR)/doc/evb_top_placed.png PICTURE_RESOLUTION=6 \
+	    PICTURE_HIDE="Layers/Metal1 Layers/Metal5" \
+	    openroad -no_init -exit flow/picture.tcl >build/evb/place/readme_picture.log 2>&1
 
 clean-evb:
 	rm -rf build/evb/orfs build/evb/floorplan build/evb/place build/evb/grt

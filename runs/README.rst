@@ -198,3 +198,14 @@ column by its title.
      - 0.433
      - 24,043
      - Outline with clock-gated slices, hub height and shifter region
+   * - flat timing, both levels placed, func mode
+     - top with four slices
+     - placement
+     - -0.02
+     - -0.04
+     - -0.30 (fast)
+     - 
+     - 
+     - 
+     - 
+     - Flat timing of the placed levels

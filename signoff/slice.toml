@@ -24,6 +24,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The trigger record's SRAM sits in the top, which the slice's bench runs
+# around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 # Port budgets of the slice, derived from the top's in the specification
 # (Timing, Port slice). Each holds against the mean clock arrival at the
 # slice's own registers.

@@ -19,3 +19,12 @@ define synthesize
 	grep -h 'FLOW-040\|FLOW-042\|PROOF-001' build/$(1)/synth/synth.log
 	cat build/$(1)/synth/area.txt
 endef
+
+# The installed tools that the build needs, checked before CI starts
+REQUIRED_TOOLS := gatesyn laypnr signoff openroad
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(REQUIRED_TOOLS); do \
+	    command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done

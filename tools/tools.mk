@@ -20,6 +20,15 @@ define synthesize
 	cat build/$(1)/synth/area.txt
 endef
 
+# Layout options of the router. Its tree builder bounds skew and register
+# clock slew by options of its own, and CTS_ARGS then replaces the flow's
+# tree settings, so the cluster size of 8 is given again.
+PNR_CTS_ARGS ?= -sink_clustering_size 8 -max_skew 0.1 -max_sink_slew 0.15
+
+# Hooks that hold the router's own repair commands
+PNR_GROUTE_HOOK ?= $(CURDIR)/tools/groute_repair.tcl
+PNR_ECO_SCRIPT ?= tools/eco_repair.tcl
+
 # The installed tools that the build needs, checked before CI starts
 REQUIRED_TOOLS := gatesyn laypnr signoff openroad
 

@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed level, one corner a session
+# Abstract and timing view of a placed or routed level, one corner a session
 
 # Each corner is written in a session of its own: with several corners
 # loaded, the fast view takes the slow clock-to-output and hides hold at
@@ -9,11 +9,21 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(ODB_IN)
 read_sdc $::env(SDC_IN)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
-
 set design [[ord::get_db_block] getName]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# A routed level is timed on its extracted wires and its own clock tree,
+# a placed one on estimates with the clock ideal
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extracted"} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $::env(OUT_DIR)/${design}_$corner.spef
+    read_spef $::env(OUT_DIR)/${design}_$corner.spef
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+    set_clock_latency -source 0 [all_clocks]
+}
+
 write_timing_model -library_name ${design}_$corner $::env(OUT_DIR)/${design}_$corner.lib
 
 # Every TopMetal1 shape of the slice belongs to its supply straps, which are

@@ -85,8 +85,129 @@ abstract-slice: place-slice
 	    taskset -c 0-$$(($(PNR_THREADS) - 1)) $(PNR_EXE) -exit flow/abstract.tcl \
 	    >build/slice/abstract/abstract_$(corner).log 2>&1 &&) true
 
+# Clock tree, routing and the final stage run in a flow variant of their
+# own, each stage from the database that the stage before it saved, so that
+# a new placement never disturbs a route in progress. A stage runs again when
+# its input or its hook changed; after a change of its settings alone, give
+# make -W with the hook.
+SLICE_ROUTED = $(SLICE_WORK)/results/ihp-sg13g2/slice/routed
+SLICE_ROUTED_REPORTS = $(SLICE_WORK)/reports/ihp-sg13g2/slice/routed
+SLICE_ROUTED_LOGS = $(SLICE_WORK)/logs/ihp-sg13g2/slice/routed
+SLICE_ROUTED_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=routed \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) \
+	CTS_ARGS="$(PNR_CTS_ARGS)" POST_GLOBAL_ROUTE_TCL=$(PNR_GROUTE_HOOK)
+SLICE_PIN = taskset -c 0-$$(($(PNR_THREADS) - 1))
+
+# database, constraints and DEF of a routed-variant stage: $(1) folder, $(2) stem
+define slice_keep
+	mkdir -p build/slice/$(1)
+	cp $(SLICE_ROUTED)/$(2).odb build/slice/$(1)/evb_slice.odb
+	cp $(SLICE_ROUTED)/$(2).sdc build/slice/$(1)/evb_slice.sdc
+	ODB_IN=build/slice/$(1)/evb_slice.odb DEF_OUT=build/slice/$(1)/evb_slice.def \
+	    $(SLICE_PIN) $(PNR_EXE) -exit flow/write_def.tcl >build/slice/$(1)/write_def.log 2>&1
+endef
+
+# input of a stage: $(1) saved stage folder, $(2) stem in the variant
+define slice_seed
+	mkdir -p $(SLICE_ROUTED)
+	cp build/slice/$(1)/evb_slice.odb $(SLICE_ROUTED)/$(2).odb
+	cp build/slice/$(1)/evb_slice.sdc $(SLICE_ROUTED)/$(2).sdc
+endef
+
+.PHONY: cts-slice groute-slice route-slice eco-slice final-slice picture-final-slice
+
+build/slice/place/evb_slice.odb:
+	$(MAKE) --no-print-directory place-slice
+
+# Clock tree, then setup and hold repair at both corners
+cts-slice: build/slice/cts/evb_slice.odb
+
+build/slice/cts/evb_slice.odb: build/slice/place/evb_slice.odb flow/cts_repair.tcl flow/stage_timing.tcl
+	mkdir -p $(SLICE_ROUTED)
+	cp build/slice/place/evb_slice.odb $(SLICE_ROUTED)/3_place.odb
+	cp constraints/slice_layout.sdc $(SLICE_ROUTED)/3_place.sdc
+	$(SLICE_PIN) $(SLICE_ROUTED_FLOW) do-cts >build/slice/cts.log 2>&1 || { tail -n 30 build/slice/cts.log; exit 1; }
+	$(call slice_keep,cts,4_cts)
+	cp $(SLICE_ROUTED_REPORTS)/4_cts_timing.txt build/slice/cts/timing.txt
+	head -n 4 build/slice/cts/timing.txt
+
+# Global route, the tree evened out on it, setup and hold repair and antenna
+# diodes; the congestion report and timing are judged before detailed routing
+groute-slice: build/slice/groute/evb_slice.odb
+
+build/slice/groute/evb_slice.odb: build/slice/cts/evb_slice.odb flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
+	$(call slice_seed,cts,4_cts)
+	$(SLICE_PIN) $(SLICE_ROUTED_FLOW) do-5_1_grt >build/slice/groute.log 2>&1 || { tail -n 30 build/slice/groute.log; exit 1; }
+	$(call slice_keep,groute,5_1_grt)
+	cp $(SLICE_ROUTED_REPORTS)/5_1_grt_timing.txt build/slice/groute/timing.txt
+	grep -h -A12 'Final congestion report' build/slice/groute.log | tail -n 13
+	head -n 4 build/slice/groute/timing.txt
+
+# Detailed route and fill
+route-slice: build/slice/route/evb_slice.odb
+
+build/slice/route/evb_slice.odb: build/slice/groute/evb_slice.odb
+	$(call slice_seed,groute,5_1_grt)
+	$(SLICE_PIN) $(SLICE_ROUTED_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    >build/slice/route.log 2>&1 || { tail -n 30 build/slice/route.log; exit 1; }
+	$(call slice_keep,route,5_route)
+	grep -h 'Number of violations\|Total wire length\|Total number of vias' build/slice/route.log | tail -n 3
+
+# ECO on the routed database: repair on extracted wires, SRAM clocks one
+# stage earlier, then fill again
+SLICE_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,256x64 256x32,$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_fast_1p32V_m55C.lib)
+
+eco-slice: build/slice/eco/evb_slice.odb
+
+build/slice/eco/evb_slice.odb: build/slice/route/evb_slice.odb $(PNR_ECO_SCRIPT) flow/sram_clocks.tcl
+	mkdir -p build/slice/eco
+	ODB_IN=build/slice/route/evb_slice.odb SDC_IN=build/slice/route/evb_slice.sdc \
+	    ODB_OUT=build/slice/eco/evb_slice.odb SDC_OUT=build/slice/eco/evb_slice.sdc \
+	    TIMING_OUT=build/slice/eco/timing.txt CORNERS="slow fast" \
+	    SLOW_LIBS="$(SLICE_SLOW_LIBS)" FAST_LIBS="$(SLICE_FAST_LIBS)" FLOW_HOME=$(FLOW_HOME) \
+	    PNR_THREADS=$(PNR_THREADS) FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+	    FLOW_DIR=$(CURDIR)/flow $(SLICE_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/slice/eco.log 2>&1 \
+	    || { tail -n 30 build/slice/eco.log; exit 1; }
+	ODB_IN=build/slice/eco/evb_slice.odb DEF_OUT=build/slice/eco/evb_slice.def \
+	    $(SLICE_PIN) $(PNR_EXE) -exit flow/write_def.tcl >build/slice/eco/write_def.log 2>&1
+	head -n 4 build/slice/eco/timing.txt
+
+# Routed DEF, GDS and netlist where sign-off reads them, then the abstract
+# and one timing view a corner for the top
+SLICE_FINAL_VIEWS = $(foreach corner,slow typ fast,build/slice/final/evb_slice_$(corner).lib)
+
+final-slice: build/slice/final/evb_slice.gds $(SLICE_FINAL_VIEWS)
+
+build/slice/final/evb_slice.gds: build/slice/eco/evb_slice.odb flow/final_timing.tcl
+	$(call slice_seed,eco,5_route)
+	$(SLICE_PIN) $(SLICE_ROUTED_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	    >build/slice/final.log 2>&1 || { tail -n 30 build/slice/final.log; exit 1; }
+	mkdir -p build/slice/final
+	cp $(SLICE_ROUTED)/6_final.odb $(SLICE_ROUTED)/6_final.def $(SLICE_ROUTED)/6_final.v \
+	    $(SLICE_ROUTED)/6_final.sdc build/slice/final/
+	$(foreach ext,odb def v sdc,mv build/slice/final/6_final.$(ext) build/slice/final/evb_slice.$(ext) &&) true
+	cp $(SLICE_ROUTED_REPORTS)/6_final_timing.txt build/slice/final/timing.txt
+	cp $(SLICE_ROUTED)/6_final.gds build/slice/final/evb_slice.gds
+	head -n 4 build/slice/final/timing.txt
+
+build/slice/final/evb_slice_%.lib: build/slice/final/evb_slice.gds flow/abstract.tcl constraints/slice_views.sdc
+	ODB_IN=build/slice/final/evb_slice.odb SDC_IN=constraints/slice_views.sdc PARASITICS=extracted \
+	    OUT_DIR=build/slice/final CORNER=$* FLOW_HOME=$(FLOW_HOME) LIBS="$(SLICE_LIBS_$*)" \
+	    $(SLICE_PIN) $(PNR_EXE) -exit flow/abstract.tcl >build/slice/final/abstract_$*.log 2>&1 \
+	    || { tail -n 30 build/slice/final/abstract_$*.log; exit 1; }
+
+picture-final-slice: build/slice/final/evb_slice.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=build/slice/final/evb_slice.def \
+	    PICTURE_PNG=$(CURDIR)/build/slice/final/evb_slice.png PICTURE_RESOLUTION=3.0 \
+	    PICTURE_HIDE="Layers/TopMetal1" \
+	    openroad -no_init -exit flow/picture.tcl >build/slice/final/picture.log 2>&1
+
 clean-slice:
-	rm -rf build/slice/orfs build/slice/floorplan build/slice/place build/slice/grt build/slice/abstract
+	rm -rf build/slice/orfs build/slice/floorplan build/slice/place build/slice/grt build/slice/abstract \
+	    build/slice/cts build/slice/groute build/slice/route build/slice/eco build/slice/final build/slice/*.log
 
 # Picture of the placed slice, signal layers and macros only
 SLICE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \

@@ -1,6 +1,6 @@
 # Port slice evb_slice, hardened once and placed four times in the top
 
-FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/outline.mk
 
@@ -36,7 +36,7 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/slice/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slice/macros.tcl
-export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/slice/tapcell.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(FLOW_DIR)/slice/pdn.tcl
 
@@ -59,3 +59,25 @@ export IO_PLACER_V = Metal4
 
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree from the core_clk pin, leaf clusters held to Liberty's fanout
+# limit of 8. Setup and hold are repaired in the hook, after the constraints
+# are read again on the built tree. The router's own tree and repair options
+# come from its make include.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/slice_layout.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Antennas are repaired on the global routes by the hook, with a margin
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL ?= $(FLOW_DIR)/groute_repair.tcl
+
+# Plain fill only, since the kit's decap cells break M1.b beside routed Metal1
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Sign-off solves the drop from the real feed points, so the flow's own
+# analysis from every strap is left out
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -208,6 +208,7 @@ class EventBuilder:
         self.opened = 0
         self.pending_ecc = None
         self.ingress_words = [[0] * PORTS for _ in range(PORTS)]
+        self.reassembly_words = [[0] * PORTS for _ in range(PORTS)]
         self.staged = [[None] * PORTS for _ in range(PORTS)]
 
     # trigger side
@@ -299,10 +300,18 @@ class EventBuilder:
             return
         self._ecc(source, destination, word, "reassembly")
         context.words[source].append(word)
+        self.reassembly_words[source][destination] += 1
         if word[0] & FLAG_LAST:
             context.complete[source] = True
             self.receiving[destination][source] = None
         self.drain(destination)
+
+    def out_of_step(self, source, destination):
+        """Whether the queue positions of a source's words differ in parity
+        between the ingress and the reassembly buffer, as they do after a
+        dropped fragment of an odd number of words. A fragment that stops
+        then leaves its last word waiting in the reassembly buffer."""
+        return (self.ingress_words[source][destination] - self.reassembly_words[source][destination]) % 2 == 1
 
     def drain(self, destination):
         ring = self.rings[destination]
@@ -823,6 +832,36 @@ def case_review(contexts):
     for e in following:
         for s in range(PORTS):
             case.fragment(s, e, 20)
+    case.wait_tx()
+
+    # The lone-word flush for every source at every destination, in rounds.
+    # The fragment that stops is the first header that its destination takes
+    # after an event that held every source has left, so nothing but that
+    # header marks the source as receiving when its context closes.
+    for round_number in range(PORTS):
+        whole = [base + 0x500 + 0x10 * round_number + d for d in range(PORTS)]
+        for e in whole:
+            case.accept(e)
+        case.wait(40)
+        for e in whole:
+            for s in range(PORTS):
+                case.fragment(s, e, 4)
+        case.wait_tx()
+
+        stopping = [base + 0x580 + 0x10 * round_number + d for d in range(PORTS)]
+        for e in stopping:
+            case.accept(e)
+        case.wait(40)
+        rests = []
+        for d, e in enumerate(stopping):
+            source = (d + round_number) % PORTS
+            if not case.model.out_of_step(source, d):
+                case.fragment(source, base + 0x5F0 + d, 0)
+            rests.append(case.fragment(source, e, 20, pause_after=9)[10:])
+        case.model.timeout_all()
+        case.wait_tx()
+        for d, rest in enumerate(rests):
+            case.resume((d + round_number) % PORTS, rest)
     case.check_counters()
     return case
 

@@ -209,3 +209,80 @@ column by its title.
      - 
      - 
      - Flat timing of the placed levels
+   * - clock tree, first layout
+     - slice
+     - clock tree
+     - -0.03
+     - -0.04
+     - 0.00
+     -
+     -
+     - 0.574
+     - 25,800
+     - Clock tree of the slice
+   * - global route, first layout, tree evened out on the routes
+     - slice
+     - global route
+     - -0.09
+     - -1.32
+     - 0.00
+     - 0 (145 edges over derated capacity)
+     -
+     - 0.579
+     - 26,498
+     - Clock tree of the slice
+   * - detailed route, first layout, sign-off timing
+     - slice
+     - detailed route
+     - -0.51
+     - -4.70
+     - 0.07
+     -
+     - 0
+     - 0.579
+     - 26,531
+     - Routing of the slice
+   * - ECO, first layout, sign-off timing
+     - slice
+     - ECO
+     - 0.04
+     - 0.00
+     - 0.08
+     -
+     - 0
+     - 0.595
+     - 27,938
+     - Routing of the slice
+   * - clock tree, row over strip 3 cut
+     - slice
+     - clock tree
+     - -0.02
+     - -0.06
+     - 0.00
+     -
+     -
+     - 0.573
+     - 25,549
+     - Clock tree of the slice
+   * - global route, row over strip 3 cut
+     - slice
+     - global route
+     - -0.02
+     - -0.07
+     - 0.00
+     - 0 (303 edges over derated capacity)
+     -
+     - 0.574
+     - 26,099
+     - Routing of the slice
+   * - ECO and GDS, row over strip 3 cut, sign-off timing
+     - slice
+     - GDS
+     - 0.04
+     - 0.00
+     - 0.02
+     -
+     - 0
+     - 0.592
+     - 27,897
+     - Sign-off run of the routed slice

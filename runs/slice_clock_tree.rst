@@ -1,0 +1,149 @@
+Clock tree of the slice
+=======================
+
+The slice's tree starts at the ``core_clk`` pin in the middle of the north
+edge and reaches 5,516 sinks behind 855 clock gates: the 5,504 flops and
+the two clock pins of each of the six SRAMs, which hang on the same tree as
+the registers. Leaf clusters hold at most 8 pins, since Liberty's fanout
+limit of 8 binds the clock too. The tree builder was asked for 0.1 ns of
+skew and at most 0.15 ns of slew at the register clock pins at the slow
+corner. After the tree the constraints are read again, so that the port
+budgets count from the mean clock arrival at the registers, and setup and
+hold are repaired at both corners (hold with 0.1 ns in hand for the SRAM
+inputs), followed by detailed placement. The stage takes 20 s on 8 threads.
+
+The figures below are those of the final layout unless a row says
+otherwise. The first layout differed only in the row over strip 3 (see
+Sign-off run of the routed slice).
+
+Tree on placement estimates
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the tree
+   * - tree cells
+     - 1,371 buffers, 8 levels
+   * - insertion delay, slow corner
+     - 1.23 to 1.39 ns (budget 2.8 ns)
+   * - skew, slow corner, tree alone
+     - 0.166 ns (budget 0.3 ns)
+   * - worst slew at a register clock pin, slow corner
+     - 0.085 ns
+   * - setup, slow corner
+     - WNS -0.023 ns, TNS -0.061 ns, 6 endpoints
+   * - hold, both corners
+     - met, after 949 hold buffers
+
+The setup misses are SRAM reads. In the first layout, for example,
+``u_reassembly.u_store.u_odd`` was clocked at 1.67 ns and its capture
+register ``dout_odd[9]`` at 1.56 ns, so the 5.48 ns read had 0.11 ns less
+than a balanced tree would give it::
+
+    u_reassembly.u_store.u_odd.u_macro/A_CLK        1.671
+    u_reassembly.u_store.u_odd.u_macro/A_DOUT[9]    5.479   7.150
+    u_reassembly.u_store.dout_odd[9]/D                      7.332
+    clock at dout_odd[9]/CLK                        1.558   7.808
+    library setup time                             -0.339   slack -0.031
+
+Tree on the global routes
+-------------------------
+
+The builder prices each clock net as a straight wire. Metal5 is the only
+signal layer over an SRAM and it runs east to west, so no signal crosses a
+strip from north to south. In the first layout a clock net drawn across
+strips 2 and 3, from (665, 461) um in the reassembly channel to a buffer at
+(717, 162) um in the ingress channel, was routed round the strip through the
+east corridor, about 1.5 mm instead of 0.3 mm, with a slew of 0.51 ns at the
+next buffer. On the global routes that tree spread by 0.52 ns, and the SRAM
+reads missed by 0.16 ns.
+
+The tree is now evened out on the global routes before the last timing
+repair of that stage (the router's own command, in its global-route hook;
+see the tools' README). The SRAMs are still clocked about as late as their
+capture registers, so the ECO on the routed slice moves each SRAM's clock
+pins one stage up the tree (see Routing of the slice).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, stage
+     - tree skew, slow (ns)
+     - setup WNS / TNS, slow (ns)
+     - hold, both corners
+   * - first, tree on placement estimates
+     - 0.145
+     - -0.031 / -0.036
+     - met
+   * - first, global routes, tree as built
+     - 0.524
+     - -0.160 / -1.03
+     - met
+   * - first, global routes, tree evened out
+     - 0.265
+     - -0.090 / -1.32
+     - met
+   * - final, tree on placement estimates
+     - 0.166
+     - -0.023 / -0.061
+     - met
+   * - final, global routes, tree as built
+     - 0.324
+     - 
+     - 
+   * - final, global routes, tree evened out
+     - 0.272
+     - -0.023 / -0.067
+     - met
+
+Routed tree
+-----------
+
+On the final layout, extracted and without derates, the rising clock
+reaches the registers and SRAMs as follows. The SRAMs lead the mean register
+by 0.15 to 0.18 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers (ns)
+     - spread (ns)
+     - mean (ns)
+     - SRAM clock pins (ns)
+   * - slow
+     - 1.299 to 1.549
+     - 0.250
+     - 1.410
+     - 1.227 to 1.262
+   * - typical
+     - 0.841 to 0.978
+     - 0.137
+     - 0.901
+     - 0.781 to 0.816
+   * - fast
+     - 0.552 to 0.647
+     - 0.095
+     - 0.602
+     - 0.514 to 0.551
+
+Insertion delay is 1.55 ns at most against the slice's budget of 2.8 ns,
+and the registers' spread of 0.25 ns is inside its 0.3 ns. The slowest edge
+at a register clock pin is 0.069 ns at the typical corner. At the SRAM
+clock pins, which now hang on the upper nets, it is 0.08 to 0.154 ns.
+
+Not met or not checked
+----------------------
+
+The clock pin of ``u_reassembly.u_store.u_check`` has a slew of 0.154 ns at
+the typical corner, just over the 0.15 ns that sign-off holds register clock
+pins to. Its upper net carries 8 loads. Sign-off's clock check passed, so it
+does not count the SRAM pins there, and the SRAM's own slew limit is far
+above it; a buffer of its own for each SRAM on the upper net would bring it
+down. The routing round the strips, which the tree builder does not see,
+costs most of the skew. A tree drawn by region, with a trunk down each
+corridor into the two channels and the logic band fed from the pin, would
+avoid it and has not been tried. Flat insertion delay and skew across both
+levels are left to the top.

@@ -1,0 +1,118 @@
+Sign-off run of the routed slice
+================================
+
+The routed slice was signed off in full with
+``signoff run signoff/slice.toml -j 8 --out build/signoff_slice``, on the
+DEF, GDS and synthesized netlist of ``make final-slice``. A run takes about
+20 minutes on 8 threads, most of it in the mutants and in DRC. Between
+layouts only the slack and electrical checks were run (75 s), as recorded in
+Routing of the slice.
+
+.. image:: slice_routed.png
+   :alt: routed slice, Metal2 to Metal5, TopMetal1 hidden
+
+The picture comes from ``make picture-final-slice``. The six SRAMs lie in
+four strips along the south edge, the pins along the north edge.
+
+First run
+---------
+
+The first full run, on the first layout after its ECO, failed on three
+checks. Timing, LVS, routing, antennas, the grid and the drop passed.
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 1187 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+    FAIL  drc          3 of 4 items passed, 1436 s
+            fail rule/NW.b1: 2 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+              at (995.60, 459.99) in evb_slice, (389.76, 459.99) in evb_slice
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for slice: run once with --record, and commit it
+
+Both DRC markers are bands along the top edge of strip 3, over the whole
+width of each SRAM, from y = 459.2 to 460.8 um. Strip 3 stands flipped (MX)
+with its pins to the north, so the SRAMs' n-well runs along their top edge.
+The first row above it, 2.2 um higher, is flipped too, and puts its cells'
+n-well along its bottom edge. The p-well between the two was about 1.6 um.
+No other strip has a flipped row right above a flipped macro.
+
+The slice's row script (``flow/slice/tapcell.tcl``) now cuts that row over
+each flipped SRAM, 2 um past its ends, after the common row cut. The slice
+was laid out again from the floorplan, which changed the placement and tree
+a little (see Clock tree of the slice). The ECO's hold margin was raised
+from 0.05 to 0.1 ns at the same time, because the new layout missed hold by
+29 ps at an SRAM address pin at the fast corner. The final run was made
+with ``--record``, which wrote the main figures to ``runs/signoff.csv``.
+
+Final run
+---------
+
+::
+
+    PASS  slack        63 of 63 items passed, 223 s
+    PASS  routing      6 of 6 items passed, 240 s
+    PASS  clocks       15 of 15 items passed, 279 s
+    PASS  lvs          11 of 11 items passed, 396 s
+    PASS  ir           2 of 2 items passed, 734 s
+    FAIL  mutants      1 of 2 items passed, 990 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  drc          3 of 3 items passed, 1100 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL slice (not signed off): 27 passed; failed: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - final run
+   * - setup slack, slow corner (ns)
+     - +0.042
+     - +0.035
+   * - hold slack, fast corner (ns)
+     - +0.079
+     - +0.018
+   * - DRC markers outside the SRAMs
+     - 2 (NW.b1)
+     - 0
+   * - clock latency, mean, slow corner (ns)
+     - 
+     - 1.495
+   * - clock skew (ns)
+     - 
+     - 0.243
+   * - port register skew (ns)
+     - 
+     - 0.127
+   * - worst register clock slew (ps)
+     - 
+     - 67
+   * - static drop at virus power
+     - 
+     - 1.64 mV (0.14%, limit 0.4%)
+   * - power (mW)
+     - 99.7
+     - 99.3
+   * - cells placed, area (mm2)
+     - 27,938, 0.595
+     - 27,897, 0.592
+   * - signal wire (m)
+     - 2.47
+     - 2.38
+
+The one failing check is the bench's mutant score, which is listed in
+``signoff/pending`` with its six survivors. The layout passes every check of
+its own.
+
+What was not checked
+--------------------
+
+DRC and LVS see the SRAMs as black boxes, and the density rules were not
+run, since the slice has no metal fill. The drop is the slice's own, from its
+TopMetal1 straps as ideal supplies; the top's share is judged at the top.
+The top's full sign-off was not run, and the top has not yet taken the
+routed slice's abstract and timing views from ``build/slice/final``. Flat
+timing of both levels on the routed slice was not run. The SRAM clock pin
+slews (up to 0.154 ns at the typical corner, see Clock tree of the slice)
+are not judged by the clock check.

@@ -116,20 +116,20 @@ the finding of the design review (Europa-EVB design review) and the row of
      - corrected words and ``ECC_CORRECTED`` counting 2 for one row, uncorrectable words flagged with bit 6, ``HEADER_MISMATCH``, ``DROP_REPEAT``, ``CTX_LOST``, bit 57, ``STATUS`` unchanged by ``bist_mode``; accepts lost before the release and taken from it on, and the live count right afterwards
      - findings 12 and 13; trigger record write before lookup; accept meeting the release of a context
    * - ``backpressure``
-     - for each link, the serializer of one destination held while the link sends it five 62-word fragments; then random ``txP_ready`` on every port, 700-cycle stalls on each in turn, and one stall 800 cycles longer than the minimum timeout while events keep arriving
+     - for each link and each destination in turn, that destination's serializer held while the link sends it five 62-word fragments; then random ``txP_ready`` on every port, 700-cycle stalls on each in turn, and one stall 800 cycles longer than the minimum timeout while events keep arriving
      - each link takes at least four whole fragments before it stops (two queues of 128 words, filled to 127 on the way); every event whole, no timeout, ``TX_STALL`` equal to the stalled cycles, ``STATUS`` stall bits
      - finding S2
    * - ``registers``
-     - every register, 17 unlisted addresses, writes to read-only registers, a counter written while it counts, ``CTX_STATUS`` written with live contexts
-     - reset values, read-back, unlisted addresses read zero and change nothing, fewest and most fields
+     - every register, 17 unlisted addresses, writes to read-only registers, a counter written while it counts, ``CTX_STATUS`` written with live contexts; on each link, a payload word swept cycle by cycle across a read of that slice's ``WORDS``
+     - reset values, read-back, unlisted addresses read zero and change nothing, fewest and most fields; the four slices' ``WORDS`` agree in every trial of the sweep, which crosses the increment
      - counter write meeting an increment; ``CTX_STATUS`` write
    * - ``bist``
      - core reset with ``bist_mode`` high, link words and an accept during BIST, ``bist_mode`` dropped during BIST, then a functional reset and traffic
      - ``bist_done`` 5,120 to 5,320 cycles after the reset, ``bist_fail`` low, ``STATUS``, ``BIST_RESULT``, nothing taken in BIST, clean traffic after
      - finding 12
    * - ``review_cases``
-     - at every destination: S1, event *e*'s header from one source reads *e* + 8 while *e*, *e* + 4 and *e* + 8 are live; a source that sends two events in the wrong order; S3, a source that stops after 22 words of a 60-word fragment until its event has timed out. Then S5, full rate at 45 words, and S2, a stall of ``tx0`` longer than the timeout
-     - S1: *e* and *e* + 4 time out without that source, *e* + 8 carries the wrong fragment, one drop for order and one repeat; the older event of the wrong order times out; S3: the words written before the timeout with cut on the last, including one that waits for its partner in the reassembly buffer, one ``DROP_CLOSED``, the next event intact; S5 and S2 as in ``lengths`` and ``backpressure``
+     - at every destination: S1, event *e*'s header from one source reads *e* + 8 while *e*, *e* + 4 and *e* + 8 are live; a source that sends two events in the wrong order; S3, a source that stops after 22 words of a 60-word fragment until its event has timed out. Then, in four rounds, every source at every destination stops after 10 words of a fragment whose header is the first that the destination takes after an event of all four sources has left. Then S5, full rate at 45 words, and S2, a stall of ``tx0`` longer than the timeout
+     - S1: *e* and *e* + 4 time out without that source, *e* + 8 carries the wrong fragment, one drop for order and one repeat; the older event of the wrong order times out; S3 and the rounds: the words written before the timeout with cut on the last, including one that waits for its partner in the reassembly buffer, one ``DROP_CLOSED``, the next event intact; S5 and S2 as in ``lengths`` and ``backpressure``
      - findings S1, S2, S3 and S5
 
 Runs with timeouts set ``TIMEOUT`` to the specification's minimum,
@@ -186,9 +186,90 @@ covered only by a fragment that is cut by its timeout.
 Memory BIST is checked on good memories only, because the bench cannot place
 a fault in a macro from the pins: it checks the duration, the result bits and
 the closed ports, not that a fault would be found. Some of the design cannot
-be seen at the pins at all: the source and slot fields of a slot header,
+be seen at the pins at all: every field of a slot header but the source,
 which no destination reads, and the exact cycle in which a counter or a
 synchronizer stage changes.
+
+Mutant results
+--------------
+
+The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in
+the control logic, and a run that fails or hangs catches one. The bench must
+catch 26 and 14 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught before
+     - caught now
+     - bar
+   * - all modules
+     - 23 of 30
+     - 26 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 17 of 20
+     - 14
+
+Three survivors sat in paths that the runs reached only for some sources or
+queues, and are caught since ``review_cases`` stops every source at every
+destination and ``backpressure`` fills every ingress queue. A fourth moved
+one counter's update by a core cycle, which no single read can place, and is
+caught by comparing that counter across the four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 29
+     - a fragment header from source 1, 2 or 3 marks source 0 as receiving at destination 3, and one from source 0 does not
+     - ``review_cases``: source 0's waiting word is never written when its context closes, so the timed-out event never leaves
+   * - 90
+     - the close of a context never flushes the waiting word of source 1 at destination 3
+     - ``review_cases``, the same way
+   * - 31
+     - slice 3's queue for destination 3 compares its count with 95 instead of 127 in a cycle without a write
+     - ``backpressure``: with the queue at 127 words and a pair waiting, the pair is written over the oldest word, the link takes 320 words instead of 277, and the held destination sends nothing more
+   * - 16
+     - ``WORDS`` of slice 3 clocked on the falling edge, so it takes each increment half a cycle early
+     - ``registers``: a read that meets the increment counts the word in slice 3 but not in the other slices
+
+The remaining survivors change nothing at the pins, or nothing that the
+documents fix, for these reasons.
+
+* 1, the BIST address limit. The descending March elements stop at row 2
+  instead of row 0. Rows 0 and 1 then keep the zeros of the element before,
+  which the last element reads back, so fault-free macros still pass and
+  ``bist_done`` only rises 16 cycles sooner (5,126 instead of 5,142 cycles
+  after the reset). The specification fixes the number of accesses and their
+  start, but not the read and compare pipeline behind the last access, so the
+  bench could only require 5,142 by taking the figure from the RTL.
+* 12, the slot-number field of a slot header. A destination reads only the
+  kind and the source of a slot header, and slot headers are never stored or
+  sent on, so no other bit of one reaches a pin.
+* 22 and 25, lost resets of the second stage of the request synchronizer and
+  of ``flight_keep_odd`` in the ingress buffer. Both are shift stages whose
+  input is held at zero while the core reset acts, so they are clear within
+  four clock edges of a reset that must last 16.
+* 99 in the control draw, the even macro of slice 3's ingress store enabled
+  on every write. A write of the odd word alone then also enables the even
+  macro, but with every bit of its mask low and its read enable low, so the
+  macro changes neither its contents nor its output.
+* 104 in the control draw, the inverted memory enable in slice 1's BIST
+  collar. The collar then neither accesses nor compares that slice's macros,
+  which fault-free macro models cannot tell from a pass, and the bench cannot
+  place a fault in a macro.
+
+Mutant 93 of the control draw can be seen but is no longer reached. An accept
+that meets the close of the head at destination 2 then lowers that
+destination's free count for good, so ``CTX_STATUS2`` reads one live context
+too many. The ``errors`` run places that meeting only at destination 0, and
+the random traffic of ``backpressure`` met it by chance before the capacity
+checks were added ahead of it.
 
 Model and case files
 --------------------

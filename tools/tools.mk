@@ -30,10 +30,13 @@ PNR_GROUTE_HOOK ?= $(CURDIR)/tools/groute_repair.tcl
 PNR_ECO_SCRIPT ?= tools/eco_repair.tcl
 
 # The installed tools that the build needs, checked before CI starts
-REQUIRED_TOOLS := gatesyn laypnr signoff openroad
+REQUIRED_TOOLS := gatesyn laypnr eqcheck signoff openroad
 
 .PHONY: check-tools
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do \
 	    command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
+
+# Equivalence of the last netlists with the RTL
+include tools/equiv.mk

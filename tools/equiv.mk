@@ -75,6 +75,7 @@ build/evb/equiv/evb_top.v: build/evb/place/evb_top.odb flow/write_netlist.tcl
 	    || { tail -n 20 build/evb/equiv/write_netlist.log; exit 1; }
 
 # A slice netlist with one gate changed must be found unequal, with exit 1
+# and that gate named as the suspect
 equiv-bad: $(EQUIV_NETLIST_slice)
 	$(call equiv_prepare,slice,build/slice/equiv/bad,$(EQUIV_NETLIST_slice))
 	mv build/slice/equiv/bad/in/net.v build/slice/equiv/bad/intact.v
@@ -83,4 +84,7 @@ equiv-bad: $(EQUIV_NETLIST_slice)
 	@status=0; $(call equiv_run,build/slice/equiv/bad) || status=$$?; \
 	grep -h 'Verdict' build/slice/equiv/bad/eq.out; \
 	if [ $$status -ne 1 ]; then echo "changed gate: exit $$status, want 1"; exit 1; fi; \
+	gate=$$(diff build/slice/equiv/bad/intact.v build/slice/equiv/bad/in/net.v | sed -n 's/^> *sg13g2_or2_1 \([^ ]*\) .*/\1/p'); \
+	grep "suspect: $$gate " build/slice/equiv/bad/eq.out | sed 's/^\[[^]]*\] //' \
+	    || { echo "changed gate: $$gate is not named as the suspect"; exit 1; }; \
 	echo "changed gate: found unequal as expected"

@@ -71,7 +71,8 @@ early-slice early-evb: early-%:
 	signoff run signoff/$*.toml -j $(THREADS) --early $(PLACED_DEF_$*) --out build/signoff_early_$*
 
 # Continuous integration: every step runs, and any failure fails the whole
-CI_STEPS := bench-slice bench-evb place-slice early-slice place-evb early-evb check-floorplan
+CI_STEPS := bench-slice bench-evb place-slice early-slice place-evb early-evb check-floorplan \
+            equiv-slice equiv-evb equiv-bad
 
 .PHONY: ci
 ci:

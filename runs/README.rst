@@ -286,3 +286,25 @@ column by its title.
      - 0.592
      - 27,897
      - Sign-off run of the routed slice
+   * - equivalence with the RTL
+     - slice
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Equivalence of the last netlists
+   * - equivalence with the RTL
+     - top
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Equivalence of the last netlists

@@ -5,8 +5,8 @@ The last netlist of each level is now proved equal to its RTL in CI: the
 routed slice from ``final-slice`` (scan chains stitched, 855 clock gates,
 6 SRAMs) and the placed top, with its four slices as black boxes compared at
 their pins. The placed top keeps no netlist, so one is written from its
-database before the check. The tools and their settings are described in
-``tools/README.rst``.
+database before the check. The settings are described under Equivalence in
+the Tools document.
 
 Both levels run in functional mode. ``scan_en`` is held at 0 and
 ``scan_out`` is taken off both the reference and the netlist, because the

@@ -131,19 +131,30 @@ by 0.15 to 0.18 ns at the slow corner.
 
 Insertion delay is 1.55 ns at most against the slice's budget of 2.8 ns,
 and the registers' spread of 0.25 ns is inside its 0.3 ns. The slowest edge
-at a register clock pin is 0.069 ns at the typical corner. At the SRAM
-clock pins, which now hang on the upper nets, it is 0.08 to 0.154 ns.
+at a register clock pin is 0.104 ns at the slow corner and 0.069 ns at the
+typical one. Sign-off reads a mean latency of 1.495 ns, a skew of 0.243 ns
+and 0.127 ns between the port registers.
 
-Not met or not checked
-----------------------
+Not met
+-------
 
-The clock pin of ``u_reassembly.u_store.u_check`` has a slew of 0.154 ns at
-the typical corner, just over the 0.15 ns that sign-off holds register clock
-pins to. Its upper net carries 8 loads. Sign-off's clock check passed, so it
-does not count the SRAM pins there, and the SRAM's own slew limit is far
-above it; a buffer of its own for each SRAM on the upper net would bring it
-down. The routing round the strips, which the tree builder does not see,
-costs most of the skew. A tree drawn by region, with a trunk down each
-corridor into the two channels and the logic band fed from the pin, would
-avoid it and has not been tried. Flat insertion delay and skew across both
-levels are left to the top.
+The ECO's move of the SRAM clock pins spoils the edge at two of them. At the
+slow corner ``u_reassembly.u_store.u_check`` sees 0.221 ns and
+``u_ingress.u_store.u_odd`` 0.164 ns, against the 0.15 ns that the tree was
+built to; at the typical corner the first is 0.154 ns, the second 0.107 ns.
+The reassembly check SRAM's pins face the reassembly channel, but the net
+above its leaf buffer is driven from the ingress channel, so its clock now
+runs round strip 2. Sign-off's clock check passed, so it does not count the
+SRAM pins, and the SRAMs' own slew limit is far above these edges.
+
+We tried a second form of the move: where the net above the leaf buffer had
+room, the leaf buffer itself was fed one stage higher and stayed beside the
+SRAM, and otherwise the driver of the upper net was sized up to
+``sg13g2_buf_8``. Every clock pin then had 0.104 ns or less at the slow
+corner, but the ingress ECC paths (``dout_even`` to ``read_even``) missed
+setup by 0.082 ns at sign-off on 5 endpoints after the ECO's repair, so that
+layout was not kept. The routing round the strips, which the tree builder
+does not see, costs most of the skew too. A tree drawn by region, with a
+trunk down each corridor into the two channels and the logic band fed from
+the pin, would avoid both and has not been tried. Flat insertion delay and
+skew across both levels are left to the top.

@@ -9,8 +9,9 @@ an ECO on the routed database (``eco-slice``), and the final stage
 and the abstract and three timing views for the top. Signals use Metal2 to
 Metal5, with Metal1 for pin access only; TopMetal1 holds nothing but the
 supply straps. Fill is plain filler, without decap cells. On 8 threads the
-stages take 16, 6, 19 and 14 s, and the views 18 s; from the netlist the
-slice reaches its views in about 2.5 minutes.
+stages take 16, 6, 19 and 14 s, and the views 18 s. With placement (39 s) and
+the clock tree (20 s), the slice goes from its netlist to its views in 2.2
+minutes.
 
 Global route
 ------------

@@ -1,7 +1,7 @@
 Routing of the slice
 ====================
 
-The slice goes from its clock tree to GDS in five stages, each started from
+The slice goes from its clock tree to GDS in four stages, each started from
 the database that the stage before it saved under ``build/slice/STAGE``:
 global route (``groute-slice``), detailed route with fill (``route-slice``),
 an ECO on the routed database (``eco-slice``), and the final stage

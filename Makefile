@@ -70,9 +70,18 @@ bench-slice bench-evb: bench-%:
 early-slice early-evb: early-%:
 	signoff run signoff/$*.toml -j $(THREADS) --early $(PLACED_DEF_$*) --out build/signoff_early_$*
 
-# Continuous integration: every step runs, and any failure fails the whole
+# Sign-off on the routed slice: unconstrained endpoints, constraints that
+# match nothing, macros, supplies, unrouted nets, router markers and slack
+ROUTED_CHECKS := constrained,sdc,macros,grid,routing,slack
+
+.PHONY: routed-slice
+routed-slice: final-slice
+	signoff run signoff/slice.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_slice
+
+# Continuous integration: every step runs, and any failure fails the whole.
+# The slice goes through detailed routing; the top stops after placement.
 CI_STEPS := bench-slice bench-evb place-slice early-slice place-evb early-evb check-floorplan \
-            equiv-slice equiv-evb equiv-bad
+            final-slice routed-slice equiv-slice equiv-evb equiv-bad
 
 .PHONY: ci
 ci:

@@ -15,27 +15,33 @@ The picture is the placed top level of the current flow (`make readme-picture`),
 with the slices as their abstracts, the record SRAM at the hub's west end and
 the shifter's region at the centre.
 
-**The block is not signed off.** Both levels are synthesized and placed on the
-designed floorplan. The clock trees, detailed routing, the hand-off views and
-the sign-off runs at both levels are the next work.
+**The block is not signed off.** The port slice is routed to GDS and has
+passed every sign-off check but the mutant score of its testbench. The top is
+synthesized and placed on the designed floorplan; its clock tree, routing,
+hand-off views and sign-off run are the next work.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| payload throughput, `sustained` run | 39,660 Mb/s or more | 39,680 Mb/s | bench on the RTL, commit c95d8e9 |
-| bench runs on the RTL | 12 pass | 12 pass | same run |
-| line and branch coverage | 90% | 99.6%, 99.0% | same run |
-| mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 17 of 20 | same run; open |
+| payload throughput, `sustained` run | 39,660 Mb/s or more | 39,680 Mb/s | bench on the RTL, commit aafeb0f |
+| bench runs on the RTL | 12 pass | 12 pass, 18 s together | same |
+| line and branch coverage | 90% | 99.6%, 99.0% | same |
+| mutants caught, whole block | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | same |
+| mutants caught, slice's own draw | 26 of 30 | 24 of 30 | slice sign-off, commit b54d551; open |
 | die area | 7 mm2 or less | 7.85 mm2 (3,199.68 x 2,453.22 um) | `flow/outline.mk`, commit 61b1a89; open |
 | aspect ratio | 1.3:1 | 1.30:1 | same |
-| slice utilization | 62% | 61.8% planned | same |
+| slice utilization | 62% | 61.8% planned, 64.6% placed | same |
 | slice cells | estimate 26,000, ceiling 52,000 | 18,542 | synthesis at `CONTEXTS` = 8, commit ec0822e |
 | top cells | estimate 20,000, ceiling 40,000 | 19,529 | same |
-| placed setup slack, slow corner, ideal clocks | -0.31 ns or better | slice 0.00 ns, top -0.02 ns | placement, commit ec0822e |
-| timing in every mode at both corners, routed | met | not yet run | |
-| static IR drop at 1.25 times virus power | 24 mV (2%) | not yet run | |
-| insertion delay, skew | 5.1 ns, 0.7 ns | not yet run (no tree) | |
+| slice setup and hold, every mode, slow and fast corners, extracted | met | +0.035 ns, +0.018 ns | slice sign-off, commit b54d551 |
+| slice DRC, LVS, antennas, routing | clean | clean | same |
+| slice static IR drop at virus power | 0.4% | 0.14% (1.64 mV) | same |
+| slice clock latency and skew | within the slice's share of 5.1 ns and 0.7 ns | 1.50 ns mean, 0.24 ns | same |
+| top placed setup slack, ideal clocks | -0.31 ns or better | -0.02 ns | placement, commit ec0822e |
+| top timing, routed, every mode | met | not yet run | |
+| static IR drop at 1.25 times virus power, flat | 24 mV (2%) | not yet run | |
+| insertion delay and skew, flat | 5.1 ns, 0.7 ns | not yet run (no tree at the top) | |
 
 `CONTEXTS` is 8, the lowest value the architecture allows, because at 62%
 utilization the outline passes 7 mm2 even there. Three attempts at the die area
@@ -50,7 +56,10 @@ The test command, which CI runs, is:
 
 It runs sign-off's design and bench checks on both levels (with coverage and
 mutants at the top), synthesis and placement of both levels at full size, the
-early sign-off on each placed design, and the floorplan and scan check.
+early sign-off on each placed design, the floorplan and scan check, the slice
+through detailed routing to GDS with sign-off's constraint, supply, routing and
+slack checks on it, and the equivalence of each level's last netlist with its
+RTL.
 `make signoff` rebuilds every level from a clean build and runs the whole
 sign-off. Results go to `build/`.
 

@@ -188,11 +188,18 @@ Clock
 
 ``core_clk`` enters at the south-west corner. Its trunk runs along the south
 periphery and up the central channel to the hub's centre, and from there to
-the four slice clock pins and the hub's registers. The tree itself is built
-after placement and is not part of this section yet. At placement the
-clocks are ideal, and the SRAM read paths (clock to ``A_DOUT`` of 5.4 to
-5.5 ns, straight into a register) have the least slack of each level; the
-SRAM clocks may be advanced within the slice's skew budget.
+the four slice clock pins and the hub's registers. The hub's registers are
+balanced to the slices' internal latency, since the shifter paths run
+between them.
+
+Inside the slice the tree is built after placement from the clock pin in the
+middle of the inner edge, with clusters of at most 8 sinks. The SRAM read
+paths (clock to ``A_DOUT`` of 5.4 to 5.5 ns, straight into a register) have
+the least slack, so each SRAM's clock pins hang one stage above its leaf
+buffer and lead the mean register by 0.15 to 0.18 ns, inside the slice's skew
+budget. The routed slice has 1.50 ns of mean latency at the slow corner and
+0.24 ns of skew (runs: Clock tree of the slice). The top's trunk is not
+built yet.
 
 Power grid
 ~~~~~~~~~~

@@ -40,3 +40,6 @@ check-tools:
 
 # Equivalence of the last netlists with the RTL
 include tools/equiv.mk
+
+# Four-state reset simulation of the top
+include tools/reset_sim.mk

@@ -308,3 +308,25 @@ column by its title.
      -
      -
      - Equivalence of the last netlists
+   * - four-state reset simulation
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Four-state reset simulation
+   * - four-state reset simulation, routed slices in the RTL top
+     - top with four slices
+     - GDS (slice)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Four-state reset simulation

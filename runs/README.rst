@@ -308,6 +308,28 @@ column by its title.
      -
      -
      - Equivalence of the last netlists
+   * - scan shift through chains 0 to 3
+     - slice
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scan shift through every chain
+   * - scan shift through chains 0 to 19, routed slices inside
+     - top
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scan shift through every chain
    * - four-state reset simulation
      - top
      - RTL

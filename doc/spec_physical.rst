@@ -282,7 +282,7 @@ near the scan pins. No chain ends on a synchronizer's first stage.
    * - slice
      - ``core_clk``
      - 0 to 3 (slice *s* on ``scan_in[4s+3:4s]`` of the top)
-     - 1,373
+     - 1,376
    * - top
      - ``core_clk``
      - 16, 17, 18

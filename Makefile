@@ -95,14 +95,25 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 
-# Full sign-off from a clean build, the slice first since the top needs its views
-.PHONY: signoff
+# Full sign-off from a clean build: the slice first, since the top needs its
+# views, then the project's own scripts. Every step runs, and any failure
+# fails the whole.
+SIGNOFF_STEPS := final-slice signoff-slice final-evb signoff-evb \
+                 flat-timing scan-shift reset-xcheck equiv
+
+.PHONY: signoff signoff-slice signoff-evb
+signoff-slice signoff-evb: signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS)
+
 signoff:
 	rm -rf build/slice build/evb build/signoff
-	$(MAKE) --no-print-directory final-slice
-	signoff run signoff/slice.toml -j $(THREADS)
-	$(MAKE) --no-print-directory final-evb
-	signoff run signoff/evb.toml -j $(THREADS)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
 
 .PHONY: clean
 clean:

@@ -60,8 +60,11 @@ early sign-off on each placed design, the floorplan and scan check, the slice
 through detailed routing to GDS with sign-off's constraint, supply, routing and
 slack checks on it, and the equivalence of each level's last netlist with its
 RTL.
-`make signoff` rebuilds every level from a clean build and runs the whole
-sign-off. Results go to `build/`.
+`make signoff` rebuilds every level from a clean build, runs the whole
+sign-off of each, and then the project's own scripts: flat timing across the
+levels, the scan shift through every chain, the four-state reset simulation
+and the equivalence checks. It fails today at the top, whose clock tree and
+routing are not built yet. Results go to `build/`.
 
 The project needs the installed `signoff` command (the sign-off of this
 project), OpenROAD and OpenROAD-flow-scripts, Yosys, Verilator, KLayout, the

@@ -116,3 +116,15 @@ routed slice's abstract and timing views from ``build/slice/final``. Flat
 timing of both levels on the routed slice was not run. The SRAM clock pin
 slews (up to 0.154 ns at the typical corner, see Clock tree of the slice)
 are not judged by the clock check.
+
+Mutants after the bench's new cases
+-----------------------------------
+
+The bench gained cases for the reassembly flush, full ingress queues and
+counter increments after the final run. The slice's own draw was run again on
+it (``signoff run signoff/slice.toml --only lock,design,bench,mutants``, at
+commit 48b1f76, 167 s on 8 threads) and still catches 24 of 30, with
+the same six survivors: the correction of one column in the reassembly even
+word's decoder, the collar's read stage without reset, the odd SRAM's read
+enable during a write, and three context-table terms. The row in the pending
+list stands.

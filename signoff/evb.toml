@@ -30,9 +30,17 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # The hardened port slice, placed four times
 [[macro]]
 name = "evb_slice"
-lef = "build/slice/abstract/evb_slice.lef"
+lef = "build/slice/final/evb_slice.lef"
 gds = "build/slice/final/evb_slice.gds"
-lib = { slow = "build/slice/abstract/evb_slice_slow.lib", typical = "build/slice/abstract/evb_slice_typ.lib", fast = "build/slice/abstract/evb_slice_fast.lib" }
+lib = { slow = "build/slice/final/evb_slice_slow.lib", typical = "build/slice/final/evb_slice_typ.lib", fast = "build/slice/final/evb_slice_fast.lib" }
+
+# The chip's TopMetal2 taps land on the bars at W/6, W/2 and 5W/6 of the
+# north and south edges (Physical specification, Power grid)
+[power]
+sources.VDD = [["TopMetal1", 527.28, 6.0], ["TopMetal1", 1593.84, 6.0], ["TopMetal1", 2660.40, 6.0],
+               ["TopMetal1", 527.28, 2447.22], ["TopMetal1", 1593.84, 2447.22], ["TopMetal1", 2660.40, 2447.22]]
+sources.VSS = [["TopMetal1", 539.28, 18.0], ["TopMetal1", 1605.84, 18.0], ["TopMetal1", 2672.40, 18.0],
+               ["TopMetal1", 539.28, 2435.22], ["TopMetal1", 1605.84, 2435.22], ["TopMetal1", 2672.40, 2435.22]]
 
 # Register port: request and acknowledge levels into two-stage synchronizers
 [[crossing]]

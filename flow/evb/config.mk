@@ -1,6 +1,6 @@
 # Top level evb_top: four hardened slices, the hub between the slice rows
 
-FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/outline.mk
 
@@ -12,16 +12,18 @@ export DESIGN_NICKNAME = evb
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/evb/synth/evb_top.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/evb_layout.sdc
 
-# The record SRAM from the kit, and the slice's abstract and timing views
+# The record SRAM from the kit, and the routed slice's abstract, timing
+# views and GDS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HUB_MACRO = RM_IHPSG13_1P_256x48_c2_bm_bist
-SLICE_VIEWS ?= $(PROJECT_DIR)/build/slice/abstract
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/slice/final
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(HUB_MACRO).lef $(SLICE_VIEWS)/evb_slice.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(HUB_MACRO)_slow_1p08V_125C.lib $(SLICE_VIEWS)/evb_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(HUB_MACRO)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/evb_slice_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(HUB_MACRO)_typ_1p20V_25C.lib $(SLICE_VIEWS)/evb_slice_typ.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export GDS_ALLOW_EMPTY = RM_IHPSG13_.*
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(HUB_MACRO).gds $(SLICE_VIEWS)/evb_slice.gds
 
 export CORNERS = slow fast
 
@@ -62,3 +64,25 @@ export IO_PLACER_V = Metal4
 
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree: the trunk from the corner pin up the central channel is placed
+# by the hook, which then hands the tree builder the trunk's tap and the
+# gated and register-clock nets. Setup and hold are repaired in the hook
+# after it, on the constraints read again with the tree built.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/evb_layout.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/evb/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Antennas are repaired on the global routes by the hook, with a margin
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL ?= $(FLOW_DIR)/groute_repair.tcl
+
+# Plain fill only, since the kit's decap cells break M1.b beside routed Metal1
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Sign-off solves the drop from the real feed points
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -352,3 +352,14 @@ column by its title.
      -
      -
      - Four-state reset simulation
+   * - flat clock insertion delay and skew, slow, typical and fast corners
+     - top with four slices
+     - clock tree (top), GDS (slice)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Flat clock insertion delay and skew

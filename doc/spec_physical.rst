@@ -222,13 +222,16 @@ at a 20 um pitch cross the macro's Metal4 supply pins (``VDD!`` and
 ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) and rise to the straps.
 
 The north and south periphery each carry two TopMetal1 bars over the die
-width: VDD outside (1 to 11 um from the edge) and VSS inside (13 to 23 um).
-VSS straps end on the inner bar. VDD straps stop 2 um short of it and reach
-the outer bar through a Metal5 bridge under the VSS bar, with a TopVia1
-array (11 x 4 cuts) at each end. The bars are the top's supply pins, and
-the chip's TopMetal2 taps land on them at x = W/6, W/2 and 5W/6 of each
-edge, VDD and VSS side by side. These twelve points are the feed points of
-the sign-off drop analysis.
+width, 8.5 um wide: VDD outside (1 to 9.5 um from the edge) and VSS inside
+(11.5 to 20 um). VSS straps end on the inner bar. VDD straps stop 2 um short
+of it and reach the outer bar through a Metal5 bridge under the VSS bar,
+with a TopVia1 array (11 x 3 cuts) at each end. The bridge's upper landing
+ends 25.4 um from the edge, 1.06 um short of the slices, whose abstract
+blocks Metal5. The first routed top had 10 um bars and a 6 um landing that
+reached 4.5 um into the slices, and the router reported 108 shorts there.
+The bars are the top's supply pins, and the chip's TopMetal2 taps land on
+them at x = W/6, W/2 and 5W/6 of each edge, VDD and VSS side by side. These
+twelve points are the feed points of the sign-off drop analysis.
 
 .. list-table::
    :header-rows: 1
@@ -236,21 +239,21 @@ the sign-off drop analysis.
    * - net
      - feed points (x, y in um, on TopMetal1)
    * - VDD
-     - (527.28, 6.0), (1,593.84, 6.0), (2,660.40, 6.0),
-       (527.28, 2,447.22), (1,593.84, 2,447.22), (2,660.40, 2,447.22)
+     - (527.28, 5.25), (1,593.84, 5.25), (2,660.40, 5.25),
+       (527.28, 2,447.97), (1,593.84, 2,447.97), (2,660.40, 2,447.97)
    * - VSS
-     - (539.28, 18.0), (1,605.84, 18.0), (2,672.40, 18.0),
-       (539.28, 2,435.22), (1,605.84, 2,435.22), (2,672.40, 2,435.22)
+     - (539.28, 15.75), (1,605.84, 15.75), (2,672.40, 15.75),
+       (539.28, 2,437.47), (1,605.84, 2,437.47), (2,672.40, 2,437.47)
 
-TopMetal1 has 0.021 ohm a square, so a 10 um strap or bar has 2.1 mohm/um.
-A VDD strap fed from both bars runs 1,215 um to the die's middle (2.6 ohm),
-and a bar runs 533 um from a tap to the point midway between taps
-(1.1 ohm). The kit asks for TopMetal1 at least 1.64 um wide and 1.64 um
-apart (TM1.a, TM1.b) and has no wide-line spacing rule for it; the wide-line
-rule TM2.bR (5 um beside lines over 5 um wide) applies to TopMetal2, which
-the block does not use. The narrowest TopMetal1 gap is 2 um, between the
-bars, and straps and bars cover 35% of the die, inside the global density
-window of 25% to 70% (TM1.c, TM1.d).
+TopMetal1 has 0.021 ohm a square, so a 10 um strap has 2.1 mohm/um and an
+8.5 um bar 2.5 mohm/um. A VDD strap fed from both bars runs 1,215 um to the
+die's middle (2.6 ohm), and a bar runs 533 um from a tap to the point
+midway between taps (1.3 ohm). The kit asks for TopMetal1 at least 1.64 um
+wide and 1.64 um apart (TM1.a, TM1.b) and has no wide-line spacing rule for
+it; the wide-line rule TM2.bR (5 um beside lines over 5 um wide) applies to
+TopMetal2, which the block does not use. The narrowest TopMetal1 gap is
+2 um, between the bars, and straps and bars cover 35% of the die, inside
+the global density window of 25% to 70% (TM1.c, TM1.d).
 
 The drop is shared as the specification's IR section sets it: at
 power-virus power the top may drop 1.2% (14.4 mV) from the taps through the

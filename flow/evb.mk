@@ -35,7 +35,10 @@ $(EVB_RESULTS)/1_2_yosys.v: $(EVB_NETLIST) constraints/evb_layout.sdc
 	cp $(EVB_NETLIST) $(EVB_RESULTS)/1_2_yosys.v
 	cp constraints/evb_layout.sdc $(EVB_RESULTS)/1_2_yosys.sdc
 
+# The stock flow follows only its netlist's date, so floorplan and placement
+# (under a minute together) are always redone from it
 floorplan-evb: $(EVB_RESULTS)/1_2_yosys.v $(foreach corner,slow typ fast,build/slice/final/evb_slice_$(corner).lib)
+	rm -f $(EVB_RESULTS)/2_*.odb $(EVB_RESULTS)/2_*.sdc $(EVB_RESULTS)/3_*.odb $(EVB_RESULTS)/3_*.sdc
 	taskset -c 0-$$(($(PNR_THREADS) - 1)) $(EVB_FLOW) floorplan
 	$(call evb_save,floorplan,2_floorplan)
 

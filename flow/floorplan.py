@@ -29,7 +29,7 @@ STRAP_WIDTH = 10.0
 
 # TopMetal1 bars in the north and south periphery: VDD outside, VSS inside
 BAR_MARGIN = 1.0
-BAR_WIDTH = 10.0
+BAR_WIDTH = 8.5
 BAR_SPACING = 2.0
 
 # macro plan inside a slice (see the physical specification)

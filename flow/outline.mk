@@ -2,7 +2,7 @@
 # slice cells 501269 um2 (18542 cells, 5504 flops as scan flops) from evb_slice.v
 # slice macros 471699 um2, utilization 61.9 %
 # die 7.850 mm2, aspect 1.304
-# hub cells 401313 um2
+# hub cells 400350 um2
 
 export SLICE_CELL_AREA = 501269
 export SLICE_WIDTH = 1569.60
@@ -25,5 +25,5 @@ export EVB_CHANNEL = 29.76
 export EVB_CHANNEL_NS = 28.35
 export EVB_HUB_HEIGHT = 340.2
 export EVB_BAR_MARGIN = 1.0
-export EVB_BAR_WIDTH = 10.0
+export EVB_BAR_WIDTH = 8.5
 export EVB_BAR_SPACING = 2.0

@@ -3,7 +3,7 @@
 # Each edge carries a VDD bar on the outside and a VSS bar inside it, on
 # which the chip's TopMetal2 taps land. VSS straps end on their inner bar.
 # VDD straps stop short of the VSS bar and reach their outer bar through
-# a Metal5 bridge under it, with TopVia1 arrays at both ends.
+# a Metal5 bridge under it, with TopVia1 arrays at both ends, all within the periphery.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -23,8 +23,13 @@ set bar_spacing $::env(EVB_BAR_SPACING)
 set outer_bar [list $edge_margin [expr {$edge_margin + $bar_width}]]
 set inner_bar [list [expr {$edge_margin + $bar_width + $bar_spacing}] \
     [expr {$edge_margin + 2 * $bar_width + $bar_spacing}]]
-if {[lindex $inner_bar 1] > $periphery - 1.0} {
-    utl::error FLW 950 "bars do not fit the $periphery um periphery"
+# The bridge's landing must stay clear of the slices, whose abstract
+# blocks Metal5 from the core's edge on
+set bridge_height 3.4
+set via_height 3.4
+set landing_top [expr {[lindex $inner_bar 1] + $bar_spacing + $bridge_height}]
+if {$landing_top > $periphery - 1.0} {
+    utl::error FLW 950 "bars and bridge landings do not fit the $periphery um periphery"
 }
 
 proc dbu {value} {
@@ -102,8 +107,6 @@ foreach net [list $vdd $vss] {
     }
 }
 
-set bridge_height 6.0
-set via_height 4.2
 set via [bridge_via bar_bridge_via $::env(STRAP_WIDTH) $via_height]
 set strap_bottom_vss [lindex $inner_bar 0]
 set strap_bottom_vdd [expr {[lindex $inner_bar 1] + $bar_spacing}]
@@ -131,10 +134,15 @@ foreach strap $straps {
     }
 }
 
-# bars, which are also the top's supply pins
+# bars, which are also the top's supply pins; the grid generator's own pins
+# at the strap ends go, since those ends were cut back above
 foreach {net band} [list $vdd $outer_bar $vss $inner_bar] {
     set bterm [$block findBTerm [$net getName]]
-    if {$bterm eq "NULL"} {
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    } else {
         set bterm [odb::dbBTerm_create $net [$net getName]]
         $bterm setIoType INOUT
         $bterm setSigType [$net getSigType]

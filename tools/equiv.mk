@@ -5,9 +5,9 @@ EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1800
 EQUIV_PIN = taskset -c 0-$$(($(EQUIV_THREADS) - 1))
 
-# Last netlist of each level: the routed slice and the placed top
+# Last netlist of each level: the routed slice and the routed top
 EQUIV_NETLIST_slice := build/slice/final/evb_slice.v
-EQUIV_NETLIST_evb := build/evb/equiv/evb_top.v
+EQUIV_NETLIST_evb := build/evb/final/evb_top.v
 
 EQUIV_CLOCKS_slice := core_clk
 EQUIV_CLOCKS_evb := core_clk reg_clk
@@ -67,12 +67,7 @@ equiv-slice equiv-evb: equiv-%:
 
 build/slice/final/evb_slice.v: build/slice/final/evb_slice.gds
 
-# The placed top keeps no netlist, so one is written from its database
-build/evb/equiv/evb_top.v: build/evb/place/evb_top.odb flow/write_netlist.tcl
-	mkdir -p build/evb/equiv
-	ODB_IN=build/evb/place/evb_top.odb NETLIST_OUT=$@ \
-	    $(EQUIV_PIN) $(PNR_EXE) -exit flow/write_netlist.tcl >build/evb/equiv/write_netlist.log 2>&1 \
-	    || { tail -n 20 build/evb/equiv/write_netlist.log; exit 1; }
+build/evb/final/evb_top.v: build/evb/final/evb_top.gds
 
 # A slice netlist with one gate changed must be found unequal, with exit 1
 # and that gate named as the suspect

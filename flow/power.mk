@@ -1,9 +1,11 @@
-# Power of the bench's steady windows, included by the top Makefile
+# Power of the bench's steady windows and the flat static drop, included by
+# the top Makefile
 
 POWER_THREADS ?= 3
 POWER_CPUS ?= 8-10
 POWER_PIN = taskset -c $(POWER_CPUS)
 POWER_DIR ?= build/power
+IR_DIR ?= build/ir
 
 include tools/power_sim.mk
 
@@ -105,3 +107,90 @@ power-runs: power-inputs
 .PHONY: $(addprefix power-run-,virus sustained virus_alternate)
 $(addprefix power-run-,virus sustained virus_alternate): power-run-%:
 	$(call power_run,$*)
+
+# Flat static drop: the top's DEF of the stage that the power runs read and
+# the routed slice's, fed at the twelve taps that the outline generator
+# places on the bars
+IR_RUNS ?= virus sustained
+IR_TOP_DEF = build/evb/$(POWER_STAGE_evb)/evb_top.def
+IR_SLICE_DEF := build/slice/final/evb_slice.def
+IR_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+IR_FEEDS := $(IR_DIR)/feeds.toml
+IR_BAD := tests/cases/ir_bad
+
+# The slice's own sign-off run: its figure at virus power, and its power table
+IR_SLICE_SIGNOFF_MV ?= 1.644
+IR_SLICE_SIGNOFF_POWER ?= $(firstword $(wildcard build/signoff/slice/power/instances.tsv \
+	build/signoff_slice/power/instances.tsv))
+
+# drop of one run: $(1) run, $(2) top DEF, $(3) feeds, $(4) output folder
+ir_solve = $(POWER_PIN) python3 scripts/flat_ir.py die --top-def $(2) --slice-def $(IR_SLICE_DEF) \
+	--tech-lef $(TECH_LEF) --lef $(IR_LEFS) --power $(POWER_DIR)/$(1)/instances.csv --feeds $(3) \
+	--run $(1) --out $(4)
+
+.PHONY: ir-feeds flat-ir flat-ir-check flat-ir-bad flat-ir-order
+
+# Feed points as the outline generator writes them, from the committed
+# outline's slice area; its other figures must come out as committed
+ir-feeds:
+	@mkdir -p $(IR_DIR)
+	@python3 flow/floorplan.py --slice-area $(SLICE_CELL_AREA) \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+	    -o $(IR_DIR)/outline.mk --sources $(IR_FEEDS) >$(IR_DIR)/outline.log 2>&1
+	@diff <(grep '^export' $(IR_DIR)/outline.mk) <(grep '^export' flow/outline.mk) \
+	    || { echo "the outline generator no longer gives flow/outline.mk"; exit 1; }
+
+flat-ir: power-runs ir-feeds
+	@start=$$(date +%s); failed=""; \
+	$(foreach run,$(IR_RUNS),$(call ir_solve,$(run),$(IR_TOP_DEF),$(IR_FEEDS),$(IR_DIR)/$(run)) \
+	    >$(IR_DIR)/$(run).log 2>&1 || failed="$$failed $(run)"; cat $(IR_DIR)/$(run).log;) \
+	python3 scripts/flat_ir.py compare $(foreach run,$(IR_RUNS),$(IR_DIR)/$(run)/summary.json) 2>/dev/null; \
+	echo "flat drop: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "flat drop failed:$$failed"; exit 1; fi
+
+# The solver against a strap worked out by hand, and the routed slice alone
+# with its straps held against the slice's own sign-off figure, from that
+# run's power table; then the same with the virus run's power for comparison
+flat-ir-check:
+	@test -f $(POWER_DIR)/virus/instances.csv || { echo "no virus power: run make power-runs"; exit 1; }
+	@test -n "$(IR_SLICE_SIGNOFF_POWER)" || { echo "no power table of the slice's sign-off run"; exit 1; }
+	python3 scripts/flat_ir.py strap --tech-lef $(TECH_LEF)
+	$(POWER_PIN) python3 scripts/flat_ir.py slice --slice-def $(IR_SLICE_DEF) --tech-lef $(TECH_LEF) \
+	    --lef $(IR_LEFS) --power $(IR_SLICE_SIGNOFF_POWER) --level u_slice0 --expect-mv $(IR_SLICE_SIGNOFF_MV)
+	$(POWER_PIN) python3 scripts/flat_ir.py slice --slice-def $(IR_SLICE_DEF) --tech-lef $(TECH_LEF) \
+	    --lef $(IR_LEFS) --power $(POWER_DIR)/virus/instances.csv --level u_slice0 \
+	    --expect-mv $(IR_SLICE_SIGNOFF_MV) --tolerance 1.0
+
+# Faulty inputs must fail, each for its own reason: the south VDD bar cut
+# under its middle tap, and the die fed from one tap a net
+flat-ir-bad: ir-feeds
+	@test -f $(POWER_DIR)/virus/instances.csv || { echo "no virus power: run make power-runs"; exit 1; }
+	@rm -rf $(IR_DIR)/bad
+	@mkdir -p $(IR_DIR)/bad
+	sed -f $(IR_BAD)/cut_south_bar.sed $(IR_TOP_DEF) >$(IR_DIR)/bad/evb_top.def
+	@test $$(diff $(IR_TOP_DEF) $(IR_DIR)/bad/evb_top.def | grep -c '^<') -eq 1 \
+	    || { echo "the south VDD bar was not found in $(IR_TOP_DEF)"; exit 1; }
+	@if $(call ir_solve,virus,$(IR_DIR)/bad/evb_top.def,$(IR_FEEDS),$(IR_DIR)/bad/cut) >$(IR_DIR)/bad/cut.log 2>&1; then \
+	    echo "cut bar: the drop passed"; exit 1; fi; \
+	grep 'feed points lie on no wire of VDD, first (1593.84, 5.25)' $(IR_DIR)/bad/cut.log \
+	    || { echo "cut bar: failed for another reason"; tail -n 5 $(IR_DIR)/bad/cut.log; exit 1; }
+	@if $(call ir_solve,virus,$(IR_TOP_DEF),$(IR_BAD)/one_feed.toml,$(IR_DIR)/bad/one_feed) \
+	    >$(IR_DIR)/bad/one_feed.log 2>&1; then echo "one feed: the drop passed"; exit 1; fi; \
+	grep '^FAIL virus: the worst drop .* is above 24 mV' $(IR_DIR)/bad/one_feed.log \
+	    || { echo "one feed: failed for another reason"; tail -n 5 $(IR_DIR)/bad/one_feed.log; exit 1; }
+	@echo "faulty inputs fail as expected"
+
+# The virus payload in the alternating order against the default one
+flat-ir-order: power-inputs ir-feeds
+	@grep -q 'virus_order' tb/evb_tb.sv || { echo "the bench has no +virus_order yet"; exit 1; }
+	@$(MAKE) --no-print-directory power-run-virus power-run-virus_alternate \
+	    POWER_STAGE_evb=$(POWER_STAGE_evb) POWER_PARASITICS_evb=$(POWER_PARASITICS_evb)
+	@grep -q 'payload order alternate' $(POWER_DIR)/virus_alternate/bench.log \
+	    || { echo "the bench did not take the alternating order"; exit 1; }
+	@python3 scripts/power_runs.py table --dir $(POWER_DIR) --runs virus virus_alternate --levels $(POWER_LEVELS)
+	@for run in virus virus_alternate; do \
+	    $(call ir_solve,$$run,$(IR_TOP_DEF),$(IR_FEEDS),$(IR_DIR)/$$run) >$(IR_DIR)/$$run.log 2>&1; \
+	    grep 'worst VDD\|worst VSS\|judged' $(IR_DIR)/$$run.log; \
+	done
+	@python3 scripts/flat_ir.py compare $(IR_DIR)/virus/summary.json $(IR_DIR)/virus_alternate/summary.json

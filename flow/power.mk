@@ -24,23 +24,27 @@ POWER_SIM_FILES := $(FILES_evb) $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(
 	$(POWER_CELL_DIR)/sg13g2_udp.v $(POWER_CELL_DIR)/sg13g2_stdcell.v tb/evb_tb.sv
 
 # Levels: the routed slice, and the top from its final stage once that is
-# there, else from placement with estimated wires and ideal clocks
-# Taken once, so that a stage saved during the run does not mix in
+# there, else from placement with estimated wires and ideal clocks. Both are
+# copied into the run's own folder first, so that a stage saved meanwhile
+# can't mix in. The stage is taken once for the same reason.
 ifndef POWER_STAGE_evb
 POWER_STAGE_evb := $(if $(wildcard build/evb/final/evb_top.odb),final,place)
 endif
-POWER_ODB_slice := build/slice/final/evb_slice.odb
-POWER_ODB_evb = build/evb/$(POWER_STAGE_evb)/evb_top.odb
-POWER_PARASITICS_slice := build/slice/final/evb_slice_typ.spef
-POWER_TOP_SPEF = $(firstword $(wildcard build/evb/final/evb_top_typ.spef build/evb/final/evb_top.spef \
-	build/evb/final/*.spef))
-ifndef POWER_PARASITICS_evb
-POWER_PARASITICS_evb := $(if $(filter place,$(POWER_STAGE_evb)),estimate,$(or $(POWER_TOP_SPEF),extract))
-endif
+POWER_FROM_slice := build/slice/final
+POWER_FROM_evb = build/evb/$(POWER_STAGE_evb)
+POWER_TOP_SPEF = $(firstword $(wildcard $(POWER_FROM_evb)/evb_top_typ.spef $(POWER_FROM_evb)/evb_top.spef))
 POWER_SLICE_VIEW = $(firstword $(wildcard build/slice/final/evb_slice_typ.lib build/slice/abstract/evb_slice_typ.lib))
+POWER_INPUTS := $(POWER_DIR)/inputs
+
+POWER_ODB_slice := $(POWER_INPUTS)/evb_slice.odb
+POWER_ODB_evb := $(POWER_INPUTS)/evb_top.odb
+POWER_PARASITICS_slice := $(POWER_INPUTS)/evb_slice_typ.spef
+ifndef POWER_PARASITICS_evb
+POWER_PARASITICS_evb := $(if $(filter place,$(POWER_STAGE_evb)),estimate,$(if $(POWER_TOP_SPEF),$(POWER_INPUTS)/evb_top.spef,extract))
+endif
 POWER_LIBS_slice = $(SLICE_LIBS_typ)
 POWER_LIBS_evb = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib $(POWER_SLICE_VIEW)
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib $(POWER_INPUTS)/evb_slice_typ.lib
 POWER_BLOCKS_slice :=
 POWER_BLOCKS_evb := evb_slice
 
@@ -81,20 +85,28 @@ endef
 
 .PHONY: power-inputs power-runs
 
-# Netlists written from the databases that are analysed, so that names match
+# The databases, DEFs and parasitics that are analysed, and netlists
+# written from the databases, so that names match
 power-inputs:
-	@test -f $(POWER_PARASITICS_slice) || { echo "$(POWER_PARASITICS_slice) is missing: route the slice first"; exit 1; }
-	@test -f $(POWER_ODB_evb) || { echo "$(POWER_ODB_evb) is missing"; exit 1; }
+	@for file in $(POWER_FROM_slice)/evb_slice.odb $(POWER_FROM_slice)/evb_slice.def \
+	    $(POWER_FROM_slice)/evb_slice_typ.spef $(POWER_FROM_evb)/evb_top.odb $(POWER_FROM_evb)/evb_top.def; do \
+	    test -f $$file || { echo "$$file is missing"; exit 1; }; done
 	@test -n "$(POWER_SLICE_VIEW)" || { echo "no typical timing view of the slice"; exit 1; }
-	mkdir -p $(POWER_DIR)
-	for file in $(POWER_SIM_FILES); do \
+	@rm -rf $(POWER_INPUTS)
+	@mkdir -p $(POWER_INPUTS)
+	cp $(POWER_FROM_slice)/evb_slice.odb $(POWER_FROM_slice)/evb_slice.def $(POWER_FROM_slice)/evb_slice_typ.spef \
+	    $(POWER_FROM_evb)/evb_top.odb $(POWER_FROM_evb)/evb_top.def $(POWER_INPUTS)/
+	cp $(POWER_SLICE_VIEW) $(POWER_INPUTS)/evb_slice_typ.lib
+	$(if $(POWER_TOP_SPEF),cp $(POWER_TOP_SPEF) $(POWER_INPUTS)/evb_top.spef)
+	@for file in $(POWER_SIM_FILES); do \
 	    test -f $$file || { echo "$$file is missing" >&2; exit 1; }; echo $$file; \
 	done >$(POWER_DIR)/files.f
-	ODB_IN=$(POWER_ODB_slice) NETLIST_OUT=$(POWER_DIR)/slice.v \
+	@ODB_IN=$(POWER_ODB_slice) NETLIST_OUT=$(POWER_DIR)/slice.v \
 	    $(POWER_PIN) $(PNR_EXE) -exit flow/write_netlist.tcl >$(POWER_DIR)/slice_netlist.log 2>&1
-	ODB_IN=$(POWER_ODB_evb) NETLIST_OUT=$(POWER_DIR)/evb.v \
+	@ODB_IN=$(POWER_ODB_evb) NETLIST_OUT=$(POWER_DIR)/evb.v \
 	    $(POWER_PIN) $(PNR_EXE) -exit flow/write_netlist.tcl >$(POWER_DIR)/evb_netlist.log 2>&1
-	@echo "top from its $(POWER_STAGE_evb) stage, parasitics: $(POWER_PARASITICS_evb)" \
+	@{ echo "slice from $(POWER_FROM_slice), top from $(POWER_FROM_evb), top parasitics: $(POWER_PARASITICS_evb)"; \
+	    ls -l --time-style=+%F.%T $(POWER_FROM_slice)/evb_slice.odb $(POWER_FROM_evb)/evb_top.odb; } \
 	    | tee $(POWER_DIR)/stages.txt
 
 power-runs: power-inputs
@@ -108,12 +120,11 @@ power-runs: power-inputs
 $(addprefix power-run-,virus sustained virus_alternate): power-run-%:
 	$(call power_run,$*)
 
-# Flat static drop: the top's DEF of the stage that the power runs read and
-# the routed slice's, fed at the twelve taps that the outline generator
-# places on the bars
+# Flat static drop: the DEFs of the databases that the power runs read, fed
+# at the twelve taps that the outline generator places on the bars
 IR_RUNS ?= virus sustained
-IR_TOP_DEF = build/evb/$(POWER_STAGE_evb)/evb_top.def
-IR_SLICE_DEF := build/slice/final/evb_slice.def
+IR_TOP_DEF := $(POWER_INPUTS)/evb_top.def
+IR_SLICE_DEF := $(POWER_INPUTS)/evb_slice.def
 IR_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 IR_FEEDS := $(IR_DIR)/feeds.toml
 IR_BAD := tests/cases/ir_bad
@@ -153,7 +164,7 @@ flat-ir: power-runs ir-feeds
 # with its straps held against the slice's own sign-off figure, from that
 # run's power table; then the same with the virus run's power for comparison
 flat-ir-check:
-	@test -f $(POWER_DIR)/virus/instances.csv || { echo "no virus power: run make power-runs"; exit 1; }
+	@test -f $(POWER_DIR)/virus/instances.csv -a -f $(IR_SLICE_DEF) || { echo "no virus power: run make power-runs"; exit 1; }
 	@test -n "$(IR_SLICE_SIGNOFF_POWER)" || { echo "no power table of the slice's sign-off run"; exit 1; }
 	python3 scripts/flat_ir.py strap --tech-lef $(TECH_LEF)
 	$(POWER_PIN) python3 scripts/flat_ir.py slice --slice-def $(IR_SLICE_DEF) --tech-lef $(TECH_LEF) \
@@ -165,7 +176,7 @@ flat-ir-check:
 # Faulty inputs must fail, each for its own reason: the south VDD bar cut
 # under its middle tap, and the die fed from one tap a net
 flat-ir-bad: ir-feeds
-	@test -f $(POWER_DIR)/virus/instances.csv || { echo "no virus power: run make power-runs"; exit 1; }
+	@test -f $(POWER_DIR)/virus/instances.csv -a -f $(IR_TOP_DEF) || { echo "no virus power: run make power-runs"; exit 1; }
 	@rm -rf $(IR_DIR)/bad
 	@mkdir -p $(IR_DIR)/bad
 	sed -f $(IR_BAD)/cut_south_bar.sed $(IR_TOP_DEF) >$(IR_DIR)/bad/evb_top.def
@@ -188,7 +199,8 @@ flat-ir-order: power-inputs ir-feeds
 	    POWER_STAGE_evb=$(POWER_STAGE_evb) POWER_PARASITICS_evb=$(POWER_PARASITICS_evb)
 	@grep -q 'payload order alternate' $(POWER_DIR)/virus_alternate/bench.log \
 	    || { echo "the bench did not take the alternating order"; exit 1; }
-	@python3 scripts/power_runs.py table --dir $(POWER_DIR) --runs virus virus_alternate --levels $(POWER_LEVELS)
+	@python3 scripts/power_runs.py table --dir $(POWER_DIR) --runs virus virus_alternate --levels $(POWER_LEVELS) \
+	    --name order
 	@for run in virus virus_alternate; do \
 	    $(call ir_solve,$$run,$(IR_TOP_DEF),$(IR_FEEDS),$(IR_DIR)/$$run) >$(IR_DIR)/$$run.log 2>&1; \
 	    grep 'worst VDD\|worst VSS\|judged' $(IR_DIR)/$$run.log; \

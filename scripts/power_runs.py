@@ -347,8 +347,8 @@ def table(args):
         lines.append(f"{run:10} {'die':10} {sums['total']:8.2f} {sums['internal']:9.2f} {sums['switching']:10.2f}"
                      f" {sums['leakage']:8.3f} {sums['clock']:7.2f} {sums['macro']:7.2f}")
     print("\n".join(lines))
-    Path(args.dir, "summary.txt").write_text("\n".join(lines) + "\n")
-    Path(args.dir, "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    Path(args.dir, f"{args.name}.txt").write_text("\n".join(lines) + "\n")
+    Path(args.dir, f"{args.name}.json").write_text(json.dumps(summary, indent=1) + "\n")
 
 
 def main():
@@ -375,6 +375,7 @@ def main():
     step.add_argument("--dir", required=True)
     step.add_argument("--runs", nargs="+", required=True)
     step.add_argument("--levels", nargs="+", required=True)
+    step.add_argument("--name", default="summary", help="name of the table's files in --dir")
     step.set_defaults(run=table)
 
     args = parser.parse_args()

@@ -363,3 +363,14 @@ column by its title.
      -
      -
      - Flat clock insertion delay and skew
+   * - power of the virus and sustained runs, flat static drop at 1.25 times that power
+     - top with four slices
+     - final (top), GDS (slice)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power of the bench runs and the flat static drop

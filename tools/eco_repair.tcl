@@ -1,4 +1,4 @@
-# Timing repair of the routed slice by the router, on extracted wires at both corners
+# Timing repair of a routed level by the router, on extracted wires at both corners
 
 set_thread_count $::env(PNR_THREADS)
 define_corners slow fast
@@ -12,30 +12,46 @@ read_db $::env(ODB_IN)
 read_sdc $::env(SDC_IN)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_propagated_clock [all_clocks]
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set rules $::env(ECO_RULES)
+
+# Sign-off times the slow corner with the kit's rules' capacitance times
+# 1.12. The top's hub-long nets read 0.44 ns later there than on the plain
+# rules, so the top extracts with a scaled copy of them (ECO_RULES) and
+# aims at a smaller margin than the slice.
+set extract_args [list -ext_model_file $rules]
 
 # Nets that run round an SRAM strip come out far longer than their global
 # routes said. Sign-off reads wires about 11 % slower at the slow corner
-# than these rules, so loads keep 20 % in hand and setup aims at 0.3 ns, and
+# than these rules, so loads keep 20 % in hand and setup aims at 0.3 ns in the slice, and
 # hold keeps the 0.1 ns that the SRAM inputs need at the fast corner. A
 # slew over 0.6 ns on such a net also costs the register behind it up to
-# 0.3 ns of setup time, so the session buffers every net past that.
+# 0.3 ns of setup time, so the slice's session buffers every net past that
+# (ECO_MAX_TRANSITION). At the top that took 2,700 buffers, whose routes
+# the router could not close, so the top keeps Liberty's limits.
 remove_fillers
-extract_parasitics -for_timing -ext_model_file $rules
-set_max_transition 0.6 [current_design]
+extract_parasitics -for_timing {*}$extract_args
+if {$::env(ECO_MAX_TRANSITION) ne ""} {
+    set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+}
 global_route -start_incremental
 repair_design -cap_margin 20 -slew_margin 20
 detailed_placement
-global_route -end_incremental
+
+# At the top the new buffers left the global routes over their adjusted
+# capacity in the hub (GRT-0232) with free tracks in every gcell, so the
+# session keeps that route and lets the detailed router settle it.
+global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter 64
 
 source $::env(FLOW_DIR)/sram_clocks.tcl
 
-# Rounds of repair, routing and extraction; buffers may take more area
-# here, since the slice's cells fill 68 % of its core
-set_opt_config -area_per_period 20
-repair_routed_timing -setup_margin 0.3 -hold_margin 0.1 -more_rounds -all_gains -rounds 6 \
-    -extract_args [list -ext_model_file $rules] -design_args {-cap_margin 20 -slew_margin 20}
+# Rounds of repair, routing and extraction. Buffers may take more area than
+# the router's default allows: 20 % a period in the slice, whose cells fill
+# 68 % of its core, and more at the top, whose hub and channels have room
+# and whose monitor read paths ended 1 ps short at sign-off with 20.
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin 0.1 -more_rounds -all_gains -rounds 6 \
+    -extract_args $extract_args -design_args {-cap_margin 20 -slew_margin 20}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -44,6 +60,6 @@ check_antennas
 write_db $::env(ODB_OUT)
 write_sdc $::env(SDC_OUT)
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -for_timing {*}$extract_args
 set timing_report $::env(TIMING_OUT)
 source $::env(FLOW_DIR)/stage_timing.tcl

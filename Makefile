@@ -70,18 +70,22 @@ bench-slice bench-evb: bench-%:
 early-slice early-evb: early-%:
 	signoff run signoff/$*.toml -j $(THREADS) --early $(PLACED_DEF_$*) --out build/signoff_early_$*
 
-# Sign-off on the routed slice: unconstrained endpoints, constraints that
+# Sign-off on each routed level: unconstrained endpoints, constraints that
 # match nothing, macros, supplies, unrouted nets, router markers and slack
 ROUTED_CHECKS := constrained,sdc,macros,grid,routing,slack
 
-.PHONY: routed-slice
+.PHONY: routed-slice routed-evb
 routed-slice: final-slice
-	signoff run signoff/slice.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_slice
+routed-evb: final-evb
+routed-slice routed-evb: routed-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_$*
 
 # Continuous integration: every step runs, and any failure fails the whole.
-# The slice goes through detailed routing; the top stops after placement.
-CI_STEPS := bench-slice bench-evb place-slice early-slice place-evb early-evb check-floorplan \
-            final-slice routed-slice equiv-slice equiv-evb equiv-bad
+# Both levels go through detailed routing to GDS; the top is placed on the
+# routed slice's views, so the slice comes first.
+CI_STEPS := bench-slice bench-evb place-slice early-slice final-slice routed-slice \
+            place-evb early-evb check-floorplan final-evb routed-evb clock-latency clock-latency-bad \
+            flat-ir flat-ir-bad equiv-slice equiv-evb equiv-bad
 
 .PHONY: ci
 ci:
@@ -99,7 +103,7 @@ ci:
 # views, then the project's own scripts. Every step runs, and any failure
 # fails the whole.
 SIGNOFF_STEPS := final-slice signoff-slice final-evb signoff-evb \
-                 flat-timing scan-shift reset-xcheck equiv
+                 flat-timing clock-latency flat-ir scan-shift reset-xcheck equiv
 
 .PHONY: signoff signoff-slice signoff-evb
 signoff-slice signoff-evb: signoff-%:

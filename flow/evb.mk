@@ -131,7 +131,7 @@ build/evb/cts/evb_top.odb: build/evb/place/evb_top.odb flow/evb/clock_trunk.tcl 
 # Global route with the tree evened out on it, repair and antenna diodes
 groute-evb: build/evb/groute/evb_top.odb
 
-build/evb/groute/evb_top.odb: build/evb/cts/evb_top.odb flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
+build/evb/groute/evb_top.odb: build/evb/cts/evb_top.odb flow/evb/slice_diodes.tcl flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
 	$(call evb_seed,cts,4_cts)
 	$(EVB_PIN) $(EVB_ROUTED_FLOW) do-5_1_grt >build/evb/groute.log 2>&1 || { tail -n 30 build/evb/groute.log; exit 1; }
 	$(call evb_keep,groute,5_1_grt)
@@ -149,21 +149,25 @@ build/evb/route/evb_top.odb: build/evb/groute/evb_top.odb
 	$(call evb_keep,route,5_route)
 	grep -h 'Number of violations\|Total wire length\|Total number of vias' build/evb/route.log | tail -n 3
 
-# ECO on the routed database: repair on extracted wires, then fill again
+# ECO on the routed database: repair on extracted wires, then fill again.
+# The wires are extracted with capacitance raised as sign-off's slow corner
+# raises it.
 EVB_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(SLICE_VIEWS)/evb_slice_fast.lib
 
 eco-evb: build/evb/eco/evb_top.odb
 
-build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb $(PNR_ECO_SCRIPT)
+build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb $(PNR_ECO_SCRIPT) scripts/scale_rules.py
 	mkdir -p build/evb/eco
+	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --factor 1.12 \
+	    -o build/evb/eco/rcx_max.rules
 	ODB_IN=build/evb/route/evb_top.odb SDC_IN=build/evb/route/evb_top.sdc \
 	    ODB_OUT=build/evb/eco/evb_top.odb SDC_OUT=build/evb/eco/evb_top.sdc \
 	    TIMING_OUT=build/evb/eco/timing.txt CORNERS="slow fast" \
 	    SLOW_LIBS="$(EVB_SLOW_LIBS)" FAST_LIBS="$(EVB_FAST_LIBS)" FLOW_HOME=$(FLOW_HOME) \
 	    PNR_THREADS=$(PNR_THREADS) FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-	    FLOW_DIR=$(CURDIR)/flow $(EVB_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/evb/eco.log 2>&1 \
+	    ECO_RULES=build/evb/eco/rcx_max.rules ECO_SETUP_MARGIN=0.2 ECO_MAX_TRANSITION="" ECO_AREA_PER_PERIOD=100 FLOW_DIR=$(CURDIR)/flow $(EVB_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/evb/eco.log 2>&1 \
 	    || { tail -n 30 build/evb/eco.log; exit 1; }
 	ODB_IN=build/evb/eco/evb_top.odb DEF_OUT=build/evb/eco/evb_top.def \
 	    $(EVB_PIN) $(PNR_EXE) -exit flow/write_def.tcl >build/evb/eco/write_def.log 2>&1

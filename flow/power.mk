@@ -2,7 +2,7 @@
 # the top Makefile
 
 POWER_THREADS ?= 3
-POWER_CPUS ?= 8-10
+POWER_CPUS ?= 0-$(shell expr $(POWER_THREADS) - 1)
 POWER_PIN = taskset -c $(POWER_CPUS)
 POWER_DIR ?= build/power
 IR_DIR ?= build/ir

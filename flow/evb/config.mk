@@ -75,7 +75,9 @@ export LAYOUT_SDC = $(PROJECT_DIR)/constraints/evb_layout.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/evb/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
-# Antennas are repaired on the global routes by the hook, with a margin
+# Antennas: diodes at the slices' inputs before global routing, the rest
+# repaired on the global routes by the hook, with a margin
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/evb/slice_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL ?= $(FLOW_DIR)/groute_repair.tcl
 

@@ -1,7 +1,11 @@
 # Port budgets at the top level, against the mean clock arrival at the port registers
 
-# Every input is driven by a 4x buffer and every output loads 10 fF
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Every input is driven by a 4x buffer and every output loads 10 fF. The
+# hand-off timing views leave the driver out, because a view would count it
+# into every arc and the chip's own buffer drives the pin.
+if {![info exists timing_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -28,7 +28,9 @@ write_timing_model -library_name ${design}_$corner $::env(OUT_DIR)/${design}_$co
 
 # Every TopMetal1 shape of the slice belongs to its supply straps, which are
 # its pins, so the obstruction that the abstract writer draws over them on
-# that layer is taken out. The top lays its own straps over these.
+# that layer is taken out. The top lays its own straps over these. The
+# top's own abstract keeps it, since the chip may not route over its straps.
+set open_layer [expr {[info exists ::env(ABSTRACT_OPEN_LAYER)] ? $::env(ABSTRACT_OPEN_LAYER) : "TopMetal1"}]
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$design.full.lef
     set full [open $::env(OUT_DIR)/$design.full.lef]
@@ -43,7 +45,7 @@ if {$corner eq "slow"} {
             set skip 0
         }
         if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            set skip [expr {$layer eq "TopMetal1"}]
+            set skip [expr {$layer eq $open_layer}]
         }
         if {!$skip} {
             puts $lef $line

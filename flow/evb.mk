@@ -173,8 +173,11 @@ build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb $(PNR_ECO_SCRIPT) scripts
 	    $(EVB_PIN) $(PNR_EXE) -exit flow/write_def.tcl >build/evb/eco/write_def.log 2>&1
 	head -n 4 build/evb/eco/timing.txt
 
-# Routed DEF, merged GDS and netlist where sign-off reads them
-final-evb: build/evb/final/evb_top.gds
+# Routed DEF, merged GDS and netlist where sign-off reads them, and the
+# hand-off views below
+EVB_VIEWS = $(foreach corner,slow typ fast,build/evb/final/evb_top_$(corner).lib)
+
+final-evb: build/evb/final/evb_top.gds $(EVB_VIEWS)
 
 build/evb/final/evb_top.gds: build/evb/eco/evb_top.odb flow/final_timing.tcl
 	$(call evb_seed,eco,5_route)
@@ -185,6 +188,22 @@ build/evb/final/evb_top.gds: build/evb/eco/evb_top.odb flow/final_timing.tcl
 	cp $(EVB_ROUTED_REPORTS)/6_final_timing.txt build/evb/final/timing.txt
 	cp $(EVB_ROUTED)/6_final.gds build/evb/final/evb_top.gds
 	head -n 4 build/evb/final/timing.txt
+
+# Hand-off views for chip integration: the abstract and one timing view a
+# corner, each corner in a session of its own, from an SDC without drivers
+EVB_LIBS_slow = $(EVB_SLOW_LIBS)
+EVB_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib $(SLICE_VIEWS)/evb_slice_typ.lib
+EVB_LIBS_fast = $(EVB_FAST_LIBS)
+
+.PHONY: views-evb
+views-evb: $(EVB_VIEWS)
+
+build/evb/final/evb_top_%.lib: build/evb/final/evb_top.gds flow/abstract.tcl constraints/evb_views.sdc
+	ODB_IN=build/evb/final/evb_top.odb SDC_IN=constraints/evb_views.sdc PARASITICS=extracted \
+	    OUT_DIR=build/evb/final CORNER=$* FLOW_HOME=$(FLOW_HOME) LIBS="$(EVB_LIBS_$*)" ABSTRACT_OPEN_LAYER=none \
+	    $(EVB_PIN) $(PNR_EXE) -exit flow/abstract.tcl >build/evb/final/abstract_$*.log 2>&1 \
+	    || { tail -n 30 build/evb/final/abstract_$*.log; exit 1; }
 
 picture-final-evb: build/evb/final/evb_top.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(EVB_LEFS)" PICTURE_DEF=build/evb/final/evb_top.def \

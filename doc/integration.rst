@@ -63,9 +63,31 @@ result is on ``bist_done`` and ``bist_fail`` and in ``BIST_RESULT``.
 Hand-off views
 --------------
 
-The routed block, its abstract (LEF), timing views (Liberty for the slow,
-typical and fast corners), netlist, SPEF, SDC by mode and GDS are built by
-the Makefile once the block routes. In the current state the flow stops after
-placement and global routing, so none of these views exists yet for the top.
-The slice's abstract and its three timing views are written from the placed
-slice, for the top's own flow only.
+``make final-evb`` writes the block's hand-off views into
+``build/evb/final``. Each timing view is written in a session of its own,
+with only its corner's libraries loaded, from constraints without input
+drivers (the chip's own buffer drives each pin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout, with the slices and SRAMs merged
+     - ``evb_top.gds``
+   * - abstract, supply bars as the pins of VDD and VSS
+     - ``evb_top.lef``
+   * - timing, slow, typical and fast corners
+     - ``evb_top_slow.lib``, ``evb_top_typ.lib``, ``evb_top_fast.lib``
+   * - netlist, with the slices as instances of ``evb_slice``
+     - ``evb_top.v``, and ``build/slice/final/evb_slice.v``
+   * - parasitics of the top, by corner
+     - ``evb_top_slow.spef``, ``evb_top_typ.spef``, ``evb_top_fast.spef``
+   * - routed database
+     - ``evb_top.def``, ``evb_top.odb``
+   * - constraints by mode
+     - ``constraints/evb_func.sdc``, ``evb_shift.sdc``, ``evb_bist.sdc``
+
+The parasitics come from the kit's nominal extraction rules. The slice's
+abstract, views and GDS in ``build/slice/final`` are what the top reads,
+and the chip needs them only for a flat run of its own.

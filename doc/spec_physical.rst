@@ -192,14 +192,28 @@ the four slice clock pins and the hub's registers. The hub's registers are
 balanced to the slices' internal latency, since the shifter paths run
 between them.
 
+The periphery has no rows, so the pin's wire runs unbuffered along it for
+1.6 mm to the foot of the central channel. Six ``sg13g2_buf_16`` then stand
+in the channel, at its foot, at a quarter, half and three quarters of the
+way up, at the hub's south edge and at the hub's centre, placed by the
+clock tree stage's hook before the tree is built. The tree builder takes the
+70 clock gates' outputs and ``reg_clk`` first and the trunk's last buffer
+after them, so that it sees the delay behind each gate and clocks the gate
+that much earlier. Built in one pass, the gated registers of the monitor
+came out up to 1.4 ns after the rest. It balances the hub's registers to the
+slice pins plus the slice's own latency, which it reads from the slice's
+timing view (``max_clock_tree_path``).
+
 Inside the slice the tree is built after placement from the clock pin in the
 middle of the inner edge, with clusters of at most 8 sinks. The SRAM read
 paths (clock to ``A_DOUT`` of 5.4 to 5.5 ns, straight into a register) have
 the least slack, so each SRAM's clock pins hang one stage above its leaf
 buffer and lead the mean register by 0.15 to 0.18 ns, inside the slice's skew
 budget. The routed slice has 1.50 ns of mean latency at the slow corner and
-0.24 ns of skew (runs: Clock tree of the slice). The top's trunk is not
-built yet.
+0.24 ns of skew (runs: Clock tree of the slice). Flat across the levels,
+the clock reaches every flop and SRAM clock pin 3.19 to 3.67 ns after the
+``core_clk`` pin at the slow corner, 0.48 ns apart, against 5.1 ns and
+0.7 ns (runs: Flat clock insertion delay and skew).
 
 Power grid
 ~~~~~~~~~~
@@ -261,6 +275,15 @@ bars and straps to the via stacks, and each slice 0.4% (4.8 mV) from its
 straps down through the stacks, rails and SRAM feeds. The slice's run sees
 its strap pins as ideal, and the top's run sees every strap's resistance, so
 the two figures add.
+
+The drop of both levels together is solved flat by ``make flat-ir``, at 1.25
+times the power of the bench's ``virus`` run, which ``make power-runs`` finds
+on the final netlists at the typical corner. The grid is fed at the twelve
+feed points above, with the technology LEF's resistances, and the 2% limit
+(24 mV) holds for each rail alone: the VDD drop and the VSS rise. Most of the
+drop lies along the bars between taps, and the slices add about 2.5 mV. The
+run's figures and hot spots are in runs (Power of the bench runs and the
+flat static drop).
 
 Scan
 ~~~~

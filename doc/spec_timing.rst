@@ -38,7 +38,14 @@ input, since the top drives it from a register.
 Synthesis and layout use a fourth set of constraints: the functional clocks
 with ``scan_en``, ``test_mode`` and ``bist_mode`` left free. The tools then
 time and repair the scan, reset-bypass and BIST paths at 160 MHz too, and
-the sign-off modes hold each input at its value.
+the sign-off modes hold each input at its value. At the top, the paths that
+start at these three pins are false in the layout constraints. Every
+sign-off mode holds all three constant, so none of their paths is timed
+there, and at 160 MHz from a pin at the north end to every slice and every
+register-clock flop they had missed by up to 1.16 ns and drawn hundreds of
+repair buffers. The paths behind them, through the scan multiplexers and
+the reset bypass, stay timed. The slice's layout constraints keep them, since
+its test pins reach no further than its own edge.
 
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,7 +56,8 @@ flat. We share them between the levels as below. The top's tree reaches the
 four slice clock pins and its own registers, and the hub's registers are
 balanced to the slice pins plus the slice's own latency, because the
 shifter paths run between hub and slice registers. A hub register therefore
-sees about the same 4.0 ns as a slice register.
+sees about the same latency as a slice register: 3.4 to 3.7 ns at the slow
+corner in the first routed top, against 4.0 ns planned.
 
 .. list-table::
    :header-rows: 1

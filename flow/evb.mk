@@ -73,12 +73,12 @@ picture-evb:
 	    PICTURE_HIDE="Layers/Metal1 Layers/Metal5" \
 	    openroad -no_init -exit flow/picture.tcl >build/evb/place/picture.log 2>&1
 
-# The README's picture, smaller, from the same placed top
-readme-picture: picture-evb
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(EVB_LEFS)" PICTURE_DEF=build/evb/place/evb_top.def \
-	    PICTURE_PNG=$(CURDIR)/doc/evb_top_placed.png PICTURE_RESOLUTION=6 \
-	    PICTURE_HIDE="Layers/Metal1 Layers/Metal5" \
-	    openroad -no_init -exit flow/picture.tcl >build/evb/place/readme_picture.log 2>&1
+# The README's picture: the routed top, supply straps hidden
+readme-picture: build/evb/final/evb_top.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(EVB_LEFS)" PICTURE_DEF=build/evb/final/evb_top.def \
+	    PICTURE_PNG=$(CURDIR)/doc/evb_top_routed.png PICTURE_RESOLUTION=3 \
+	    PICTURE_HIDE="Layers/TopMetal1" \
+	    openroad -no_init -exit flow/picture.tcl >build/evb/final/readme_picture.log 2>&1
 
 clean-evb:
 	rm -rf build/evb/orfs build/evb/floorplan build/evb/place build/evb/grt \

@@ -42,7 +42,7 @@ foreach y $stops {
     $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $previous
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     set previous $net

@@ -9,11 +9,12 @@ serializer groups at 160 MHz. The block is the top level `evb_top` with four
 copies of one hardened port slice `evb_slice` and a hub between them, and holds
 25 SRAM macros.
 
-![Placed top level: four slices around the hub](doc/evb_top_placed.png)
+![Routed top level: four slices around the hub](doc/evb_top_routed.png)
 
-The picture is the placed top level of the current flow (`make readme-picture`),
-with the slices as their abstracts, the record SRAM at the hub's west end and
-the shifter's region at the centre.
+The picture is the routed top level of the current flow (`make readme-picture`),
+with the slices as their abstracts and the supply straps hidden. The hub
+between the slice rows is filled with its routes, mostly on Metal5; the record
+SRAM at its west end and the shifter's region at its centre lie under them.
 
 **The block is not signed off.** The port slice is routed to GDS and has
 passed every sign-off check but the mutant score of its testbench. The top is

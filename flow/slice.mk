@@ -169,7 +169,7 @@ build/slice/eco/evb_slice.odb: build/slice/route/evb_slice.odb $(PNR_ECO_SCRIPT)
 	    TIMING_OUT=build/slice/eco/timing.txt CORNERS="slow fast" \
 	    SLOW_LIBS="$(SLICE_SLOW_LIBS)" FAST_LIBS="$(SLICE_FAST_LIBS)" FLOW_HOME=$(FLOW_HOME) \
 	    PNR_THREADS=$(PNR_THREADS) FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-	    ECO_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules ECO_SETUP_MARGIN=0.3 ECO_MAX_TRANSITION=0.6 ECO_AREA_PER_PERIOD=20 FLOW_DIR=$(CURDIR)/flow $(SLICE_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/slice/eco.log 2>&1 \
+	    ECO_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules ECO_SETUP_MARGIN=0.3 ECO_MAX_TRANSITION=0.6 ECO_CLOCK_TCL="" ECO_AREA_PER_PERIOD=20 FLOW_DIR=$(CURDIR)/flow $(SLICE_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/slice/eco.log 2>&1 \
 	    || { tail -n 30 build/slice/eco.log; exit 1; }
 	ODB_IN=build/slice/eco/evb_slice.odb DEF_OUT=build/slice/eco/evb_slice.def \
 	    $(SLICE_PIN) $(PNR_EXE) -exit flow/write_def.tcl >build/slice/eco/write_def.log 2>&1

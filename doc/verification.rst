@@ -88,7 +88,7 @@ the finding of the design review (Europa-EVB design review) and the row of
      - payload rate over 2 x 4,096 cycles after a 2,048-cycle warm-up, at least 39,660 Mb/s; prints ``FIGURE payload_mbps``, ``steady_start_ns`` and ``steady_end_ns``
      - finding 6; reassembly write before read
    * - ``virus``
-     - all ports at full rate, payload 0xAAAA..., 0xAAAA..., 0x5555..., 0x5555..., accepts 4 x ``CONTEXTS`` events ahead of the fragments, each one sent as soon as a context is free, minimum timeout
+     - all ports at full rate, payload 0xAAAA..., 0xAAAA..., 0x5555..., 0x5555... (0xAAAA... and 0x5555... in turn with ``+virus_order=alternate``), accepts 4 x ``CONTEXTS`` events ahead of the fragments, each one sent as soon as a context is free, minimum timeout
      - ``CTX_STATUS`` of every destination over a 4,096-cycle window: most live equal to ``CONTEXTS``, fewest at least ``CONTEXTS`` - 1; prints the window
      - findings 3 and S4
    * - ``lag``
@@ -136,6 +136,14 @@ Runs with timeouts set ``TIMEOUT`` to the specification's minimum,
 2 x ``CONTEXTS`` x 192 / 64 (48 for 8 contexts, or 3,072 cycles), so that a
 timeout costs little simulation time. The sizes of the runs follow
 ``CONTEXTS`` from ``evb_pkg``.
+
+The ``virus`` run sends its payload words in pairs, 0xAAAA..., 0xAAAA...,
+0x5555..., 0x5555... (``+virus_order=pairs``, the default). With
+``+virus_order=alternate`` it sends 0xAAAA... and 0x5555... in turn and
+changes nothing else, so that the supply drop of both orders can be
+compared. The run still checks every word, and any other value fails.
+Sign-off runs the default order only, and the other is run by hand as
+``+test=virus +virus_order=alternate``.
 
 Readings taken
 --------------

@@ -35,6 +35,15 @@ destination. The expected words come from one of two places:
   case starts with a few sample words from the model that the bench compares
   with its own generator.
 
+One kind of event is checked against the rule instead of a fixed list of
+words. When a context times out while its fragments are still arriving, how
+far each fragment got depends on the cycle of the close. The bench then
+takes the cut mask from the event header, requires the timeout bit to match
+it and no source to be missing, and accepts each fragment as any prefix of
+the words that the link sent, ended by a word with the last and cut flags
+where its cut bit is set. The trailer is checked against the words that
+came, and each cut fragment adds one to the expected ``DROP_CLOSED``.
+
 Counters are read over the register port after the links and the tx ports
 have gone quiet, and compared with the model's values, or with the bench's own
 count for generated traffic. ``TX_STALL`` and ``RX_STALL`` are compared with
@@ -112,7 +121,7 @@ the finding of the design review (Europa-EVB design review) and the row of
      - closed ports during reset; the rest of a cut fragment counted in ``FRAMING``; an accept in reset ignored; a cut write done once or not at all, and the next one normal; a request waiting in core reset performed after it; ports open at the third edge when the synchronizer is bypassed
      - access in the first cycle after each reset
    * - ``errors``
-     - single and double errors through ``INJECT`` in both buffers of every slice, a double error on a reassembly header and a fragment sent twice at every destination, CRC errors on empty, short and cut fragments, framing words, a full ring at one destination, an accept that reuses a live record index; ``bist_mode`` toggled in traffic; accepts swept cycle by cycle across the release of the head of a full ring
+     - single and double errors through ``INJECT`` in both buffers of every slice, a double error on a reassembly header, a fragment sent twice at every destination, at the head of the ring and again at place 0 of a ring that has wrapped while the event at the last place waits, CRC errors on empty, short and cut fragments, framing words, a full ring at one destination, an accept that reuses a live record index; ``bist_mode`` toggled in traffic; accepts swept cycle by cycle across the release of the head of a full ring
      - corrected words and ``ECC_CORRECTED`` counting 2 for one row, uncorrectable words flagged with bit 6, ``HEADER_MISMATCH``, ``DROP_REPEAT``, ``CTX_LOST``, bit 57, ``STATUS`` unchanged by ``bist_mode``; accepts lost before the release and taken from it on, and the live count right afterwards
      - findings 12 and 13; trigger record write before lookup; accept meeting the release of a context
    * - ``backpressure``
@@ -128,8 +137,8 @@ the finding of the design review (Europa-EVB design review) and the row of
      - ``bist_done`` 5,120 to 5,320 cycles after the reset, ``bist_fail`` low, ``STATUS``, ``BIST_RESULT``, nothing taken in BIST, clean traffic after
      - finding 12
    * - ``review_cases``
-     - at every destination: S1, event *e*'s header from one source reads *e* + 8 while *e*, *e* + 4 and *e* + 8 are live; a source that sends two events in the wrong order; S3, a source that stops after 22 words of a 60-word fragment until its event has timed out. Then, in four rounds, every source at every destination stops after 10 words of a fragment whose header is the first that the destination takes after an event of all four sources has left. Then S5, full rate at 45 words, and S2, a stall of ``tx0`` longer than the timeout
-     - S1: *e* and *e* + 4 time out without that source, *e* + 8 carries the wrong fragment, one drop for order and one repeat; the older event of the wrong order times out; S3 and the rounds: the words written before the timeout with cut on the last, including one that waits for its partner in the reassembly buffer, one ``DROP_CLOSED``, the next event intact; S5 and S2 as in ``lengths`` and ``backpressure``
+     - at every destination: S1, event *e*'s header from one source reads *e* + 8 while *e*, *e* + 4 and *e* + 8 are live; a source that sends two events in the wrong order; S3, a source that stops after 22 words of a 60-word fragment until its event has timed out. Then, in four rounds, every source at every destination stops after 10 words of a fragment whose header is the first that the destination takes after an event of all four sources has left. Then, in two rounds at every destination, an event at an odd place of its ring that times out while all four sources are sending it 96-word fragments, with ``tx3`` held for 16 cycles between the rounds. Then S5, full rate at 45 words, and S2, a stall of ``tx0`` longer than the timeout
+     - S1: *e* and *e* + 4 time out without that source, *e* + 8 carries the wrong fragment, one drop for order and one repeat; the older event of the wrong order times out; S3 and the rounds: the words written before the timeout with cut on the last, including one that waits for its partner in the reassembly buffer, one ``DROP_CLOSED``, the next event intact; the closes in fragments: each fragment a prefix of the words sent with last and cut on its last word, one ``DROP_CLOSED`` for each, ``TIMEOUTS``, the event behind it whole; S5 and S2 as in ``lengths`` and ``backpressure``
      - findings S1, S2, S3 and S5
 
 Runs with timeouts set ``TIMEOUT`` to the specification's minimum,
@@ -144,6 +153,15 @@ changes nothing else, so that the supply drop of both orders can be
 compared. The run still checks every word, and any other value fails.
 Sign-off runs the default order only, and the other is run by hand as
 ``+test=virus +virus_order=alternate``.
+
+The closes in fragments of ``review_cases`` rely on the age of a context,
+which counts in ticks of 64 cycles, so a timeout falls only on a tick. The
+four destinations start 400 cycles apart, which puts the tick at four
+different points of their fragments, and the 16-cycle hold of ``tx3`` stops
+every age and moves the second round's ticks against the slots. A temporary
+probe in the context table showed that on the RTL each of the eight closes
+meets a payload word of a fragment still under way, and the cut fragments
+leave with 31 to 63 of their 97 words.
 
 Readings taken
 --------------
@@ -191,6 +209,10 @@ write, within the few cycles that the register port's crossing leaves open,
 and that ``CTX_STATUS`` takes the live count of the write. The timeout row is
 covered only by a fragment that is cut by its timeout.
 
+A single error from ``INJECT`` flips data bit 0, so the decoders correct no
+other of the 72 bits of a word in any run. A bit flipped by hand in an SRAM
+model would need a reference into the design, which sign-off does not allow.
+
 Memory BIST is checked on good memories only, because the bench cannot place
 a fault in a macro from the pins: it checks the duration, the result bits and
 the closed ports, not that a fault would be found. Some of the design cannot
@@ -203,7 +225,13 @@ Mutant results
 
 The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in
 the control logic, and a run that fails or hangs catches one. The bench must
-catch 26 and 14 of them.
+catch 26 and 14 of them. The top's sign-off draws them over the whole block,
+and the slice's own sign-off over the slice's RTL alone. The draw comes from
+the text of each expression, so it stays the same while the RTL does, however
+the bench changes.
+
+Whole block
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +306,70 @@ destination's free count for good, so ``CTX_STATUS2`` reads one live context
 too many. The ``errors`` run places that meeting only at destination 0, and
 the random traffic of ``backpressure`` met it by chance before the capacity
 checks were added ahead of it.
+
+Port slice
+~~~~~~~~~~
+
+The bench tests the slice where it stands in the top, so each mutant of the
+slice's draw is in all four slices at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught before
+     - caught now
+     - bar
+   * - all modules
+     - 24 of 30
+     - 27 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 17 of 20
+     - 14
+
+Three survivors were context-table terms that act only in a corner that no
+run reached: a close that meets a payload word of a fragment still under way,
+and a fragment taken by a context below the head of a ring that has wrapped.
+The closes in fragments of ``review_cases`` and the repeat in a wrapped ring
+of ``errors`` reach them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 18
+     - bit 0 of the head is taken as 0 where a payload word is compared with the closing context, so at an odd place a word that meets the close is still written and its source stays active
+     - ``review_cases``: the rest of the cut fragment goes into the reassembly queue, and the event behind it sends those words as its own
+   * - 19
+     - a payload word that meets the close of its context is counted in ``DROP_CLOSED`` both in that cycle and again later
+     - ``review_cases``: ``DROP_CLOSED`` of slice 0 reads 10 after eight cut fragments
+   * - 22
+     - a context at place 0 stays open to the source of a fragment that it has taken, when the ring has wrapped and an older context is live
+     - ``errors``: the second copy of the repeated fragment is taken too, and the next event at that destination sends it in place of its own fragment
+
+No run that the documents allow can tell the three that remain apart at the
+pins.
+
+* 2, the correction of data bit 6 in the decoder of the reassembly buffer's
+  even word. Only a single error in that bit reaches this column, and the
+  decoder's flag and ``ECC_CORRECTED`` come from the weight of the syndrome,
+  which the mutant leaves alone. A single error from ``INJECT`` flips data
+  bit 0 only, and sign-off forbids the bench to reach into the design, for
+  example to flip a bit in the SRAM model, so no run can place the error.
+* 11, the collar's read stage without reset. It is a two-stage shift register
+  whose input, the collar's registered read command, is cleared by the reset,
+  so it is clear within two clock edges of a reset that must last 16.
+* 12, the odd SRAM of the reassembly buffer with its read enable high during
+  a write. The SRAM then shows the written word at its output from the cycle
+  after the write. The DOUT register takes a read's word in the cycle right
+  after the read, before any later write can show, and the buffer uses each
+  word only at its fixed distance from the read, so no word that leaves the
+  buffer changes. Sign-off sets aside reads that no output uses, but did not
+  reach that verdict for this one.
 
 Model and case files
 --------------------

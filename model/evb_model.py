@@ -206,6 +206,7 @@ class EventBuilder:
         self.parsers = [Parser(s, self) for s in range(PORTS)]
         self.tx = [[] for _ in range(PORTS)]
         self.opened = 0
+        self.places_taken = [0] * PORTS
         self.pending_ecc = None
         self.ingress_words = [[0] * PORTS for _ in range(PORTS)]
         self.reassembly_words = [[0] * PORTS for _ in range(PORTS)]
@@ -222,6 +223,11 @@ class EventBuilder:
             return
         ring.append(Context(event, self.opened))
         self.opened += 1
+        self.places_taken[destination] += 1
+
+    def next_place(self, destination):
+        """Place in the destination's ring of the context that the next accept opens."""
+        return self.places_taken[destination] % self.contexts
 
     # link side
     def link(self, source, words):
@@ -759,6 +765,47 @@ def case_errors(contexts):
     for e in (first, second):
         for s in range(PORTS):
             case.fragment(s, e, 3)
+    case.check_counters()
+
+    # A fragment sent twice into a ring that has wrapped: the event that gets
+    # it twice opens at place 0 while the event at the last place still waits
+    # for one source, so the context that takes the first copy lies below the
+    # head of the ring.
+    fillers = []
+    for destination in range(PORTS):
+        for i in range((contexts - 1 - case.model.next_place(destination)) % contexts):
+            fillers.append(0x0F1000 + 4 * i + destination)
+    for e in fillers:
+        case.accept(e)
+    case.wait(40)
+    for e in fillers:
+        for s in range(PORTS):
+            case.fragment(s, e, 0)
+    case.wait_tx()
+    waiting = [0x0F1140 + d for d in range(PORTS)]
+    repeated = [0x0F1150 + d for d in range(PORTS)]
+    following = [0x0F1160 + d for d in range(PORTS)]
+    for d in range(PORTS):
+        case.accept(waiting[d])
+        case.accept(repeated[d])
+        case.accept(following[d])
+    case.wait(40)
+    for d in range(PORTS):
+        last = (d + 3) % PORTS
+        twice = (d + 1) % PORTS
+        for s in range(PORTS):
+            if s != last:
+                case.fragment(s, waiting[d], 2)
+                case.fragment(s, repeated[d], 5)
+                if s == twice:
+                    case.fragment(s, repeated[d], 5)
+                case.fragment(s, following[d], 3)
+    case.wait(600)
+    for d in range(PORTS):
+        last = (d + 3) % PORTS
+        case.fragment(last, waiting[d], 2)
+        case.fragment(last, repeated[d], 5)
+        case.fragment(last, following[d], 3)
     case.check_counters()
     return case
 

@@ -163,6 +163,41 @@ def test_the_older_context_that_can_take_a_fragment_takes_it():
     assert [c.words[0] is not None for c in builder.rings[1]] == [True, True]
 
 
+def test_ring_places_count_taken_accepts_only():
+    builder = m.EventBuilder(2)
+    for e in (0x3, 0x7, 0xB):
+        builder.accept(e, 0, 0)
+    assert builder.next_place(3) == 0
+    for s in range(4):
+        builder.send(m.Fragment(s, 0x3, 0))
+    builder.accept(0xF, 0, 0)
+    assert builder.next_place(3) == 1
+    assert builder.next_place(0) == 0
+
+
+def test_repeat_into_a_wrapped_ring_is_dropped():
+    builder = m.EventBuilder(CONTEXTS)
+    for i in range(CONTEXTS - 1):
+        builder.accept(4 * i + 2, 0, 0)
+        for s in range(4):
+            builder.send(m.Fragment(s, 4 * i + 2, 0))
+    waiting, repeated = 0x102, 0x106
+    builder.accept(waiting, 0, 0)
+    builder.accept(repeated, 0, 0)
+    assert [c.event for c in builder.rings[2]] == [waiting, repeated]
+    assert builder.next_place(2) == 1
+    for s in range(3):
+        builder.send(m.Fragment(s, waiting, 1))
+        builder.send(m.Fragment(s, repeated, 2))
+    builder.send(m.Fragment(0, repeated, 2))
+    assert builder.counters[2]["DROP_REPEAT"] == 1
+    builder.send(m.Fragment(3, waiting, 1))
+    builder.send(m.Fragment(3, repeated, 2))
+    events = split_events(builder.tx[2])[-2:]
+    assert [e[0][1] & m.MASK24 for e in events] == [waiting, repeated]
+    assert len(events[1]) == 1 + 4 * 3 + 1
+
+
 def test_overwritten_record_sets_bit_57():
     builder = m.EventBuilder(CONTEXTS)
     builder.accept(0x0105, 1, 2)

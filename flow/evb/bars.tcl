@@ -134,6 +134,26 @@ foreach strap $straps {
     }
 }
 
+# Metal5 under each VDD bar, tied to it between the bridges, carries a share
+# of the bar's current along the edge, where the flat drop peaks midway
+# between taps. VSS can't have one, since the VDD bridges cross under its bar.
+set rail_via [bridge_via bar_rail_via $::env(STRAP_WIDTH) [expr {$bar_width - 1.0}]]
+set rail_vias 0
+foreach side {south north} {
+    lassign [${side}_band $outer_bar] y1 y2
+    add_box $vdd $m5 $edge_margin $y1 [expr {$die_width - $edge_margin}] $y2
+    foreach strap $straps {
+        lassign $strap net x1 x2
+        if {$net ne $vss} {
+            continue
+        }
+        set xc [expr {($x1 + $x2) / 2.0 / $dbu}]
+        add_via $vdd $rail_via $xc [expr {($y1 + $y2) / 2.0}]
+        incr rail_vias
+    }
+}
+utl::info FLW 952 "Metal5 under the VDD bars, tied by $rail_vias TopVia1 arrays"
+
 # bars, which are also the top's supply pins; the grid generator's own pins
 # at the strap ends go, since those ends were cut back above
 foreach {net band} [list $vdd $outer_bar $vss $inner_bar] {

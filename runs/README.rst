@@ -374,3 +374,14 @@ column by its title.
      -
      -
      - Power of the bench runs and the flat static drop
+   * - mutants of the slice's draw, with closes in fragments and a repeat in a wrapped ring
+     - slice
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants of the slice's own draw

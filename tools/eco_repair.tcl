@@ -56,6 +56,8 @@ set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin 0.1 -more_rounds -all_gains -rounds 6 \
     -extract_args $extract_args -design_args {-cap_margin 20 -slew_margin 20}
 
+source $::env(FLOW_DIR)/remove_dangling.tcl
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -158,7 +158,7 @@ EVB_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_
 
 eco-evb: build/evb/eco/evb_top.odb
 
-build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb $(PNR_ECO_SCRIPT) scripts/scale_rules.py flow/evb/slice_clock_delay.tcl
+build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb $(PNR_ECO_SCRIPT) scripts/scale_rules.py flow/evb/slice_clock_delay.tcl flow/remove_dangling.tcl
 	mkdir -p build/evb/eco
 	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --factor 1.12 \
 	    -o build/evb/eco/rcx_max.rules

@@ -162,7 +162,7 @@ SLICE_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32
 
 eco-slice: build/slice/eco/evb_slice.odb
 
-build/slice/eco/evb_slice.odb: build/slice/route/evb_slice.odb $(PNR_ECO_SCRIPT) flow/sram_clocks.tcl
+build/slice/eco/evb_slice.odb: build/slice/route/evb_slice.odb $(PNR_ECO_SCRIPT) flow/sram_clocks.tcl flow/remove_dangling.tcl
 	mkdir -p build/slice/eco
 	ODB_IN=build/slice/route/evb_slice.odb SDC_IN=build/slice/route/evb_slice.sdc \
 	    ODB_OUT=build/slice/eco/evb_slice.odb SDC_OUT=build/slice/eco/evb_slice.sdc \

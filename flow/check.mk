@@ -17,7 +17,7 @@ check-floorplan-slice:
 check-floorplan-evb:
 	python3 scripts/check_floorplan.py --level evb --def build/evb/place/evb_top.def \
 	    --outline flow/outline.mk --config flow/evb/config.mk \
-	    --lef $(KIT_LEF) $(call SRAM_LEF,256x48) build/slice/abstract/evb_slice.lef
+	    --lef $(KIT_LEF) $(call SRAM_LEF,256x48) build/slice/final/evb_slice.lef
 
 # The faulty case must fail, and on exactly the items it was built to break
 check-floorplan-bad:

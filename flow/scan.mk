@@ -13,9 +13,9 @@ SCAN_MODELS := $(SCAN_CELL_MODELS)/sg13g2_udp.v $(SCAN_CELL_MODELS)/sg13g2_stdce
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
-# The routed slice, and the placed top with the routed slice in all four places
+# The routed slice, and the routed top with the routed slice in all four places
 SCAN_NETLIST_slice := build/slice/final/evb_slice.v
-SCAN_NETLIST_evb := build/evb/equiv/evb_top.v
+SCAN_NETLIST_evb := build/evb/final/evb_top.v
 SCAN_NETLISTS_slice := $(SCAN_NETLIST_slice)
 SCAN_NETLISTS_evb := $(SCAN_NETLIST_slice) $(SCAN_NETLIST_evb)
 SCAN_BLOCKS_evb := --block evb_slice=$(SCAN_NETLIST_slice)

@@ -181,10 +181,15 @@ Second review
      - serious
      - The virus run sends payload in the order 0xAAAA..., 0xAAAA...,
        0x5555..., 0x5555..., which toggles every macro data pin on every row.
-       The drop of both orders is to be compared once the routed block
-       exists.
-     - ``virus``; the IR comparison of both orders is open until the first
-       routed sign-off
+       On the routed block (``make flat-ir-order``, 1.25 times each run's
+       power) the pairs draw 431 mW and drop 19.6 mV on VDD; the alternating
+       order draws 382 mW, less in the slices and more in the shifter, and
+       drops 21.1 mV, with its worst spots at the hub's edges beside the
+       shifter. Both stay under 24 mV. Sign-off's own drop check runs the
+       default order only, so the flat run of both orders is the one that
+       covers the second.
+     - ``virus`` and ``virus`` with ``+virus_order=alternate``; flat drop of
+       both in runs (Power of the bench runs and the flat static drop)
    * - S5
      - Credit counted in rows but used as words. With 45-word payloads,
        source 3's queue holds 76 words (38 rows) at its next slot, so the

@@ -290,6 +290,69 @@ the two orders are alike for the drop.
      - 21.21 (-0.36)
      - 18.78 (+0.24)
 
+The final layout
+----------------
+
+The figures above were taken on the first routed top. The top then got its
+ECO at the slices' clock pins, the dangling repair buffers removed, rows cut
+4 um around the record SRAM and a Metal5 rail under each VDD bar, tied to
+it by 114 TopVia1 arrays (11 x 8 cuts) between the bridges. On the final
+layout of commit 6bedebc, the
+virus run draws 430.7 mW (448.7 mA at 1.25 times) and the drop is 19.61 mV
+on VDD and 18.45 mV on VSS; the sustained run 18.37 and 17.33 mV.
+
+To see what the rail alone gives, its boxes and vias were taken out of a
+copy of the same DEF and the virus drop solved again. The hot spots are the
+same places, so the list below holds before and after. The rail moves the
+worst VDD drop from 21.97 to 20.41 mV on that layout; the VSS drop does not
+change, since VSS has no rail (the VDD bridges cross under its bar).
+
+.. list-table:: Worst VDD spots of the virus run, without and with the rail (mV)
+   :header-rows: 1
+
+   * - place (x, y in um)
+     - level
+     - without
+     - with
+   * - (17.76, 1,270.08)
+     - top, hub's west end
+     - 21.97
+     - 20.41
+   * - (2,127.36, 230.58)
+     - u_slice2
+     - 21.40
+     - 19.35
+   * - (2,127.36, 2,222.64)
+     - u_slice3
+     - 21.38
+     - 19.33
+   * - (1,283.28, 502.74)
+     - u_slice0
+     - 21.38
+     - 19.62
+   * - (1,283.28, 1,950.48)
+     - u_slice1
+     - 21.37
+     - 19.61
+   * - (17.76, 1,209.60)
+     - top, hub's west end
+     - 21.04
+     - 19.47
+
+The slices' spots lie midway between taps, where the bars carry the most
+current. The two at the hub's west end are cells 40 um along their Metal1
+rails from the first VDD strap; a local strap there would take about 1 mV
+more off, and was not added. The rows cut around the record SRAM then
+moved the placement a little, which gives the 19.61 mV above.
+
+With the alternating order the final layout draws 382.4 mW (the slices
+83.6 mW each, the top 48.2 mW) and drops 21.12 mV on VDD and 19.88 mV on
+VSS, more than the default order although it draws 11% less. Its worst
+spots are in the top, on the rows at the hub's north and south edges
+beside the shifter (1,463.28, 1,406.16 um, 21.12 mV), which the shifter's
+extra switching feeds. Both orders pass; sign-off's own drop check sees
+only the default one.
+
 Time
 ----
 

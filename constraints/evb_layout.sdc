@@ -18,8 +18,8 @@ source [file join $constraints evb_clocks.sdc]
 source [file join $constraints evb_ports.sdc]
 source [file join $constraints evb_test.sdc]
 
-# Every sign-off mode holds scan_en, test_mode and bist_mode constant, so
-# their own paths are timed in none. Left free here only to keep the paths
-# behind them active, they would otherwise be repaired as if they switched
-# at 160 MHz across the whole die.
-set_false_path -from [get_ports {scan_en test_mode bist_mode}]
+# Every sign-off mode holds scan_en and test_mode constant, so their own
+# paths are timed in none. Left free here only to keep the paths behind them
+# active, they would otherwise be repaired as if they switched at 160 MHz
+# across the whole die. bist_mode is free in scan shift, so it stays timed.
+set_false_path -from [get_ports {scan_en test_mode}]

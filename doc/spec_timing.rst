@@ -39,11 +39,12 @@ Synthesis and layout use a fourth set of constraints: the functional clocks
 with ``scan_en``, ``test_mode`` and ``bist_mode`` left free. The tools then
 time and repair the scan, reset-bypass and BIST paths at 160 MHz too, and
 the sign-off modes hold each input at its value. At the top, the paths that
-start at these three pins are false in the layout constraints. Every
-sign-off mode holds all three constant, so none of their paths is timed
+start at ``scan_en`` and ``test_mode`` are false in the layout constraints.
+Every sign-off mode holds both constant, so none of their paths is timed
 there, and at 160 MHz from a pin at the north end to every slice and every
 register-clock flop they had missed by up to 1.16 ns and drawn hundreds of
-repair buffers. The paths behind them, through the scan multiplexers and
+repair buffers. ``bist_mode`` stays timed, since scan shift leaves it free;
+made false as well, it missed hold in shift by 6 ps at sign-off. The paths behind them, through the scan multiplexers and
 the reset bypass, stay timed. The slice's layout constraints keep them, since
 its test pins reach no further than its own edge.
 

@@ -59,6 +59,8 @@ global_connect
 # in one pass with the tap, the gated branches came out up to 1.4 ns late.
 # The stock stage copies clock inverters to their loads after this hook,
 # which broke the fanout limit on a leaf, so these trees use buffers only.
+# They also route without a non-default rule: with it, one net of reg_clk's
+# tree went round the congested hub for 5.8 mm and broke the slew limit.
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
@@ -68,5 +70,5 @@ foreach inst [$block getInsts] {
 lappend gated_nets [[[$block findBTerm reg_clk] getNet] getName]
 puts "trunk: [llength $sinks] loads moved to [$previous getName], [llength $gated_nets] gated and register-clock nets first"
 set_dont_use $::env(DONT_USE_CELLS)
-clock_tree_synthesis {*}$::env(CTS_ARGS) -no_inverters -clk_nets $gated_nets
+clock_tree_synthesis {*}$::env(CTS_ARGS) -no_inverters -apply_ndr none -clk_nets $gated_nets
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [list [$previous getName]]]]

@@ -113,7 +113,10 @@ endef
 
 .PHONY: cts-evb groute-evb route-evb eco-evb final-evb picture-final-evb
 
-build/evb/place/evb_top.odb:
+# Placement is redone when the netlist, the slice's views or the top's
+# settings change
+build/evb/place/evb_top.odb: $(EVB_RESULTS)/1_2_yosys.v flow/evb/config.mk \
+		$(foreach corner,slow typ fast,build/slice/final/evb_slice_$(corner).lib)
 	$(MAKE) --no-print-directory place-evb
 
 # Trunk and tree, then setup and hold repair at both corners

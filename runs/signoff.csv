@@ -2,15 +2,15 @@ name,figure,value
 slice,bench_payload_mbps,39680
 slice,bench_steady_end_ns,42865.6
 slice,bench_steady_start_ns,17265.6
-slice,cell_area_um2,592251
+slice,cell_area_um2,593726
 slice,core_area_um2,1.5604e+06
 slice,die_area_um2,1.57227e+06
 slice,excepted_endpoints,0
 slice,exceptions,6
-slice,hold_slack_ns,0.018302
+slice,hold_slack_ns,0.103452
 slice,period_ns,6.25
-slice,power_mw,99.3269
-slice,setup_slack_ns,0.035184
+slice,power_mw,98.7802
+slice,setup_slack_ns,0.080365
 slice,synth_cells,18542
 slice,timed_endpoints,56046
-slice,wire_length_um,2.37949e+06
+slice,wire_length_um,2.36982e+06

@@ -128,3 +128,59 @@ the same six survivors: the correction of one column in the reassembly even
 word's decoder, the collar's read stage without reset, the odd SRAM's read
 enable during a write, and three context-table terms. The row in the pending
 list stands.
+
+Layout of commit 1973fef
+------------------------
+
+On a rebuild from a clean build folder, the unchanged slice flow gave a
+layout whose sign-off slack failed setup by 0.048 ns in ``func`` and
+``bist`` at the slow corner, on one endpoint: the ingress store's check
+path from ``u_ingress.u_store.dout_even[59]`` through the syndrome XORs
+to ``read_even[47]``, whose last 0.8 ns are a 144 fF net and two repeaters.
+The ECO had read that layout at +0.127 ns with the platform's extraction
+rules, 0.175 ns better than sign-off, which takes the rules' capacitance
+times 1.12 at the slow corner. The ECO of the slice now extracts with the
+scaled copy of the rules that the top's ECO already used (Clock trunk,
+routing and ECO of the top), with its other settings unchanged. The
+routed slice then ended at +0.111 ns by the ECO's own count.
+
+The full run ``signoff run signoff/slice.toml -j 8 --record`` on that
+layout took 16.4 minutes and signed the slice off:
+
+::
+
+    PASS  slack        63 of 63 items passed, 204 s
+    PASS  lvs          11 of 11 items passed, 387 s
+    PASS  ir           2 of 2 items passed, 738 s
+    PASS  gatesim      24 of 24 items passed, 770 s
+    PASS  mutants      2 of 2 items passed, 868 s
+    PASS  drc          3 of 3 items passed, 982 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table:: Sign-off figures, layout of commit 1973fef
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner, every mode (ns)
+     - +0.080, SRAM read ``u_reassembly.u_store.u_even`` to ``dout_even[50]``
+   * - hold slack, fast corner, every mode (ns)
+     - +0.103, ``u_collar.macro_bist_addr[1]`` to the SRAM's BIST address pin
+   * - port register skew, slow corner (ns)
+     - 0.142 (limit 0.5 in ``func`` and ``bist``)
+   * - worst register clock slew, typical corner (ps)
+     - 64 (limit 150)
+   * - static drop at virus power
+     - VDD 1.65 mV (0.137%), VSS 1.63 mV (0.136%), limit 0.4%
+   * - power, virus run (mW)
+     - 98.8
+   * - cell area (um2), signal wire (m)
+     - 593,726, 2.37
+   * - coverage, lines and branches
+     - 99.80%, 99.44%
+   * - mutants, all and control
+     - 27 of 30, 17 of 20
+
+DRC and LVS see the SRAMs as black boxes; density was not checked, as
+before.

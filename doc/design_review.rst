@@ -181,11 +181,13 @@ Second review
      - serious
      - The virus run sends payload in the order 0xAAAA..., 0xAAAA...,
        0x5555..., 0x5555..., which toggles every macro data pin on every row.
-       On the routed block (``make flat-ir-order``, 1.25 times each run's
-       power) the pairs draw 431 mW and drop 19.6 mV on VDD; the alternating
-       order draws 382 mW, less in the slices and more in the shifter, and
-       drops 21.1 mV, with its worst spots at the hub's edges beside the
-       shifter. Both stay under 24 mV. Sign-off's own drop check runs the
+       On the routed block of commit 1973fef (``make flat-ir-order``, 1.25
+       times each run's power) the pairs draw 428 mW and drop 19.4 mV on
+       VDD; the alternating order draws 375 mW, less in the slices and more
+       in the shifter, and drops 18.6 mV, with its worst spots in the hub
+       beside the shifter. On the layout before it (commit 6bedebc) the
+       alternating order was the higher, 21.1 mV against 19.6 mV. Both
+       orders stay under 24 mV on both layouts. Sign-off's own drop check runs the
        default order only, so the flat run of both orders is the one that
        covers the second.
      - ``virus`` and ``virus`` with ``+virus_order=alternate``; flat drop of

@@ -213,6 +213,41 @@ The figures of that run (insertion up to 50 ns) only show the unbuffered
 net. The rest of the hub's registers sit behind its clock gates, which
 count as top cells.
 
+Layout of commit 1973fef
+------------------------
+
+``make clock-latency`` on the final stage of both levels of commit 1973fef,
+whose top builds its gated trees without a non-default rule and times
+``bist_mode`` again:
+
+.. list-table:: ``core_clk`` at the sinks, final layouts of commit 1973fef (ns)
+   :header-rows: 1
+
+   * - corner
+     - late min / mean / max
+     - early min / mean / max
+     - skew, late (early)
+   * - slow
+     - 2.848 / 3.121 / 3.292
+     - 2.576 / 2.824 / 2.978
+     - 0.444 (0.402)
+   * - typical
+     - 1.835 / 2.025 / 2.133
+     - 1.660 / 1.832 / 1.930
+     - 0.298 (0.270)
+   * - fast
+     - 1.254 / 1.399 / 1.514
+     - 1.135 / 1.265 / 1.370
+     - 0.260 (0.235)
+
+``reg_clk`` ends at 0.801 ns mean at the slow corner with 12 ps of skew.
+Insertion delay stays 1.8 ns under its limit of 5.1 ns and skew 0.26 ns
+under 0.7 ns. The skew is 0.05 ns more than on the layout of commit
+6bedebc (0.394 ns). The ECO's clock step put three buffers at each slice's
+clock pin this time, against two there; the cause of the extra skew was
+not traced. The faulty case still fails (6.167 ns at a slice
+register).
+
 Faulty case
 -----------
 

@@ -63,6 +63,17 @@ slice check also waits for the slice to be routed from the new placement,
 which took about 7 minutes here, since ``final-slice`` is not a CI step of
 its own.
 
+Layout of commit 1973fef
+------------------------
+
+``make equiv`` on the final stage of both levels of commit 1973fef, the
+top now from its routed netlist (``build/evb/final/evb_top.v``): the slice
+equivalent with exit 0 in 8 s, the top equivalent with exit 0 in 3 s (its
+four slices and the record SRAM as boxes compared at their pins), and the
+faulty slice not equivalent with exit 1, as it must be. Both proofs hold
+``scan_en`` at 0. CI runs ``equiv-slice``, ``equiv-evb`` and ``equiv-bad``
+on the netlists that its own layout run leaves.
+
 What is not checked
 -------------------
 

@@ -107,6 +107,10 @@ closed after 27 passes, so the top keeps Liberty's limits.
    * - capacitance scaled by 1.12, 0.2 ns aim
      - +0.174
      - +0.108
+   * - same, ``bist_mode`` timed, gated trees without a non-default rule,
+       slice of commit 1973fef
+     - +0.178
+     - +0.074
 
 Clock of the slices on the routed wires
 ---------------------------------------
@@ -135,10 +139,14 @@ hub's registers, and repairs setup and hold after it.
      - 4
      - 2.96 to 3.33
      - 0.370
-   * - clock step, final layout
+   * - clock step, layout of commit 6bedebc
      - 2
      - 2.96 to 3.36
      - 0.394
+   * - clock step, layout of commit 1973fef
+     - 3
+     - 2.85 to 3.29
+     - 0.444
 
 Wells and dangling buffers
 --------------------------
@@ -150,6 +158,23 @@ the row cut. Rows are now cut 4 um above and below the macros. The flat
 timing run then failed on three repair buffers that the ECO had left
 driving nothing, with no wire on their output; the ECO now removes such
 cells and routes their input nets again.
+
+Test pins and the register clock's tree
+---------------------------------------
+
+The first full sign-off of the top failed two checks. Hold in ``shift``
+at the fast corner missed by 6 ps from ``bist_mode`` to the BIST
+controller's ``mode_delay[0]``: ``bist_mode`` had been made false in the
+layout constraints together with ``scan_en`` and ``test_mode``, but scan
+shift leaves it free, so sign-off times it there. It is timed again, and
+only ``scan_en`` and ``test_mode`` stay false. The electrical check found
+a slew of 2.97 ns against 2.507 ns at ``clkbuf_2_0_0_reg_clk/A``: the net
+before it, with the tree builder's non-default rule of double width and
+spacing, went 5.8 mm round the congested hub. The gated trees and
+``reg_clk``'s tree are now built with ``-apply_ndr none``; the trunk's own
+tree keeps the tree builder's default. Sign-off's antenna, electrical, slack, routing and
+clock checks then passed with setup +0.237 and hold +0.117 ns, and
++0.178 and +0.074 ns on the slice of commit 1973fef.
 
 Not checked here
 ----------------

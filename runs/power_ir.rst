@@ -290,8 +290,8 @@ the two orders are alike for the drop.
      - 21.21 (-0.36)
      - 18.78 (+0.24)
 
-The final layout
-----------------
+Layout of commit 6bedebc
+------------------------
 
 The figures above were taken on the first routed top. The top then got its
 ECO at the slices' clock pins, the dangling repair buffers removed, rows cut
@@ -345,13 +345,65 @@ rails from the first VDD strap; a local strap there would take about 1 mV
 more off, and was not added. The rows cut around the record SRAM then
 moved the placement a little, which gives the 19.61 mV above.
 
-With the alternating order the final layout draws 382.4 mW (the slices
-83.6 mW each, the top 48.2 mW) and drops 21.12 mV on VDD and 19.88 mV on
-VSS, more than the default order although it draws 11% less. Its worst
-spots are in the top, on the rows at the hub's north and south edges
+With the alternating order that layout drew 382.4 mW (the slices
+83.6 mW each, the top 48.2 mW) and dropped 21.12 mV on VDD and 19.88 mV on
+VSS, more than the default order although it drew 11% less. Its worst
+spots were in the top, on the rows at the hub's north and south edges
 beside the shifter (1,463.28, 1,406.16 um, 21.12 mV), which the shifter's
-extra switching feeds. Both orders pass; sign-off's own drop check sees
+extra switching feeds. Both orders passed; sign-off's own drop check sees
 only the default one.
+
+Layout of commit 1973fef
+------------------------
+
+The top's gated clock trees then lost their non-default rule, ``bist_mode``
+became timed again, and the slice's ECO took the scaled extraction rules,
+so both levels were laid out again. ``make flat-ir`` and
+``make flat-ir-order`` on the final stage of commit 1973fef:
+
+.. list-table:: Flat drop at 1.25 times each run's power, layout of commit 1973fef
+   :header-rows: 1
+
+   * - run
+     - die (mW)
+     - slice (mW)
+     - top (mW)
+     - drawn at 1.25 times (mA)
+     - worst VDD (mV)
+     - worst VSS (mV)
+     - worst spot
+   * - virus
+     - 427.8
+     - 99.4
+     - 30.1
+     - 445.6
+     - 19.43
+     - 18.67
+     - (2,034.48, 1,942.92) in ``u_slice3``
+   * - sustained
+     - 390.2
+     - 90.1
+     - 30.1
+     - 406.5
+     - 17.69
+     - 16.61
+     - (2,034.48, 510.30) in ``u_slice2``
+   * - virus, alternating payload
+     - 374.8
+     - 82.6
+     - 44.4
+     - 390.5
+     - 18.62
+     - 18.18
+     - (1,809.84, 1,383.48) in the top
+
+The default order is again the harder case, by 0.81 mV on VDD and 0.49 mV
+on VSS. The alternating order's worst spots stay in the hub beside the
+shifter, now 2.5 mV lower than on the earlier layout: the top draws
+44.4 mW there instead of 48.2 mW with its clock gates' trees routed on
+plain wires. The worst supply loss of one cell, VDD drop and VSS rise
+together, is 37.68 mV (``u_slice3/rebuffer3353``) in the virus run; it is
+not the judged figure. The maps are ``build/ir/RUN/ir_RUN.png``.
 
 Time
 ----

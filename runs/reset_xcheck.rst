@@ -100,6 +100,14 @@ The control outputs of the slice stayed known. A real link always drives 0
 or 1, so the bench now gives the idle data random values after reset, and
 X only where the block must ignore the inputs during reset.
 
+Layout of commit 1973fef
+------------------------
+
+``make reset-xcheck reset-xcheck-bad`` with the routed slice of commit
+1973fef: 3,008 checks passed on the RTL and again with the routed slice's
+netlist in the RTL top, each in 1 s, and the faulty register port, whose
+``reg_ack`` reset is dropped, failed with an unknown as expected.
+
 What is not checked
 -------------------
 

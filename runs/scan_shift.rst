@@ -102,6 +102,16 @@ simulation fails on that chain only::
 The target passes only if exactly one chain is traced as broken and the
 simulation fails with wrong bits on that same chain.
 
+Layout of commit 1973fef
+------------------------
+
+``make scan-shift`` on the routed netlists of both levels of commit
+1973fef, the top's from ``build/evb/final`` with the routed slice's inside:
+the slice's 4 chains passed in 2 s and the top's 20 in 5 s (chains 0 to 15
+of 1,376 flops in the slices, 16 to 18 of 1,290, 1,290 and 1,291 flops in
+the top's core domain, chain 19 of 119 flops on ``reg_clk``), and the tied
+scan input failed chain 2 as expected.
+
 What is not checked
 -------------------
 

@@ -385,3 +385,91 @@ column by its title.
      -
      -
      - Mutants of the slice's own draw
+   * - global route, layout of commit 1973fef
+     - top
+     - global route
+     - met
+     - 0.00
+     - met
+     - 0 (6,567 edges over derated capacity)
+     -
+     -
+     -
+     - Clock trunk, routing and ECO of the top
+   * - ECO and GDS, slice with scaled extraction in its ECO, sign-off timing
+     - slice
+     - GDS
+     - 0.08
+     - 0.00
+     - 0.10
+     -
+     - 0
+     - 0.594
+     - 28,167
+     - Sign-off run of the routed slice
+   * - ECO and GDS, ``bist_mode`` timed, gated trees without a non-default rule, sign-off timing
+     - top
+     - GDS
+     - 0.18
+     - 0.00
+     - 0.07
+     -
+     - 0
+     - 0.493
+     - 28,555
+     - Sign-off run of the routed top
+   * - flat timing, both levels routed, every mode
+     - top with four slices
+     - GDS
+     - 0.12
+     - 0.00
+     - 0.11
+     -
+     -
+     -
+     -
+     - Flat timing of the routed levels
+   * - flat clock insertion delay and skew, layout of commit 1973fef
+     - top with four slices
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Flat clock insertion delay and skew
+   * - power of the virus and sustained runs, flat static drop, layout of commit 1973fef
+     - top with four slices
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power of the bench runs and the flat static drop
+   * - equivalence with the RTL, routed netlists
+     - slice and top
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Equivalence of the last netlists
+   * - scan shift through chains 0 to 19, routed top
+     - top
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scan shift through every chain

@@ -11,8 +11,9 @@ Routing of the slice.
 .. image:: slice_routed.png
    :alt: routed slice, Metal2 to Metal5, TopMetal1 hidden
 
-The picture comes from ``make picture-final-slice``. The six SRAMs lie in
-four strips along the south edge, the pins along the north edge.
+The picture comes from ``make picture-final-slice`` (copied from
+``build/slice/final``), on the layout of commit 1973fef. The six SRAMs lie
+in four strips along the south edge, the pins along the north edge.
 
 First run
 ---------

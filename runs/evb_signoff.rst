@@ -1,0 +1,90 @@
+Sign-off run of the routed top
+==============================
+
+The routed top of commit 1973fef, with the four copies of the routed slice
+of the same commit as hardened blocks, was signed off in full with
+``signoff run signoff/evb.toml -j 14 --record``, on the DEF, GDS and
+netlist of ``make final-evb``. It took 25.7 minutes, most of it in DRC
+(1,535 s). The slice's own full run, which the top's LVS and levels checks
+read, passed before it (Sign-off run of the routed slice).
+
+Runs before this one
+--------------------
+
+- On the layout before commit 79b30eb, the full run failed in slack
+  (hold in ``shift`` at the fast corner, -0.006 ns from ``bist_mode``) and
+  in electrical (slew of 2.97 ns in ``reg_clk``'s tree). Both causes and
+  their fixes are in Clock trunk, routing and ECO of the top.
+- A first full run on the layout of commit 1973fef was started while the
+  slice's own full run was still going. Its LVS check stopped with an
+  error (``inside/evb_slice: nothing shows that this macro is clean``),
+  since the slice's report was not yet written, and the run was stopped
+  during DRC. The run below was started after the slice's run had passed.
+
+Result
+------
+
+::
+
+    PASS  slack        69 of 69 items passed, 73 s
+    PASS  coverage     3 of 3 items passed, 106 s
+    PASS  clocks       24 of 24 items passed, 174 s
+    PASS  power        4 of 4 items passed, 301 s
+    PASS  routing      6 of 6 items passed, 421 s
+    PASS  ir           2 of 2 items passed, 461 s
+    PASS  lvs          11 of 11 items passed, 595 s
+    PASS  mutants      2 of 2 items passed, 656 s
+    PASS  drc          3 of 3 items passed, 1535 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 7.8495e+06 (at most 7e+06) [open: ...]
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN evb (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+Every check passes but the die-area goal, which stands in
+``signoff/pending`` with its figure; the top is therefore not signed off.
+The figures went to ``runs/signoff.csv``.
+
+.. list-table:: Sign-off figures of the top, layout of commit 1973fef
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner, ``func`` and ``bist`` (ns)
+     - +0.178, ``u_reg_port.access_addr[8]`` to ``core_read_data[0]``
+   * - hold slack, fast corner, every mode (ns)
+     - +0.074, ``scan_in[18]`` to ``u_bist_ctrl.slice_fail_seen[23]``
+   * - setup slack, ``shift``, slow corner (ns)
+     - +24.017
+   * - port register skew, slow corner (ns)
+     - ``core_clk`` 0.048, ``reg_clk`` 0.008
+   * - worst register clock slew, typical corner (ps)
+     - 81 (limit 150)
+   * - static drop at virus power, top's share
+     - VDD 8.57 mV (0.714%), VSS 3.84 mV (0.32%), limit 1.2%
+   * - power, virus run (mW)
+     - 428.2, each slice counted with its own run's 98.78 mW
+   * - coverage, lines and branches
+     - 99.71%, 99.42%
+   * - mutants, all and control
+     - 26 of 30, 17 of 20
+   * - die area (um2)
+     - 7,849,519 (limit 7,000,000), open
+   * - standard-cell area (um2), signal wire (m)
+     - 492,922, 4.00
+
+The worst VDD spot of sign-off's drop is a leaf buffer of the trunk's
+tree in the hub (``clkbuf_leaf_220_core_clk_trunk_5_out`` at 1,507.16,
+1,051.29 um), and the worst VSS spot a hold buffer at the hub's east end.
+Sign-off solves the drop with ideal supplies at the six feed points of each
+rail; the flat drop with the slices' own grids is in Power of the bench
+runs and the flat static drop.
+
+What was not checked
+--------------------
+
+The record SRAM is a black box in DRC and LVS, and each slice is checked
+at its edge here and inside by its own run. Density was not checked, since
+neither level has metal fill. The run's hold slack comes from the slices'
+Liberty views, not from flat timing; flat timing of both levels is in
+Flat timing of the routed levels.

@@ -403,7 +403,20 @@ shifter, now 2.5 mV lower than on the earlier layout: the top draws
 44.4 mW there instead of 48.2 mW with its clock gates' trees routed on
 plain wires. The worst supply loss of one cell, VDD drop and VSS rise
 together, is 37.68 mV (``u_slice3/rebuffer3353``) in the virus run; it is
-not the judged figure. The maps are ``build/ir/RUN/ir_RUN.png``.
+not the judged figure. The maps are ``build/ir/RUN/ir_RUN.png``; those of
+the virus and sustained runs on this layout are copied here, as
+``make flat-ir`` wrote them (VDD drop on the left, VSS rise on the right,
+both on one scale from 0 to the run's worst drop):
+
+.. image:: ir_virus.png
+   :alt: flat drop of the virus run at 1.25 times its power, layout of commit 1973fef
+
+.. image:: ir_sustained.png
+   :alt: flat drop of the sustained run at 1.25 times its power, layout of commit 1973fef
+
+The drop is lowest at the taps on the north and south bars and along the
+central channel, and highest midway between tap columns, as in the list of
+hot spots above.
 
 Time
 ----

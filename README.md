@@ -73,7 +73,9 @@ routing and slack checks on it, then the top on the routed slice's views the
 same way to its merged GDS and hand-off views, the floorplan and scan check,
 the flat clock insertion delay and skew with its faulty case, the power runs
 and the flat drop with its faulty inputs, and the equivalence of each level's
-last netlist with its RTL. It takes about half an hour on 8 threads.
+last netlist with its RTL. A run from a clean clone of commit 2f462b8 took
+20 minutes on 8 threads, and its routed DEF files of both levels were the
+same, byte for byte, as those of the layouts recorded here.
 
 `make signoff` rebuilds every level from a clean build, runs the whole
 sign-off of each, and then the project's own scripts: flat timing across the

@@ -211,9 +211,10 @@ the least slack, so each SRAM's clock pins hang one stage above its leaf
 buffer and lead the mean register by 0.15 to 0.18 ns, inside the slice's skew
 budget. The routed slice has 1.50 ns of mean latency at the slow corner and
 0.24 ns of skew (runs: Clock tree of the slice). Flat across the levels,
-the clock reaches every flop and SRAM clock pin 3.19 to 3.67 ns after the
-``core_clk`` pin at the slow corner, 0.48 ns apart, against 5.1 ns and
-0.7 ns (runs: Flat clock insertion delay and skew).
+the clock reaches every flop and SRAM clock pin 2.85 to 3.29 ns after the
+``core_clk`` pin at the slow corner, 0.44 ns apart, on the layout of commit
+1973fef, against 5.1 ns and 0.7 ns (runs: Flat clock insertion delay and
+skew).
 
 Power grid
 ~~~~~~~~~~

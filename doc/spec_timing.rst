@@ -58,7 +58,8 @@ four slice clock pins and its own registers, and the hub's registers are
 balanced to the slice pins plus the slice's own latency, because the
 shifter paths run between hub and slice registers. A hub register therefore
 sees about the same latency as a slice register: 3.4 to 3.7 ns at the slow
-corner in the first routed top, against 4.0 ns planned.
+corner in the first routed top, and 2.85 to 3.29 ns on the layout of commit
+1973fef, against 4.0 ns planned.
 
 .. list-table::
    :header-rows: 1

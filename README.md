@@ -81,7 +81,11 @@ same, byte for byte, as those of the layouts recorded here.
 sign-off of each, and then the project's own scripts: flat timing across the
 levels, the flat clock insertion delay and skew, the flat drop, the scan
 shift through every chain, the four-state reset simulation and the
-equivalence checks. Results go to `build/`. The sign-off command is the
+equivalence checks. Results go to `build/`. On commit 0cd1aea it passed in
+51 minutes with `THREADS=14 PNR_THREADS=8`: the slice ends `SIGNOFF PASS`,
+and the top `SIGNOFF OPEN` on its die area. The sign-off command exits 0 for
+an item that stands in `signoff/pending`, so the target passes while the
+top is not signed off. The sign-off command is the
 project's sign-off, and only its `SIGNOFF PASS` signs a level off; the scripts
 cover what it does not measure (see the specification and `runs/`).
 

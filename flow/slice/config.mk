@@ -45,7 +45,7 @@ export SCAN_PLAN = core_clk {0 1 2 3}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl

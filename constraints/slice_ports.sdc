@@ -28,9 +28,16 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {tx_data* tx_flags* tx_valid}
 set_input_delay {*}$core_edge -max $budget [get_ports tx_ready]
 set_input_delay {*}$core_edge -min 0.0 [get_ports tx_ready]
 
+# Synchronized reset: the slice's reset tree to its far corners takes over
+# 2 ns, more than a data port's share, so the top's hop from its
+# synchronizer keeps 3.0 ns
+set budget [expr {max(3.0, $test_share * $core_period)}]
+set_input_delay {*}$core_edge -max $budget [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
+
 # Hub: each port is one hop of about 1 mm to or from a register in the top
 set budget [expr {max(3.5, $test_share * $core_period)}]
-set hub_inputs [get_ports {core_rst_n shf_in_word* slot_sync slot_dest* credit_in*
+set hub_inputs [get_ports {shf_in_word* slot_sync slot_dest* credit_in*
     ctx_open_valid ctx_open_event* trs_valid trs_record* cfg_* bist_en bist_men bist_wen
     bist_ren bist_addr* bist_data*}]
 set hub_outputs [get_ports {shf_out_word* credit_out* ctx_free_count* trq_valid trq_index*

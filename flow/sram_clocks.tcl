@@ -29,8 +29,18 @@ foreach inst $srams {
         odb::dbInst_destroy $leaf_buffer
         odb::dbNet_destroy $leaf_net
     }
-    utl::info FLW 940 "[$inst getName] clocked from [$upper_net getName], [expr {[llength [$upper_net getITerms]] - 1}] loads"
+
+    # The upper buffer was sized for one leaf buffer, and an SRAM clock pin
+    # behind a weak one came 0.28 ns late with 0.3 ns of slew, which costs
+    # the read path as much again, so it is raised to the 8x size.
+    set driver [[$upper_net getFirstOutput] getInst]
+    if {[regexp {^(sg13g2_(buf|inv))_(\d+)$} [[$driver getMaster] getName] -> family kind size] && $size < 8} {
+        $driver swapMaster [[ord::get_db] findMaster ${family}_8]
+    }
+    utl::info FLW 940 "[$inst getName] clocked from [$upper_net getName] by [[$driver getMaster] getName],\
+        [expr {[llength [$upper_net getITerms]] - 1}] loads"
 }
 
+detailed_placement
 global_route -end_incremental
 detailed_route -droute_end_iter 64

@@ -66,6 +66,14 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
+# Synchronized reset from the top's synchronizer in the hub
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
 # Hub: one hop of about 1 mm to or from a register of the top
 [[timing.port]]
 name = ["*"]

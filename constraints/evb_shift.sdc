@@ -11,8 +11,9 @@ if {![file exists [file join $constraints evb_clocks.sdc]]} { set constraints co
 
 source [file join $constraints evb_clocks.sdc]
 
-# Shift mode: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays an input with the test pins' budget, so that its fall at
+# the start of a capture cycle is timed to every SE and TE pin
+
 # Shift mode: reset synchronizers bypassed, so the reset pins reach the flops
 set_case_analysis 1 [get_ports test_mode]
 

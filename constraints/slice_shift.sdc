@@ -10,8 +10,9 @@ if {![file exists [file join $constraints slice_clocks.sdc]]} { set constraints 
 
 source [file join $constraints slice_clocks.sdc]
 
-# Shift mode: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays an input with the test pins' budget, so that its fall at
+# the start of a capture cycle is timed to every SE and TE pin
+
 # Shift mode: the reset pin of the top drives core_rst_n
 set_case_analysis 1 [get_ports test_mode]
 

@@ -13,9 +13,15 @@ set design [[ord::get_db_block] getName]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # A routed level is timed on its extracted wires and its own clock tree,
-# a placed one on estimates with the clock ideal
+# a placed one on estimates with the clock ideal. Sign-off extracts the slow
+# corner with more capacitance and the fast one with less than the kit's
+# rules, so each corner's view takes its own rules (EXTRACT_RULES).
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extracted"} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    if {[info exists ::env(EXTRACT_RULES)] && $::env(EXTRACT_RULES) ne ""} {
+        set rules $::env(EXTRACT_RULES)
+    }
+    extract_parasitics -ext_model_file $rules
     write_spef $::env(OUT_DIR)/${design}_$corner.spef
     read_spef $::env(OUT_DIR)/${design}_$corner.spef
     set_propagated_clock [all_clocks]

@@ -202,8 +202,10 @@ EVB_LIBS_fast = $(EVB_FAST_LIBS)
 .PHONY: views-evb
 views-evb: $(EVB_VIEWS)
 
-build/evb/final/evb_top_%.lib: build/evb/final/evb_top.gds flow/abstract.tcl constraints/evb_views.sdc
+build/evb/final/evb_top_%.lib: build/evb/final/evb_top.gds flow/abstract.tcl constraints/evb_views.sdc \
+	    build/rules/rcx_%.rules
 	ODB_IN=build/evb/final/evb_top.odb SDC_IN=constraints/evb_views.sdc PARASITICS=extracted \
+	    EXTRACT_RULES=build/rules/rcx_$*.rules \
 	    OUT_DIR=build/evb/final CORNER=$* FLOW_HOME=$(FLOW_HOME) LIBS="$(EVB_LIBS_$*)" ABSTRACT_OPEN_LAYER=none \
 	    $(EVB_PIN) $(PNR_EXE) -exit flow/abstract.tcl >build/evb/final/abstract_$*.log 2>&1 \
 	    || { tail -n 30 build/evb/final/abstract_$*.log; exit 1; }

@@ -195,8 +195,22 @@ build/slice/final/evb_slice.gds: build/slice/eco/evb_slice.odb flow/final_timing
 	cp $(SLICE_ROUTED)/6_final.gds build/slice/final/evb_slice.gds
 	head -n 4 build/slice/final/timing.txt
 
-build/slice/final/evb_slice_%.lib: build/slice/final/evb_slice.gds flow/abstract.tcl constraints/slice_views.sdc
+# Extraction rules of each corner: capacitance raised at the slow corner
+# and lowered at the fast one, as sign-off extracts them
+RULES_FACTOR_slow = 1.12
+RULES_FACTOR_typ = 1.0
+RULES_FACTOR_fast = 0.88
+
+.PRECIOUS: build/rules/rcx_%.rules
+build/rules/rcx_%.rules: scripts/scale_rules.py
+	mkdir -p build/rules
+	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	    --factor $(RULES_FACTOR_$*) -o $@
+
+build/slice/final/evb_slice_%.lib: build/slice/final/evb_slice.gds flow/abstract.tcl constraints/slice_views.sdc \
+	    build/rules/rcx_%.rules
 	ODB_IN=build/slice/final/evb_slice.odb SDC_IN=constraints/slice_views.sdc PARASITICS=extracted \
+	    EXTRACT_RULES=build/rules/rcx_$*.rules \
 	    OUT_DIR=build/slice/final CORNER=$* FLOW_HOME=$(FLOW_HOME) LIBS="$(SLICE_LIBS_$*)" \
 	    $(SLICE_PIN) $(PNR_EXE) -exit flow/abstract.tcl >build/slice/final/abstract_$*.log 2>&1 \
 	    || { tail -n 30 build/slice/final/abstract_$*.log; exit 1; }

@@ -6,8 +6,12 @@ import collections
 import re
 import sys
 
-SITE_UTIL_MAX = 0.72
-PLAN_UTIL = (0.60, 0.63)
+# Standard-cell utilization of a slice's placeable area: the outline less
+# its SRAMs and their row keep-outs
+PLAN_UTIL = (0.61, 0.63)
+PLACED_UTIL_MAX = 0.75
+MACRO_HALO_X = 2.0
+MACRO_HALO_Y = 4.0
 DIE_AREA_MAX = 7.0e6
 ASPECT = (1.25, 1.35)
 CHANNEL_MAX = 30.0
@@ -168,6 +172,50 @@ def cell_areas(design, sizes):
         else:
             macros += area
     return cells, macros, missing
+
+
+def macro_keepouts(design, sizes):
+    """Area of the SRAMs with their keep-outs, as the outline generator counts it."""
+    total = 0.0
+    for master, _, _, _ in design.components.values():
+        if master in sizes and not master.startswith("sg13g2_"):
+            width, height = sizes[master]
+            total += (width + 2 * MACRO_HALO_X) * (height + 2 * MACRO_HALO_Y)
+    return total
+
+
+def check_plan(check, settings, sizes):
+    """The outline as planned, from flow/outline.mk and the SRAMs' sizes alone."""
+    width = float(settings["SLICE_WIDTH"])
+    height = float(settings["SLICE_HEIGHT"])
+    planned = float(settings["SLICE_CELL_AREA"])
+    counts = {"RM_IHPSG13_1P_256x64_c2_bm_bist": 4, "RM_IHPSG13_1P_256x32_c2_bm_bist": 2}
+    missing = [name for name in counts if name not in sizes]
+    check.item("views", not missing, f"{len(missing)} SRAMs without a LEF size")
+    if missing:
+        return
+    macros = sum(sizes[n][0] * sizes[n][1] * c for n, c in counts.items())
+    keepouts = sum((sizes[n][0] + 2 * MACRO_HALO_X) * (sizes[n][1] + 2 * MACRO_HALO_Y) * c
+                   for n, c in counts.items())
+    placeable = width * height - keepouts
+    plan_util = planned / placeable
+    check.item("utilization_plan", PLAN_UTIL[0] <= plan_util <= PLAN_UTIL[1],
+               f"synthesized cells fill {100 * plan_util:.1f} % of the {placeable:.0f} um2 placeable,"
+               f" want {100 * PLAN_UTIL[0]:.0f} to {100 * PLAN_UTIL[1]:.0f} %")
+    print(f"info  floorplan.plan.outline_fill: synthesized cells and SRAMs fill "
+          f"{100 * (planned + macros) / (width * height):.1f} % of the slice outline")
+    pitch = float(settings["STRAP_PITCH"])
+    pitches = (width + float(settings["EVB_CHANNEL"])) / pitch
+    check.item("strap_pitches", abs(pitches - round(pitches)) < 1e-3,
+               f"slice plus central channel is {pitches:.3f} strap pitches")
+    die_w = float(settings["EVB_DIE_WIDTH"])
+    die_h = float(settings["EVB_DIE_HEIGHT"])
+    check.item("die_area", die_w * die_h <= DIE_AREA_MAX, f"{die_w * die_h / 1e6:.3f} mm2, at most 7")
+    check.item("aspect", ASPECT[0] <= die_w / die_h <= ASPECT[1], f"{die_w / die_h:.3f}, want 1.3")
+    hub = float(settings["EVB_HUB_HEIGHT"])
+    stack = (2 * height + hub + 2 * float(settings["EVB_CHANNEL_NS"]) + 2 * float(settings["EVB_PERIPHERY_NS"]))
+    check.item("die_height", abs(stack - die_h) < 0.01,
+               f"slices, hub, channels and periphery stack to {stack:.2f} um of {die_h:.2f}")
 
 
 def macro_boxes(design, sizes, names):
@@ -373,11 +421,23 @@ def check_slice(args, check, design, settings, config, sizes):
     planned = float(settings["SLICE_CELL_AREA"])
     cells, macros, missing = cell_areas(design, sizes)
     check.item("views", not missing, f"{len(missing)} masters without a LEF size")
-    plan_util = (planned + macros) / (width * height)
+    keepouts = macro_keepouts(design, sizes)
+    placeable = width * height - keepouts
+    plan_util = planned / placeable
     check.item("utilization_plan", PLAN_UTIL[0] <= plan_util <= PLAN_UTIL[1],
-               f"synthesized cells and macros fill {100 * plan_util:.1f} % of the outline")
-    util = (cells + macros) / (width * height)
-    check.item("utilization_placed", util <= SITE_UTIL_MAX, f"placed cells and macros fill {100 * util:.1f} %")
+               f"synthesized cells fill {100 * plan_util:.1f} % of the {placeable:.0f} um2 placeable")
+    util = cells / placeable
+    check.item("utilization_placed", util <= PLACED_UTIL_MAX,
+               f"placed cells fill {100 * util:.1f} %, at most {100 * PLACED_UTIL_MAX:.0f} %")
+    print(f"info  floorplan.slice.outline_fill: synthesized cells and SRAMs fill "
+          f"{100 * (planned + macros) / (width * height):.1f} % of the outline, placed ones "
+          f"{100 * (cells + macros) / (width * height):.1f} %")
+    if args.routed_def:
+        routed = Design(args.routed_def)
+        routed_cells, _, routed_missing = cell_areas(routed, sizes)
+        check.item("utilization_routed", not routed_missing,
+                   f"routed cells fill {100 * routed_cells / placeable:.1f} % of the placeable area"
+                   f" ({args.routed_def})")
 
     boxes = check_macros(check, design, sizes, SLICE_MACROS)
     check_keepouts(check, design, sizes, boxes, design.die)
@@ -450,26 +510,31 @@ def check_top(args, check, design, settings, config, sizes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", choices=["slice", "evb"], required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the level")
+    parser.add_argument("--level", choices=["plan", "slice", "evb"], required=True)
+    parser.add_argument("--def", dest="def_file", help="placed DEF of the level")
+    parser.add_argument("--routed-def", help="routed DEF of the slice, for its density")
     parser.add_argument("--outline", required=True, help="flow/outline.mk")
-    parser.add_argument("--config", required=True, help="the level's flow/LEVEL/config.mk")
+    parser.add_argument("--config", help="the level's flow/LEVEL/config.mk")
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every master in the DEF")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     settings = read_make_vars([args.outline])
-    config = read_make_vars([args.config])
     sizes = read_lef_sizes(args.lef)
-    design = Design(args.def_file)
     check = Checker(args.level, read_pending(args.pending), args.pending)
-
-    check.item("placed", design.unplaced == 0 and design.components,
-               f"{len(design.components)} placed components, {design.unplaced} unplaced")
-    if args.level == "slice":
-        check_slice(args, check, design, settings, config, sizes)
+    if args.level == "plan":
+        check_plan(check, settings, sizes)
     else:
-        check_top(args, check, design, settings, config, sizes)
+        if not args.def_file or not args.config:
+            sys.exit("a placed level needs --def and --config")
+        config = read_make_vars([args.config])
+        design = Design(args.def_file)
+        check.item("placed", design.unplaced == 0 and design.components,
+                   f"{len(design.components)} placed components, {design.unplaced} unplaced")
+        if args.level == "slice":
+            check_slice(args, check, design, settings, config, sizes)
+        else:
+            check_top(args, check, design, settings, config, sizes)
 
     stale = [k for k in check.pending if k.startswith(f"check_floorplan.{args.level}.") and k not in check.listed]
     for row in stale:

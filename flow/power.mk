@@ -9,7 +9,7 @@ IR_DIR ?= build/ir
 
 include tools/power_sim.mk
 
-POWER_RUNS ?= virus sustained
+POWER_RUNS ?= virus virus_alternate sustained
 POWER_ARGS_virus := +test=virus
 POWER_ARGS_sustained := +test=sustained
 POWER_ARGS_virus_alternate := +test=virus +virus_order=alternate
@@ -134,10 +134,16 @@ IR_SLICE_SIGNOFF_MV ?= 1.644
 IR_SLICE_SIGNOFF_POWER ?= $(firstword $(wildcard build/signoff/slice/power/instances.tsv \
 	build/signoff_slice/power/instances.tsv))
 
+# The virus run is judged in the payload order with the higher drop, and
+# its hot spots are those of that order; IR_TRACK gives an earlier list,
+# whose spots are then reported again with the drop now
+IR_ARGS_virus = --other-order virus_alternate=$(POWER_DIR)/virus_alternate/instances.csv \
+	$(if $(IR_TRACK),--track $(IR_TRACK))
+
 # drop of one run: $(1) run, $(2) top DEF, $(3) feeds, $(4) output folder
 ir_solve = $(POWER_PIN) python3 scripts/flat_ir.py die --top-def $(2) --slice-def $(IR_SLICE_DEF) \
 	--tech-lef $(TECH_LEF) --lef $(IR_LEFS) --power $(POWER_DIR)/$(1)/instances.csv --feeds $(3) \
-	--run $(1) --out $(4)
+	--run $(1) --out $(4) $(IR_ARGS_$(1))
 
 .PHONY: ir-feeds flat-ir flat-ir-check flat-ir-bad flat-ir-order
 

@@ -106,6 +106,18 @@ def read_cell_lefs(paths):
     return cells
 
 
+def read_output_pins(paths):
+    """Output pins of each cell or macro."""
+    outputs = {}
+    for path in paths:
+        text = re.sub(r"#[^\n]*", "", Path(path).read_text())
+        for name, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.S | re.M):
+            outputs[name] = {pin for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b",
+                                                                 body, re.S | re.M)
+                             if re.search(r"\bDIRECTION\s+OUTPUT\b", pin_body)}
+    return outputs
+
+
 # DEF
 
 class Def:
@@ -116,6 +128,8 @@ class Def:
         if not Path(path).is_file():
             fail(f"{path} is missing")
         text = Path(path).read_text()
+        design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+        self.name = design.group(1) if design else Path(path).stem
         units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
         die = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
         if not units or not die:
@@ -154,6 +168,13 @@ class Def:
         for net, body in re.findall(r"^\s*-\s+(\S+)(.*?);", self.section(text, "SPECIALNETS"), re.S | re.M):
             if net in NETS:
                 self.read_special(net, body)
+
+        # pins on clock nets, for the clock cells near a hot spot
+        self.clock_pins = []
+        clock_net = re.compile(r"^\s*-\s+\S+((?:\s*\(\s*\S+\s+\S+\s*\))*)\s*\+\s*USE\s+CLOCK\b", re.M)
+        for found in clock_net.finditer(self.section(text, "NETS")):
+            self.clock_pins += [(unescape(inst), pin) for inst, pin in
+                                re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", found.group(1)) if inst != "PIN"]
 
     @staticmethod
     def section(text, name):
@@ -667,24 +688,166 @@ def draw_map(path, grids, die, boxes, dbu, pixel_um=4.0):
     write_png(path, image)
 
 
-# Reports
+# Hot spots
 
-def hot_spots(grid, count=10, apart_um=50.0):
-    x, y, layer, drop = grid.nodes_table()
-    spots = []
-    for node in np.argsort(drop)[::-1]:
-        if all((x[node] - sx) ** 2 + (y[node] - sy) ** 2 >= apart_um ** 2 for sx, sy, _, _ in spots):
-            spots.append((x[node], y[node], layer[node], drop[node]))
-            if len(spots) == count:
-                break
-    return spots
+def hot_spots(grid, floor, apart_um):
+    """Nodes at or above the floor with no higher node of their net closer than apart_um."""
+    x, y, _, drop = grid.nodes_table()
+    above = np.nonzero(drop >= floor)[0]
+    above = above[np.argsort(-drop[above], kind="stable")]
+    px, py = x[above], y[above]
+    keys = np.stack([np.floor(px / apart_um), np.floor(py / apart_um)], axis=1).astype(np.int64)
+    buckets = {}
+    for position, key in enumerate(map(tuple, keys)):
+        buckets.setdefault(key, []).append(position)
+    buckets = {key: np.array(members) for key, members in buckets.items()}
+
+    # a node ranked earlier is at least as high, so it wins a tie too
+    kept = []
+    for (bx, by), members in buckets.items():
+        around = np.concatenate([buckets[(bx + dx, by + dy)] for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                                 if (bx + dx, by + dy) in buckets])
+        close = (px[members, None] - px[None, around]) ** 2 + (py[members, None] - py[None, around]) ** 2 \
+            < apart_um ** 2
+        beaten = (close & (around[None, :] < members[:, None])).any(axis=1)
+        kept.extend(members[~beaten])
+    return above[np.sort(np.array(kept, dtype=np.int64))]
 
 
 def region(x, y, placed, block, dbu):
-    for name, (x0, y0, _) in placed.items():
+    """Level of a point of the die, and the point in that level's own frame (um)."""
+    for name, (x0, y0, orient) in placed.items():
         if x0 <= x * dbu <= x0 + block.width and y0 <= y * dbu <= y0 + block.height:
-            return name
-    return "top"
+            lx, ly = orient_point(orient, x * dbu - x0, y * dbu - y0, block.width, block.height)
+            return name, lx / dbu, ly / dbu
+    return "evb_top", x, y
+
+
+def describe_spots(grids, spots, placed, top, block, clock_cells, near_um):
+    """Place, level, nearest strap, SRAM and clock cells of each hot spot."""
+    dbu = top.dbu
+    loads = grids["VDD"].cells
+    load_x = np.array([cell[1] for cell in loads], dtype=float) / dbu
+    load_y = np.array([cell[2] for cell in loads], dtype=float) / dbu
+    load_amps = np.array([cell[3] for cell in loads], dtype=float)
+    clocked = np.array([cell[0] in clock_cells for cell in loads], dtype=bool)
+    macros = [(name, np.array(box, dtype=float) / dbu) for name, box, _ in grids["VDD"].macros]
+
+    rows = []
+    for net in NETS:
+        grid = grids[net]
+        x, y, layer, drop = grid.nodes_table()
+        straps = np.array([(centre, low, high) for wire_layer, horizontal, centre, low, high, _, _ in grid.merged
+                           if wire_layer == "TopMetal1" and not horizontal], dtype=float).reshape(-1, 3) / dbu
+        on_strap = np.nonzero(layer == "TopMetal1")[0]
+        for node in spots[net]:
+            sx, sy = float(x[node]), float(y[node])
+            level, level_x, level_y = region(sx, sy, placed, block, dbu)
+            own = block if level in placed else top
+            row = {"net": net, "x_um": sx, "y_um": sy, "layer": str(layer[node]), "drop_mv": drop[node] * 1e3,
+                   "level": level, "design": own.name, "level_width_um": own.width / dbu,
+                   "level_height_um": own.height / dbu, "level_x_um": level_x, "level_y_um": level_y}
+
+            # the strap of the net nearest the spot, and its own drop there
+            across = straps[(straps[:, 1] <= sy) & (straps[:, 2] >= sy)]
+            if len(across):
+                strap_x = float(across[np.argmin(np.abs(across[:, 0] - sx)), 0])
+                along = on_strap[np.abs(x[on_strap] - strap_x) < 1.0 / dbu]
+                strap_mv = float(drop[along[np.argmin(np.abs(y[along] - sy))]] * 1e3)
+                row.update(strap_x_um=strap_x, strap_um=abs(strap_x - sx), strap_mv=strap_mv,
+                           local_mv=row["drop_mv"] - strap_mv)
+            else:
+                row.update(strap_x_um=float("nan"), strap_um=float("nan"), strap_mv=float("nan"),
+                           local_mv=float("nan"))
+
+            # the SRAM the spot lies over, else the nearest one
+            sram, sram_um = "", float("inf")
+            for name, (x1, y1, x2, y2) in macros:
+                gap = float(np.hypot(max(x1 - sx, 0.0, sx - x2), max(y1 - sy, 0.0, sy - y2)))
+                if gap < sram_um:
+                    sram, sram_um = name, gap
+            row.update(over="SRAM" if sram_um == 0 else "logic", sram=sram, sram_um=sram_um)
+
+            near = (load_x - sx) ** 2 + (load_y - sy) ** 2 <= near_um ** 2
+            row.update(near_ma=float(load_amps[near].sum() * 1e3), clock_cells=int((near & clocked).sum()),
+                       clock_ma=float(load_amps[near & clocked].sum() * 1e3), largest="", largest_ma=0.0)
+            if near.any():
+                largest = np.nonzero(near)[0][np.argmax(load_amps[near])]
+                row.update(largest=loads[largest][0], largest_ma=float(load_amps[largest] * 1e3))
+            rows.append(row)
+    rows.sort(key=lambda row: -row["drop_mv"])
+    return rows
+
+
+def track_spots(grids, path):
+    """The drop now at each place of an earlier hot spot list, on its net and layer."""
+    if not Path(path).is_file():
+        fail(f"{path} is missing")
+    tables = {net: grids[net].nodes_table() for net in NETS}
+    tracked = []
+    with open(path) as table:
+        text = table.readlines()
+    comments = sum(1 for entry in text if entry.startswith("#"))
+    rows = csv.DictReader(entry for entry in text if not entry.startswith("#"))
+    for line, row in enumerate(rows, start=2 + comments):
+        try:
+            net, sx, sy, layer, before = row["net"], float(row["x_um"]), float(row["y_um"]), row["layer"], \
+                float(row["drop_mv"])
+        except (KeyError, TypeError, ValueError):
+            fail(f"{path} line {line} is not understood")
+        if net not in tables:
+            fail(f"{path} line {line}: no net {net}")
+        x, y, layers, drop = tables[net]
+        same = np.nonzero(layers == layer)[0]
+        if not len(same):
+            fail(f"{path} line {line}: {net} has no {layer} now")
+        node = same[np.argmin((x[same] - sx) ** 2 + (y[same] - sy) ** 2)]
+        tracked.append({"net": net, "x_um": sx, "y_um": sy, "layer": layer, "level": row.get("level", ""),
+                        "before_mv": before, "now_mv": float(drop[node] * 1e3),
+                        "moved_um": float(np.hypot(x[node] - sx, y[node] - sy))})
+    return tracked
+
+
+def find_clock_cells(levels, outputs):
+    """Cells of every level whose output drives a clock net, as level/instance."""
+    found = set()
+    for level, design, _ in levels:
+        masters = {name: cell for name, cell, *_ in design.components}
+        for inst, pin in design.clock_pins:
+            if pin in outputs.get(masters.get(inst), ()):
+                found.add(f"{level}/{inst}")
+    return found
+
+
+SPOT_COLUMNS = ("net", "x_um", "y_um", "layer", "drop_mv", "level", "design", "level_width_um", "level_height_um",
+                "level_x_um", "level_y_um", "strap_x_um", "strap_um", "strap_mv", "local_mv", "over", "sram",
+                "sram_um", "near_ma", "clock_cells", "clock_ma", "largest", "largest_ma")
+
+
+def write_spots(path, run, order, rows):
+    with open(path, "w", newline="") as table:
+        table.write(f"# Hot spots of the flat drop, generated by scripts/flat_ir.py die (run {run}, "
+                    f"payload order {order})\n")
+        writer = csv.writer(table)
+        writer.writerow(("run", "order") + SPOT_COLUMNS)
+        for row in rows:
+            writer.writerow([run, order] + [(f"{row[key]:.3f}" if key.endswith("_ma") else f"{row[key]:.2f}")
+                                            if isinstance(row[key], float) else row[key] for key in SPOT_COLUMNS])
+
+
+# The die
+
+def solve_order(args, tech, cells, levels, feeds, power, label):
+    amps = read_power(power, args.factor, args.supply)
+    for level in list(SLICES) + ["evb_top"]:
+        if level not in amps:
+            fail(f"{power} has no power of {level}")
+    grids = {net: Grid(net, tech, levels[0][1].dbu) for net in NETS}
+    load_levels(grids, tech, cells, levels, amps, {"evb_slice"})
+    for net in NETS:
+        grids[net].feeds = feeds[net]
+        grids[net].solve(label)
+    return grids
 
 
 def solve_die(args):
@@ -696,16 +859,22 @@ def solve_die(args):
     if top.dbu != block.dbu:
         fail("the two DEFs have different units")
     levels, placed = place_levels(top, block)
-    amps = read_power(args.power, args.factor, args.supply)
-    for level in list(SLICES) + ["evb_top"]:
-        if level not in amps:
-            fail(f"{args.power} has no power of {level}")
-    grids = {net: Grid(net, tech, top.dbu) for net in NETS}
-    load_levels(grids, tech, cells, levels, amps, {"evb_slice"})
     feeds = read_feeds(args.feeds, top.dbu)
-    for net in NETS:
-        grids[net].feeds = feeds[net]
-        grids[net].solve(args.run)
+
+    # Every payload order given is solved, and the one with the higher drop
+    # is judged and listed
+    orders = [(args.run, args.power)]
+    for order in args.other_order:
+        name, _, power = order.partition("=")
+        if not name or not Path(power).is_file():
+            fail(f"--other-order {order}: give NAME=POWER_TABLE of an existing table")
+        orders.append((name, power))
+    solved = []
+    for name, power in orders:
+        grids = solve_order(args, tech, cells, levels, feeds, power, name)
+        solved.append((max(float(grids[net].drop.max()) for net in NETS), name, grids))
+    order_mv = {name: figure * 1e3 for figure, name, _ in solved}
+    _, order, grids = max(solved, key=lambda entry: entry[0])
 
     # the slice straps that the top's straps lie on
     joined = 0
@@ -731,8 +900,12 @@ def solve_die(args):
     verdict = "PASS" if judged * 1e3 <= args.limit_mv else "FAIL"
 
     lines = [f"flat drop, {args.run}: {args.factor:g} x power, {args.supply:g} V, "
-             f"{sum(grids['VDD'].load) * 1e3:.1f} mA drawn",
-             f"  slice straps joined to top straps: {joined} of {straps}"]
+             f"{sum(grids['VDD'].load) * 1e3:.1f} mA drawn"]
+    if len(orders) > 1:
+        lines.append("  payload orders, worst drop of either net: " +
+                     ", ".join(f"{name} {figure:.2f} mV" for name, figure in order_mv.items()) +
+                     f"; {order} is judged")
+    lines.append(f"  slice straps joined to top straps: {joined} of {straps}")
     for net in NETS:
         grid = grids[net]
         feed_share = ", ".join(f"{amps * 1e3:.0f}" for amps in grid.feed_amps)
@@ -755,24 +928,44 @@ def solve_die(args):
     for level in ["evb_top"] + list(SLICES):
         lines.append(f"    {level:22} {worst_by_level[level]['VDD']:6.2f}  {worst_by_level[level]['VSS']:6.2f}")
     lines.append(f"  judged: the worst drop of either net, {judged * 1e3:.2f} mV against {args.limit_mv:g} mV: {verdict}")
-    lines.append("  hot spots (x, y in um, layer, drop):")
-    spots = {}
-    for net in NETS:
-        spots[net] = hot_spots(grids[net])
-        for x, y, layer, drop in spots[net]:
-            lines.append(f"    {net} ({x:8.2f}, {y:8.2f}) {layer:9} {drop * 1e3:6.2f} mV  "
-                         f"{region(x, y, placed, block, top.dbu)}")
+
+    floor = judged - args.spot_margin_mv / 1e3
+    spots = {net: hot_spots(grids[net], floor, args.spot_apart_um) for net in NETS}
+    clock_cells = find_clock_cells(levels, read_output_pins(args.lef))
+    rows = describe_spots(grids, spots, placed, top, block, clock_cells, args.spot_near_um)
+    lines.append(f"  hot spots: {len(rows)} highest points within {args.spot_margin_mv:g} mV of the judged drop "
+                 f"with none higher on their net within {args.spot_apart_um:g} um")
+    lines.append(f"    net  place (um)            drop  level     strap  strap  local  SRAM    "
+                 f"within {args.spot_near_um:g} um: cells, clock cells, largest load")
+    lines.append("                               (mV)            (um)   (mV)   (mV)   (um)    (mA)")
+    for row in rows:
+        lines.append(f"    {row['net']}  ({row['x_um']:7.2f}, {row['y_um']:7.2f})  {row['drop_mv']:5.2f}  "
+                     f"{row['level']:8}  {row['strap_um']:5.1f}  {row['strap_mv']:5.2f}  {row['local_mv']:5.2f}  "
+                     f"{row['sram_um']:6.1f}  {row['near_ma']:5.2f}, {row['clock_cells']} {row['clock_ma']:.2f}, "
+                     f"{row['largest']} {row['largest_ma']:.3f}")
+    lines.append(f"  {len(clock_cells)} cells of the die drive a clock net; the list is in {out / 'hotspots.csv'}")
+    tracked = track_spots(grids, args.track) if args.track else []
+    if tracked:
+        lines.append(f"  hot spots of {args.track}, drop before and now (mV):")
+        for row in tracked:
+            moved = f"  (nearest point {row['moved_um']:.1f} um away)" if row["moved_um"] > 0.5 else ""
+            change = row["now_mv"] - row["before_mv"]
+            lines.append(f"    {row['net']}  ({row['x_um']:7.2f}, {row['y_um']:7.2f})  {row['level']:8}  "
+                         f"{row['before_mv']:5.2f}  {row['now_mv']:5.2f}  {change:+5.2f}{moved}")
     lines.append(f"  run time {time.time() - started:.0f} s")
     print("\n".join(lines))
     (out / "report.txt").write_text("\n".join(lines) + "\n")
+    write_spots(out / "hotspots.csv", args.run, order, rows)
 
-    summary = {"run": args.run, "factor": args.factor, "supply_v": args.supply, "limit_mv": args.limit_mv,
+    summary = {"run": args.run, "order": order, "orders_mv": order_mv, "factor": args.factor,
+               "supply_v": args.supply, "limit_mv": args.limit_mv,
                "drawn_ma": float(sum(grids["VDD"].load) * 1e3),
                "worst_mv": {net: worst[net] * 1e3 for net in NETS},
                "worst_cell_loss_mv": float(loss[worst_cell] * 1e3), "worst_cell": names[worst_cell],
                "judged_mv": judged * 1e3, "verdict": verdict, "worst_by_level_mv": worst_by_level,
-               "hot_spots": {net: [[float(x), float(y), str(layer), float(drop * 1e3)]
-                                   for x, y, layer, drop in spots[net]] for net in NETS}}
+               "hot_spot_rule": {"margin_mv": args.spot_margin_mv, "apart_um": args.spot_apart_um,
+                                 "near_um": args.spot_near_um},
+               "hot_spots": rows, "tracked": tracked}
     (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     boxes = [(x0, y0, x0 + block.width, y0 + block.height) for x0, y0, _ in placed.values()]
     draw_map(out / f"ir_{args.run}.png", grids, (top.width, top.height), boxes, top.dbu)
@@ -891,6 +1084,15 @@ def main():
     step.add_argument("--factor", type=float, default=1.25)
     step.add_argument("--supply", type=float, default=1.2)
     step.add_argument("--limit-mv", type=float, default=24.0)
+    step.add_argument("--other-order", action="append", default=[], metavar="NAME=POWER",
+                      help="power table of another payload order; the order with the higher drop is judged")
+    step.add_argument("--spot-margin-mv", type=float, default=3.0,
+                      help="hot spots lie within this of the judged drop")
+    step.add_argument("--spot-apart-um", type=float, default=57.12,
+                      help="a hot spot has no higher node of its net closer than this (one strap pitch)")
+    step.add_argument("--spot-near-um", type=float, default=28.56,
+                      help="radius of the cell and clock current listed with a hot spot")
+    step.add_argument("--track", help="hot spot list of an earlier run, whose places are reported again")
     step.add_argument("--out", required=True)
     step.set_defaults(run_command=solve_die)
 
@@ -915,7 +1117,7 @@ def main():
     step.set_defaults(run_command=compare)
 
     args = parser.parse_args()
-    for name in ("top_def", "slice_def", "tech_lef", "lef", "power", "feeds"):
+    for name in ("top_def", "slice_def", "tech_lef", "lef", "power", "feeds", "track"):
         value = getattr(args, name, None) or []
         for path in [value] if isinstance(value, str) else value:
             if not Path(path).is_file():

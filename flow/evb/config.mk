@@ -76,8 +76,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/evb/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # Antennas: diodes at the slices' inputs before global routing, the rest
-# repaired on the global routes by the hook, with a margin
+# repaired on the global routes by the hook, with a margin. The same hook
+# widens the rail stacks at the listed hot spots of the flat drop.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/evb/slice_diodes.tcl
+export IR_HOTSPOTS = $(FLOW_DIR)/ir_hotspots_1.csv
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL ?= $(FLOW_DIR)/groute_repair.tcl
 

@@ -41,3 +41,7 @@ global_connect
 detailed_placement
 check_placement
 utl::info FLW 960 "antenna diodes at $count slice inputs"
+
+# Wider rail stacks at the hot spots of the flat drop, before any signal
+# is routed over them
+source [file join $::env(FLOW_DIR) hotspots.tcl]

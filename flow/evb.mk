@@ -134,7 +134,7 @@ build/evb/cts/evb_top.odb: build/evb/place/evb_top.odb flow/evb/clock_trunk.tcl 
 # Global route with the tree evened out on it, repair and antenna diodes
 groute-evb: build/evb/groute/evb_top.odb
 
-build/evb/groute/evb_top.odb: build/evb/cts/evb_top.odb flow/evb/slice_diodes.tcl flow/hotspots.tcl flow/ir_hotspots_1.csv flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
+build/evb/groute/evb_top.odb: build/evb/cts/evb_top.odb flow/evb/slice_diodes.tcl flow/hotspots.tcl flow/ir_hotspots_1.csv flow/ir_hotspots_2.csv flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
 	$(call evb_seed,cts,4_cts)
 	$(EVB_PIN) $(EVB_ROUTED_FLOW) do-5_1_grt >build/evb/groute.log 2>&1 || { tail -n 30 build/evb/groute.log; exit 1; }
 	$(call evb_keep,groute,5_1_grt)

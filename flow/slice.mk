@@ -137,7 +137,7 @@ build/slice/cts/evb_slice.odb: build/slice/place/evb_slice.odb flow/cts_repair.t
 # diodes; the congestion report and timing are judged before detailed routing
 groute-slice: build/slice/groute/evb_slice.odb
 
-build/slice/groute/evb_slice.odb: build/slice/cts/evb_slice.odb flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
+build/slice/groute/evb_slice.odb: build/slice/cts/evb_slice.odb flow/hotspots.tcl flow/ir_hotspots_2.csv flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
 	$(call slice_seed,cts,4_cts)
 	$(SLICE_PIN) $(SLICE_ROUTED_FLOW) do-5_1_grt >build/slice/groute.log 2>&1 || { tail -n 30 build/slice/groute.log; exit 1; }
 	$(call slice_keep,groute,5_1_grt)

@@ -69,6 +69,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/slice_layout.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
+# Rail stacks at the listed hot spots of the flat drop are widened before
+# any signal is routed over them
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hotspots.tcl
+export IR_HOTSPOTS = $(FLOW_DIR)/ir_hotspots_2.csv
+
 # Antennas are repaired on the global routes by the hook, with a margin
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL ?= $(FLOW_DIR)/groute_repair.tcl

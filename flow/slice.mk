@@ -215,6 +215,14 @@ build/slice/final/evb_slice_%.lib: build/slice/final/evb_slice.gds flow/abstract
 	    $(SLICE_PIN) $(PNR_EXE) -exit flow/abstract.tcl >build/slice/final/abstract_$*.log 2>&1 \
 	    || { tail -n 30 build/slice/final/abstract_$*.log; exit 1; }
 
+# Mean clock arrival at the slice's registers, for the top's clock ECO
+build/slice/final/clock_latency.txt: build/slice/final/evb_slice_slow.lib flow/slice_latency.tcl
+	ODB_IN=build/slice/final/evb_slice.odb SDC_IN=constraints/slice_views.sdc \
+	    SPEF_IN=build/slice/final/evb_slice_slow.spef LIBS="$(SLICE_LIBS_slow)" OUT=$@ \
+	    $(SLICE_PIN) $(PNR_EXE) -exit flow/slice_latency.tcl >build/slice/final/clock_latency.log 2>&1 \
+	    || { tail -n 30 build/slice/final/clock_latency.log; exit 1; }
+	cat $@
+
 picture-final-slice: build/slice/final/evb_slice.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=build/slice/final/evb_slice.def \
 	    PICTURE_PNG=$(CURDIR)/build/slice/final/evb_slice.png PICTURE_RESOLUTION=3.0 \

@@ -2,11 +2,14 @@
 
 # The tree is balanced on placement estimates against the slice view's
 # latest internal latency. On the routed wires the slices' registers then
-# came out about 0.35 ns ahead of the hub's at the slow corner, and the flat
-# skew was 0.69 ns against 0.7 ns. Buffers at each slice's clock pin delay
-# it until its registers' mean arrival, the pin's arrival plus the slice's
-# own mean latency, meets the mean of the hub's registers. Setup and hold
-# are repaired after this, on the routes.
+# came out about 0.35 ns ahead of the hub's at the slow corner. Buffers at
+# each slice's clock pin delay it until its registers' mean arrival, the
+# pin's arrival plus the slice's own mean latency, meets the mean of the
+# hub's registers. The slice's mean latency is measured on its routed
+# database at the slow corner (SLICE_CLOCK_LATENCY, from
+# build/slice/final/clock_latency.txt), since a fixed figure left the flat
+# skew at 0.785 ns once the slice changed. Setup and hold are repaired
+# after this, on the routes.
 set slice_latency $::env(SLICE_CLOCK_LATENCY)
 set step_cell sg13g2_buf_8
 set max_steps 6

@@ -148,7 +148,8 @@ ir_solve = $(POWER_PIN) python3 scripts/flat_ir.py die --top-def $(2) --slice-de
 .PHONY: ir-feeds flat-ir flat-ir-check flat-ir-bad flat-ir-order
 
 # Feed points as the outline generator writes them, from the committed
-# outline's slice area; its other figures must come out as committed
+# outline's slice area; its other figures must come out as committed, and
+# the top's sign-off must name the same feed points
 ir-feeds:
 	@mkdir -p $(IR_DIR)
 	@python3 flow/floorplan.py --slice-area $(SLICE_CELL_AREA) \
@@ -157,6 +158,12 @@ ir-feeds:
 	    -o $(IR_DIR)/outline.mk --sources $(IR_FEEDS) >$(IR_DIR)/outline.log 2>&1
 	@diff <(grep '^export' $(IR_DIR)/outline.mk) <(grep '^export' flow/outline.mk) \
 	    || { echo "the outline generator no longer gives flow/outline.mk"; exit 1; }
+	@python3 -c 'import sys, tomllib; \
+	    feeds = tomllib.load(open(sys.argv[1], "rb"))["sources"]; \
+	    listed = tomllib.load(open(sys.argv[2], "rb"))["power"]["sources"]; \
+	    same = {net: sorted(points) for net, points in feeds.items()} == {net: sorted(points) for net, points in listed.items()}; \
+	    sys.exit(0 if same else "signoff/evb.toml names other feed points than the outline gives")' \
+	    $(IR_FEEDS) signoff/evb.toml
 
 flat-ir: power-runs ir-feeds
 	@start=$$(date +%s); failed=""; \
@@ -190,7 +197,7 @@ flat-ir-bad: ir-feeds
 	    || { echo "the south VDD bar was not found in $(IR_TOP_DEF)"; exit 1; }
 	@if $(call ir_solve,virus,$(IR_DIR)/bad/evb_top.def,$(IR_FEEDS),$(IR_DIR)/bad/cut) >$(IR_DIR)/bad/cut.log 2>&1; then \
 	    echo "cut bar: the drop passed"; exit 1; fi; \
-	grep 'feed points lie on no wire of VDD, first (1593.84, 5.25)' $(IR_DIR)/bad/cut.log \
+	grep 'feed points lie on no wire of VDD, first (1479.6, 5.25)' $(IR_DIR)/bad/cut.log \
 	    || { echo "cut bar: failed for another reason"; tail -n 5 $(IR_DIR)/bad/cut.log; exit 1; }
 	@if $(call ir_solve,virus,$(IR_TOP_DEF),$(IR_BAD)/one_feed.toml,$(IR_DIR)/bad/one_feed) \
 	    >$(IR_DIR)/bad/one_feed.log 2>&1; then echo "one feed: the drop passed"; exit 1; fi; \

@@ -37,10 +37,10 @@ lib = { slow = "build/slice/final/evb_slice_slow.lib", typical = "build/slice/fi
 # The chip's TopMetal2 taps land on the bars at W/6, W/2 and 5W/6 of the
 # north and south edges (Physical specification, Power grid)
 [power]
-sources.VDD = [["TopMetal1", 527.28, 5.25], ["TopMetal1", 1593.84, 5.25], ["TopMetal1", 2660.40, 5.25],
-               ["TopMetal1", 527.28, 2447.97], ["TopMetal1", 1593.84, 2447.97], ["TopMetal1", 2660.40, 2447.97]]
-sources.VSS = [["TopMetal1", 539.28, 15.75], ["TopMetal1", 1605.84, 15.75], ["TopMetal1", 2672.40, 15.75],
-               ["TopMetal1", 539.28, 2437.47], ["TopMetal1", 1605.84, 2437.47], ["TopMetal1", 2672.40, 2437.47]]
+sources.VDD = [["TopMetal1", 489.2, 5.25], ["TopMetal1", 1479.6, 5.25], ["TopMetal1", 2470.0, 5.25],
+               ["TopMetal1", 489.2, 2281.65], ["TopMetal1", 1479.6, 2281.65], ["TopMetal1", 2470.0, 2281.65]]
+sources.VSS = [["TopMetal1", 501.2, 15.75], ["TopMetal1", 1491.6, 15.75], ["TopMetal1", 2482.0, 15.75],
+               ["TopMetal1", 501.2, 2271.15], ["TopMetal1", 1491.6, 2271.15], ["TopMetal1", 2482.0, 2271.15]]
 
 # Register port: request and acknowledge levels into two-stage synchronizers
 [[crossing]]

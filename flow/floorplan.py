@@ -25,8 +25,9 @@ PERIPHERY_NS = 26.46
 CHANNEL = 29.76
 CHANNEL_NS = 28.35
 
-# Lowest hub that global routing of the top passed at this die width; the
-# hub takes whatever height the 1.3:1 die leaves above it
+# Floor of the hub's height. The hub takes whatever height the 1.3:1 die
+# leaves; at this die width global routing overflowed by 6,135 tracks at
+# the floor and by 1,904 at the 370.44 um that the die leaves.
 HUB_HEIGHT_MIN = 340.2
 
 # TopMetal1 straps run at one pitch over both slice columns and the central

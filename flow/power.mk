@@ -197,7 +197,7 @@ flat-ir-bad: ir-feeds
 	    || { echo "the south VDD bar was not found in $(IR_TOP_DEF)"; exit 1; }
 	@if $(call ir_solve,virus,$(IR_DIR)/bad/evb_top.def,$(IR_FEEDS),$(IR_DIR)/bad/cut) >$(IR_DIR)/bad/cut.log 2>&1; then \
 	    echo "cut bar: the drop passed"; exit 1; fi; \
-	grep 'feed points lie on no wire of VDD, first (1479.6, 5.25)' $(IR_DIR)/bad/cut.log \
+	grep 'feed points lie on no wire of VDD, first (1479.60, 5.25)' $(IR_DIR)/bad/cut.log \
 	    || { echo "cut bar: failed for another reason"; tail -n 5 $(IR_DIR)/bad/cut.log; exit 1; }
 	@if $(call ir_solve,virus,$(IR_TOP_DEF),$(IR_BAD)/one_feed.toml,$(IR_DIR)/bad/one_feed) \
 	    >$(IR_DIR)/bad/one_feed.log 2>&1; then echo "one feed: the drop passed"; exit 1; fi; \

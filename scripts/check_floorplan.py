@@ -436,7 +436,8 @@ def check_slice(args, check, design, settings, config, sizes):
         routed = Design(args.routed_def)
         routed_cells, _, routed_missing = cell_areas(routed, sizes)
         check.item("utilization_routed", not routed_missing,
-                   f"routed cells fill {100 * routed_cells / placeable:.1f} % of the placeable area"
+                   f"routed cells fill {100 * routed_cells / placeable:.1f} % of the placeable area,"
+                   f" with the SRAMs {100 * (routed_cells + macros) / (width * height):.1f} % of the outline"
                    f" ({args.routed_def})")
 
     boxes = check_macros(check, design, sizes, SLICE_MACROS)

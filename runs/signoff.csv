@@ -18,15 +18,15 @@ evb,wire_length_um,4.00308e+06
 slice,bench_payload_mbps,39680
 slice,bench_steady_end_ns,42865.6
 slice,bench_steady_start_ns,17265.6
-slice,cell_area_um2,593726
-slice,core_area_um2,1.5604e+06
-slice,die_area_um2,1.57227e+06
+slice,cell_area_um2,600434
+slice,core_area_um2,1.3038e+06
+slice,die_area_um2,1.3148e+06
 slice,excepted_endpoints,0
-slice,exceptions,6
-slice,hold_slack_ns,0.103452
+slice,exceptions,5
+slice,hold_slack_ns,0.086764
 slice,period_ns,6.25
-slice,power_mw,98.7802
-slice,setup_slack_ns,0.080365
+slice,power_mw,100.567
+slice,setup_slack_ns,0.050846
 slice,synth_cells,18542
-slice,timed_endpoints,56046
-slice,wire_length_um,2.36982e+06
+slice,timed_endpoints,62405
+slice,wire_length_um,2.37222e+06

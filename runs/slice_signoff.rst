@@ -185,3 +185,51 @@ layout took 16.4 minutes and signed the slice off:
 
 DRC and LVS see the SRAMs as black boxes; density was not checked, as
 before.
+
+Layout at the new outline
+-------------------------
+
+``signoff run signoff/slice.toml -j 6 --record`` on the routed slice of
+commit 99ad893 (1,455.36 x 903.42 um, reset budget of 3.0 ns, SRAM clock
+drivers raised, rail stacks widened at the hot spots), with the top's own
+runs sharing the machine: 28 checks, SIGNOFF PASS in 22 minutes. The
+figures are in ``runs/signoff.csv``::
+
+    PASS  slack        63 of 63 items passed, 374 s
+    PASS  ir           2 of 2 items passed, 752 s
+    PASS  drc          3 of 3 items passed, 1034 s
+    PASS  mutants      2 of 2 items passed, 1289 s
+    SIGNOFF PASS slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table:: Sign-off figures, layout of commit 99ad893
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner, every mode (ns)
+     - +0.051, ``u_ingress.u_store.dout_check[14]`` to ``read_even[70]``
+   * - hold slack, fast corner, every mode (ns)
+     - +0.087, ``trs_record[38]`` to ``u_emitter.record[38]``
+   * - port register skew, slow corner (ns)
+     - 0.113 (limit 0.5 in ``func`` and ``bist``, 1.2 in ``shift``)
+   * - worst register clock slew, typical corner (ps)
+     - 63 (limit 150)
+   * - static drop at virus power
+     - VDD 1.58 mV (0.132%), VSS 1.80 mV (0.150%), limit 0.4%
+   * - power, virus run (mW)
+     - 100.6
+   * - cell area (um2), signal wire (m)
+     - 600,434, 2.37
+   * - coverage, lines and branches
+     - 99.80%, 99.44%
+   * - mutants, all and control
+     - 27 of 30, 17 of 20
+
+``scan_en`` is timed in ``shift`` since commit 2e00fa4. Read with
+sign-off's own parasitics of this run and the shift SDC, its worst paths
+are to clock gates' test enables with 23.87 ns of setup slack at the slow
+corner, and to the scan enables of context-table flops with 0.15 ns of hold
+slack at the fast corner (0.33 ns at the slow one), without the 5% derate
+that sign-off adds; sign-off's own slack check of ``shift`` passed.
+The denser slice draws 100.6 mW from a smaller area, and its own drop rose
+from 0.137% to 0.150%, inside its 0.4%.

@@ -88,3 +88,63 @@ at its edge here and inside by its own run. Density was not checked, since
 neither level has metal fill. The run's hold slack comes from the slices'
 Liberty views, not from flat timing; flat timing of both levels is in
 Flat timing of the routed levels.
+
+Layout at the new outline
+-------------------------
+
+``signoff run signoff/evb.toml -j 12 --record`` on the routed top of commit
+b0e6967 (die 2,971.20 x 2,286.90 um, feed points of commit 8d51065 at W/6,
+W/2 and 5W/6 of the new bars), after the slice's own sign-off of commit
+99ad893 had passed: 30 checks, SIGNOFF PASS in 26 minutes, with
+``goals.die_area_um2`` met. An earlier start of the same run stopped at LVS,
+because the slice's sign-off had not yet finished, and the top's LVS takes
+the slice as a black box only once the slice's own run has passed::
+
+    ERROR lvs          11 of 12 items passed, 546 s
+            error inside/evb_slice: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The run that passed::
+
+    PASS  lvs          11 of 11 items passed, 652 s
+            note: black boxes, not checked inside: evb_slice (passed in /var/cache/evb-build/signoff/slice/report.json)
+    PASS  drc          3 of 3 items passed, 1558 s
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS evb: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Sign-off figures, layout of commit b0e6967
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner, ``func`` and ``bist`` (ns)
+     - +0.172, record SRAM read ``u_trigger_record.u_record`` to ``record[39]``
+   * - hold slack, fast corner, every mode (ns)
+     - +0.123, ``rx1_data[46]`` to ``u_slice1/rx_data[46]``
+   * - setup slack, ``shift``, slow corner (ns)
+     - +20.637, ``scan_en`` to ``u_slice3/scan_en``
+   * - port register skew, slow corner (ns)
+     - ``core_clk`` 0.063, ``reg_clk`` 0.009
+   * - worst register clock slew, typical corner (ps)
+     - 66 (limit 150)
+   * - static drop at virus power, top's share
+     - VDD 8.50 mV (0.709%), VSS 5.15 mV (0.429%), limit 1.2%
+   * - power, virus run (mW)
+     - 433.2
+   * - coverage, lines and branches
+     - 99.71%, 99.42%
+   * - mutants, all and control
+     - 26 of 30, 17 of 20
+   * - die area (um2)
+     - 6,794,800 (limit 7,000,000)
+   * - standard-cell area (um2), signal wire (m)
+     - 476,710, 3.63
+
+``scan_en`` is timed in ``shift`` since commit 2e00fa4: read with this run's
+parasitics and the shift SDC, without the 5% derate, its worst setup path
+ends at ``u_slice3/scan_en`` with 20.64 ns to spare at the slow corner and
+its worst hold path at a scan enable of the monitor with 0.42 ns at the fast
+corner. The worst VDD spot of sign-off's drop is a leaf buffer of the
+trunk's tree at the hub's north edge (``clkbuf_leaf_146_core_clk_trunk_5_out``
+at 1,403.5, 1,337.63 um), beside the hot spots of the first round (runs: IR
+hot spots). The open die-area row has left ``signoff/pending``. The same
+limits as before were not checked: density, and the record SRAM inside.

@@ -2,19 +2,19 @@ name,figure,value
 evb,bench_payload_mbps,39680
 evb,bench_steady_end_ns,42865.6
 evb,bench_steady_start_ns,17265.6
-evb,cell_area_um2,492922
-evb,core_area_um2,7.60645e+06
-evb,die_area_um2,7.84952e+06
-evb,excepted_endpoints,8630
-evb,exceptions,16
-evb,hold_slack_ns,0.0742
+evb,cell_area_um2,476714
+evb,core_area_um2,6.56897e+06
+evb,die_area_um2,6.79484e+06
+evb,excepted_endpoints,8868
+evb,exceptions,15
+evb,hold_slack_ns,0.123063
 evb,max_delays_ns,71.25
 evb,period_ns,6.25
-evb,power_mw,428.202
-evb,setup_slack_ns,0.177965
+evb,power_mw,433.221
+evb,setup_slack_ns,0.171928
 evb,synth_cells,19539
-evb,timed_endpoints,40917
-evb,wire_length_um,4.00308e+06
+evb,timed_endpoints,44981
+evb,wire_length_um,3.62717e+06
 slice,bench_payload_mbps,39680
 slice,bench_steady_end_ns,42865.6
 slice,bench_steady_start_ns,17265.6

@@ -449,3 +449,65 @@ What the model leaves out
   proportion to their power.
 - The small Metal5 pieces of the top's grid in the central channel join
   nothing and are left out.
+
+Final layouts at the new outline
+--------------------------------
+
+``make flat-ir`` on the final layouts (slice of commit 99ad893, top of
+commit b0e6967), at 1.25 times power, now solves the virus run in both
+payload orders and judges the higher. The rail stacks are widened at the
+hot spots of two rounds (runs: IR hot spots).
+
+.. list-table:: Power at the typical corner by level (mW)
+   :header-rows: 1
+
+   * - run
+     - each slice
+     - top
+     - die
+   * - ``virus``, pairs
+     - 101.6 to 101.7
+     - 28.0
+     - 434.8
+   * - ``virus``, alternating
+     - 84.3
+     - 41.1
+     - 378.3
+   * - ``sustained``
+     - 91.8 to 92.0
+     - 28.0
+     - 395.6
+
+.. list-table:: Flat drop at 1.25 times power (mV)
+   :header-rows: 1
+
+   * - run
+     - current
+     - VDD
+     - VSS
+     - worst level
+   * - ``virus``, pairs (judged)
+     - 452.9 mA
+     - 19.61
+     - 17.94
+     - ``u_slice1`` (VDD), top (VSS)
+   * - ``virus``, alternating
+     - 394.0 mA
+     - 18.95 (either rail)
+     -
+     -
+   * - ``sustained``
+     - 412.1 mA
+     - 17.61
+     - 16.76
+     - ``u_slice2`` (VDD), top (VSS)
+
+Each VDD feed carries 74 to 76 mA of the virus run's 452.9 mA, the middle
+taps the least. Against the first full pass (19.43 / 18.67 mV on the die of
+3,199.68 um) the straps are shorter and the slices denser, and the drop
+stays near 19.5 mV; without the widened stacks the same outline gave
+22.56 mV in the alternating order. The maps of the virus and sustained runs
+(``runs/ir_virus.png``, ``runs/ir_sustained.png``) are those of this run.
+The faulty inputs still fail: with the south VDD bar cut under its middle
+tap the solver stops on the feed point at (1,479.60, 5.25), and fed from
+one south-west tap a net the drop reads 302.17 mV.

@@ -473,3 +473,168 @@ column by its title.
      -
      -
      - Scan shift through every chain
+   * - global route, slice at the new outline, 1,455.36 x 903.42 um, density 0.68
+     - slice
+     - global route
+     - 0.00
+     - 0.00
+     -
+     - 1,700
+     -
+     - 0.501 (synthesized)
+     - 18,542
+     - Slice at the new outline
+   * - global route, top, hub 340.2 um at the new die width
+     - top
+     - global route
+     - 0.00
+     - 0.00
+     -
+     - 6,135
+     -
+     -
+     -
+     - Hub height at the new die width
+   * - global route, top, hub 370.44 um at the new die width
+     - top
+     - global route
+     - 0.00
+     - 0.00
+     -
+     - 1,904
+     -
+     -
+     -
+     - Hub height at the new die width
+   * - GDS, slice, first route at the new outline, sign-off slack
+     - slice
+     - GDS
+     - -0.079
+     - -0.546
+     - 0.07
+     - 2,154
+     - 0
+     -
+     -
+     - Slice at the new outline
+   * - GDS, slice, reset hop budget 3.0 ns, sign-off slack
+     - slice
+     - GDS
+     - -0.003
+     - -0.003
+     - 0.11
+     -
+     - 0
+     -
+     -
+     - Slice at the new outline
+   * - GDS, slice, SRAM clock drivers raised, sign-off slack
+     - slice
+     - GDS
+     - 0.06
+     - 0.00
+     - 0.11
+     -
+     - 0
+     -
+     -
+     - Slice at the new outline
+   * - GDS, top, first route at the new outline, sign-off slack; flat drop 22.56 mV
+     - top
+     - GDS
+     - 0.03
+     - 0.00
+     - 0.05
+     - 4,522
+     - 0
+     -
+     -
+     - IR hot spots
+   * - GDS, top, rail stacks widened at the hub's hot spots; flat drop 20.79 mV
+     - top
+     - GDS
+     -
+     -
+     -
+     - 2,874
+     - 0
+     -
+     -
+     - IR hot spots
+   * - GDS, slice and top, stacks at the second list; slice sign-off in full, flat skew 0.785 ns
+     - slice and top
+     - GDS
+     - 0.05
+     - 0.00
+     - 0.09
+     - 3,330 (slice)
+     - 0
+     - 0.600 (slice)
+     -
+     - Sign-off run of the routed slice
+   * - GDS, top, clock ECO on the slice's measured latency, sign-off in full
+     - top
+     - GDS
+     - 0.17
+     - 0.00
+     - 0.12
+     - 2,822
+     - 0
+     - 0.477
+     -
+     - Sign-off run of the routed top
+   * - flat timing, final layouts, every mode
+     - top with four slices
+     - GDS
+     - 0.17
+     - 0.00
+     - 0.11
+     -
+     -
+     -
+     -
+     - Flat timing of the routed levels
+   * - flat clock insertion delay and skew, final layouts
+     - top with four slices
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Flat clock insertion delay and skew
+   * - power and flat drop, final layouts, both payload orders
+     - top with four slices
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power of the bench runs and the flat static drop
+   * - memory BIST with placed faults, RTL and routed netlists
+     - top with four slices
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Memory BIST in simulation, with injected faults
+   * - hand-off views, model against flat timing
+     - slice and top
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Hand-off views and the timing model against flat timing

@@ -248,6 +248,61 @@ clock pin this time, against two there; the cause of the extra skew was
 not traced. The faulty case still fails (6.167 ns at a slice
 register).
 
+Layout at the new outline
+-------------------------
+
+The first top at the new outline (commit 99ad893) failed the skew limit at
+the slow corner: 0.785 ns, insertion 3.061 to 3.846 ns, with the slices'
+context registers latest and the record SRAM earliest. The slices' own
+spread was 0.227 ns, so the gap lay between the levels. The ECO's clock step
+had put six buffers (its limit) at each slice clock pin::
+
+    [INFO FLW-0971] hub registers' mean clock arrival 3.409 ns
+    [INFO FLW-0972] u_slice0 clock pin 1.423 ns to 2.038 ns with 6 buffers, registers at about 3.448 ns
+
+The step aims at the hub's mean arrival with the slice pin's arrival plus a
+fixed slice latency of 1.41 ns, the figure of an early slice. The slice at
+the new outline has a mean of 1.768 ns at the slow corner on its own
+extraction (1.711 ns in the flat run), so each slice came out 0.34 ns late.
+The step now reads the mean from the routed slice
+(``build/slice/final/clock_latency.txt``, commit b0e6967), and puts two
+buffers at each pin.
+
+.. list-table:: ``core_clk`` at the sinks, final layouts of commit b0e6967 (ns)
+   :header-rows: 1
+
+   * - corner
+     - late min / mean / max
+     - early min / mean / max
+     - skew, late (early)
+   * - slow
+     - 3.061 / 3.292 / 3.436
+     - 2.770 / 2.979 / 3.109
+     - 0.375 (0.339)
+   * - typical
+     - 1.981 / 2.124 / 2.219
+     - 1.792 / 1.921 / 2.007
+     - 0.238 (0.215)
+   * - fast
+     - 1.358 / 1.458 / 1.526
+     - 1.229 / 1.319 / 1.381
+     - 0.168 (0.152)
+
+What sets the skew at the slow corner: the earliest pins are the record
+SRAM's clock pins (3.061 ns) and the slices' SRAM clock pins (3.072 ns),
+which the trees lead on purpose for their read paths. The latest are slice
+1's context stamp registers (3.436 ns), at the end of the slice's own
+0.227 ns spread. Between them, the hub's registers (mean 3.409 ns) and the
+slices' registers (about 3.41 ns) now sit together. The slices' flops spread
+by 0.227 ns against their budget of 0.3 ns. ``reg_clk`` ends at 0.797 ns
+mean with 19 ps of skew.
+
+The same fixed latency also explains the rise from 0.394 to 0.444 ns
+between the two last layouts of the first pass, though that layout was not
+rerun: the slice's mean then moved to about 1.50 ns (sign-off) and the step
+put three buffers at each pin instead of two, a step of about 0.1 ns. The
+faulty case still fails (6.930 ns at a slice register).
+
 Faulty case
 -----------
 

@@ -124,6 +124,74 @@ corner:
 The full lists are ``build/flat/MODE_CORNER/boundary.txt`` and
 ``hops.txt``.
 
+Layouts at the new outline
+--------------------------
+
+``make flat-timing`` on the final stage of both levels of commit b0e6967
+(slice at 1,455.36 x 903.42 um with the widened rail stacks, top with its
+clock ECO on the slice's measured latency), 73 s on two threads while the
+sign-off runs took the other cores. Every mode and corner passes, with no
+endpoint unconstrained here that its own level constrains.
+
+.. list-table:: Worst slack by mode and corner, commit b0e6967 (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - boundary setup
+     - boundary hold
+     - hops setup
+     - hops hold
+   * - func, bist
+     - slow
+     - +0.168
+     - +0.349
+     - +0.515
+     - +0.349
+     - +2.652
+     - +1.011
+   * - func, bist
+     - fast
+     - +1.760
+     - +0.109
+     - +2.130
+     - +0.109
+     - +4.674
+     - +0.372
+   * - shift
+     - slow
+     - +21.226
+     - +0.349
+     - +21.226
+     - +0.349
+     - +36.401
+     - +1.011
+   * - shift
+     - fast
+     - +25.861
+     - +0.109
+     - +27.333
+     - +0.109
+     - +38.424
+     - +0.372
+
+The worst setup path is an SRAM read inside a slice, from the reassembly
+odd macro to ``dout_odd[10]`` (+0.168 ns). Across the boundary, setup is
+bound by the egress outputs (``u_slice0/u_emitter.out_word[24]`` to
+``tx0_data[24]``, +0.515 ns) and hold by the ingress inputs
+(``rx0_data[32]`` to ``u_slice0/u_parser.link_data[32]``, +0.349 ns at the
+slow corner, +0.109 ns at the fast one). The worst hop is
+``u_slice0/u_slot_tx.shf_out_word[42]`` to ``u_shifter.input_word[42]``
+(+2.652 ns), and the hops' hold is at least +0.372 ns at the fast corner.
+The reset hop from the top's synchronizer, which the slice now budgets at
+3.0 ns, meets recovery by 0.665 ns flat at the slow corner
+(``u_core_reset.sync_stage2`` to ``u_slice0/u_ingress.row_odd[49]``). In
+``shift`` the scan enable is now timed as an input. Its slowest paths,
+to the test enables of ``u_slice3``'s clock gates, bound the mode's setup
+at +21.226 ns, and none of its paths is among the ten worst for hold.
+
 What was not checked
 --------------------
 

@@ -1,0 +1,77 @@
+Hand-off views and the timing model against flat timing
+=======================================================
+
+``make views`` writes the set that chip integration takes for each level
+into ``build/views/LEVEL``: the merged GDS, the abstract LEF, the netlist
+without fill cells, SPEF and Liberty at the slow, typical and fast corners
+(each corner extracted with its own rules and characterized in a session
+with only that corner loaded), and a stand-alone SDC of each mode, with a
+manifest of checksums. ``make views-compare`` then times a few ports of
+every edge with the top's Liberty model in place of the top, and flat with
+both netlists and their SPEF, at the slow and fast corners, and fails where
+the model reads more than 20 ps better than flat.
+
+Cause of a change
+-----------------
+
+The first run, on the layout of commit 1973fef, compared the views that
+the final stage wrote then, from the kit's nominal rules at every corner,
+with a flat run on corner parasitics. The top's view read 0.233 ns better
+for setup at the slow corner and 0.078 ns better for hold at the fast one,
+both at ``tx1_data[10]``. The top's own sign-off also read the slice
+through such views. Since commit 3fd47e9 both levels' final views are
+written from rules scaled by 1.12 at the slow corner and 0.88 at the fast
+one, as sign-off extracts them, and ``make views`` writes the hand-off set
+the same way.
+
+Final layouts
+-------------
+
+On the slice of commit 99ad893 and the top of commit b0e6967, judged
+without an input driver (a Liberty view lumps a pin's load, so a driven
+input reads up to about 60 ps apart either way and is only reported):
+
+.. list-table:: Worst slack at each edge, flat and from the model (ns)
+   :header-rows: 1
+
+   * - edge, direction
+     - slow setup, flat / model
+     - fast hold, flat / model
+   * - west, ``rx`` in
+     - +0.749 / +0.750
+     - +0.100 / +0.100
+   * - west, ``rx_ready`` out
+     - +0.804 / +0.720
+     - +0.595 / +0.544
+   * - east, ``tx`` out
+     - +0.331 / +0.249
+     - +0.487 / +0.436
+   * - east, ``tx_ready`` in
+     - +1.062 / +1.062
+     - +0.119 / +0.119
+   * - south, ``trg`` in
+     - +0.710 / +0.710
+     - +0.047 / +0.047
+   * - south, ``trg_busy`` out
+     - +0.518 / +0.263
+     - +0.531 / +0.494
+   * - north, ``reg`` in
+     - +9.064 / +9.064
+     - +0.195 / +0.195
+   * - north, ``reg_rdata`` out
+     - +9.500 / +9.458
+     - +0.285 / +0.267
+
+Inputs agree within 1 ps. Outputs read 18 to 255 ps worse from the model,
+because a Liberty view takes no credit for the clock path that the launching
+register shares with the reference register, so the model is safe at every
+edge. The faulty cases fail as they must: a model made 2 ns optimistic at
+``tx0_data``, a missing view, an unmerged GDS (the slice cell empty) and an
+SDC copy that times differently from its source (268 figures apart).
+``make views`` took 127 s and ``make views-compare`` 40 s on two threads.
+
+Not checked
+-----------
+
+The typical corner is written but not compared, and the SDC copies are
+timed against their sources at the slow corner only.

@@ -6,7 +6,8 @@ and had only the requirements and the plan. Each row is a fault that they
 could show with a concrete case. The fixes are part of the specification, and
 each row names the bench run (``+test=NAME`` of ``evb_tb``) or the flow run
 that covers it. A second review of the plan followed, with the cases in rows
-S1 to S5.
+S1 to S5, and a third, of the outline change after the first full pass of
+the layout, with rows 14 to 18.
 
 First review
 ------------
@@ -200,3 +201,80 @@ Second review
      - Credit is counted in words, in the reassembly buffer and in the slot
        transmitter alike.
      - ``lengths`` and ``review_cases``: full rate at 45 payload words
+
+Review of the outline change
+----------------------------
+
+The first full pass left the die at 7.85 mm2 against 7 mm2, with each slice
+sized so that its cells and SRAMs together filled 62% of its outline. The
+plan then read the 62% as standard-cell utilization of a slice's placeable
+area. One pass read the changed plan against the requirements and the
+routed layout of the first pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - Measured with the SRAMs in, a 1,438 x 904 um slice is 74.8% full as
+       planned and 77.8% as placed, so the old check's window (60% to 63%)
+       and placed ceiling (72%) fail, and the cells sit 1.34 times denser.
+       The requirements' own estimates fit 7 mm2 with the SRAMs counted, so
+       the new reading cannot rest on their being inconsistent, and the
+       7.33 mm2 quoted was the placed figure (7.04 mm2 synthesized).
+     - serious
+     - The reading stays, for the right reason: the 7 mm2 outline binds,
+       and the frozen RTL's cells (27 um2 on average) with the kit's SRAMs
+       (1.958 mm2) cannot meet it with the SRAMs counted. Standard-cell
+       density over the placeable area is how a partition with hard macros
+       is planned and routed. The physical specification states the rule
+       and reports both measures, and the floorplan check holds the rule.
+     - ``make check-floorplan``: the outline passes at 62.0% (74.0% with
+       the SRAMs), and the outline of commit 1a4c048 fails it on
+       utilization and die area
+   * - 15
+     - The denser slice's routability was unproven: at 62% the cells fill
+       about 73% of the placeable area once routed, a placement density of
+       0.55 stops the global placer, and the recorded macro plans had
+       overflowed with 100.8 um corridors, against about 116 um now.
+     - serious
+     - The slice at the new outline was taken through global and detailed
+       routing with timing before the outline was fixed, at a placement
+       density of 0.68 and with 124.32 um corridors; the slices would have
+       grown toward 7 mm2 (about 56%) had it failed.
+     - runs (Slice at the new outline): 1,700 tracks of global overflow in
+       the east corridor, no violation after detailed routing, 74.2% routed,
+       sign-off passed
+   * - 16
+     - 1,438 um is not a whole number of strap pitches with the central
+       channel, so the east slices' straps would miss the top's by 39.76 um
+       and come 1.2 um from straps of the other net.
+     - minor
+     - The slice width is a whole number of pitches with the channel
+       (26 pitches, 1,455.36 um), and the height is solved for 1.3:1.
+     - ``make check-floorplan`` (strap pitches), sign-off DRC and LVS of the
+       top
+   * - 17
+     - A 340 um hub at the narrower die is fuller (50.7% against 46.5%)
+       than any height that routed, and the record SRAM would cover more of
+       the west slices' shifter pins.
+     - minor
+     - The hub height was re-derived by global routing at the new width
+       before the slice shape was fixed: 340.2 um overflowed by 6,135
+       tracks, 370.44 um by 1,904, so the hub takes the 370.44 um that the
+       1.3:1 die leaves. The record SRAM keeps its place beside the west
+       slices' link pins.
+     - runs (Hub height at the new die width), with the overflow by net
+       class
+   * - 18
+     - The plan's region table and the point at which the outline is fixed
+       disagreed with its new text.
+     - minor
+     - Table and text brought into line in the plan and in the physical
+       specification.
+     - none needed

@@ -13,13 +13,30 @@ their sizes.
 Outline
 ~~~~~~~
 
-A slice is sized for 62% utilization. Its synthesized cells, with every flop
-counted as its scan twin, and its six SRAMs fill 62% of the outline. The
-width is then chosen so that the die comes out at 1.3:1, rounded so that one
-slice plus the central channel is a whole number of TopMetal1 strap pitches
-(see below), and the height follows in whole rows. With ``CONTEXTS`` = 8
-and clock gates in place of the hold multiplexers, a slice has 18,542 cells
-of 0.501 mm2 and macros of 0.472 mm2, so it needs 1.569 mm2.
+The 7 mm2 outline is the chip's allocation for the block, and it binds. A
+slice is sized for 62% standard-cell utilization of its placeable area: its
+synthesized cells, every flop counted as its scan twin, fill 62% of the
+slice outline less its six SRAMs and their keep-outs. The keep-out is the
+band of cut rows around a macro, 2 um beside it and 4 um above and below.
+Escape channels and corridors between the strips hold cells and count as
+placeable. This is the density at which the slice is placed and routed,
+so it is the figure that the utilization target governs. Counted with the
+macros in, the frozen RTL could not meet the outline at 62%: its cells
+average 27 um2 (30% of them scan flops of 63.5 um2) and the kit's SRAMs take
+1.958 mm2, so the slices alone would need 7.04 mm2 before any hub, channel
+or periphery. Both measures are reported below, so that nothing rests on
+the reading.
+
+With ``CONTEXTS`` = 8 a slice has 18,542 cells of 0.501 mm2 (scan flops
+counted) and six SRAMs of 0.472 mm2, 0.507 mm2 with their keep-outs. At
+62% the cells need 0.808 mm2 of placeable area, so a slice needs 1.315 mm2.
+The outline generator then picks the slice width: the fewest TopMetal1
+strap pitches (57.12 um, slice plus central channel) whose corridors beside
+the widest strip are at least 100.8 um and whose 1.3:1 die leaves the hub
+at least the 340.2 um that routing needs. The slice height follows from the
+area in whole rows, and the hub takes the rest of the die's height. For
+example, 25 pitches would give a slice 1,398.24 um wide with 96 um
+corridors, so the slice is 26 pitches less the channel, 1,455.36 um.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +45,13 @@ of 0.501 mm2 and macros of 0.472 mm2, so it needs 1.569 mm2.
      - size (um)
      - how it is found
    * - slice
-     - 1,569.60 x 1,001.70
-     - 28 strap pitches less the central channel, then the area at 62%
+     - 1,455.36 x 903.42
+     - 26 strap pitches less the central channel, then 62% standard-cell
+       utilization in whole rows
    * - hub
-     - 3,168.96 x 340.20
-     - full core width; height from global routing of the top (see runs)
+     - 2,940.48 x 370.44
+     - full core width; the rest of the 1.3:1 die, at least 340.2 from
+       global routing of the top (runs: Hub height at the new die width)
    * - central channel
      - 29.76 wide
      - at most 30
@@ -46,16 +65,35 @@ of 0.501 mm2 and macros of 0.472 mm2, so it needs 1.569 mm2.
      - 26.46
      - at least 25, holds the supply bars, in whole rows
    * - die
-     - 3,199.68 x 2,453.22 (7.85 mm2, 1.30:1)
-     - 2 slices + channel + periphery in each direction
+     - 2,971.20 x 2,286.90 (6.795 mm2, 1.299:1)
+     - 2 slices + channel + periphery in each direction, height in whole
+       rows nearest 1.3:1
 
-The die is over the specification's 7 mm2, and ``signoff/pending`` lists
-it. Even at the smallest ``CONTEXTS`` the slice's cells take 0.501 mm2,
-against the 0.39 mm2 that the planned 1,455 x 955 um slice leaves at 62%,
-and the hub needs 340.2 um where 264.6 um were planned: at 264.6 and
-302.4 um global routing overflowed by 26,670 and 15,346 tracks, against
-3,365 at 340.2 um. A 7 mm2 die at 1.3:1 with this hub holds slices of about
-1,478 x 935 um, that is 70% utilization with today's cells.
+.. list-table:: Utilization of the slice, both measures
+   :header-rows: 1
+
+   * - stage
+     - standard cells over the placeable area
+     - cells and SRAMs over the outline
+   * - synthesized (planned)
+     - 62.0% of 808,290 um2
+     - 74.0%
+   * - placed
+     - 66.6%
+     - 76.8%
+   * - routed
+     - 74.2%
+     - 81.5%
+
+The placed and routed figures are those of the layout of commit 99ad893
+(``make check-floorplan``). The global placer needs a target density above
+the cells' share of the free area, so the slice is placed at a density of
+0.68. The slice routed with no violation at this density, and
+global routing of the placed slice left 1,700 tracks of overflow in
+the east corridor beside the reassembly strips, which detailed routing
+closed (runs: Slice at the new outline). A hub of 340.2 um at this die
+width overflowed global routing by 6,135 tracks across its centre, against
+1,904 at 370.44 um, most of them in the central channel north of the hub.
 
 Slice macro plan
 ~~~~~~~~~~~~~~~~
@@ -106,9 +144,10 @@ registers and ECC logic, and stand the two middle strips back to back.
 The ingress channel is 94.5 um high and the reassembly channel 132.3 um,
 since the reassembly channel also opens to the logic band and carries its
 traffic. Corridors at both ends of the strips take what the widest strip
-leaves of the width, (1,569.60 - 784.48 - 416.64 - 4.8) / 2 = 181.44 um, and
+leaves of the width, (1,455.36 - 784.48 - 416.64 - 4.8) / 2 = 124.32 um, and
 lead the channels up to the logic band. Macros in one strip stand 4.8 um
-apart. The ingress buffer therefore lies near the link pins at the west end
+apart. The strips and channels take the lowest 714.42 um of the slice and
+leave a logic band of 189 um towards the hub. The ingress buffer therefore lies near the link pins at the west end
 and the reassembly buffer reaches the serializer pins at the east end through
 the open east corridor.
 
@@ -175,11 +214,11 @@ pins from west to east.
 The record SRAM (256x48) stands in the hub at mid-height with its pins
 facing north, at the hub's west end, 10 um past the east end of the west
 slices' link pins (x = 190.08 um). There it covers the least of the west
-slices' middle pins (x = 437 to 1,161 um), whose shifter, record and
+slices' middle pins (x = 380 to 1,104 um), whose shifter, record and
 counter wires have to pass it. Further east, and at the centre, global
 routing overflowed at its ends. The shifter's flops, and the unnamed
 cells that connect only to them, are held in a region across the full hub
-height at the die's centre, sized for 35% density (1,371 to 1,828 um), so
+height at the die's centre, sized for 35% density (1,274 to 1,697 um), so
 that the 16 shifter paths of the four slices are equally long; without it
 the placer put the shifter at the hub's east end.
 
@@ -221,18 +260,21 @@ Power grid
 
 TopMetal1 straps, 10 um wide, run north to south over the whole die at a
 pitch of 57.12 um, each pitch holding one VSS and one VDD strap 28.56 um
-apart. The pitch divides the 1,599.36 um from one slice column to the next,
+apart. The pitch divides the 1,485.12 um from one slice column to the next,
 so the straps lie at the same places over all four slices. Inside a slice
 the first strap (VSS) is centred 13.68 um from the west edge, which puts a
 VDD strap down the middle of the central channel and no strap across a
-slice edge. Each slice has 28 VSS and 27 VDD straps over its full height,
+slice edge. Each slice has 26 VSS and 25 VDD straps over its full height,
 and these are its supply pins; its abstract has no other TopMetal1. The top
 draws its own straps exactly over them and through the hub, the channels and
 the periphery.
 
 Below the straps, Metal1 rails along the cell rows are tied to every strap
 of their net by via stacks, four cuts wide so that the Metal2 and Metal4
-tracks under the straps stay open. Over each SRAM, Metal5 stripes 3 um wide
+tracks under the straps stay open. At the hot spots of the flat drop (below)
+the stacks nearest the spot, four rows up and down, are drawn as wide as
+the strap allows (19 cuts a level, 9 for TopVia1, about 5 ohm a stack
+instead of 21), before any signal is routed. Over each SRAM, Metal5 stripes 3 um wide
 at a 20 um pitch cross the macro's Metal4 supply pins (``VDD!`` and
 ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) and rise to the straps.
 
@@ -254,16 +296,16 @@ twelve points are the feed points of the sign-off drop analysis.
    * - net
      - feed points (x, y in um, on TopMetal1)
    * - VDD
-     - (527.28, 5.25), (1,593.84, 5.25), (2,660.40, 5.25),
-       (527.28, 2,447.97), (1,593.84, 2,447.97), (2,660.40, 2,447.97)
+     - (489.20, 5.25), (1,479.60, 5.25), (2,470.00, 5.25),
+       (489.20, 2,281.65), (1,479.60, 2,281.65), (2,470.00, 2,281.65)
    * - VSS
-     - (539.28, 15.75), (1,605.84, 15.75), (2,672.40, 15.75),
-       (539.28, 2,437.47), (1,605.84, 2,437.47), (2,672.40, 2,437.47)
+     - (501.20, 15.75), (1,491.60, 15.75), (2,482.00, 15.75),
+       (501.20, 2,271.15), (1,491.60, 2,271.15), (2,482.00, 2,271.15)
 
 TopMetal1 has 0.021 ohm a square, so a 10 um strap has 2.1 mohm/um and an
-8.5 um bar 2.5 mohm/um. A VDD strap fed from both bars runs 1,215 um to the
-die's middle (2.6 ohm), and a bar runs 533 um from a tap to the point
-midway between taps (1.3 ohm). The kit asks for TopMetal1 at least 1.64 um
+8.5 um bar 2.5 mohm/um. A VDD strap fed from both bars runs 1,133 um to the
+die's middle (2.4 ohm), and a bar runs 495 um from a tap to the point
+midway between taps (1.2 ohm). The kit asks for TopMetal1 at least 1.64 um
 wide and 1.64 um apart (TM1.a, TM1.b) and has no wide-line spacing rule for
 it; the wide-line rule TM2.bR (5 um beside lines over 5 um wide) applies to
 TopMetal2, which the block does not use. The narrowest TopMetal1 gap is
@@ -279,12 +321,26 @@ the two figures add.
 
 The drop of both levels together is solved flat by ``make flat-ir``, at 1.25
 times the power of the bench's ``virus`` run, which ``make power-runs`` finds
-on the final netlists at the typical corner. The grid is fed at the twelve
-feed points above, with the technology LEF's resistances, and the 2% limit
-(24 mV) holds for each rail alone: the VDD drop and the VSS rise. Most of the
-drop lies along the bars between taps, and the slices add about 2.5 mV. The
-run's figures and hot spots are in runs (Power of the bench runs and the
-flat static drop).
+on the final netlists at the typical corner. The virus run is solved in both
+payload orders (pairs and alternating words) and judged in the one with the
+higher drop. The grid is fed at the twelve feed points above, with the
+technology LEF's resistances, and the 2% limit (24 mV) holds for each rail
+alone: the VDD drop and the VSS rise. Most of the drop lies along the bars
+and straps between the taps and the hub, and the rails and stacks add up to
+about 4 mV.
+
+A hot spot is a point of either rail whose drop is within 3 mV of the
+judged figure (the worst drop of either rail), with no higher point of its
+own net closer than one strap pitch (57.12 um). Each spot therefore stands
+for one rail segment between two straps of its net. The solver lists each
+with its strap's share of the drop and the local share below it, the
+nearest SRAM and the current drawn within half a strap pitch. A spot is
+cleared at its cause: a local share from a heavy load on a rail, or from a
+rail stub fed by one stack, is cleared by wider stacks at the spot, and a
+spot where large clock buffers bunch would be cleared by spreading them.
+The lists that the grid hooks read are committed (``flow/ir_hotspots_1.csv``
+and ``flow/ir_hotspots_2.csv``), and the spots, their causes and their
+drop before and after are in runs (IR hot spots).
 
 Scan
 ~~~~
@@ -322,9 +378,12 @@ near the scan pins. No chain ends on a synchronizer's first stage.
 Checks
 ~~~~~~
 
-``scripts/check_floorplan.py`` holds each placed level to the figures above:
-the outline, utilization (62% planned, at most 72% once placed), the die
-area and aspect, channels and periphery, macro orientation and overlap,
+``scripts/check_floorplan.py`` holds the outline as planned and each placed
+level to the figures above: the outline, the slice's standard-cell
+utilization of its placeable area (61% to 63% planned, at most 75% once
+placed, the routed figure reported, and the fill with the SRAMs counted
+printed beside), the slice width in whole strap pitches, the die area and
+aspect, channels and periphery, macro orientation and overlap,
 cells outside the core or over a macro, pin sides, routing and supply
 layers, the scan chains traced through the netlist (count, ends,
 coverage, balance within a clock, synchronizer ends), and the ``SCE`` of
@@ -333,4 +392,6 @@ as ``floorplan.LEVEL.ITEM``. A failing item still prints ``FAIL``, but the
 check lets it pass when ``signoff/pending`` has the row
 ``check_floorplan.LEVEL.ITEM`` with its figure and cause, and it fails on a
 row whose item passes. A faulty slice in
-``tests/cases/floorplan_bad`` must fail on exactly seven items.
+``tests/cases/floorplan_bad`` must fail on exactly seven items, and the
+outline of commit 1a4c048, sized with the SRAMs counted into the 62%, must
+fail on its utilization (47.0%) and die area (7.85 mm2).

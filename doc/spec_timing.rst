@@ -25,11 +25,18 @@ Clocks and modes
    * - ``shift``
      - 40 ns
      - 40 ns
-     - ``scan_en`` = ``test_mode`` = 1
+     - ``test_mode`` = 1
    * - ``bist``
      - 6.25 ns
      - 25 ns
      - ``bist_mode`` = 1, ``scan_en`` = ``test_mode`` = 0
+
+In ``shift``, ``scan_en`` is left free as an input with the test pins'
+share of the period, so that its own tree is timed at both corners. A
+capture cycle starts when ``scan_en`` falls, and every scan flop's ``SE``
+pin and every clock gate's ``TE`` pin must see the fall within one 40 ns
+period, which the setup check from ``scan_en`` states. The shift and
+capture paths are then both timed at 40 ns.
 
 The slice has no ``bist_mode`` pin. Its ``bist`` mode holds ``scan_en`` and
 ``test_mode`` low like ``func``, and ``bist_en`` is timed as an ordinary
@@ -40,10 +47,11 @@ with ``scan_en``, ``test_mode`` and ``bist_mode`` left free. The tools then
 time and repair the scan, reset-bypass and BIST paths at 160 MHz too, and
 the sign-off modes hold each input at its value. At the top, the paths that
 start at ``scan_en`` and ``test_mode`` are false in the layout constraints.
-Every sign-off mode holds both constant, so none of their paths is timed
-there, and at 160 MHz from a pin at the north end to every slice and every
+At 160 MHz from a pin at the north end to every slice and every
 register-clock flop they had missed by up to 1.16 ns and drawn hundreds of
-repair buffers. ``bist_mode`` stays timed, since scan shift leaves it free;
+repair buffers. Their real timing is checked in the sign-off modes:
+``scan_en`` in ``shift`` as above, and ``test_mode`` nowhere, since it is
+held constant in every mode. ``bist_mode`` stays timed, since scan shift leaves it free;
 made false as well, it missed hold in shift by 6 ps at sign-off. The paths behind them, through the scan multiplexers and
 the reset bypass, stay timed. The slice's layout constraints keep them, since
 its test pins reach no further than its own edge.
@@ -57,9 +65,11 @@ flat. We share them between the levels as below. The top's tree reaches the
 four slice clock pins and its own registers, and the hub's registers are
 balanced to the slice pins plus the slice's own latency, because the
 shifter paths run between hub and slice registers. A hub register therefore
-sees about the same latency as a slice register: 3.4 to 3.7 ns at the slow
-corner in the first routed top, and 2.85 to 3.29 ns on the layout of commit
-1973fef, against 4.0 ns planned.
+sees about the same latency as a slice register: 3.06 to 3.44 ns at the
+slow corner, 0.375 ns apart, on the layout of commit b0e6967, against 4.0 ns
+planned. The ECO that levels the slices with the hub reads the slice's mean
+latency from the routed slice itself (1.768 ns at the slow corner there),
+since a fixed figure left the slices 0.34 ns late once the slice changed.
 
 .. list-table::
    :header-rows: 1
@@ -139,14 +149,25 @@ the slice edge shares them between the slice and the top. Every data port of
 the slice goes straight to or from a register inside it.
 
 Most slice ports are one hop of about 1 mm to or from a register in the hub
-(the shifter, slot, credit, context, trigger-record, counter, configuration,
-BIST and synchronized reset ports). We give the top 3.5 ns of each hop: a
+(the shifter, slot, credit, context, trigger-record, counter, configuration
+and BIST ports). We give the top 3.5 ns of each hop: a
 millimetre of repeated wire, the top register's clock-to-output or setup
 time, and up to 0.7 ns of skew between the levels. The slice keeps 2.55 ns
 between its register and its pin, which holds a clock-to-output and the
 buffering to the edge. For example, ``shf_out_word`` must be at the slice
 pin 2.55 ns after the slice's mean clock arrival, so the slice is
 constrained with an output delay of 3.5 ns.
+
+The synchronized reset ``core_rst_n`` is the exception. Inside the slice it
+fans out to all 5,504 flops, and its buffer chain to the far corner of the
+slice, beside the ingress SRAMs, takes 2.3 ns at the slow corner, more than
+a data port's 2.55 ns leaves after the recovery time and the clock spread.
+At 3.5 ns the routed slice missed recovery by 0.079 ns there. In the top the
+same hop starts at the synchronizer's second stage in the hub and reaches
+each slice pin through its bypass multiplexer and about 1 mm of wire with no
+other load on the path, so the top keeps 3.0 ns for it and the slice the
+rest. The top's sign-off times the whole path through the slice's timing
+view, and flat timing across both levels checks it again.
 
 The ``rx`` and ``tx`` ports reach the die edge through the top with no
 register on the way, so their slice budget is the top's edge budget plus the
@@ -171,18 +192,21 @@ wire, and get 30% of the period: the top's 20% and 10% for the route.
      - 4.0 ns (2.8 + 1.2)
      - 12 ns
      - 2.05 ns
-   * - all other data ports, and ``core_rst_n``
+   * - all other data ports
      - 3.5 ns
      - 12 ns
      - 2.55 ns
+   * - ``core_rst_n``
+     - 3.0 ns
+     - 12 ns
+     - 3.05 ns
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 30% (1.875 ns)
      - 30% (12 ns)
      -
 
 In scan shift every slice port gets 30% of the period, for the same reason
-as the test pins. ``core_rst_n`` of the slice comes from the top's reset
-synchronizer, so it is timed like any other hub input.
+as the test pins.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

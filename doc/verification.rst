@@ -213,9 +213,11 @@ A single error from ``INJECT`` flips data bit 0, so the decoders correct no
 other of the 72 bits of a word in any run. A bit flipped by hand in an SRAM
 model would need a reference into the design, which sign-off does not allow.
 
-Memory BIST is checked on good memories only, because the bench cannot place
-a fault in a macro from the pins: it checks the duration, the result bits and
-the closed ports, not that a fault would be found. Some of the design cannot
+Memory BIST is checked in ``evb_tb`` on good memories only, because that
+bench cannot place a fault in a macro from the pins: it checks the duration,
+the result bits and the closed ports, not that a fault would be found. A
+second bench of the project's own, ``bist_tb`` (``make bist``), does place
+them (below). Some of the design cannot
 be seen at the pins at all: every field of a slot header but the source,
 which no destination reads, and the exact cycle in which a counter or a
 synchronizer stage changes.
@@ -300,12 +302,56 @@ documents fix, for these reasons.
   which fault-free macro models cannot tell from a pass, and the bench cannot
   place a fault in a macro.
 
+``bist_tb`` runs both BIST survivors against faults placed in the SRAM
+models (see Memory BIST with placed faults): mutant 1 misses a write to
+row 128 of slice 3's ingress-even macro that also lands in row 0, which the
+RTL catches, and ``bist_tb`` sees it anyway, since it requires ``bist_done``
+at exactly 5,142 edges. Mutant 104 misses every fault in slice 1's macros,
+for example bit 3 of row 0 of the ingress-even macro stuck at 1. Both
+benches are the project's own, so the sign-off mutant figures above do not
+change.
+
 Mutant 93 of the control draw can be seen but is no longer reached. An accept
 that meets the close of the head at destination 2 then lowers that
 destination's free count for good, so ``CTX_STATUS2`` reads one live context
 too many. The ``errors`` run places that meeting only at destination 0, and
 the random traffic of ``backpressure`` met it by chance before the capacity
 checks were added ahead of it.
+
+
+Memory BIST with placed faults
+------------------------------
+
+``bist_tb`` runs the BIST procedure of the specification on the RTL and on
+the routed top with the routed slice inside it, with the kit's SRAM and cell
+models, at the functional clock and without delays. It requires
+``bist_done`` to rise exactly 5,142 ``core_clk`` edges after the release of
+``core_rst_n``: 2 in the synchronizer, 3 at the start, 5,120 accesses, 16 of
+drain and 1 for the result register. It reaches into the SRAM models and
+places one fault a run. Every case below must set ``bist_fail`` and exactly
+its macro's bit of ``BIST_RESULT``, on both designs, and a clean run must
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - faults
+     - macros
+   * - stuck bits at rows 0, 1 and 255, at 0 and at 1 (27 cases)
+     - a 256x64 and a 256x32 of every slice (together all six macro
+       places), and the record SRAM
+   * - two rows aliased (5 and 200, 254 and 255, 0 and 128)
+     - three macros
+   * - a write that also lands in another row (128 to 0, 129 to 1)
+     - two macros
+   * - a stuck bit at row 0 behind slice 1's collar held off
+     - slice 1's ingress even
+
+The last case is not caught: the controller ORs the collars' fail bits, so
+a collar that made no compares reads as a pass. It stands in
+``signoff/pending`` as a listed miss, and closing it needs each collar to
+report that it compared, which is an RTL change. The record is in runs
+(Memory BIST on the final netlist).
 
 Port slice
 ~~~~~~~~~~

@@ -43,6 +43,14 @@ spots where the strap's own share dominates. The slice's pre-route hook now
 widens the stacks at the list ``flow/ir_hotspots_2.csv`` (430 stacks), and
 the top's at both lists (126 stacks). Both levels routed with no violation.
 
+The denser slice draws more current from a smaller area, so we looked at
+the strips' Metal5 feeds too. None of the 65 spots lies over an SRAM
+strip; the strips show as the lighter rectangles of the map, lower than the
+logic around them, since their Metal5 stripes cross every macro supply pin
+at a 20 um pitch and rise to the straps. The stubs beside the strips are
+Metal1 rails of the logic, not the macros' feeds. The slice's own sign-off
+drop stays at 0.150% against its 0.4%.
+
 Clock buffers cause a share of the spots, but never as a bunch: in each
 case one buffer of 25 to 60 uA sits on the rail, and no two clock cells
 over 20 uA share a rail within 10 um. Spreading them would not move that

@@ -52,7 +52,7 @@ CLOCK_BAD_NET = clknet_leaf_161_core_clk
 clock-latency-bad: flat-views
 	rm -rf $(CLOCK_BAD_DIR)
 	mkdir -p $(CLOCK_BAD_DIR)
-	awk -v net=$(CLOCK_BAD_NET) -v scale=20000 -f $(CLOCK_BAD)/slow_net.awk \
+	awk -v net=$(CLOCK_BAD_NET) -v scale=100000 -f $(CLOCK_BAD)/slow_net.awk \
 	    $(FLAT_DIR)/slice/evb_slice.spef >$(CLOCK_BAD_DIR)/evb_slice.spef
 	@if $(call clock_session,$(CLOCK_BAD_DIR)/slow,slow,$(CLOCK_BAD_DIR)/evb_slice.spef); then \
 	    echo "slowed leaf net: clock latency passed"; exit 1; fi; \

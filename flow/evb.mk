@@ -30,8 +30,12 @@ endef
 
 .PHONY: floorplan-evb place-evb grt-evb picture-evb readme-picture clean-evb
 
-$(EVB_RESULTS)/1_2_yosys.v: $(EVB_NETLIST) constraints/evb_layout.sdc
+# The stock flow is told that its synthesis results are old, so it would
+# keep the netlist and constraints that it first read from them; they are
+# removed here whenever the netlist or any constraint file changes.
+$(EVB_RESULTS)/1_2_yosys.v: $(EVB_NETLIST) $(wildcard constraints/evb_*.sdc)
 	mkdir -p $(EVB_RESULTS)
+	rm -f $(EVB_RESULTS)/1_synth.* $(EVB_RESULTS)/2_* $(EVB_RESULTS)/3_*
 	cp $(EVB_NETLIST) $(EVB_RESULTS)/1_2_yosys.v
 	cp constraints/evb_layout.sdc $(EVB_RESULTS)/1_2_yosys.sdc
 
@@ -134,7 +138,7 @@ build/evb/cts/evb_top.odb: build/evb/place/evb_top.odb flow/evb/clock_trunk.tcl 
 # Global route with the tree evened out on it, repair and antenna diodes
 groute-evb: build/evb/groute/evb_top.odb
 
-build/evb/groute/evb_top.odb: build/evb/cts/evb_top.odb flow/evb/slice_diodes.tcl flow/hotspots.tcl flow/ir_hotspots_1.csv flow/ir_hotspots_2.csv flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
+build/evb/groute/evb_top.odb: build/evb/cts/evb_top.odb flow/evb/slice_diodes.tcl flow/evb/port_buffers.tcl flow/hotspots.tcl flow/ir_hotspots_1.csv flow/ir_hotspots_2.csv flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
 	$(call evb_seed,cts,4_cts)
 	$(EVB_PIN) $(EVB_ROUTED_FLOW) do-5_1_grt >build/evb/groute.log 2>&1 || { tail -n 30 build/evb/groute.log; exit 1; }
 	$(call evb_keep,groute,5_1_grt)
@@ -171,7 +175,7 @@ build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb $(PNR_ECO_SCRIPT) scripts
 	    TIMING_OUT=build/evb/eco/timing.txt CORNERS="slow fast" \
 	    SLOW_LIBS="$(EVB_SLOW_LIBS)" FAST_LIBS="$(EVB_FAST_LIBS)" FLOW_HOME=$(FLOW_HOME) \
 	    PNR_THREADS=$(PNR_THREADS) FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-	    ECO_RULES=build/evb/eco/rcx_max.rules ECO_SETUP_MARGIN=0.2 ECO_MAX_TRANSITION="" ECO_CLOCK_TCL=flow/evb/slice_clock_delay.tcl SLICE_CLOCK_LATENCY=$$(cat build/slice/final/clock_latency.txt) ECO_AREA_PER_PERIOD=100 FLOW_DIR=$(CURDIR)/flow $(EVB_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/evb/eco.log 2>&1 \
+	    ECO_RULES=build/evb/eco/rcx_max.rules ECO_SETUP_MARGIN=0.45 ECO_MAX_TRANSITION="" ECO_CLOCK_TCL=flow/evb/slice_clock_delay.tcl SLICE_CLOCK_LATENCY=$$(cat build/slice/final/clock_latency.txt) ECO_AREA_PER_PERIOD=100 FLOW_DIR=$(CURDIR)/flow $(EVB_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/evb/eco.log 2>&1 \
 	    || { tail -n 30 build/evb/eco.log; exit 1; }
 	ODB_IN=build/evb/eco/evb_top.odb DEF_OUT=build/evb/eco/evb_top.def \
 	    $(EVB_PIN) $(PNR_EXE) -exit flow/write_def.tcl >build/evb/eco/write_def.log 2>&1

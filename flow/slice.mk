@@ -40,8 +40,12 @@ plan: $(SLICE_NETLIST)
 	    --lef $(foreach m,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef) \
 	    -o flow/outline.mk --sources build/evb/power_sources.toml
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) constraints/slice_layout.sdc
+# The stock flow is told that its synthesis results are old, so it would
+# keep the netlist and constraints that it first read from them; they are
+# removed here whenever the netlist or any constraint file changes.
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(wildcard constraints/slice_*.sdc)
 	mkdir -p $(SLICE_RESULTS)
+	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/2_* $(SLICE_RESULTS)/3_*
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	cp constraints/slice_layout.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 

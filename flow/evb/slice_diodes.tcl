@@ -42,6 +42,9 @@ detailed_placement
 check_placement
 utl::info FLW 960 "antenna diodes at $count slice inputs"
 
+# Buffers beside the register port's input pins
+source [file join $::env(FLOW_DIR) evb port_buffers.tcl]
+
 # Wider rail stacks at the hot spots of the flat drop, before any signal
 # is routed over them
 source [file join $::env(FLOW_DIR) hotspots.tcl]

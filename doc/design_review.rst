@@ -248,8 +248,8 @@ routed layout of the first pass.
        density of 0.68 and with 124.32 um corridors; the slices would have
        grown toward 7 mm2 (about 56%) had it failed.
      - runs (Slice at the new outline): 1,700 tracks of global overflow in
-       the east corridor, no violation after detailed routing, 74.2% routed,
-       sign-off passed
+       the east corridor, no violation after detailed routing, 74.3% routed
+       on the clean build, sign-off passed
    * - 16
      - 1,438 um is not a whole number of strap pitches with the central
        channel, so the east slices' straps would miss the top's by 39.76 um

@@ -79,14 +79,14 @@ corridors, so the slice is 26 pitches less the channel, 1,455.36 um.
      - 62.0% of 808,290 um2
      - 74.0%
    * - placed
-     - 66.6%
-     - 76.8%
+     - 66.4%
+     - 76.7%
    * - routed
-     - 74.2%
+     - 74.3%
      - 81.5%
 
-The placed and routed figures are those of the layout of commit 99ad893
-(``make check-floorplan``). The global placer needs a target density above
+The placed and routed figures are those of the clean build of commit
+0e78c4e (``make check-floorplan``). The global placer needs a target density above
 the cells' share of the free area, so the slice is placed at a density of
 0.68. The slice routed with no violation at this density, and
 global routing of the placed slice left 1,700 tracks of overflow in

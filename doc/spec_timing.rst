@@ -65,11 +65,13 @@ flat. We share them between the levels as below. The top's tree reaches the
 four slice clock pins and its own registers, and the hub's registers are
 balanced to the slice pins plus the slice's own latency, because the
 shifter paths run between hub and slice registers. A hub register therefore
-sees about the same latency as a slice register: 3.06 to 3.44 ns at the
-slow corner, 0.375 ns apart, on the layout of commit b0e6967, against 4.0 ns
-planned. The ECO that levels the slices with the hub reads the slice's mean
-latency from the routed slice itself (1.768 ns at the slow corner there),
-since a fixed figure left the slices 0.34 ns late once the slice changed.
+sees about the same latency as a slice register: 2.82 to 3.43 ns at the
+slow corner, 0.603 ns apart, on the clean build of commit 0e78c4e, against
+4.0 ns planned. The ECO that levels the slices with the hub reads the
+slice's mean latency from the routed slice itself (1.382 ns at the slow
+corner there), since a fixed figure left the slices 0.34 ns late once the
+slice changed. On that layout the slice's own flops spread by 0.414 ns, over
+the 0.3 ns below; the flat skew still meets 0.7 ns.
 
 .. list-table::
    :header-rows: 1

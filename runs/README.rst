@@ -638,3 +638,47 @@ column by its title.
      -
      -
      - Hand-off views and the timing model against flat timing
+   * - clean-clone CI of commit 2dd2fd9: another slice than the local one, top setup -0.021 ns, clock check's faulty case passed
+     - slice and top
+     - GDS
+     - -0.02
+     - -0.02
+     -
+     -
+     - 0
+     -
+     -
+     - Slice at the new outline
+   * - clean build of commit 0e78c4e, slice, sign-off in full
+     - slice
+     - GDS
+     - 0.17
+     - 0.00
+     - 0.07
+     - 3,549
+     - 0
+     - 0.600
+     -
+     - Sign-off run of the routed slice
+   * - clean build of commit 0e78c4e, top with register port input buffers and ECO margin 0.45 ns, sign-off in full
+     - top
+     - GDS
+     - 0.01
+     - 0.00
+     - 0.12
+     - 4,068
+     - 0
+     - 0.526
+     -
+     - Sign-off run of the routed top
+   * - flat timing, clock, drop, scan, reset, BIST and views on the clean build of commit 0e78c4e
+     - top with four slices
+     - GDS
+     - 0.21
+     - 0.00
+     - 0.13
+     -
+     -
+     -
+     -
+     - Flat timing of the routed levels

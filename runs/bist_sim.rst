@@ -2,9 +2,9 @@ Memory BIST in simulation, with injected faults
 ===============================================
 
 We run memory BIST through all 25 macros of ``evb_top`` in simulation, once
-on the RTL and once on the routed netlists of the final layouts (the slice
-of commit 99ad893 and the top of commit b0e6967, the routed top with the
-routed slice in all four slice places), and place
+on the RTL and once on the routed netlists of the final layouts (the clean
+build of commit 0e78c4e, the routed top with the routed slice in all four
+slice places), and place
 faults in the macro models to show that the BIST finds them. Both designs use
 the kit's SRAM models in their functional view and the kit's cell models,
 with ``core_clk`` at 6.25 ns. Timing is off, so the netlist runs show
@@ -69,9 +69,10 @@ The command is ``make bist``, which reads the final stage of both levels
 (``build/slice/final``, ``build/evb/final``). The bench was first written
 and run on the layout of commit 1973fef with the same results, and then run
 on the final layouts. The netlists are copied into
-``build/bist/netlist/inputs`` first (md5 5c268f142d87f0045f77a930f73ec757
-for ``evb_slice.v`` and acf4af247446f838a5d74d1e7809e4b6 for
-``evb_top.v``).
+``build/bist/netlist/inputs`` first (md5 7d0c3dee4298553a62943681485bd2b4
+for ``evb_slice.v`` and de7a4c3ead38b457fc0db634b4d7d32f for
+``evb_top.v``). The earlier builds of commits 99ad893 and b0e6967 gave the
+same results.
 
 Results
 -------
@@ -170,10 +171,10 @@ and bit 31 is done.
      - missed (listed)
      - missed (listed)
 
-``make bist`` took 60 s on three cores on the final layouts, each run on one
+``make bist`` took 58 s on three cores on the final layouts, each run on one
 thread with three at a time, while sign-off runs shared the machine. An RTL
 run took 0.4 to 1.2 s and a netlist run 2 to 5 s, compilation included, in
-about 420 MB. By target, ``bist-rtl`` took under 1 s, ``bist-netlist`` 4 s,
+about 420 MB. By target, ``bist-rtl`` took 1 s, ``bist-netlist`` 3 s,
 ``bist-faults`` 52 s for its 68 runs and ``bist-misses`` 1 s for its 3
 runs.
 

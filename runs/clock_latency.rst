@@ -303,17 +303,57 @@ rerun: the slice's mean then moved to about 1.50 ns (sign-off) and the step
 put three buffers at each pin instead of two, a step of about 0.1 ns. The
 faulty case still fails (6.930 ns at a slice register).
 
+Final layout, clean build
+-------------------------
+
+The layouts above were built in a folder whose floorplan and placement
+read older constraints (runs: Slice at the new outline, Clean build). The
+clean build of commit 0e78c4e has another slice: a mean latency of
+1.382 ns at the slow corner on its own extraction, with its flops spread
+by 0.414 ns. The ECO's clock step read that mean and put three or four
+buffers at each slice pin.
+
+.. list-table:: ``core_clk`` at the sinks, final layouts of commit 0e78c4e (ns)
+   :header-rows: 1
+
+   * - corner
+     - late min / mean / max
+     - early min / mean / max
+     - skew, late (early)
+   * - slow
+     - 2.822 / 3.189 / 3.425
+     - 2.554 / 2.885 / 3.099
+     - 0.603 (0.545)
+   * - typical
+     - 1.838 / 2.062 / 2.224
+     - 1.663 / 1.866 / 2.012
+     - 0.386 (0.349)
+   * - fast
+     - 1.284 / 1.425 / 1.558
+     - 1.162 / 1.290 / 1.410
+     - 0.274 (0.248)
+
+The earliest pins are the record SRAM's clock pins (2.822 ns at the slow
+corner) and the slices' SRAM clock pins (from 2.938 ns), which the trees
+lead on purpose; the latest are reassembly read registers of the slices
+(3.425 ns at ``u_slice2/u_reassembly.u_store.dout_odd[5]``). The skew
+meets the limit of 0.7 ns, but the slices' own spread of 0.414 ns is over
+their budget of 0.3 ns in the timing specification, and sets most of it.
+``reg_clk`` ends at 0.813 ns mean with 8 ps of skew.
+
 Faulty case
 -----------
 
 ``make clock-latency-bad`` copies the slice's SPEF, raises every
-resistance of the leaf net ``clknet_leaf_161_core_clk`` 20,000 times
+resistance of the leaf net ``clknet_leaf_161_core_clk`` 100,000 times
+(20,000 until the clean build, whose slice left that net's flops under the
+insertion limit at 20,000)
 (``tests/cases/clock_bad``), runs the slow corner on it, and requires the
 run to fail with the insertion miss on that net. The SPEF serves all four
-copies, so in each slice the eight flops on that net arrive at 4.6 to
-10.2 ns::
+copies, so in each slice the flops on that net arrive far past the limit;
+on the final layout::
 
-    MISS core_clk insertion 10.199 ns above 5.1 ns at u_slice3/u_slot_tx.shf_out_word[31]$_DFF_PN0_/CLK (net u_slice3/clknet_leaf_161_core_clk)
+    MISS core_clk insertion 11.138 ns above 5.1 ns at u_slice2/u_ingress.u_store.dout_odd[20]$_DFF_PN0_/CLK (net u_slice2/clknet_leaf_161_core_clk)
 
 Run time
 --------

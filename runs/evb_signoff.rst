@@ -93,7 +93,8 @@ Layout at the new outline
 -------------------------
 
 ``signoff run signoff/evb.toml -j 12 --record`` on the routed top of commit
-b0e6967 (die 2,971.20 x 2,286.90 um, feed points of commit 8d51065 at W/6,
+b0e6967, a build whose floorplan and placement had read older constraints
+(runs: Slice at the new outline, Clean build) (die 2,971.20 x 2,286.90 um, feed points of commit 8d51065 at W/6,
 W/2 and 5W/6 of the new bars), after the slice's own sign-off of commit
 99ad893 had passed: 30 checks, SIGNOFF PASS in 26 minutes, with
 ``goals.die_area_um2`` met. An earlier start of the same run stopped at LVS,
@@ -148,3 +149,59 @@ trunk's tree at the hub's north edge (``clkbuf_leaf_146_core_clk_trunk_5_out``
 at 1,403.5, 1,337.63 um), beside the hot spots of the first round (runs: IR
 hot spots). The open die-area row has left ``signoff/pending``. The same
 limits as before were not checked: density, and the record SRAM inside.
+
+Final layout, clean build
+-------------------------
+
+``signoff run signoff/evb.toml -j 14 --record`` on the clean build of
+commit 0e78c4e, on the slice signed off from the same build: 30 checks,
+SIGNOFF PASS in 28 minutes with ``goals.die_area_um2`` met, figures in
+``runs/signoff.csv``. On that build the top had first missed setup by
+0.021 ns at ``trg_bcid[8]``, where a 1x buffer drives the record's input
+wire across the hub; the ECO's quick extraction read that buffer 0.6 ns
+faster than sign-off does, so the ECO took the path as met. With the ECO
+aiming at 0.45 ns the path still ends at +0.006 ns, which is the block's
+worst setup slack. The register port's inputs got a buffer beside their
+pins, since the chip's driver over the central channel reached 2.6 ns of
+slew at ``reg_wdata[30]``, over the limit of the buffer behind it::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst input758/A 2.619 ns (at most 2.507)
+
+The run that passed::
+
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS evb: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Sign-off figures, clean build of commit 0e78c4e
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner, ``func`` and ``bist`` (ns)
+     - +0.006, ``trg_bcid[8]`` to ``u_trigger_record.trigger_bcid[8]``
+   * - hold slack, fast corner, every mode (ns)
+     - +0.120, ``u_reg_port.access_wdata[21]`` to a shifter scan input
+   * - setup slack, ``shift``, slow corner (ns)
+     - +20.327, ``scan_en`` to ``u_slice3/scan_en``
+   * - port register skew, slow corner (ns)
+     - ``core_clk`` 0.142, ``reg_clk`` 0.003
+   * - worst register clock slew, typical corner (ps)
+     - 64 (limit 150)
+   * - static drop at virus power, top's share
+     - VDD 9.14 mV (0.762%), VSS 4.32 mV (0.360%), limit 1.2%
+   * - power, virus run (mW)
+     - 437.8
+   * - coverage, lines and branches
+     - 99.71%, 99.42%
+   * - mutants, all and control
+     - 26 of 30, 17 of 20
+   * - die area (um2)
+     - 6,794,800 (limit 7,000,000)
+   * - standard-cell area (um2), signal wire (m)
+     - 526,150, 3.82
+
+The setup slack of +0.006 ns is thin. Its path is an input port whose
+budget counts from the registers' mean clock arrival (3.505 ns), while its
+register is clocked 0.47 ns earlier at the hub's west end; a change in the
+hub moves it either way. The same limits as before were not checked:
+density, and the record SRAM inside.

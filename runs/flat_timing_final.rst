@@ -127,13 +127,14 @@ The full lists are ``build/flat/MODE_CORNER/boundary.txt`` and
 Layouts at the new outline
 --------------------------
 
-``make flat-timing`` on the final stage of both levels of commit b0e6967
-(slice at 1,455.36 x 903.42 um with the widened rail stacks, top with its
-clock ECO on the slice's measured latency), 73 s on two threads while the
-sign-off runs took the other cores. Every mode and corner passes, with no
-endpoint unconstrained here that its own level constrains.
+``make flat-timing`` on the final stage of both levels of the clean build of
+commit 0e78c4e (slice at 1,455.36 x 903.42 um with the widened rail stacks,
+top with its clock ECO on the slice's measured latency and buffers at the
+register port's inputs), 52 s on two threads while a sign-off run took the
+other cores. Every mode and corner passes, with no endpoint unconstrained
+here that its own level constrains.
 
-.. list-table:: Worst slack by mode and corner, commit b0e6967 (ns)
+.. list-table:: Worst slack by mode and corner, commit 0e78c4e (ns)
    :header-rows: 1
 
    * - mode
@@ -146,51 +147,44 @@ endpoint unconstrained here that its own level constrains.
      - hops hold
    * - func, bist
      - slow
-     - +0.168
-     - +0.349
-     - +0.515
-     - +0.349
-     - +2.652
-     - +1.011
+     - +0.209
+     - +0.333
+     - +0.650
+     - +0.443
+     - +2.511
+     - +1.081
    * - func, bist
      - fast
-     - +1.760
-     - +0.109
-     - +2.130
-     - +0.109
-     - +4.674
-     - +0.372
+     - +1.697
+     - +0.131
+     - +2.163
+     - +0.162
+     - +4.646
+     - +0.420
    * - shift
      - slow
-     - +21.226
-     - +0.349
-     - +21.226
-     - +0.349
-     - +36.401
-     - +1.011
-   * - shift
-     - fast
-     - +25.861
-     - +0.109
-     - +27.333
-     - +0.109
-     - +38.424
-     - +0.372
+     - +21.019
+     - +0.332
+     - +21.019
+     - +0.443
+     - +36.261
+     - +1.081
 
 The worst setup path is an SRAM read inside a slice, from the reassembly
-odd macro to ``dout_odd[10]`` (+0.168 ns). Across the boundary, setup is
-bound by the egress outputs (``u_slice0/u_emitter.out_word[24]`` to
-``tx0_data[24]``, +0.515 ns) and hold by the ingress inputs
-(``rx0_data[32]`` to ``u_slice0/u_parser.link_data[32]``, +0.349 ns at the
-slow corner, +0.109 ns at the fast one). The worst hop is
-``u_slice0/u_slot_tx.shf_out_word[42]`` to ``u_shifter.input_word[42]``
-(+2.652 ns), and the hops' hold is at least +0.372 ns at the fast corner.
-The reset hop from the top's synchronizer, which the slice now budgets at
-3.0 ns, meets recovery by 0.665 ns flat at the slow corner
-(``u_core_reset.sync_stage2`` to ``u_slice0/u_ingress.row_odd[49]``). In
-``shift`` the scan enable is now timed as an input. Its slowest paths,
-to the test enables of ``u_slice3``'s clock gates, bound the mode's setup
-at +21.226 ns, and none of its paths is among the ten worst for hold.
+even macro to ``dout_even[47]`` (+0.209 ns). Across the boundary, setup is
+bound by the egress outputs (``u_slice3/u_emitter.out_word[50]`` to
+``tx3_data[50]``, +0.650 ns) and hold by the ingress inputs
+(``rx0_data[25]`` to ``u_slice0/u_parser.link_data[25]``, +0.443 ns at the
+slow corner, +0.162 ns at the fast one). The worst hop is
+``u_slice1/u_slot_tx.shf_out_word[48]`` to ``u_shifter.input_word[120]``
+(+2.511 ns), and the hops' hold is at least +0.420 ns at the fast corner.
+The reset hop from the top's synchronizer, which the slice budgets at
+3.0 ns, meets recovery by 1.369 ns flat at the slow corner. In ``shift``
+the scan enable is timed as an input; its slowest paths, to the test
+enables of ``u_slice3``'s clock gates, bound the mode's setup at
++21.019 ns. The same run on the earlier builds of commits 99ad893 and
+b0e6967 (runs: Slice at the new outline, Clean build) gave +0.168 ns and
++0.109 ns.
 
 What was not checked
 --------------------

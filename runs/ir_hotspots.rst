@@ -83,11 +83,23 @@ each other.
      - 19.17
      - 17.61 / 16.84
      - 19.62
-   * - commit b0e6967, top's clock ECO (final)
+   * - commit b0e6967, top's clock ECO
      - 19.61 / 17.94
      - 18.95
      - 17.61 / 16.76
      - 19.61
+   * - commit 0e78c4e, clean build (final)
+     - 19.54 / 18.20
+     - 19.67 / 18.40
+     - 17.63 / 16.22
+     - 19.67
+
+The layouts of the first four rows were built in a folder whose
+floorplan and placement stages still read the constraints that the flow
+had first derived, from before the slice's reset budget changed (runs:
+Slice at the new outline, Clean build). Their rounds and figures stand for
+those builds. The final layout is the clean build of commit 0e78c4e, with
+both lists' stacks, on which the spots were measured again.
 
 Every spot
 ----------
@@ -96,13 +108,12 @@ The table holds every listed spot once; a spot in the slices stands for
 both copies of the same place, and the die place given is the worse copy.
 Spots 1 to 3 are from the alternating order on commit f6af9eb and are
 measured after in the same order; the others are from the default order on
-commit 453cb87. "After" is the final layout (commit b0e6967). Setup and
-hold are sign-off's worst slack of the spot's level in every mode at both
-corners: for the slice before its stacks (commit 3fd47e9) and after
-(commit 99ad893), for the top before its stacks (commit f6af9eb) and on
-the final layout. Flat timing on the final layouts gives +0.168 ns of setup
-and +0.109 ns of hold (runs: Flat timing of the routed levels); it was not
-run before the stacks.
+commit 453cb87. "After" is the final layout (commit 0e78c4e), in the same
+payload order as "before". Setup and hold are sign-off's worst slack of the
+spot's level in every mode at both corners: before its stacks (slice of
+commit 3fd47e9, top of commit f6af9eb) and on the final layout. Flat timing
+on the final layout gives +0.209 ns of setup and +0.131 ns of hold (runs:
+Flat timing of the routed levels); it was not run before the stacks.
 
 .. list-table:: Hot spots at 1.25 times virus power, before and after their stacks were widened
    :header-rows: 1
@@ -122,376 +133,389 @@ run before the stacks.
      - group of repair buffers, 0.91 mA within 28 um (local 6.31 mV)
      - 22.56
      - stacks widened, list 1
-     - 17.04
+     - 18.14
      - +0.032 / +0.046
-     - +0.172 / +0.123
+     - +0.006 / +0.120
    * - 2
      - VSS
      - (1319.28, 1341.90), hub
      - group of repair buffers, 0.97 mA within 28 um (local 5.78 mV)
      - 20.72
      - stacks widened, list 1
-     - 16.28
+     - 17.19
      - +0.032 / +0.046
-     - +0.172 / +0.123
+     - +0.006 / +0.120
    * - 3
      - VDD
      - (441.12, 1073.52), hub
      - rail stub beside an SRAM, fed from one stack (local 7.59 mV)
      - 20.15
      - stacks widened, list 1
-     - 14.18
+     - 15.30
      - +0.032 / +0.046
-     - +0.172 / +0.123
+     - +0.006 / +0.120
    * - 4
      - VDD
      - (912.00, 325.08) in u_slice1, u_slice0, die (927.36, 1935.36)
      - rail stub beside an SRAM, fed from one stack (local 5.00 mV)
      - 20.79
      - stacks widened, list 2 (slice)
-     - 17.51
+     - 18.02
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 5
      - VDD
      - (1435.92, 703.08) in u_slice3, u_slice2, die (2936.40, 1557.36)
      - clock buffer ``clkbuf_leaf_6_core_clk`` (40 uA) on the rail (local 1.88 mV)
      - 19.42
      - stacks widened, list 2 (slice)
-     - 18.05
+     - 17.92
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 6
      - VSS
      - (1001.52, 321.30) in u_slice1, u_slice0, die (1016.88, 1939.14)
      - group of repair buffers, 0.50 mA within 28 um (local 3.56 mV)
      - 19.14
      - stacks widened, list 2 (slice)
-     - 16.72
+     - 16.29
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 7
      - VDD
      - (942.96, 574.56) in u_slice1, u_slice0, die (958.32, 1685.88)
      - clock buffer ``clkbuf_2_0_0_core_clk`` (59 uA) on the rail (local 2.09 mV)
      - 18.97
      - stacks widened, list 2 (slice)
-     - 17.75
+     - 17.49
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 8
      - VDD
      - (1447.44, 869.40) in u_slice3, u_slice2, die (2947.92, 1391.04)
      - clock buffer ``clkbuf_leaf_73_core_clk`` (26 uA) on the rail (local 1.19 mV)
      - 18.76
      - stacks widened, list 2 (slice)
-     - 17.97
+     - 17.82
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 9
      - VDD
      - (1204.80, 483.84) in u_slice1, u_slice0, die (1220.16, 1776.60)
      - clock buffer ``clkbuf_3_1_0_core_clk`` (49 uA) on the rail (local 2.20 mV)
      - 18.68
      - stacks widened, list 2 (slice)
-     - 17.28
+     - 17.60
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 10
      - VDD
      - (423.12, 483.84) in u_slice2, u_slice3, die (1923.60, 510.30)
      - clock buffer ``clkbuf_7_1_0_core_clk`` (53 uA) on the rail (local 1.94 mV)
      - 18.61
      - stacks widened, list 2 (slice)
-     - 17.50
+     - 17.34
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 11
      - VDD
      - (542.88, 710.64) in u_slice2, u_slice3, die (2043.36, 737.10)
      - rail stub beside an SRAM, fed from one stack (local 2.23 mV)
      - 18.60
      - stacks widened, list 2 (slice)
-     - 17.90
+     - 17.84
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 12
      - VDD
      - (1092.48, 476.28) in u_slice1, u_slice0, die (1107.84, 1784.16)
      - load on a rail segment between stacks (local 1.78 mV)
      - 18.59
      - stacks widened, list 2 (slice)
-     - 17.47
+     - 17.43
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 13
      - VDD
      - (524.88, 483.84) in u_slice2, u_slice3, die (2025.36, 510.30)
      - group of repair buffers, 0.38 mA within 28 um (local 1.83 mV)
      - 18.51
      - stacks widened, list 2 (slice)
-     - 17.38
+     - 17.18
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 14
      - VDD
      - (1454.40, 551.88) in u_slice3, u_slice2, die (2954.88, 1708.56)
      - clock buffer ``clkbuf_leaf_68_core_clk`` (25 uA) on the rail (local 1.12 mV)
      - 18.38
      - stacks widened, list 2 (slice)
-     - 17.73
+     - 17.47
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 15
      - VDD
      - (1446.48, 491.40) in u_slice3, u_slice2, die (2946.96, 1769.04)
      - load on a rail segment between stacks (local 1.28 mV)
      - 18.36
      - stacks widened, list 2 (slice)
-     - 17.39
+     - 17.26
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 16
      - VDD
      - (1338.24, 952.56), hub
      - load on a rail segment between stacks (local 1.29 mV)
      - 18.31
      - stacks widened, list 2
-     - 17.78
+     - 18.35
      - +0.032 / +0.046
-     - +0.172 / +0.123
+     - +0.006 / +0.120
    * - 17
      - VDD
      - (1334.16, 446.04) in u_slice3, u_slice2, die (2834.64, 1814.40)
      - rail stub beside an SRAM, fed from one stack (local 1.57 mV)
      - 18.25
      - stacks widened, list 2 (slice)
-     - 17.19
+     - 16.94
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 18
      - VDD
      - (66.00, 423.36) in u_slice1, u_slice0, die (81.36, 1837.08)
      - clock buffer ``clkbuf_leaf_4_core_clk`` (36 uA) on the rail (local 2.08 mV)
      - 18.15
      - stacks widened, list 2 (slice)
-     - 16.66
+     - 16.34
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 19
      - VDD
      - (880.80, 476.28) in u_slice1, u_slice0, die (896.16, 1784.16)
      - group of repair buffers, 0.30 mA within 28 um (local 1.80 mV)
      - 18.15
      - stacks widened, list 2 (slice)
-     - 16.99
+     - 17.31
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 20
      - VDD
      - (539.04, 627.48) in u_slice2, u_slice3, die (2039.52, 653.94)
      - rail stub beside an SRAM, fed from one stack (local 1.86 mV)
      - 18.13
      - stacks widened, list 2 (slice)
-     - 17.68
+     - 17.74
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 21
      - VDD
      - (4.08, 816.48) in u_slice1, u_slice0, die (19.44, 1443.96)
      - load on a rail segment between stacks (local 1.54 mV)
      - 18.11
      - stacks widened, list 2 (slice)
-     - 17.32
+     - 17.18
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 22
      - VDD
      - (9.12, 884.52) in u_slice1, u_slice0, die (24.48, 1375.92)
      - load on a rail segment between stacks (local 1.55 mV)
      - 18.11
      - stacks widened, list 2 (slice)
-     - 17.21
+     - 17.39
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 23
      - VDD
      - (1335.84, 340.20) in u_slice3, u_slice2, die (2836.32, 1920.24)
      - rail stub beside an SRAM, fed from one stack (local 1.86 mV)
      - 18.08
      - stacks widened, list 2 (slice)
-     - 16.48
+     - 16.90
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 24
      - VDD
      - (1094.16, 884.52) in u_slice1, die (1109.52, 1375.92)
      - mostly the strap's share (17.34 mV of 18.07)
      - 18.07
      - stacks widened, list 2 (slice)
-     - 17.62
+     - 17.90
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 25
      - VDD
      - (1036.80, 876.96) in u_slice0, die (1052.16, 903.42)
      - mostly the strap's share (17.27 mV of 18.05)
      - 18.05
      - stacks widened, list 2 (slice)
-     - 17.62
+     - 17.83
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 26
      - VDD
      - (1220.88, 816.48) in u_slice1, die (1236.24, 1443.96)
      - mostly the strap's share (17.07 mV of 18.03)
      - 18.03
      - stacks widened, list 2 (slice)
-     - 17.65
+     - 17.54
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 27
      - VSS
      - (1239.36, 487.62) in u_slice1, u_slice0, die (1254.72, 1772.82)
      - clock buffer ``clkbuf_leaf_367_core_clk`` (27 uA) on the rail (local 2.81 mV)
      - 18.03
      - stacks widened, list 2 (slice)
-     - 16.16
+     - 16.53
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 28
      - VDD
      - (1155.84, 733.32) in u_slice1, u_slice0, die (1171.20, 1527.12)
      - mostly the strap's share (17.18 mV of 18.03)
      - 18.03
      - stacks widened, list 2 (slice)
-     - 17.52
+     - 18.10
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 29
      - VDD
      - (2954.88, 1050.84), hub
      - mostly the strap's share (17.51 mV of 18.02)
      - 18.02
      - stacks widened, list 2
-     - 17.30
+     - 17.77
      - +0.032 / +0.046
-     - +0.172 / +0.123
+     - +0.006 / +0.120
    * - 30
      - VDD
      - (1214.64, 816.48) in u_slice0, die (1230.00, 842.94)
      - mostly the strap's share (17.04 mV of 18.01)
      - 18.01
      - stacks widened, list 2 (slice)
-     - 17.66
+     - 17.53
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 31
      - VDD
      - (523.44, 204.12) in u_slice2, u_slice3, die (2023.92, 230.58)
      - group of repair buffers, 0.37 mA within 28 um (local 2.22 mV)
      - 18.00
      - stacks widened, list 2 (slice)
-     - 16.87
+     - 17.40
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 32
      - VDD
      - (463.92, 567.00) in u_slice2, u_slice3, die (1964.40, 593.46)
      - clock buffer ``clkbuf_6_3__f_core_clk`` (40 uA) on the rail (local 1.15 mV)
      - 17.96
      - stacks widened, list 2 (slice)
-     - 17.40
+     - 17.17
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 33
      - VDD
      - (1454.64, 340.20) in u_slice3, u_slice2, die (2955.12, 1920.24)
      - load on a rail segment between stacks (local 1.46 mV)
      - 17.95
      - stacks widened, list 2 (slice)
-     - 16.70
+     - 16.76
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 34
      - VDD
      - (1223.52, 884.52) in u_slice1, u_slice0, die (1238.88, 1375.92)
      - mostly the strap's share (17.13 mV of 17.94)
      - 17.94
      - stacks widened, list 2 (slice)
-     - 17.47
+     - 17.75
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 35
      - VDD
      - (1282.80, 1292.76), hub
      - mostly the strap's share (17.17 mV of 17.93)
      - 17.93
      - stacks widened, list 2
-     - 17.37
+     - 17.94
      - +0.032 / +0.046
-     - +0.172 / +0.123
+     - +0.006 / +0.120
    * - 36
      - VDD
      - (1339.44, 1338.12), hub
      - mostly the strap's share (17.07 mV of 17.90)
      - 17.90
      - stacks widened, list 2
-     - 18.25
+     - 17.43
      - +0.032 / +0.046
-     - +0.172 / +0.123
+     - +0.006 / +0.120
    * - 37
      - VDD
      - (1564.56, 952.56), hub
      - clock buffer ``clkbuf_9_2_0_core_clk_trunk_5_out`` (29 uA) on the rail (local 2.52 mV)
      - 17.90
      - stacks widened, list 2
-     - 16.43
+     - 16.18
      - +0.032 / +0.046
-     - +0.172 / +0.123
+     - +0.006 / +0.120
    * - 38
      - VDD
      - (2954.88, 1232.28), hub
      - mostly the strap's share (17.51 mV of 17.89)
      - 17.89
      - stacks widened, list 2
-     - 17.37
+     - 17.70
      - +0.032 / +0.046
-     - +0.172 / +0.123
+     - +0.006 / +0.120
    * - 39
      - VDD
      - (1266.00, 763.56) in u_slice1, u_slice0, die (1281.36, 1496.88)
      - mostly the strap's share (17.01 mV of 17.88)
      - 17.88
      - stacks widened, list 2 (slice)
-     - 17.48
+     - 17.52
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
    * - 40
      - VDD
      - (1275.36, 1035.72), hub
      - mostly the strap's share (17.17 mV of 17.83)
      - 17.83
      - stacks widened, list 2
-     - 17.51
+     - 17.84
      - +0.032 / +0.046
-     - +0.172 / +0.123
+     - +0.006 / +0.120
    * - 41
      - VDD
      - (870.00, 718.20) in u_slice1, u_slice0, die (885.36, 1542.24)
      - rail stub beside an SRAM, fed from one stack (local 1.34 mV)
      - 17.81
      - stacks widened, list 2 (slice)
-     - 17.28
+     - 17.41
      - +0.061 / +0.112
-     - +0.051 / +0.087
+     - +0.173 / +0.067
 
+Spots whose drop is mostly the strap's share fall little or not at all,
+since the stacks do not shorten the straps, and a few rose by up to
+0.07 mV on the final layout.
 
-Spot 36, at the hub's north edge beside the central channel, rose by
-0.35 mV in the last layout, where the top's clock ECO put two buffers at
-each slice clock pin instead of six; it stays 1.4 mV under the judged
-figure. Spots whose drop is mostly the strap's share fall by 0.3 to
-0.7 mV only, since the stacks do not shorten the straps.
+Remaining spots
+---------------
+
+On the final layout the judged order is the alternating one, at 19.67 mV
+VDD and 18.40 mV VSS, 4.3 mV under the limit. Its highest spots lie again
+in the hub's channels, now the south one, where repair buffers for the
+slices' egress routes gather::
+
+    VDD  (1342.80,  945.00)  19.67  evb_top    28.6  15.91   3.76   206.3   1.43, 6 0.10, evb_top/rebuffer6942 0.045
+    VDD  ( 720.96, 1345.68)  18.87  evb_top    22.1  14.07   4.79   143.9   0.41, 1 0.00, evb_top/rebuffer9639 0.033
+    VSS  (1362.00,  941.22)  18.40  evb_top    19.2  15.19   3.21   203.1   1.34, 6 0.10, evb_top/rebuffer6942 0.045
+
+They are not in either list, so their stacks are as drawn. A third round
+was not run: the top's setup slack on this layout is +0.006 ns, and any
+change to the hub would have to be closed and signed off again.
 
 Not checked
 -----------

@@ -453,10 +453,13 @@ What the model leaves out
 Final layouts at the new outline
 --------------------------------
 
-``make flat-ir`` on the final layouts (slice of commit 99ad893, top of
-commit b0e6967), at 1.25 times power, now solves the virus run in both
-payload orders and judges the higher. The rail stacks are widened at the
-hot spots of two rounds (runs: IR hot spots).
+``make flat-ir`` on the final layouts, the clean build of commit 0e78c4e,
+at 1.25 times power, solves the virus run in both payload orders and
+judges the higher. The rail stacks are widened at the hot spots of two
+rounds (runs: IR hot spots). The same run on the earlier builds of commits
+99ad893 and b0e6967, whose floorplan and placement had read older
+constraints (runs: Slice at the new outline, Clean build), gave 19.61 mV
+VDD and 17.94 mV VSS with the default order judged.
 
 .. list-table:: Power at the typical corner by level (mW)
    :header-rows: 1
@@ -466,17 +469,17 @@ hot spots of two rounds (runs: IR hot spots).
      - top
      - die
    * - ``virus``, pairs
-     - 101.6 to 101.7
-     - 28.0
-     - 434.8
+     - 102.2 to 102.4
+     - 30.0
+     - 439.3
    * - ``virus``, alternating
-     - 84.3
-     - 41.1
-     - 378.3
+     - 84.6 to 84.7
+     - 44.2
+     - 382.9
    * - ``sustained``
-     - 91.8 to 92.0
-     - 28.0
-     - 395.6
+     - 92.3 to 92.4
+     - 29.9
+     - 399.4
 
 .. list-table:: Flat drop at 1.25 times power (mV)
    :header-rows: 1
@@ -486,28 +489,30 @@ hot spots of two rounds (runs: IR hot spots).
      - VDD
      - VSS
      - worst level
-   * - ``virus``, pairs (judged)
-     - 452.9 mA
-     - 19.61
-     - 17.94
-     - ``u_slice1`` (VDD), top (VSS)
-   * - ``virus``, alternating
-     - 394.0 mA
-     - 18.95 (either rail)
-     -
+   * - ``virus``, alternating (judged)
+     - 398.8 mA
+     - 19.67
+     - 18.40
+     - top, both rails
+   * - ``virus``, pairs
+     - 457.6 mA
+     - 19.54
+     - 18.20
      -
    * - ``sustained``
-     - 412.1 mA
-     - 17.61
-     - 16.76
-     - ``u_slice2`` (VDD), top (VSS)
+     - 416.1 mA
+     - 17.63
+     - 16.22
+     -
 
-Each VDD feed carries 74 to 76 mA of the virus run's 452.9 mA, the middle
-taps the least. Against the first full pass (19.43 / 18.67 mV on the die of
-3,199.68 um) the straps are shorter and the slices denser, and the drop
-stays near 19.5 mV; without the widened stacks the same outline gave
-22.56 mV in the alternating order. The maps of the virus and sustained runs
-(``runs/ir_virus.png``, ``runs/ir_sustained.png``) are those of this run.
-The faulty inputs still fail: with the south VDD bar cut under its middle
-tap the solver stops on the feed point at (1,479.60, 5.25), and fed from
-one south-west tap a net the drop reads 302.17 mV.
+In the judged order each VDD feed carries 65 to 67 mA. The worst spots lie
+in the hub's channels, where repair buffers gather (runs: IR hot spots).
+Against the first full pass (19.43 / 18.67 mV on the die of 3,199.68 um)
+the straps are shorter and the slices denser, and the drop stays near
+19.5 mV; without the widened stacks the same outline gave 22.56 mV in the
+alternating order. The maps of the virus and sustained runs
+(``runs/ir_virus.png``, ``runs/ir_sustained.png``) are those of this run,
+the virus map in the judged, alternating order. The faulty inputs still fail: with the
+south VDD bar cut under its middle tap the solver stops on the feed point
+at (1,479.60, 5.25), and fed from one south-west tap a net the drop reads
+far above 24 mV.

@@ -125,6 +125,41 @@ routed slice). Its global route has 3,330 tracks over the derated capacity
 with the widened stacks, against 2,154 without, and detailed routing again
 ends with no violation. The routed cells fill 74.2% of the placeable area.
 
+Clean build
+-----------
+
+A clean-clone CI run of commit 2dd2fd9 built another slice than the one
+above: 23,278 placed cells against 23,257, a mean clock latency of 1.382 ns
+against 1.768 ns, and the top on it then missed setup by 0.021 ns. The
+stock flow is told that its synthesis results are old, so in our build
+folder it had kept the flattened constraints that it first derived from
+them, from before the reset budget changed; the floorplan and placement
+stages of every layout above read the reset at 3.5 ns, and only the stages
+from the clock tree on read the constraints of their commit. Since commit
+0e78c4e the derived results are removed whenever the netlist or a
+constraint file changes, and a clean local build equals the CI build at
+every stage up to routing. The rows above stand for those builds; the
+signed-off slice is the clean build of commit 0e78c4e.
+
+.. list-table:: Clean build of commit 0e78c4e
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells over the placeable area, placed and routed
+     - 66.4%, 74.3% (with the SRAMs, 81.5% of the outline)
+   * - global route after repair, tracks over the derated capacity
+     - 3,549; no violation after detailed routing
+   * - sign-off slack, every mode, both corners
+     - setup +0.173 ns, hold +0.067 ns
+   * - mean clock latency at the slow corner, flop spread
+     - 1.382 ns, 0.414 ns
+
+The clean slice's tree spreads its flops by 0.414 ns at the slow corner,
+over the slice's own budget of 0.3 ns in the timing specification; the
+flat skew across both levels stays inside the limit (runs: Flat clock
+insertion delay and skew). The tree was not rebuilt for it.
+
 Not checked
 -----------
 

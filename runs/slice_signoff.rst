@@ -190,7 +190,8 @@ Layout at the new outline
 -------------------------
 
 ``signoff run signoff/slice.toml -j 6 --record`` on the routed slice of
-commit 99ad893 (1,455.36 x 903.42 um, reset budget of 3.0 ns, SRAM clock
+commit 99ad893, a build whose floorplan and placement had read older
+constraints (runs: Slice at the new outline, Clean build) (1,455.36 x 903.42 um, reset budget of 3.0 ns, SRAM clock
 drivers raised, rail stacks widened at the hot spots), with the top's own
 runs sharing the machine: 28 checks, SIGNOFF PASS in 22 minutes. The
 figures are in ``runs/signoff.csv``::
@@ -233,3 +234,42 @@ slack at the fast corner (0.33 ns at the slow one), without the 5% derate
 that sign-off adds; sign-off's own slack check of ``shift`` passed.
 The denser slice draws 100.6 mW from a smaller area, and its own drop rose
 from 0.137% to 0.150%, inside its 0.4%.
+
+Final layout, clean build
+-------------------------
+
+``signoff run signoff/slice.toml -j 14 --record`` on the clean build of
+commit 0e78c4e: 28 checks, SIGNOFF PASS in 16 minutes, figures in
+``runs/signoff.csv``::
+
+    PASS  slack        63 of 63 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table:: Sign-off figures, clean build of commit 0e78c4e
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner, every mode (ns)
+     - +0.173, ``u_collar.expected_stage[2]`` to ``u_collar.bist_fail[4]``
+   * - hold slack, fast corner, every mode (ns)
+     - +0.067, ``u_ingress.mem_row[3]`` to the odd SRAM's ``A_ADDR[3]``
+   * - setup slack, ``shift``, slow corner (ns)
+     - +23.959
+   * - port register skew, slow corner (ns)
+     - 0.258 (limit 0.5 in ``func`` and ``bist``); mean latency 1.474
+   * - worst register clock slew, typical corner (ps)
+     - 68 (limit 150)
+   * - static drop at virus power
+     - VDD 1.75 mV (0.146%), VSS 1.90 mV (0.158%), limit 0.4%
+   * - power, virus run (mW)
+     - 101.1
+   * - cell area (um2), signal wire (m)
+     - 600,283, 2.39
+   * - coverage, lines and branches
+     - 99.80%, 99.44%
+   * - mutants, all and control
+     - 27 of 30, 17 of 20
+
+DRC and LVS see the SRAMs as black boxes; density was not checked.

@@ -27,9 +27,9 @@ the same way.
 Final layouts
 -------------
 
-On the slice of commit 99ad893 and the top of commit b0e6967, judged
-without an input driver (a Liberty view lumps a pin's load, so a driven
-input reads up to about 60 ps apart either way and is only reported):
+On the clean build of commit 0e78c4e, judged without an input driver (a
+Liberty view lumps a pin's load, so a driven input reads up to about 60 ps
+apart either way and is only reported):
 
 .. list-table:: Worst slack at each edge, flat and from the model (ns)
    :header-rows: 1
@@ -38,37 +38,40 @@ input reads up to about 60 ps apart either way and is only reported):
      - slow setup, flat / model
      - fast hold, flat / model
    * - west, ``rx`` in
-     - +0.749 / +0.750
-     - +0.100 / +0.100
+     - +0.907 / +0.910
+     - +0.154 / +0.152
    * - west, ``rx_ready`` out
-     - +0.804 / +0.720
-     - +0.595 / +0.544
+     - +1.061 / +0.971
+     - +0.395 / +0.358
    * - east, ``tx`` out
-     - +0.331 / +0.249
-     - +0.487 / +0.436
+     - +0.612 / +0.523
+     - +0.344 / +0.297
    * - east, ``tx_ready`` in
-     - +1.062 / +1.062
-     - +0.119 / +0.119
+     - +1.072 / +1.075
+     - +0.157 / +0.155
    * - south, ``trg`` in
-     - +0.710 / +0.710
-     - +0.047 / +0.047
+     - +0.775 / +0.775
+     - +0.117 / +0.117
    * - south, ``trg_busy`` out
-     - +0.518 / +0.263
-     - +0.531 / +0.494
+     - +0.847 / +0.764
+     - +0.356 / +0.317
    * - north, ``reg`` in
-     - +9.064 / +9.064
-     - +0.195 / +0.195
+     - +8.277 / +8.277
+     - +0.254 / +0.254
    * - north, ``reg_rdata`` out
-     - +9.500 / +9.458
-     - +0.285 / +0.267
+     - +9.470 / +9.425
+     - +0.270 / +0.250
 
-Inputs agree within 1 ps. Outputs read 18 to 255 ps worse from the model,
-because a Liberty view takes no credit for the clock path that the launching
-register shares with the reference register, so the model is safe at every
-edge. The faulty cases fail as they must: a model made 2 ns optimistic at
-``tx0_data``, a missing view, an unmerged GDS (the slice cell empty) and an
-SDC copy that times differently from its source (268 figures apart).
-``make views`` took 127 s and ``make views-compare`` 40 s on two threads.
+Inputs agree within 3 ps, inside the 20 ps tolerance. Outputs read 20 to
+100 ps worse from the model, because a Liberty view takes no credit for
+the clock path that the launching register shares with the reference
+register, so the model is safe at every edge. The faulty cases fail as
+they must: a model made 2 ns optimistic at ``tx0_data``, a missing view,
+an unmerged GDS (the slice cell empty) and an SDC copy that times
+differently from its source. ``make views`` took 58 s and
+``make views-compare`` 23 s on two threads. The earlier builds of commits
+99ad893 and b0e6967 gave gaps of the same kind (inputs within 1 ps,
+outputs 18 to 255 ps pessimistic).
 
 Not checked
 -----------

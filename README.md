@@ -11,7 +11,7 @@ copies of one hardened port slice `evb_slice` and a hub between them, and holds
 
 ![Routed top level: four slices around the hub](doc/evb_top_routed.png)
 
-The picture is the routed top level of commit b0e6967 (`make readme-picture`),
+The picture is the routed top level of commit 0e78c4e (`make readme-picture`),
 with the slices as their abstracts and the supply straps hidden. The hub
 between the slice rows is filled with its routes, mostly on Metal5; the record
 SRAM at its west end and the shifter's region at its centre lie under them.
@@ -27,8 +27,8 @@ faults). The RTL is frozen (below).
 ## Targets and results
 
 Figures of the full sign-off runs are those of `runs/signoff.csv`, written by
-`signoff run --record` on the slice of commit 99ad893 and the top of commit
-b0e6967; the flat scripts ran on the same layouts.
+`signoff run --record` on the clean build of commit 0e78c4e; the flat
+scripts ran on the same layouts.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -38,16 +38,16 @@ b0e6967; the flat scripts ran on the same layouts.
 | mutants caught, slice's own draw | 26 of 30 | 27 of 30, 17 of 20 | slice sign-off |
 | die area | 7 mm2 or less | 6.795 mm2 (2,971.20 x 2,286.90 um) | `flow/outline.mk`, top sign-off goals |
 | aspect ratio | 1.3:1 | 1.299:1 | same |
-| slice utilization | 62% | standard cells over the placeable area: 62.0% planned, 66.6% placed, 74.2% routed (with the SRAMs counted, 74.0% of the outline planned) | `make check-floorplan` |
+| slice utilization | 62% | standard cells over the placeable area: 62.0% planned, 66.4% placed, 74.3% routed (with the SRAMs counted, 74.0% of the outline planned) | `make check-floorplan` |
 | slice cells | estimate 26,000, ceiling 52,000 | 18,542 synthesized | slice sign-off |
 | top cells | estimate 20,000, ceiling 40,000 | 19,539 synthesized | top sign-off |
-| setup and hold, every mode, slow and fast corners, extracted | met | slice setup +0.051, hold +0.087 ns; top setup +0.172, hold +0.123 ns | sign-off of each level |
-| flat setup and hold, every mode, slow and fast corners | met | setup +0.168, hold +0.109 ns | `make flat-timing` |
+| setup and hold, every mode, slow and fast corners, extracted | met | slice setup +0.173, hold +0.067 ns; top setup +0.006, hold +0.120 ns | sign-off of each level |
+| flat setup and hold, every mode, slow and fast corners | met | setup +0.209, hold +0.131 ns | `make flat-timing` |
 | DRC, LVS, antennas, routing | clean | clean at both levels | sign-off of each level |
-| static IR drop at virus power, by level | 1.2% top, 0.4% slice | top 0.709% VDD (8.50 mV), 0.429% VSS; slice 0.132% VDD, 0.150% VSS | sign-off of each level |
-| static IR drop at 1.25 times virus power, flat, per rail | 24 mV (2%) | 19.61 mV VDD, 17.94 mV VSS (18.95 mV with the alternating payload order; sustained 17.61 and 16.76 mV) | `make flat-ir` |
-| insertion delay and skew of `core_clk`, flat, slow corner | 5.1 ns, 0.7 ns | 3.44 ns, 0.375 ns | `make clock-latency` |
-| power, `virus` and `sustained` runs, typical corner | | 434.8 mW and 395.6 mW (slice 101.7 and 92.0 mW, top 28.0 mW) | `make power-runs` |
+| static IR drop at virus power, by level | 1.2% top, 0.4% slice | top 0.762% VDD (9.14 mV), 0.360% VSS; slice 0.146% VDD, 0.158% VSS | sign-off of each level |
+| static IR drop at 1.25 times virus power, flat, per rail | 24 mV (2%) | 19.67 mV VDD, 18.40 mV VSS in the alternating payload order, which is the higher (19.54 and 18.20 mV in pairs; sustained 17.63 and 16.22 mV) | `make flat-ir` |
+| insertion delay and skew of `core_clk`, flat, slow corner | 5.1 ns, 0.7 ns | 3.43 ns, 0.603 ns | `make clock-latency` |
+| power, `virus` and `sustained` runs, typical corner | | 439.3 mW and 399.4 mW (slice 102.4 and 92.4 mW, top 30.0 mW) | `make power-runs` |
 | memory BIST on the routed netlists | `bist_done` at 5,142 edges, every placed fault caught | as specified; 32 faults caught on both designs, one listed miss | `make bist` |
 
 The IR virus map below is that of `make flat-ir` on the final layouts, at
@@ -55,6 +55,15 @@ The IR virus map below is that of `make flat-ir` on the final layouts, at
 `runs/` (IR hot spots).
 
 ![Flat drop of the virus run at 1.25 times power](runs/ir_virus.png)
+
+Open and thin, with their records in `runs/`: a fault behind a BIST collar
+that is held off is not caught (listed in `signoff/pending`; closing it
+needs an RTL change); the top's worst setup slack is +0.006 ns, on the
+trigger input `trg_bcid[8]`; the slices' own clock spread is 0.414 ns
+against their budget of 0.3 ns, inside the flat skew limit; the highest
+spots of the final drop map, in the hub's south channel, got no stacks of
+their own; and the flat drop model leaves out the chip's TopMetal2 and
+package.
 
 `CONTEXTS` is 8, the value that came nearest 124,000 cells as placed at the
 first synthesis. The first full pass left the die at 7.85 mm2, with the

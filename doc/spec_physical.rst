@@ -241,19 +241,20 @@ after them, so that it sees the delay behind each gate and clocks the gate
 that much earlier. Built in one pass, the gated registers of the monitor
 came out up to 1.4 ns after the rest. It balances the hub's registers to the
 slice pins plus the slice's own latency, which it reads from the slice's
-timing view (``max_clock_tree_path``).
+timing view (``max_clock_tree_path``). In the ECO, buffers at each slice's
+clock pin then bring the slice's registers level with the hub's, from the
+routed slice's measured mean latency.
 
 Inside the slice the tree is built after placement from the clock pin in the
 middle of the inner edge, with clusters of at most 8 sinks. The SRAM read
 paths (clock to ``A_DOUT`` of 5.4 to 5.5 ns, straight into a register) have
 the least slack, so each SRAM's clock pins hang one stage above its leaf
-buffer and lead the mean register by 0.15 to 0.18 ns, inside the slice's skew
-budget. The routed slice has 1.50 ns of mean latency at the slow corner and
-0.24 ns of skew (runs: Clock tree of the slice). Flat across the levels,
-the clock reaches every flop and SRAM clock pin 2.85 to 3.29 ns after the
-``core_clk`` pin at the slow corner, 0.44 ns apart, on the layout of commit
-1973fef, against 5.1 ns and 0.7 ns (runs: Flat clock insertion delay and
-skew).
+buffer, and a weak driver left above them is raised to the 8x size. The
+final slice (commit 0e78c4e) has 1.38 ns of mean latency at the slow corner
+and spreads its flops by 0.41 ns, over the slice's budget of 0.3 ns. Flat
+across the levels, the clock reaches every flop and SRAM clock pin 2.82 to
+3.43 ns after the ``core_clk`` pin at the slow corner, 0.60 ns apart,
+against 5.1 ns and 0.7 ns (runs: Flat clock insertion delay and skew).
 
 Power grid
 ~~~~~~~~~~

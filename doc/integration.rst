@@ -5,18 +5,23 @@ Europa-EVB is delivered as one hard block, ``evb_top``, in IHP SG13G2 at
 160 MHz. Its four port slices and the hub are inside it and need no work
 from the chip. This page gives what the chip needs to place the block,
 supply it, clock it and time it against its views. The figures are those
-of the final layout, the slice of commit 99ad893 placed four times in the
-top of commit b0e6967, and each names the run that measured it. Pins and
-registers are described in the interface description, and the budgets are
+of the final layout, the clean build of commit 0e78c4e (the slice placed
+four times in the top), and each names the run that measured it. Pins and
+registers are described in Europa-EVB interface, and the budgets are
 derived in the specification (Timing).
 
-Both levels pass the project's sign-off on these layouts. The slice passed
-with setup +0.051 ns and hold +0.087 ns in every mode at both corners. The
-top passed all 30 of its checks with the slice signed off beneath it. Its
-worst setup slack over every mode and corner is +0.172 ns and its worst hold
-slack +0.123 ns, and DRC and LVS are clean. Sign-off's DRC did not check
-metal density at either level, so density over the block is left to the
-chip's own DRC.
+Both levels pass the project's sign-off on these layouts (``signoff run
+signoff/slice.toml --record`` and ``signoff run signoff/evb.toml --record``
+on the clean build of commit 0e78c4e). The slice passed with setup
++0.173 ns and hold +0.067 ns over every mode and corner. The top
+passed all 30 of its checks with the slice signed off beneath it, with a
+worst setup slack of +0.006 ns and a worst hold slack of +0.120 ns over
+every mode and corner, and DRC and LVS are clean. Sign-off's DRC did not
+check metal density at either level, so density over the block is left to
+the chip's own DRC. Flat timing of both levels together, on each level's
+nominal extraction, leaves +0.209 ns of setup at the slow corner and
++0.131 ns of hold at the fast one in every mode (``make flat-timing`` on
+the final stages of commit 0e78c4e).
 
 Outline and pins
 ----------------
@@ -27,12 +32,12 @@ uses every layer up to TopMetal1, and its abstract blocks Metal1 to
 TopMetal1 over the whole outline. TopMetal2 belongs to the chip.
 
 Signal pins lie on the edges at the positions below. The positions are pin
-centres along the edge, read from the same abstract and from the routed
-DEF of the top. The link and serializer pins sit on Metal3 at a 0.84 um
-pitch, level with the hub in the middle of the west and east edges. All
-other pins sit on Metal4 at a 0.96 um pitch.
+centres along the edge, read from the same abstract and from the routed DEF
+of the top, commit 0e78c4e. The link and serializer pins sit on Metal3 at a
+0.84 um pitch, level with the hub in the middle of the west and east edges.
+All other pins sit on Metal4 at a 0.96 um pitch.
 
-.. list-table:: Signal pins, layout of commit b0e6967
+.. list-table:: Signal pins, layout of commit 0e78c4e
    :header-rows: 1
 
    * - edge
@@ -84,50 +89,69 @@ Supply
 The supply pins are four TopMetal1 bars, 8.5 um wide, along the north and
 south edges from x = 1 to 2,970.2 um. VDD lies outside, 1 to 9.5 um from
 the edge, and VSS inside, 11.5 to 20 um from it. The chip feeds each rail
-from TopMetal2 at six taps, three on each bar. Each VDD tap and its VSS tap
-stand 12 um apart, centred on W/6, W/2 and 5W/6 of the die width. The
-block's drop is measured from these twelve points, and sign-off takes the
-same points (specification, Physical design, Power grid).
+from TopMetal2 at six taps, three on each bar. The taps stand in pairs, a
+VSS tap 12 um east of each VDD tap, and each pair is centred on W/6, W/2 or
+5W/6 of the die width. The block's drop is solved from these twelve points,
+and sign-off takes the same points (specification, Physical design, Power
+grid).
 
-The bench's power-virus run draws 434.76 mW at the typical corner, which is
-362 mA at 1.2 V, and its sustained run 395.58 mW (``make power-runs`` on the
-final netlists of commits 99ad893 and b0e6967). The specification sets the
-drop budget at 1.25 times virus power, 452.9 mA, and the currents below are
-those of the flat drop run at that load (``make flat-ir`` on the same
-layouts). The solve is linear, so at virus power itself each tap carries
-1/1.25 of its figure.
+The bench's power-virus run is made in two payload orders. At the typical
+corner it draws 439.26 mW with the words in pairs and 382.85 mW with
+alternating words, which is 366.1 mA and 319.0 mA at 1.2 V. The sustained
+run draws 399.42 mW (``make power-runs`` on the final netlists of commit
+0e78c4e). The drop budget applies at 1.25 times virus power, and ``make
+flat-ir`` on the same layouts solves both orders at that load. The table
+gives each tap's current from that run. The solve is linear, so at virus
+power itself each tap carries its figure divided by 1.25, which the last
+column gives for the pairs order, the heavier of the two.
 
-.. list-table:: Supply taps on TopMetal1 and their current at 1.25 times virus power
+.. list-table:: Supply taps on TopMetal1 and their current, layouts of commit 0e78c4e
    :header-rows: 1
 
    * - net
-     - tap (x, y in um)
-     - current (mA)
+     - taps (x, y in um)
+     - 1.25 x virus, pairs (mA a tap)
+     - 1.25 x virus, alternating (mA a tap)
+     - virus power, pairs (mA a tap)
    * - VDD
      - (489.20, 5.25) and (489.20, 2,281.65)
-     - 76 each
+     - 77
+     - 67
+     - 62
    * - VDD
      - (1,479.60, 5.25) and (1,479.60, 2,281.65)
-     - 74 each
+     - 75
+     - 67
+     - 60
    * - VDD
      - (2,470.00, 5.25) and (2,470.00, 2,281.65)
-     - 76 each
+     - 77
+     - 65
+     - 62
    * - VSS
      - (501.20, 15.75) and (501.20, 2,271.15)
-     - 77 each
+     - 78
+     - 67
+     - 62
    * - VSS
      - (1,491.60, 15.75) and (1,491.60, 2,271.15)
-     - 74 each
+     - 75
+     - 67
+     - 60
    * - VSS
      - (2,482.00, 15.75) and (2,482.00, 2,271.15)
-     - 75 each
+     - 76
+     - 65
+     - 61
 
 Inside the block the static drop may reach 2% of the supply (24 mV) from
-the taps, for VDD and for VSS alike, at 1.25 times virus power. The same
-flat run reads 19.61 mV on VDD and 17.94 mV on VSS. It solves the virus
-run in both payload orders and judges the higher, and the alternating
-order reads 18.95 mV. The chip's own drop up to the taps comes on top of
-this and is the chip's to budget.
+the taps, for the VDD drop and the VSS rise alike, at 1.25 times virus
+power. The run judges the order with the higher drop, which is the
+alternating one although it draws less current. It reads 19.67 mV on VDD
+and 18.40 mV on VSS, and the pairs order 19.54 mV and 18.20 mV. The
+sustained run at 1.25 times its own power (416.1 mA) reads 17.63 mV and
+16.22 mV. The chip's own drop up to the taps comes on top of this and is
+the chip's to budget.
 
 Clocks
 ------
@@ -142,12 +166,12 @@ skew).
 
 The table gives the arrival at every sink, measured flat with the slices'
 netlists inside, the functional constraints read and the pins driven by
-``sg13g2_buf_4`` (``make clock-latency`` on the final stages of commits
-99ad893 and b0e6967). ``core_clk`` has 25,937 sinks, 25,887 flops and 50
-SRAM clock pins, and ``reg_clk`` has 119 flops. Both levels are read on
-their own extraction at nominal capacitance at every corner.
+``sg13g2_buf_4`` (``make clock-latency`` on the final stages of commit
+0e78c4e). ``core_clk`` has 25,937 sinks, 25,887 flops and 50 SRAM clock
+pins, and ``reg_clk`` has 119 flops. Both levels are read on their own
+extraction at nominal capacitance at every corner.
 
-.. list-table:: Insertion delay and skew, layouts of commits 99ad893 and b0e6967 (ns)
+.. list-table:: Insertion delay and skew, layouts of commit 0e78c4e (ns)
    :header-rows: 1
 
    * - clock
@@ -157,34 +181,34 @@ their own extraction at nominal capacitance at every corner.
      - skew, late (early)
    * - ``core_clk``
      - slow
-     - 3.061 / 3.292 / 3.436
-     - 2.770 / 2.979 / 3.109
-     - 0.375 (0.339)
+     - 2.822 / 3.189 / 3.425
+     - 2.554 / 2.885 / 3.099
+     - 0.603 (0.545)
    * - ``core_clk``
      - typical
-     - 1.981 / 2.124 / 2.219
-     - 1.792 / 1.921 / 2.007
-     - 0.238 (0.215)
+     - 1.838 / 2.062 / 2.224
+     - 1.663 / 1.866 / 2.012
+     - 0.386 (0.349)
    * - ``core_clk``
      - fast
-     - 1.358 / 1.458 / 1.526
-     - 1.229 / 1.319 / 1.381
-     - 0.168 (0.152)
+     - 1.284 / 1.425 / 1.558
+     - 1.162 / 1.290 / 1.410
+     - 0.274 (0.248)
    * - ``reg_clk``
      - slow
-     - 0.786 / 0.797 / 0.804
-     - 0.711 / 0.721 / 0.728
-     - 0.019 (0.017)
+     - 0.809 / 0.813 / 0.818
+     - 0.732 / 0.736 / 0.740
+     - 0.008 (0.008)
    * - ``reg_clk``
      - typical
-     - 0.509 / 0.515 / 0.520
-     - 0.460 / 0.466 / 0.470
-     - 0.011 (0.010)
+     - 0.529 / 0.531 / 0.534
+     - 0.478 / 0.480 / 0.483
+     - 0.005 (0.004)
    * - ``reg_clk``
      - fast
-     - 0.353 / 0.357 / 0.361
-     - 0.320 / 0.323 / 0.326
-     - 0.007 (0.007)
+     - 0.372 / 0.373 / 0.374
+     - 0.336 / 0.338 / 0.339
+     - 0.002 (0.002)
 
 The clock run was not repeated on the corner parasitics of ``make views``
 for this layout. On those parasitics only the budgets' reference registers
@@ -199,13 +223,17 @@ mean clock arrival at the block's registers, so the chip's registers on a
 port should be clocked at about that arrival, which the insertion delay
 above gives. The minimum delay is 0 ns on every port. An input may then
 change as soon as the block's registers are clocked, and a chip register
-clocked with them meets hold on its own. The slack below is flat timing of
-both levels on the ``make views`` netlists and corner parasitics, in the
-functional mode, setup at the slow corner and hold at the fast one
-(``make views-compare``, runs with the budgets' drivers, on the views of
-commits 99ad893 and b0e6967).
+clocked with them meets hold on its own.
 
-.. list-table:: Port budgets and their worst slack, layouts of commits 99ad893 and b0e6967 (ns)
+The table gives the worst slack of each group in the functional mode, setup
+at the slow corner and hold at the fast one, the worse corner for each. The
+first figure is the top's sign-off run above, which times the slices by
+their timing views on its own parasitics. The second is flat timing of both
+levels on the ``make views`` netlists and corner parasitics (``make
+views-compare``, runs with the budgets' drivers, on the views of commit
+0e78c4e).
+
+.. list-table:: Port budgets and their worst slack, layouts of commit 0e78c4e (ns)
    :header-rows: 1
 
    * - edge
@@ -213,64 +241,64 @@ commits 99ad893 and b0e6967).
      - clock
      - budget, ``func`` and ``bist``
      - budget, ``shift``
-     - setup slack
-     - hold slack
+     - setup slack, sign-off / flat
+     - hold slack, sign-off / flat
    * - west
      - ``rxP_data``, ``rxP_flags``, ``rxP_valid`` in
      - ``core_clk``
      - 2.5
      - 8
-     - +0.499
-     - +0.110
+     - +0.612 / +0.636
+     - +0.175 / +0.161
    * - west
      - ``rxP_ready`` out
      - ``core_clk``
      - 2.5
      - 8
-     - +0.804
-     - +0.595
+     - +1.281 / +1.061
+     - +0.493 / +0.395
    * - east
      - ``txP_data``, ``txP_flags``, ``txP_valid`` out
      - ``core_clk``
      - 2.8
      - 8
-     - +0.331
-     - +0.487
+     - +0.806 / +0.612
+     - +0.438 / +0.344
    * - east
      - ``txP_ready`` in
      - ``core_clk``
      - 2.8
      - 8
-     - +0.842
-     - +0.124
+     - +0.835 / +0.936
+     - +0.178 / +0.165
    * - south
      - ``trg_valid``, ``trg_event``, ``trg_bcid``, ``trg_type`` in
      - ``core_clk``
      - 3.4
      - 8
-     - +0.336
-     - +0.138
+     - +0.006 / +0.543
+     - +0.175 / +0.169
    * - south
      - ``trg_busy`` out
      - ``core_clk``
      - 3.4
      - 8
-     - +0.518
-     - +0.531
+     - +1.029 / +0.847
+     - +0.454 / +0.356
    * - north
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in
      - ``reg_clk``
      - 12.5
      - 12.5
-     - +8.693
-     - +0.275
+     - +8.216 / +8.202
+     - +0.295 / +0.268
    * - north
      - ``reg_ack``, ``reg_rdata`` out
      - ``reg_clk``
      - 12.5
      - 12.5
-     - +9.500
-     - +0.285
+     - +9.474 / +9.470
+     - +0.312 / +0.270
    * - north ends
      - ``scan_*``, ``test_mode``, ``bist_*``
      - ``core_clk``, ``reg_clk`` for chain 19
@@ -279,21 +307,28 @@ commits 99ad893 and b0e6967).
      - see below
      - see below
 
-The test pins are not part of that comparison. In the ``shift`` mode,
+The two runs differ by at most 0.22 ns, except at the trigger inputs.
+Sign-off reads ``trg_bcid[8]`` at +0.006 ns, where the flat run reads
++0.638 ns. In sign-off's report the last stage of that path, a 1x buffer
+driving the wire to the trigger record, takes 1.53 ns at the slow corner,
+and the budget counts from a hub register clocked 3.504 ns after the pin,
+against 3.310 ns in the flat run. The views carry the flat reading, so a
+chip timed on them must not count on any margin at the trigger inputs.
+
+The test pins are not part of these runs. In the ``shift`` mode,
 ``scan_en`` is timed as an input with the test pins' budget and meets setup
-by 21.226 ns at the slow corner, at the test enables of slice 3's clock
+by 21.019 ns at the slow corner, at the ``SCE`` pins of slice 3's clock
 gates, in flat timing on each level's nominal extraction (``make
-flat-timing`` on the final stages of commits 99ad893 and b0e6967). The
-top's sign-off, which reads the slices by their timing view, gives
-+20.637 ns for the same check. None of the test pins' paths is among the
-ten worst boundary paths for hold in flat timing, and their own slack was
-not listed.
+flat-timing`` on the final stages of commit 0e78c4e). The top's sign-off
+gives +20.327 ns from ``scan_en`` to slice 3's ``scan_en`` pin. None of the
+test pins' paths is among the ten worst boundary paths for hold in flat
+timing, and their own slack was not listed.
 
-The constraints take as the mean arrival the register whose clock arrives
-nearest the mean of all registers. In the same flat runs that register and
-its arrival are as below.
+The constraints count each budget from a reference register, which they
+pick at the mean clock arrival of the registers. In the flat runs above
+that register and its arrival are as below.
 
-.. list-table:: Reference register of the budgets in flat timing, layouts of commits 99ad893 and b0e6967 (ns)
+.. list-table:: Reference register of the budgets in flat timing, views of commit 0e78c4e (ns)
    :header-rows: 1
 
    * - clock
@@ -303,31 +338,31 @@ its arrival are as below.
      - early
    * - ``core_clk``
      - slow
-     - ``u_monitor.fewest[6]``
-     - 3.436
-     - 3.109
+     - ``u_slice2/u_parser.fifo_entry[147]``
+     - 3.310
+     - 2.995
    * - ``core_clk``
      - fast
-     - ``u_slice1/u_parser.fifo_entry[31]``
-     - 1.393
-     - 1.261
+     - ``u_slice0/u_ingress.kept_word[12]``
+     - 1.371
+     - 1.240
    * - ``reg_clk``
      - slow
-     - ``u_reg_port.read_capture[19]``
-     - 0.821
-     - 0.743
+     - ``u_reg_port.hold_wdata[5]``
+     - 0.837
+     - 0.758
    * - ``reg_clk``
      - fast
-     - ``u_reg_port.hold_wdata[21]``
-     - 0.347
-     - 0.314
+     - ``u_reg_port.reg_rdata[21]``
+     - 0.361
+     - 0.326
 
 With the block's Liberty view there is no register to refer to, so the
 budgets are given from the clock pin. Add the late arrival to an input's
 maximum delay and the early arrival to its minimum delay, and subtract the
 early arrival from an output's maximum delay and the late one from its
 minimum delay. For example, ``rx0_data`` at the slow corner gets
-2.5 + 3.436 = 5.936 ns of maximum input delay against ``core_clk`` at the
+2.5 + 3.310 = 5.810 ns of maximum input delay against ``core_clk`` at the
 block's pin.
 
 Resets
@@ -366,10 +401,9 @@ the flops and must stay high while shifting. A capture cycle starts when
 within one 40 ns period, which the ``shift`` constraints check. A bit
 shifted in at ``scan_in`` leaves at ``scan_out`` after as many clocks as its
 chain has flops. The lengths below are those that ``make scan-shift``
-found on the routed netlists of commits 99ad893 and b0e6967, where it
-passed on all 20 chains, and ``make check-floorplan-evb
-check-floorplan-slice`` traces the same lengths through the placed
-netlists.
+found on the routed netlists of commit 0e78c4e, where it passed on all 20
+chains, and ``make check-floorplan-evb check-floorplan-slice`` traces the
+same lengths through the placed netlists of that build.
 
 .. list-table::
    :header-rows: 1
@@ -400,9 +434,8 @@ background and then with a checkerboard. It is started as follows.
 
 The 5,142 edges are those of the BIST testbench (Europa-EVB verification,
 Memory BIST with placed faults), and ``make bist`` met them on the RTL and
-on the routed netlists of commits 99ad893 and b0e6967. The ports take
-nothing during BIST, and ``bist_done`` and ``bist_fail`` hold until the
-next core reset.
+on the routed netlists of commit 0e78c4e. The ports take nothing during
+BIST, and ``bist_done`` and ``bist_fail`` hold until the next core reset.
 
 What the chip must provide
 --------------------------
@@ -430,8 +463,8 @@ the hand-off set into ``build/views/evb``, with the slice's own set in
 made. Use these files rather than those of the final stage folders, whose
 netlist leaves out the antenna diodes that its SPEF names. A missing or
 empty file, an unmerged GDS or an SDC that does not time as its source
-fails the target. The set described here was written from the top of
-commit b0e6967 and the slice of commit 99ad893.
+fails the target. The set described here was written from the slice and
+top of commit 0e78c4e.
 
 .. list-table:: Hand-off views of ``evb_top``
    :header-rows: 1
@@ -441,7 +474,7 @@ commit b0e6967 and the slice of commit 99ad893.
      - how it is made
    * - ``evb_top.gds``
      - layout with the slices, SRAMs and cells merged
-     - copied from the final stage, and checked that each of the 56
+     - copied from the final stage, and checked that each of the 55
        masters of the netlist has a cell with geometry
    * - ``evb_top.lef``
      - abstract with the supply bars as the pins of VDD and VSS
@@ -458,14 +491,15 @@ commit b0e6967 and the slice of commit 99ad893.
    * - ``evb_top_slow.spef``, ``evb_top_typ.spef``, ``evb_top_fast.spef``
      - parasitics of the top
      - extracted with the platform's rules, their capacitance times 1.12 at
-       the slow corner and 0.88 at the fast one, close to sign-off's corners
+       the slow corner and 0.88 at the fast one, the factors of sign-off's
+       corners
    * - ``evb_top_func.sdc``, ``evb_top_shift.sdc``, ``evb_top_bist.sdc``
      - constraints of each mode
      - the sign-off constraints with the files that they source inlined,
-       and each budget's reference register named as sign-off picks it at
-       the slow corner (``u_monitor.counter_read[82]`` for ``core_clk``,
-       ``u_reg_port.read_capture[19]`` for ``reg_clk``). Each copy is timed
-       against its source, and all 1,539 figures agree
+       and each budget's reference register named as the constraints pick
+       it at the slow corner (``u_monitor.g_slice[1].g_counter[7].count[13]``
+       for ``core_clk``, ``u_reg_port.hold_wdata[5]`` for ``reg_clk``).
+       Each copy is timed against its source, and all 1,539 figures agree
 
 The timing view against flat timing
 -----------------------------------
@@ -474,19 +508,21 @@ At the slow and fast corners, in the functional mode, ``make views-compare``
 times the ports of ``evb_top`` once with the corner's view as a single
 instance and once flat, with both netlists and their parasitics. The view's
 budgets are given from the clock pin plus the flat run's reference arrival,
-as in Port budgets above. Every data port is compared, and the tables give
-the worst port of each group in flat timing and the largest difference over
-the group at both corners, the view's slack minus flat slack.
+as in Port budgets above. Every data port is compared for setup and hold at
+both corners. The tables give the worst port of each group in flat timing,
+for setup at the slow corner and for hold at the fast one, and the largest
+difference over the group for either check at either corner, the view's
+slack minus flat slack.
 
 The judged runs leave out the input drivers, as the views are written, and a
 view fails when it is more than 20 ps more optimistic than flat timing at
-any port. At no input does the view read more than 1 ps more optimistic
-than flat timing. At every output it reads 18 ps or more pessimistic, and
-at ``trg_busy`` up to 255 ps at the slow corner, because the view takes no
-credit for the clock path that the launching register shares with the
+any port. At no input does the view read more than 3 ps more optimistic
+than flat timing. At every output it reads 19 to 199 ps pessimistic, the
+most at ``rx2_ready`` for setup at the slow corner, because the view takes
+no credit for the clock path that the launching register shares with the
 reference register.
 
-.. list-table:: View against flat timing, no input drivers, layouts of commits 99ad893 and b0e6967 (ns)
+.. list-table:: View against flat timing, no input drivers, views of commit 0e78c4e (ns)
    :header-rows: 1
 
    * - edge
@@ -496,56 +532,56 @@ reference register.
      - largest view minus flat
    * - west
      - ``rxP_*`` in
-     - +0.749 / +0.750
-     - +0.100 / +0.100
-     - +0.001
+     - +0.907 / +0.910
+     - +0.154 / +0.152
+     - +0.003
    * - west
      - ``rxP_ready``
-     - +0.804 / +0.720
-     - +0.595 / +0.544
+     - +1.061 / +0.971
+     - +0.395 / +0.358
      - -0.037
    * - east
      - ``txP_*`` out
-     - +0.331 / +0.249
-     - +0.487 / +0.436
-     - -0.037
+     - +0.612 / +0.523
+     - +0.344 / +0.297
+     - -0.036
    * - east
      - ``txP_ready``
-     - +1.062 / +1.062
-     - +0.119 / +0.119
-     - 0.000
+     - +1.072 / +1.075
+     - +0.157 / +0.155
+     - +0.003
    * - south
      - ``trg_*`` in
-     - +0.710 / +0.710
-     - +0.047 / +0.047
+     - +0.775 / +0.775
+     - +0.117 / +0.117
      - 0.000
    * - south
      - ``trg_busy``
-     - +0.518 / +0.263
-     - +0.531 / +0.494
-     - -0.037
+     - +0.847 / +0.764
+     - +0.356 / +0.317
+     - -0.039
    * - north
      - ``reg_*`` in
-     - +9.064 / +9.064
-     - +0.195 / +0.195
-     - 0.000
+     - +8.277 / +8.277
+     - +0.254 / +0.254
+     - +0.001
    * - north
      - ``reg_ack``, ``reg_rdata``
-     - +9.500 / +9.458
-     - +0.285 / +0.267
-     - -0.018
+     - +9.470 / +9.425
+     - +0.270 / +0.250
+     - -0.019
 
 With ``sg13g2_buf_4`` on every input, as the budgets assume, the view holds
 each pin's wire as one lumped capacitance that the driver sees without the
 wire's resistance in front of it, which moves the view by tens of
 picoseconds at long input nets and at ``core_clk``. These runs are reported
-and not judged. They read the view up to 67 ps optimistic for hold at
-``trg_bcid[1]``, 51 ps for hold at ``reg_wdata[19]`` and 43 ps for setup at
-``rx0_data[10]`` and ``tx3_ready``, all at the slow corner. A chip timed on
-the view should keep that much margin at its inputs, or time the block
-flat.
+and not judged. They read the view up to 50 ps optimistic for setup at
+``rx1_data[5]``, 48 ps at ``tx2_ready`` and 46 ps at ``trg_bcid[8]``, and
+24 ps for hold at ``rx3_data[29]``, all at the slow corner. A chip timed on
+the view should keep 50 ps of margin at its inputs, or time the block flat,
+and at the trigger inputs it should count on no margin (Port budgets).
 
-.. list-table:: View against flat timing, ``sg13g2_buf_4`` on every input, layouts of commits 99ad893 and b0e6967 (ns)
+.. list-table:: View against flat timing, ``sg13g2_buf_4`` on every input, views of commit 0e78c4e (ns)
    :header-rows: 1
 
    * - edge
@@ -555,44 +591,44 @@ flat.
      - largest view minus flat
    * - west
      - ``rxP_*`` in
-     - +0.499 / +0.517
-     - +0.110 / +0.082
-     - +0.043
+     - +0.636 / +0.670
+     - +0.161 / +0.129
+     - +0.050
    * - west
      - ``rxP_ready``
-     - +0.804 / +0.642
-     - +0.595 / +0.562
-     - -0.020
+     - +1.061 / +0.888
+     - +0.395 / +0.377
+     - -0.018
    * - east
      - ``txP_*`` out
-     - +0.331 / +0.171
-     - +0.487 / +0.454
-     - -0.020
+     - +0.612 / +0.444
+     - +0.344 / +0.316
+     - -0.018
    * - east
      - ``txP_ready``
-     - +0.842 / +0.875
-     - +0.124 / +0.095
-     - +0.043
+     - +0.936 / +0.983
+     - +0.165 / +0.133
+     - +0.048
    * - south
      - ``trg_*`` in
-     - +0.336 / +0.331
-     - +0.138 / +0.136
-     - +0.067
+     - +0.543 / +0.577
+     - +0.169 / +0.147
+     - +0.046
    * - south
      - ``trg_busy``
-     - +0.518 / +0.185
-     - +0.531 / +0.511
+     - +0.847 / +0.680
+     - +0.356 / +0.336
      - -0.020
    * - north
      - ``reg_*`` in
-     - +8.693 / +8.667
-     - +0.275 / +0.297
-     - +0.051
+     - +8.202 / +8.202
+     - +0.268 / +0.267
+     - +0.001
    * - north
      - ``reg_ack``, ``reg_rdata``
-     - +9.500 / +9.448
-     - +0.285 / +0.265
-     - -0.020
+     - +9.470 / +9.417
+     - +0.270 / +0.248
+     - -0.021
 
 The faulty case, a copy of the slow view whose ``tx0_data`` leaves up to
 4 ns early, must fail the comparison at those pins

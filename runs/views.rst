@@ -73,6 +73,20 @@ differently from its source. ``make views`` took 58 s and
 99ad893 and b0e6967 gave gaps of the same kind (inputs within 1 ps,
 outputs 18 to 255 ps pessimistic).
 
+Against sign-off
+----------------
+
+The comparison holds the model to flat timing on the views' own
+parasitics, not to sign-off. At ``trg_bcid[8]`` the two part: flat timing
+on the views, with the 4x driver, reads +0.638 ns, and the top's sign-off
++0.006 ns. About 0.19 ns of that is the reference register of the input
+budget (sign-off counts from 3.504 ns, the flat run from 3.310 ns); the rest
+is the path itself, where a 1x buffer drives the record's input wire across
+the hub, and the views' extraction reads it faster than sign-off's. The
+views are therefore not pessimistic against sign-off at this port, and the
+integration notes tell the chip to count on no margin at the trigger
+inputs.
+
 Not checked
 -----------
 

@@ -88,30 +88,43 @@ It runs sign-off's design and bench checks on both levels (with coverage and
 mutants at the top), synthesis of both levels, the slice through placement,
 clock tree, routing, ECO and GDS with sign-off's early, constraint, supply,
 routing and slack checks on it, then the top on the routed slice's views the
-same way to its merged GDS and hand-off views, the floorplan and scan check,
-the flat clock insertion delay and skew with its faulty case, the power runs
-and the flat drop with its faulty inputs, and the equivalence of each level's
-last netlist with its RTL. A run from a clean clone of commit 2f462b8 took
-20 minutes on 8 threads, and its routed DEF files of both levels were the
-same, byte for byte, as those of the layouts recorded here.
+same way to its merged GDS, the floorplan and scan check with its faulty
+cases, the flat clock insertion delay and skew with its faulty case, the
+power runs and the flat drop with its faulty inputs, the equivalence of each
+level's last netlist with its RTL, memory BIST with placed faults, and the
+hand-off views with the model held against flat timing. A run from a clean
+clone of commit a8d4080 passed in 28 minutes on 8 threads, beside a
+`make signoff` run, and its routed DEF files of both levels were the same,
+byte for byte, as those of the layouts recorded here.
 
 `make signoff` rebuilds every level from a clean build, runs the whole
 sign-off of each, and then the project's own scripts: flat timing across the
 levels, the flat clock insertion delay and skew, the flat drop, the scan
-shift through every chain, the four-state reset simulation and the
-equivalence checks. Results go to `build/`. On commit 0cd1aea it passed in
-51 minutes with `THREADS=14 PNR_THREADS=8`: the slice ends `SIGNOFF PASS`,
-and the top `SIGNOFF OPEN` on its die area. The sign-off command exits 0 for
-an item that stands in `signoff/pending`, so the target passes while the
-top is not signed off. The sign-off command is the
-project's sign-off, and only its `SIGNOFF PASS` signs a level off; the scripts
-cover what it does not measure (see the specification and `runs/`).
+shift through every chain, the four-state reset simulation, the
+equivalence checks, memory BIST and the hand-off views (`make views`, into
+`build/views`). Results go to `build/`. The sign-off
+command is the project's sign-off, and only its `SIGNOFF PASS` signs a level
+off; the scripts cover what it does not measure (see the specification and
+`runs/`).
 
 The project needs the installed `signoff` command (the sign-off of this
 project), OpenROAD and OpenROAD-flow-scripts, Yosys, Verilator, KLayout, the
 IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`, and the team's synthesis, layout,
 simulation and equivalence tools, whose versions and roles are listed in
 [tools/README.rst](tools/README.rst).
+
+## Release 1.0
+
+Release 1.0 is commit a8d4080, with the layouts of the clean build of commit
+0e78c4e; the commits after it change documents only. `make signoff
+THREADS=14 PNR_THREADS=8` on a clean checkout of commit a8d4080 passed in
+51 minutes: `SIGNOFF PASS` at the slice (29 checks, its recorded figures
+compared) and at the top (31 checks, die area met), and every project script
+passed, with the figures of the table above. To rebuild it, check out that
+commit with the tools below installed and run the same command; the hand-off
+set for chip integration lands in `build/views/evb` and `build/views/slice`,
+as the integration notes describe. The items listed under the targets stay
+open in this release.
 
 ## Where things are
 

@@ -682,3 +682,25 @@ column by its title.
      -
      -
      - Flat timing of the routed levels
+   * - make signoff on a clean checkout of commit a8d4080, release 1.0
+     - slice and top
+     - GDS
+     - 0.01
+     - 0.00
+     - 0.07
+     -
+     - 0
+     -
+     -
+     - Release run
+   * - CI on a clean clone of commit a8d4080
+     - slice and top
+     - GDS
+     - 0.01
+     - 0.00
+     - 0.07
+     -
+     - 0
+     -
+     -
+     - Release run

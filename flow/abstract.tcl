@@ -21,6 +21,7 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extracted"} {
     if {[info exists ::env(EXTRACT_RULES)] && $::env(EXTRACT_RULES) ne ""} {
         set rules $::env(EXTRACT_RULES)
     }
+    source [file join [file dirname [info script]] cut_resistance.tcl]
     extract_parasitics -ext_model_file $rules
     write_spef $::env(OUT_DIR)/${design}_$corner.spef
     read_spef $::env(OUT_DIR)/${design}_$corner.spef

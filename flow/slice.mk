@@ -166,11 +166,11 @@ SLICE_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32
 
 eco-slice: build/slice/eco/evb_slice.odb
 
-build/slice/eco/evb_slice.odb: build/slice/route/evb_slice.odb $(PNR_ECO_SCRIPT) scripts/scale_rules.py flow/sram_clocks.tcl flow/remove_dangling.tcl
+build/slice/eco/evb_slice.odb: build/slice/route/evb_slice.odb $(PNR_ECO_SCRIPT) flow/cut_resistance.tcl scripts/scale_rules.py flow/sram_clocks.tcl flow/remove_dangling.tcl
 	mkdir -p build/slice/eco
 	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --factor 1.12 \
 	    -o build/slice/eco/rcx_max.rules
-	ODB_IN=build/slice/route/evb_slice.odb SDC_IN=build/slice/route/evb_slice.sdc \
+	ODB_IN=build/slice/route/evb_slice.odb SDC_IN=constraints/slice_layout.sdc \
 	    ODB_OUT=build/slice/eco/evb_slice.odb SDC_OUT=build/slice/eco/evb_slice.sdc \
 	    TIMING_OUT=build/slice/eco/timing.txt CORNERS="slow fast" \
 	    SLOW_LIBS="$(SLICE_SLOW_LIBS)" FAST_LIBS="$(SLICE_FAST_LIBS)" FLOW_HOME=$(FLOW_HOME) \
@@ -211,7 +211,7 @@ build/rules/rcx_%.rules: scripts/scale_rules.py
 	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	    --factor $(RULES_FACTOR_$*) -o $@
 
-build/slice/final/evb_slice_%.lib: build/slice/final/evb_slice.gds flow/abstract.tcl constraints/slice_views.sdc \
+build/slice/final/evb_slice_%.lib: build/slice/final/evb_slice.gds flow/abstract.tcl flow/cut_resistance.tcl  constraints/slice_views.sdc \
 	    build/rules/rcx_%.rules
 	ODB_IN=build/slice/final/evb_slice.odb SDC_IN=constraints/slice_views.sdc PARASITICS=extracted \
 	    EXTRACT_RULES=build/rules/rcx_$*.rules \

@@ -1,6 +1,7 @@
 # Parasitics of one routed level at one corner, a run for each corner
 
 read_db $::env(ODB_IN)
+source [file join [file dirname [info script]] .. flow cut_resistance.tcl]
 extract_parasitics -ext_model_file $::env(RULES)
 write_spef $::env(SPEF_OUT)
 if {![file exists $::env(SPEF_OUT)] || [file size $::env(SPEF_OUT)] == 0} {

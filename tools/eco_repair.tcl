@@ -9,9 +9,8 @@ foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::env(ODB_IN)
-read_sdc $::env(SDC_IN)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/cut_resistance.tcl
 set rules $::env(ECO_RULES)
 
 # Sign-off times the slow corner with the kit's rules' capacitance times
@@ -30,6 +29,14 @@ set extract_args [list -ext_model_file $rules]
 # the router could not close, so the top keeps Liberty's limits.
 remove_fillers
 extract_parasitics -for_timing {*}$extract_args
+
+# The project's constraints are read on the extracted wires, so that the
+# port budgets count from the register that sign-off picks at the mean
+# clock arrival. The stage's own copy names the register picked at the
+# tree, up to 0.2 ns off that mean on the routed clock.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_IN)
+set_propagated_clock [all_clocks]
 if {$::env(ECO_MAX_TRANSITION) ne ""} {
     set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 }
@@ -45,6 +52,14 @@ detailed_placement
 # session keeps that route and lets the detailed router settle it.
 global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter 64
+
+# The tree was evened out on global routes, and the detailed routes round
+# the SRAM strips spread it again (0.41 ns over the slice's registers at
+# the slow corner), so it is evened out once more on the routed wires.
+if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
+    repair_clock_tree -max_skew $::env(ECO_CLOCK_SKEW) -rounds 4 -more_rounds -judge_by $::env(ECO_CLOCK_JUDGE) \
+        -extract_args $extract_args
+}
 
 source $::env(FLOW_DIR)/sram_clocks.tcl
 

@@ -96,7 +96,7 @@ EVB_ROUTED_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/evb/config.mk WORK_HOME=$(EVB_WORK) FLOW_VARIANT=routed \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(EVB_NETLIST)) SLICE_VIEWS=$(SLICE_VIEWS) \
-	CTS_ARGS="$(PNR_CTS_ARGS)" POST_GLOBAL_ROUTE_TCL=$(PNR_GROUTE_HOOK)
+	CTS_ARGS="$(PNR_CTS_ARGS)" POST_GLOBAL_ROUTE_TCL=$(PNR_GROUTE_HOOK) PORT_ROUTING_TCL=$(PNR_PORT_ROUTING_HOOK)
 EVB_PIN = taskset -c 0-$$(($(PNR_THREADS) - 1))
 
 # database, constraints and DEF of a routed-variant stage: $(1) folder, $(2) stem
@@ -138,7 +138,7 @@ build/evb/cts/evb_top.odb: build/evb/place/evb_top.odb flow/evb/clock_trunk.tcl 
 # Global route with the tree evened out on it, repair and antenna diodes
 groute-evb: build/evb/groute/evb_top.odb
 
-build/evb/groute/evb_top.odb: build/evb/cts/evb_top.odb flow/evb/slice_diodes.tcl flow/evb/port_buffers.tcl flow/hotspots.tcl flow/ir_hotspots_1.csv flow/ir_hotspots_2.csv flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
+build/evb/groute/evb_top.odb: build/evb/cts/evb_top.odb flow/evb/slice_diodes.tcl flow/evb/port_buffers.tcl $(PNR_PORT_ROUTING_HOOK) flow/hotspots.tcl flow/ir_hotspots_1.csv flow/ir_hotspots_2.csv flow/ir_hotspots_3.csv flow/groute_repair.tcl $(PNR_GROUTE_HOOK) flow/fastroute.tcl
 	$(call evb_seed,cts,4_cts)
 	$(EVB_PIN) $(EVB_ROUTED_FLOW) do-5_1_grt >build/evb/groute.log 2>&1 || { tail -n 30 build/evb/groute.log; exit 1; }
 	$(call evb_keep,groute,5_1_grt)
@@ -165,12 +165,12 @@ EVB_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_
 
 eco-evb: build/evb/eco/evb_top.odb
 
-build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb $(PNR_ECO_SCRIPT) scripts/scale_rules.py flow/evb/slice_clock_delay.tcl flow/remove_dangling.tcl \
+build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb $(PNR_ECO_SCRIPT) flow/cut_resistance.tcl scripts/scale_rules.py flow/evb/slice_clock_delay.tcl flow/remove_dangling.tcl \
 	    build/slice/final/clock_latency.txt
 	mkdir -p build/evb/eco
 	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --factor 1.12 \
 	    -o build/evb/eco/rcx_max.rules
-	ODB_IN=build/evb/route/evb_top.odb SDC_IN=build/evb/route/evb_top.sdc \
+	ODB_IN=build/evb/route/evb_top.odb SDC_IN=constraints/evb_layout.sdc \
 	    ODB_OUT=build/evb/eco/evb_top.odb SDC_OUT=build/evb/eco/evb_top.sdc \
 	    TIMING_OUT=build/evb/eco/timing.txt CORNERS="slow fast" \
 	    SLOW_LIBS="$(EVB_SLOW_LIBS)" FAST_LIBS="$(EVB_FAST_LIBS)" FLOW_HOME=$(FLOW_HOME) \
@@ -207,7 +207,7 @@ EVB_LIBS_fast = $(EVB_FAST_LIBS)
 .PHONY: views-evb
 views-evb: $(EVB_VIEWS)
 
-build/evb/final/evb_top_%.lib: build/evb/final/evb_top.gds flow/abstract.tcl constraints/evb_views.sdc \
+build/evb/final/evb_top_%.lib: build/evb/final/evb_top.gds flow/abstract.tcl flow/cut_resistance.tcl  constraints/evb_views.sdc \
 	    build/rules/rcx_%.rules
 	ODB_IN=build/evb/final/evb_top.odb SDC_IN=constraints/evb_views.sdc PARASITICS=extracted \
 	    EXTRACT_RULES=build/rules/rcx_$*.rules \

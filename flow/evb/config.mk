@@ -79,7 +79,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # repaired on the global routes by the hook, with a margin. The same hook
 # widens the rail stacks at the listed hot spots of the flat drop.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/evb/slice_diodes.tcl
-export IR_HOTSPOTS = $(FLOW_DIR)/ir_hotspots_1.csv $(FLOW_DIR)/ir_hotspots_2.csv
+export IR_HOTSPOTS = $(FLOW_DIR)/ir_hotspots_1.csv $(FLOW_DIR)/ir_hotspots_2.csv $(FLOW_DIR)/ir_hotspots_3.csv
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL ?= $(FLOW_DIR)/groute_repair.tcl
 

@@ -1,4 +1,4 @@
-# Port budgets at the top level, against the mean clock arrival at the port registers
+# Port budgets at the top level, against the mean clock arrival at the top's own registers
 
 # Every input is driven by a 4x buffer and every output loads 10 fF. The
 # hand-off timing views leave the driver out, because a view would count it
@@ -8,9 +8,17 @@ if {![info exists timing_views]} {
 }
 set_load 0.010 [all_outputs]
 
+# Sign-off reads the slices as macros and counts from the top's own
+# registers. Flat timing, which also sees the slices' registers, is given
+# the register that sign-off picked (port_reference) to count from.
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival core_clk]
-set reg_edge [at_mean_arrival reg_clk]
+if {[info exists ::port_reference]} {
+    set core_edge [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference core_clk]]]
+    set reg_edge [list -clock reg_clk -reference_pin [get_pins [dict get $::port_reference reg_clk]]]
+} else {
+    set core_edge [at_mean_arrival core_clk]
+    set reg_edge [at_mean_arrival reg_clk]
+}
 
 # In scan shift every port takes the test share of the period, which is
 # larger there than any edge budget.

@@ -23,7 +23,7 @@ CLOCK_LIBS_fast = $(FLAT_LIBS_fast)
 # one session: $(1) output folder, $(2) corner, $(3) slice parasitics
 clock_session = CLOCK_OUT=$(1) CLOCK_CORNER=$(2) CLOCK_LIBS="$(CLOCK_LIBS_$(2))" \
 	CLOCK_SLICE_NETLIST=$(FLAT_DIR)/slice/evb_slice.v CLOCK_TOP_NETLIST=$(FLAT_DIR)/evb/evb_top.v \
-	CLOCK_SLICE_SPEF=$(3) CLOCK_TOP_SPEF=$(FLAT_DIR)/evb/evb_top.spef CLOCK_SDC=$(CLOCK_SDC) \
+	CLOCK_SLICE_SPEF=$(3) CLOCK_TOP_SPEF=$(FLAT_DIR)/evb/evb_top_$(2).spef CLOCK_SDC=$(CLOCK_SDC) \
 	CLOCK_STAGE_slice=$(FLAT_STAGE_slice) CLOCK_STAGE_evb=$(FLAT_STAGE_evb) \
 	CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_THREADS=$(CLOCK_THREADS) \
 	taskset -c $(CLOCK_CPUS) $(PNR_EXE) -exit scripts/clock_latency.tcl >$(1).log 2>&1
@@ -36,7 +36,7 @@ clock-latency: flat-views
 	mkdir -p $(CLOCK_DIR); \
 	$(foreach corner,$(CLOCK_CORNERS),\
 	    rm -rf $(CLOCK_DIR)/$(corner); \
-	    $(call clock_session,$(CLOCK_DIR)/$(corner),$(corner),$(FLAT_DIR)/slice/evb_slice.spef) \
+	    $(call clock_session,$(CLOCK_DIR)/$(corner),$(corner),$(FLAT_DIR)/slice/evb_slice_$(corner).spef) \
 	        || failed="$$failed $(corner)"; \
 	    if [ -f $(CLOCK_DIR)/$(corner)/summary.txt ]; then cat $(CLOCK_DIR)/$(corner)/summary.txt; \
 	    else tail -n 20 $(CLOCK_DIR)/$(corner).log; fi;) \
@@ -53,7 +53,7 @@ clock-latency-bad: flat-views
 	rm -rf $(CLOCK_BAD_DIR)
 	mkdir -p $(CLOCK_BAD_DIR)
 	awk -v net=$(CLOCK_BAD_NET) -v scale=100000 -f $(CLOCK_BAD)/slow_net.awk \
-	    $(FLAT_DIR)/slice/evb_slice.spef >$(CLOCK_BAD_DIR)/evb_slice.spef
+	    $(FLAT_DIR)/slice/evb_slice_slow.spef >$(CLOCK_BAD_DIR)/evb_slice.spef
 	@if $(call clock_session,$(CLOCK_BAD_DIR)/slow,slow,$(CLOCK_BAD_DIR)/evb_slice.spef); then \
 	    echo "slowed leaf net: clock latency passed"; exit 1; fi; \
 	grep '^MISS core_clk insertion .*(net u_slice[0-3]/$(CLOCK_BAD_NET))' $(CLOCK_BAD_DIR)/slow/summary.txt \

@@ -11,6 +11,14 @@ FLAT_DIR ?= build/flat
 FLAT_MODES ?= func shift bist
 FLAT_CORNERS ?= slow fast
 FLAT_REPORT_ONLY ?= 0
+FLAT_EXTRACT_CORNERS = slow typ fast
+
+# The port budgets count from the reference registers of the top's
+# sign-off in each mode and corner; FLAT_REFERENCE=own picks them over all
+# registers of the flat design instead
+FLAT_REFERENCE ?= build/signoff/evb/timing
+FLAT_CORNER_NAME_slow = slow_1p08V_125C
+FLAT_CORNER_NAME_fast = fast_1p32V_m40C
 FLAT_PIN = taskset -c $(FLAT_CPUS)
 
 # newest stage: $(1) level, $(2) design
@@ -45,6 +53,7 @@ define flat_level
 	mkdir -p $(FLAT_DIR)/$(1)
 	echo "$(1) $(FLAT_STAGE_$(1)) build/$(1)/$(FLAT_STAGE_$(1))/$(2).odb" >>$(FLAT_DIR)/stages.txt
 	LEVEL_ODB=build/$(1)/$(FLAT_STAGE_$(1))/$(2).odb LEVEL_STAGE=$(FLAT_STAGE_$(1)) \
+	    LEVEL_CORNERS="$(FLAT_EXTRACT_CORNERS)" LEVEL_RULES_DIR=build/rules FLOW_DIR=$(CURDIR)/flow \
 	    LEVEL_LIBS="$(FLAT_OWN_LIBS_$(1))" LEVEL_OUT=$(FLAT_DIR)/$(1)/$(2) FLAT_THREADS=$(FLAT_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	    $(FLAT_PIN) $(PNR_EXE) -exit scripts/flat_views.tcl >$(FLAT_DIR)/$(1)/views.log 2>&1 \
 	    || { tail -n 30 $(FLAT_DIR)/$(1)/views.log; exit 1; }
@@ -59,8 +68,9 @@ endef
 # one flat session: $(1) output folder, $(2) mode, $(3) corner, $(4) slice netlist, $(5) SDC
 flat_session = FLAT_OUT=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(FLAT_LIBS_$(3))" \
 	FLAT_SLICE_NETLIST=$(4) FLAT_TOP_NETLIST=$(FLAT_DIR)/evb/evb_top.v \
-	FLAT_SLICE_SPEF=$(FLAT_DIR)/slice/evb_slice.spef FLAT_TOP_SPEF=$(FLAT_DIR)/evb/evb_top.spef \
+	FLAT_SLICE_SPEF=$(FLAT_DIR)/slice/evb_slice_$(3).spef FLAT_TOP_SPEF=$(FLAT_DIR)/evb/evb_top_$(3).spef \
 	FLAT_SDC=$(5) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT_ONLY=$(FLAT_REPORT_ONLY) \
+	FLAT_REFERENCE=$(if $(filter own,$(FLAT_REFERENCE)),own,$(FLAT_REFERENCE)/$(2)/$(FLAT_CORNER_NAME_$(3))/sta.tsv) \
 	FLAT_STAGE_slice=$(FLAT_STAGE_slice) FLAT_STAGE_evb=$(FLAT_STAGE_evb) \
 	FLAT_OWN_UNCONSTRAINED_slice=$(FLAT_DIR)/slice/unconstrained_$(2).txt \
 	FLAT_OWN_UNCONSTRAINED_evb=$(FLAT_DIR)/evb/unconstrained_$(2).txt FLAT_THREADS=$(FLAT_THREADS) \
@@ -68,7 +78,7 @@ flat_session = FLAT_OUT=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(FLAT_L
 
 .PHONY: flat-views flat-timing flat-timing-bad
 
-flat-views:
+flat-views: $(foreach corner,$(FLAT_EXTRACT_CORNERS),build/rules/rcx_$(corner).rules)
 	rm -rf $(FLAT_DIR)/slice $(FLAT_DIR)/evb $(FLAT_DIR)/stages.txt
 	mkdir -p $(FLAT_DIR)
 	$(call flat_level,slice,evb_slice)

@@ -78,6 +78,33 @@ foreach slice $slices {
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
+
+# Reference registers of the port budgets: those of the top's sign-off in
+# this mode and corner, unless the run is told to pick its own
+set reference_note "own pick over all registers"
+if {$::env(FLAT_CLOCKS) eq "propagated" && $::env(FLAT_REFERENCE) ne "own"} {
+    if {![file exists $::env(FLAT_REFERENCE)]} {
+        error "no sign-off timing facts at $::env(FLAT_REFERENCE) to take the reference registers from"
+    }
+    set facts [open $::env(FLAT_REFERENCE)]
+    set ::port_reference {}
+    foreach line [split [read $facts] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "reference"} {
+            dict set ::port_reference [lindex $fields 1] [regsub -all {([][])} [lindex $fields 2] {\\\1}]
+        }
+    }
+    close $facts
+    foreach clock {core_clk reg_clk} {
+        if {![dict exists $::port_reference $clock]} {
+            error "no reference register of $clock in $::env(FLAT_REFERENCE)"
+        }
+        if {![llength [get_pins -quiet [dict get $::port_reference $clock]]]} {
+            error "reference register [dict get $::port_reference $clock] of $clock is not in the flat netlist"
+        }
+    }
+    set reference_note "sign-off's, [join [dict values $::port_reference] {, }]"
+}
 read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
@@ -133,6 +160,7 @@ if {[llength $lost]} {
 # Slack over the whole design
 set summary [open $out/summary.txt w]
 puts $summary "mode $::env(FLAT_MODE) corner $::env(FLAT_CORNER) clocks $::env(FLAT_CLOCKS) slice $::env(FLAT_STAGE_slice) top $::env(FLAT_STAGE_evb)"
+puts $summary "reference $reference_note"
 foreach {side check} {max setup min hold} {
     set failing [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
     set tns 0.0

@@ -43,7 +43,7 @@ views_run = $(VIEWS_PIN) $(PNR_EXE) -exit $(1) >$(2) 2>&1 || { tail -n 30 $(2); 
 # parasitics, netlist and timing view of one level at one corner: $(1) level, $(2) corner
 define views_corner
 	@echo "$(VIEWS_DESIGN_$(1)) $(2): parasitics, $(if $(filter typ,$(2)),netlist and )timing view"
-	@ODB_IN=$(VIEWS_FROM_$(1))/$(VIEWS_DESIGN_$(1)).odb RULES=$(VIEWS_DIR)/work/rcx_$(2).rules \
+	@ODB_IN=$(VIEWS_FROM_$(1))/$(VIEWS_DESIGN_$(1)).odb RULES=$(VIEWS_DIR)/work/rcx_$(2).rules FLOW_HOME=$(FLOW_HOME) \
 	    SPEF_OUT=$(VIEWS_DIR)/$(1)/$(VIEWS_DESIGN_$(1))_$(2).spef \
 	    $(if $(filter typ,$(2)),NETLIST_OUT=$(VIEWS_DIR)/$(1)/$(VIEWS_DESIGN_$(1)).v REMOVE_CELLS="$(VIEWS_FILL_CELLS)") \
 	    $(call views_run,scripts/extract_corner.tcl,$(VIEWS_DIR)/work/$(1)_extract_$(2).log)
@@ -79,7 +79,11 @@ define views_level
 
 endef
 
-.PHONY: views views-compare views-compare-bad views-bad
+.PHONY: views views-compare views-compare-bad views-signoff-bad views-bad views-compare-routed views-signoff-bad-routed
+
+# Against the routed checks that CI runs in place of the whole sign-off
+views-compare-routed views-signoff-bad-routed: %-routed:
+	$(MAKE) --no-print-directory $* VIEWS_SIGNOFF_TIMING=build/signoff_routed_evb/timing
 
 views: $(VIEWS_FINAL)
 	rm -rf $(VIEWS_DIR)/slice $(VIEWS_DIR)/evb $(VIEWS_DIR)/work
@@ -103,17 +107,39 @@ $(VIEWS_DIR)/slice/manifest.txt $(VIEWS_DIR)/evb/manifest.txt &:
 # above what the judged runs differ by at the inputs and well below a view
 # written on other parasitics or with several corners loaded.
 VIEWS_COMPARE_DIR ?= $(VIEWS_DIR)/compare
-VIEWS_COMPARE_CORNERS = slow fast
+VIEWS_COMPARE_CORNERS = slow typ fast
+VIEWS_COMPARE_MODE = func
 VIEWS_TOLERANCE ?= 0.020
 VIEWS_MANIFESTS = $(VIEWS_DIR)/slice/manifest.txt $(VIEWS_DIR)/evb/manifest.txt
+
+# libraries of the flat runs at each corner
+VIEWS_COMPARE_LIBS_slow = $(FLAT_LIBS_slow)
+VIEWS_COMPARE_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+VIEWS_COMPARE_LIBS_fast = $(FLAT_LIBS_fast)
+
+# The view is also held to the top's sign-off, port by port, in the mode
+# that the runs above read. Sign-off drives every input with sg13g2_buf_4,
+# so its figures are set against the runs with the budgets' drivers.
+VIEWS_SIGNOFF_TIMING ?= build/signoff/evb/timing
+VIEWS_SIGNOFF_TOLERANCE ?= 0.05
+VIEWS_SIGNOFF_RUN ?= the layout of the current build
+VIEWS_SIGNOFF_CORNER_slow = slow_1p08V_125C
+VIEWS_SIGNOFF_CORNER_typ = typ_1p20V_25C
+VIEWS_SIGNOFF_CORNER_fast = fast_1p32V_m40C
+
+# the check against sign-off: $(1) folder of the runs, $(2) sign-off timing, $(3) corners, $(4) output folder
+views_signoff = python3 scripts/compare_signoff.py check --runs $(1) --drivers budget --signoff $(2) \
+	--mode $(VIEWS_COMPARE_MODE) $(foreach corner,$(3),--corner $(corner)=$(VIEWS_SIGNOFF_CORNER_$(corner))) \
+	--tolerance $(VIEWS_SIGNOFF_TOLERANCE) --out $(4)
 
 # one run: $(1) flat or model, $(2) corner, $(3) drivers, $(4) folder, $(5) top's view, $(6) tolerance
 views_compare = COMPARE_RUN=$(1) COMPARE_CORNER=$(2) COMPARE_DRIVERS=$(3) \
 	COMPARE_OUT=$(4)/$(1) COMPARE_FLAT_OUT=$(4)/flat COMPARE_TOLERANCE=$(6) \
-	COMPARE_LIBS="$(if $(filter flat,$(1)),$(FLAT_LIBS_$(2)),$(firstword $(FLAT_LIBS_$(2))) $(5))" \
+	COMPARE_LIBS="$(if $(filter flat,$(1)),$(VIEWS_COMPARE_LIBS_$(2)),$(firstword $(VIEWS_COMPARE_LIBS_$(2))) $(5))" \
 	COMPARE_SLICE_NETLIST=$(VIEWS_DIR)/slice/evb_slice.v COMPARE_TOP_NETLIST=$(VIEWS_DIR)/evb/evb_top.v \
 	COMPARE_SLICE_SPEF=$(VIEWS_DIR)/slice/evb_slice_$(2).spef COMPARE_TOP_SPEF=$(VIEWS_DIR)/evb/evb_top_$(2).spef \
-	COMPARE_SDC=constraints/evb_func.sdc COMPARE_THREADS=$(VIEWS_THREADS) \
+	COMPARE_SDC=constraints/evb_$(VIEWS_COMPARE_MODE).sdc COMPARE_THREADS=$(VIEWS_THREADS) \
 	$(VIEWS_PIN) $(PNR_EXE) -exit scripts/compare_model.tcl >$(4)/$(1).log 2>&1
 
 views_compare_title_none = Judged, no input driver, tolerance $(VIEWS_TOLERANCE) ns
@@ -133,6 +159,10 @@ views-compare: $(VIEWS_MANIFESTS)
 	    cat $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(VIEWS_COMPARE_DIR)/$(drivers)_$(corner)/model/summary.txt); echo;) \
 	} >$(VIEWS_COMPARE_DIR)/summary.txt 2>/dev/null; \
 	cat $(VIEWS_COMPARE_DIR)/summary.txt; \
+	$(call views_signoff,$(VIEWS_COMPARE_DIR),$(VIEWS_SIGNOFF_TIMING),$(VIEWS_COMPARE_CORNERS),$(VIEWS_COMPARE_DIR)) \
+	    || failed="$$failed signoff"; \
+	python3 scripts/compare_signoff.py rst $(VIEWS_COMPARE_DIR)/signoff_ports.tsv --run "$(VIEWS_SIGNOFF_RUN)" \
+	    >$(VIEWS_COMPARE_DIR)/signoff.rst 2>/dev/null || rm -f $(VIEWS_COMPARE_DIR)/signoff.rst; \
 	echo "views compare: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "views compare failed:$$failed"; exit 1; fi
 
@@ -155,6 +185,44 @@ views-compare-bad: $(VIEWS_MANIFESTS)
 	grep -q '^FAULT setup at tx0_data' $(VIEWS_BAD_DIR)/compare/model/summary.txt \
 	    || { echo "optimistic view: failed for another reason"; tail -n 20 $(VIEWS_BAD_DIR)/compare/model.log; exit 1; }
 	@echo "faulty case fails as expected"
+
+# A copy of sign-off's slow figures in which tx0_data misses setup by 1 ns,
+# then one with a slack figure unreadable, then no report at all
+VIEWS_SIGNOFF_BAD = $(VIEWS_BAD_DIR)/signoff
+VIEWS_SIGNOFF_SLOW = $(VIEWS_COMPARE_MODE)/$(VIEWS_SIGNOFF_CORNER_slow)/sta.tsv
+
+views-signoff-bad: $(VIEWS_MANIFESTS)
+	rm -rf $(VIEWS_SIGNOFF_BAD)
+	mkdir -p $(VIEWS_SIGNOFF_BAD)/budget_slow $(dir $(VIEWS_SIGNOFF_BAD)/late/$(VIEWS_SIGNOFF_SLOW)) \
+	    $(dir $(VIEWS_SIGNOFF_BAD)/unparsed/$(VIEWS_SIGNOFF_SLOW))
+	sed -f $(VIEWS_BAD)/signoff_late.sed $(VIEWS_SIGNOFF_TIMING)/$(VIEWS_SIGNOFF_SLOW) >$(VIEWS_SIGNOFF_BAD)/late/$(VIEWS_SIGNOFF_SLOW)
+	! cmp -s $(VIEWS_SIGNOFF_TIMING)/$(VIEWS_SIGNOFF_SLOW) $(VIEWS_SIGNOFF_BAD)/late/$(VIEWS_SIGNOFF_SLOW)
+	sed -f $(VIEWS_BAD)/signoff_unparsed.sed $(VIEWS_SIGNOFF_TIMING)/$(VIEWS_SIGNOFF_SLOW) >$(VIEWS_SIGNOFF_BAD)/unparsed/$(VIEWS_SIGNOFF_SLOW)
+	! cmp -s $(VIEWS_SIGNOFF_TIMING)/$(VIEWS_SIGNOFF_SLOW) $(VIEWS_SIGNOFF_BAD)/unparsed/$(VIEWS_SIGNOFF_SLOW)
+	$(call views_compare,flat,slow,budget,$(VIEWS_SIGNOFF_BAD)/budget_slow) || { tail -n 20 $(VIEWS_SIGNOFF_BAD)/budget_slow/flat.log; exit 1; }
+	$(call views_compare,model,slow,budget,$(VIEWS_SIGNOFF_BAD)/budget_slow,$(VIEWS_DIR)/evb/evb_top_slow.lib,none) \
+	    || { tail -n 20 $(VIEWS_SIGNOFF_BAD)/budget_slow/model.log; exit 1; }
+
+# Only the faults that the copy adds count, since the real figures may fail elsewhere
+	@$(call views_signoff,$(VIEWS_SIGNOFF_BAD),$(VIEWS_SIGNOFF_TIMING),slow,$(VIEWS_SIGNOFF_BAD)/real) >/dev/null; \
+	if $(call views_signoff,$(VIEWS_SIGNOFF_BAD),$(VIEWS_SIGNOFF_BAD)/late,slow,$(VIEWS_SIGNOFF_BAD)/late) >/dev/null; then \
+	    echo "late sign-off figures: comparison passed"; exit 1; fi; \
+	grep '^FAULT' $(VIEWS_SIGNOFF_BAD)/real/signoff.txt | sort >$(VIEWS_SIGNOFF_BAD)/real.faults; \
+	grep '^FAULT' $(VIEWS_SIGNOFF_BAD)/late/signoff.txt | sort >$(VIEWS_SIGNOFF_BAD)/late.faults; \
+	comm -13 $(VIEWS_SIGNOFF_BAD)/real.faults $(VIEWS_SIGNOFF_BAD)/late.faults >$(VIEWS_SIGNOFF_BAD)/added.faults; \
+	grep '^FAULT setup slow at tx0_data\[[0-9]*\]: model .* better than sign-off -1\.000$$' $(VIEWS_SIGNOFF_BAD)/added.faults | head -n 3; \
+	if grep -q ' at tx0_data\[' $(VIEWS_SIGNOFF_BAD)/real.faults || ! grep -q ' at tx0_data\[' $(VIEWS_SIGNOFF_BAD)/added.faults \
+	    || grep -v '^FAULT setup slow at tx0_data\[[0-9]*\]: model .* better than sign-off -1\.000$$' $(VIEWS_SIGNOFF_BAD)/added.faults; then \
+	    echo "late sign-off figures: failed for another reason"; exit 1; fi
+	@if $(call views_signoff,$(VIEWS_SIGNOFF_BAD),$(VIEWS_SIGNOFF_BAD)/unparsed,slow,$(VIEWS_SIGNOFF_BAD)/unparsed) >/dev/null; then \
+	    echo "unreadable sign-off figure: comparison passed"; exit 1; fi; \
+	grep '^FAULT .*sta.tsv:[0-9]*: slack line not understood: .*n/a.*trg_bcid\[8\]' $(VIEWS_SIGNOFF_BAD)/unparsed/signoff.txt \
+	    || { echo "unreadable sign-off figure: failed for another reason"; exit 1; }
+	@if $(call views_signoff,$(VIEWS_SIGNOFF_BAD),$(VIEWS_SIGNOFF_BAD)/none,slow,$(VIEWS_SIGNOFF_BAD)/none) >/dev/null; then \
+	    echo "no sign-off report: comparison passed"; exit 1; fi; \
+	grep '^FAULT sign-off report .*/none/.*sta.tsv is missing' $(VIEWS_SIGNOFF_BAD)/none/signoff.txt \
+	    || { echo "no sign-off report: failed for another reason"; exit 1; }
+	@echo "faulty cases fail as expected"
 
 # collection of one level from faulty inputs: $(1) level, $(2) case folder
 views_collect_bad = python3 scripts/collect_views.py --level $(1) --design $(VIEWS_DESIGN_$(1)) \

@@ -8,8 +8,10 @@ without fill cells, SPEF and Liberty at the slow, typical and fast corners
 with only that corner loaded), and a stand-alone SDC of each mode, with a
 manifest of checksums. ``make views-compare`` then times a few ports of
 every edge with the top's Liberty model in place of the top, and flat with
-both netlists and their SPEF, at the slow and fast corners, and fails where
-the model reads more than 20 ps better than flat.
+both netlists and their SPEF, at the slow, typical and fast corners, and
+fails where the model reads more than 20 ps better than flat. It then holds
+the model to the top's sign-off at every port, and fails where the model
+reads more than 50 ps better than sign-off.
 
 Cause of a change
 -----------------
@@ -87,8 +89,90 @@ views are therefore not pessimistic against sign-off at this port, and the
 integration notes tell the chip to count on no margin at the trigger
 inputs.
 
+The model against sign-off
+--------------------------
+
+Since the comparison above could not see the gap at ``trg_bcid[8]``,
+``make views-compare`` now also sets each port's model slack against the
+top's sign-off report of the functional mode at all three corners. For an
+input it takes the worst sign-off path that starts at the pin, and for an
+output the slack at the pin. Sign-off drives the inputs with
+``sg13g2_buf_4``, so the model is read from the runs with that driver. A
+missing report, an unreadable slack line or a port without a sign-off
+figure fails the run. ``make views-signoff-bad`` feeds it a copy of the
+slow report in which ``tx0_data`` misses setup by 1 ns, one with a slack
+figure replaced by text, and no report, and each must fail on its own
+fault. The first of them reads::
+
+    FAULT setup slow at tx0_data[0]: model +1.180 reads 2.180 ns better than sign-off -1.000
+
+On the layout of the current build the check fails, as it should. The
+worst lines are::
+
+    FAULT setup slow at trg_bcid[8]: model +0.684 reads 0.678 ns better than sign-off +0.006
+    FAULT setup slow at rx2_data[54]: model +1.284 reads 0.368 ns better than sign-off +0.916
+    FAULT setup slow: sign-off names no path at 45 north in ports (reg_write, reg_addr[11], reg_addr[10], reg_addr[9] and 41 more)
+
+291 ports are beyond the tolerance for setup at one corner or more: every
+timed west input, the four ``txP_ready`` pins, 21 trigger pins, and
+``reg_rdata[13]`` and ``reg_rdata[25]`` at the typical and fast corners.
+No port is beyond it for hold. The views were extracted with a tenth of
+the kit's via resistance, and the rebuilt layout is to show how much of
+the gap that explains. The after column is left open until then.
+
+.. list-table:: Largest model minus sign-off of each edge over the three corners (ns)
+   :header-rows: 1
+
+   * - edge, direction
+     - setup, layout of the current build
+     - hold, layout of the current build
+     - setup / hold, rebuilt layout
+   * - west, ``rx`` in
+     - +0.368 (``rx2_data[54]``, slow)
+     - +0.006
+     - not run
+   * - west, ``rx_ready`` out
+     - -0.112
+     - -0.070
+     - not run
+   * - east, ``tx`` out
+     - -0.025
+     - -0.069
+     - not run
+   * - east, ``tx_ready`` in
+     - +0.168 (``tx1_ready``, typical)
+     - -0.033
+     - not run
+   * - south, ``trg`` in
+     - +0.678 (``trg_bcid[8]``, slow)
+     - +0.034
+     - not run
+   * - south, ``trg_busy`` out
+     - -0.149
+     - -0.118
+     - not run
+   * - north, ``reg`` in
+     - +0.019
+     - -0.014
+     - not run
+   * - north, ``reg_rdata`` out
+     - +0.102 (``reg_rdata[25]``, fast)
+     - -0.036
+     - not run
+
+Sign-off's report gives one path for each endpoint, its worst. At the
+register port the worst path into the registers that capture address and
+write data starts at ``reg_req``, so the report names no
+path from 45 of the 46 north inputs for setup and from 38 to 42 of them for
+hold. The check fails there on every layout, as it must for a port that it
+cannot judge, until sign-off reports those ports. ``make views-compare``
+took 54 s on one thread with the typical corner and the sign-off check
+added, against 36 s before.
+
 Not checked
 -----------
 
-The typical corner is written but not compared, and the SDC copies are
-timed against their sources at the slow corner only.
+The SDC copies are timed against their sources at the slow corner only.
+The model is held to sign-off in the functional mode only, the mode whose
+constraints the comparison runs read, and not in the ``shift`` and
+``bist`` modes.

@@ -85,8 +85,8 @@ routed-slice routed-evb: routed-%:
 # routed slice's views, so the slice comes first.
 CI_STEPS := bench-slice bench-evb place-slice early-slice final-slice routed-slice \
             place-evb early-evb check-floorplan final-evb routed-evb clock-latency clock-latency-bad \
-            flat-ir flat-ir-bad equiv-slice equiv-evb equiv-bad bist views views-compare \
-            views-compare-bad views-bad
+            flat-ir flat-ir-bad equiv-slice equiv-evb equiv-bad bist ecc ecc-bad views views-compare-routed \
+            views-compare-bad views-signoff-bad-routed views-bad correlate-routed correlate-routed-bad
 
 .PHONY: ci
 ci:
@@ -104,14 +104,15 @@ ci:
 # views, then the project's own scripts. Every step runs, and any failure
 # fails the whole.
 SIGNOFF_STEPS := final-slice signoff-slice final-evb signoff-evb \
-                 flat-timing clock-latency flat-ir scan-shift reset-xcheck equiv bist views views-compare
+                 flat-timing clock-latency flat-ir scan-shift reset-xcheck equiv bist ecc views views-compare \
+                 correlate
 
 .PHONY: signoff signoff-slice signoff-evb
 signoff-slice signoff-evb: signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
 signoff:
-	rm -rf build/slice build/evb build/signoff build/views build/bist
+	rm -rf build/slice build/evb build/signoff build/views build/bist build/ecc build/correlate
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -122,4 +123,4 @@ signoff:
 
 .PHONY: clean
 clean:
-	rm -rf build/slice build/evb build/signoff build/signoff_* build/views build/bist
+	rm -rf build/slice build/evb build/signoff build/signoff_* build/views build/bist build/ecc build/correlate

@@ -121,9 +121,9 @@ the finding of the design review (Europa-EVB design review) and the row of
      - closed ports during reset; the rest of a cut fragment counted in ``FRAMING``; an accept in reset ignored; a cut write done once or not at all, and the next one normal; a request waiting in core reset performed after it; ports open at the third edge when the synchronizer is bypassed
      - access in the first cycle after each reset
    * - ``errors``
-     - single and double errors through ``INJECT`` in both buffers of every slice, a double error on a reassembly header, a fragment sent twice at every destination, at the head of the ring and again at place 0 of a ring that has wrapped while the event at the last place waits, CRC errors on empty, short and cut fragments, framing words, a full ring at one destination, an accept that reuses a live record index; ``bist_mode`` toggled in traffic; accepts swept cycle by cycle across the release of the head of a full ring
-     - corrected words and ``ECC_CORRECTED`` counting 2 for one row, uncorrectable words flagged with bit 6, ``HEADER_MISMATCH``, ``DROP_REPEAT``, ``CTX_LOST``, bit 57, ``STATUS`` unchanged by ``bist_mode``; accepts lost before the release and taken from it on, and the live count right afterwards
-     - findings 12 and 13; trigger record write before lookup; accept meeting the release of a context
+     - single and double errors through ``INJECT`` in both buffers of every slice, a double error on a reassembly header, a fragment sent twice at every destination, at the head of the ring and again at place 0 of a ring that has wrapped while the event at the last place waits, CRC errors on empty, short and cut fragments, framing words, a full ring at one destination, an accept that reuses a live record index; at every destination, accepts stepped cycle by cycle across the close of the head; ``bist_mode`` toggled in traffic; accepts swept cycle by cycle across the release of the head of a full ring
+     - corrected words and ``ECC_CORRECTED`` counting 2 for one row, uncorrectable words flagged with bit 6, ``HEADER_MISMATCH``, ``DROP_REPEAT``, ``CTX_LOST``, bit 57, ``STATUS`` unchanged by ``bist_mode``; every accept at a close taken and the live counts afterwards; accepts lost before the release and taken from it on, and the live count right afterwards
+     - findings 12 and 13; trigger record write before lookup; accept meeting the close and the release of a context
    * - ``backpressure``
      - for each link and each destination in turn, that destination's serializer held while the link sends it five 62-word fragments; then random ``txP_ready`` on every port, 700-cycle stalls on each in turn, and one stall 800 cycles longer than the minimum timeout while events keep arriving
      - each link takes at least four whole fragments before it stops (two queues of 128 words, filled to 127 on the way); every event whole, no timeout, ``TX_STALL`` equal to the stalled cycles, ``STATUS`` stall bits
@@ -162,6 +162,27 @@ every age and moves the second round's ticks against the slots. A temporary
 probe in the context table showed that on the RTL each of the eight closes
 meets a payload word of a fragment still under way, and the cut fragments
 leave with 31 to 63 of their 97 words.
+
+The accepts at a close in ``errors`` need an accept in the very cycle in
+which its destination closes the head, and the script cannot see that
+cycle. After a core reset the script uses only fixed waits, so it keeps
+its phase against the 128-cycle slot pattern, and each trial lasts five
+patterns (640 cycles). A trial sends the head's last fragment, an empty one,
+at every destination at once, waits 0 to 15 or 112 to 127 cycles, and then
+sends seven accepts a destination, the four destinations in turn, one accept
+every 4 cycles. The seventh event of each destination becomes the head of
+the next trial. Over the 32 trials the accepts reach the context table 4 to
+227 cycles after the head's last fragment at destination 0, with every
+cycle between taken, and 4 cycles later at each further destination. A
+ring never holds more than eight contexts, so every accept is taken, in
+whichever cycle the close falls, and the model writes the words without
+knowing that cycle. A temporary probe showed that on the RTL the head
+closes 28 cycles after its last fragment at every destination, and that
+one accept a destination meets the close. The same probe with the whole
+sweep shifted by 32, 64 and 96 cycles found the close 124, 92 and 60 cycles
+after the fragment, and again one meeting a destination. Over the slot
+pattern the close thus falls 28 to 155 cycles after the fragment, inside the
+span of the accepts.
 
 Readings taken
 --------------
@@ -210,8 +231,10 @@ and that ``CTX_STATUS`` takes the live count of the write. The timeout row is
 covered only by a fragment that is cut by its timeout.
 
 A single error from ``INJECT`` flips data bit 0, so the decoders correct no
-other of the 72 bits of a word in any run. A bit flipped by hand in an SRAM
-model would need a reference into the design, which sign-off does not allow.
+other of the 72 bits of a word in any run of ``evb_tb``. A bit flipped by
+hand in an SRAM model needs a reference into the design, which sign-off does
+not allow in its bench. A second bench of the project's own, ``ecc_tb``
+(``make ecc``), places errors in every bit of both stores (below).
 
 Memory BIST is checked in ``evb_tb`` on good memories only, because that
 bench cannot place a fault in a macro from the pins: it checks the duration,
@@ -248,14 +271,20 @@ Whole block
      - 26
    * - control logic
      - 17 of 20
-     - 17 of 20
+     - 18 of 20
      - 14
 
+The figures now are from sign-off's mutant check alone (``--only
+mutants``) on the working tree of commit 95e0efd, with the accepts at a
+close in ``errors``.
 Three survivors sat in paths that the runs reached only for some sources or
 queues, and are caught since ``review_cases`` stops every source at every
 destination and ``backpressure`` fills every ingress queue. A fourth moved
 one counter's update by a core cycle, which no single read can place, and is
-caught by comparing that counter across the four slices.
+caught by comparing that counter across the four slices. A fifth, 93 of the
+control draw, acts only on an accept in the very cycle in which destination 2
+closes a context. ``errors`` placed that meeting at destination 0 alone, and
+now steps accepts across the close at every destination.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +304,9 @@ caught by comparing that counter across the four slices.
    * - 16
      - ``WORDS`` of slice 3 clocked on the falling edge, so it takes each increment half a cycle early
      - ``registers``: a read that meets the increment counts the word in slice 3 but not in the other slices
+   * - 93 (control)
+     - an accept taken in the cycle in which slice 2 closes a context counts as an open alone, so slice 2 keeps one live context too many
+     - ``errors``: after the accepts at a close, ``CTX_STATUS2`` reads 1 live context where none is left
 
 The remaining survivors change nothing at the pins, or nothing that the
 documents fix, for these reasons.
@@ -310,48 +342,6 @@ at exactly 5,142 edges. Mutant 104 misses every fault in slice 1's macros,
 for example bit 3 of row 0 of the ingress-even macro stuck at 1. Both
 benches are the project's own, so the sign-off mutant figures above do not
 change.
-
-Mutant 93 of the control draw can be seen but is no longer reached. An accept
-that meets the close of the head at destination 2 then lowers that
-destination's free count for good, so ``CTX_STATUS2`` reads one live context
-too many. The ``errors`` run places that meeting only at destination 0, and
-the random traffic of ``backpressure`` met it by chance before the capacity
-checks were added ahead of it.
-
-
-Memory BIST with placed faults
-------------------------------
-
-``bist_tb`` runs the BIST procedure of the specification on the RTL and on
-the routed top with the routed slice inside it, with the kit's SRAM and cell
-models, at the functional clock and without delays. It requires
-``bist_done`` to rise exactly 5,142 ``core_clk`` edges after the release of
-``core_rst_n``: 2 in the synchronizer, 3 at the start, 5,120 accesses, 16 of
-drain and 1 for the result register. It reaches into the SRAM models and
-places one fault a run. Every case below must set ``bist_fail`` and exactly
-its macro's bit of ``BIST_RESULT``, on both designs, and a clean run must
-pass.
-
-.. list-table::
-   :header-rows: 1
-
-   * - faults
-     - macros
-   * - stuck bits at rows 0, 1 and 255, at 0 and at 1 (27 cases)
-     - a 256x64 and a 256x32 of every slice (together all six macro
-       places), and the record SRAM
-   * - two rows aliased (5 and 200, 254 and 255, 0 and 128)
-     - three macros
-   * - a write that also lands in another row (128 to 0, 129 to 1)
-     - two macros
-   * - a stuck bit at row 0 behind slice 1's collar held off
-     - slice 1's ingress even
-
-The last case is not caught: the controller ORs the collars' fail bits, so
-a collar that made no compares reads as a pass. It stands in
-``signoff/pending`` as a listed miss, and closing it needs each collar to
-report that it compared, which is an RTL change. The record is in runs
-(Memory BIST on the final netlist).
 
 Port slice
 ~~~~~~~~~~
@@ -406,6 +396,8 @@ pins.
   which the mutant leaves alone. A single error from ``INJECT`` flips data
   bit 0 only, and sign-off forbids the bench to reach into the design, for
   example to flip a bit in the SRAM model, so no run can place the error.
+  ``ecc_tb`` places it and catches the mutant (see ECC errors placed in the
+  SRAMs).
 * 11, the collar's read stage without reset. It is a two-stage shift register
   whose input, the collar's registered read command, is cleared by the reset,
   so it is clear within two clock edges of a reset that must last 16.
@@ -417,6 +409,166 @@ pins.
   buffer changes. Sign-off sets aside reads that no output uses, but did not
   reach that verdict for this one.
 
+The three survivors of the control draw cannot be seen at the pins either.
+Sign-off's proofs run on the slice alone, with its inputs from the top
+free, and did not rule them out. Its mutant check of the slice on the same
+working tree as above gave the figures in the table again.
+
+* 93, the context table's accept taken while the ports are closed
+  (``~ports_closed`` held at 1 in ``open_taken``). In the top, an open
+  reaches a slice only from an accept outside BIST, and ``bist_en`` changes
+  only while the core reset is asserted. Outside BIST the slice's
+  ``ports_closed`` is high only in reset and in the first cycle after it,
+  while an accept needs three edges after the reset (the trigger input
+  register, the open register and the table's open register) to reach
+  ``open_taken``. The two are never high together in the top.
+* 98, the reassembly store enabled in every cycle (``accepted_write |
+  flush_write`` held at 1 in ``mem_enable``). Writes keep their enables,
+  masks and data, so the stored words are the same. Each idle cycle becomes
+  a read of the row last addressed and reloads the DOUT registers, but a
+  read's own word reaches the DOUT register at the edge after the read,
+  before the next access changes the macro's output, and the buffer takes
+  each word and counts its ECC flags only at that fixed distance from its
+  read. In BIST the macros take the BIST port. The mutant only costs power.
+  Like 12, it changes nothing but reads that no output uses, which sign-off
+  sets aside, but sign-off did not reach that verdict for it.
+* 102, bit 7 of the emitter's ``load_remaining`` held at 0 where it is
+  loaded or counted down for a payload word. It holds the words left of one
+  source's fragment, at most 97 (the header and the 96 payload words that
+  the parser keeps), and it is never counted down below 1, so bit 7 (128)
+  is never set. The context table's 8-bit word counts rest on the same
+  bound (specification, Contexts).
+
+
+Memory BIST with placed faults
+------------------------------
+
+``bist_tb`` runs the BIST procedure of the specification on the RTL and on
+the routed top with the routed slice inside it, with the kit's SRAM and cell
+models, at the functional clock and without delays. It requires
+``bist_done`` to rise exactly 5,142 ``core_clk`` edges after the release of
+``core_rst_n``: 2 in the synchronizer, 3 at the start, 5,120 accesses, 16 of
+drain and 1 for the result register. It reaches into the SRAM models and
+places one fault a run. Every case below must set ``bist_fail`` and exactly
+its macro's bit of ``BIST_RESULT``, on both designs, and a clean run must
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - faults
+     - macros
+   * - stuck bits at rows 0, 1 and 255, at 0 and at 1 (27 cases)
+     - a 256x64 and a 256x32 of every slice (together all six macro
+       places), and the record SRAM
+   * - two rows aliased (5 and 200, 254 and 255, 0 and 128)
+     - three macros
+   * - a write that also lands in another row (128 to 0, 129 to 1)
+     - two macros
+   * - a stuck bit at row 0 behind slice 1's collar held off
+     - slice 1's ingress even
+
+The last case is not caught: the controller ORs the collars' fail bits, so
+a collar that made no compares reads as a pass. It stands in
+``signoff/pending`` as a listed miss, and closing it needs each collar to
+report that it compared, which is an RTL change. The record is in runs
+(Memory BIST on the final netlist).
+
+ECC errors placed in the SRAMs
+------------------------------
+
+Both buffers keep each 72-bit word with 8 check bits of an (80,72) SEC-DED
+code (specification, ECC). A row of a store holds an even and an odd word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of a stored word
+     - macro
+     - bits in the macro, even word and odd word
+   * - data [63:0]
+     - a 256x64 for each half
+     - [63:0] and [63:0]
+   * - check bits [7:0]
+     - the 256x32
+     - [7:0] and [23:16]
+   * - flags [7:0]
+     - the 256x32
+     - [15:8] and [31:24]
+
+``INJECT`` reaches data bits 0 and 1 only. ``ecc_tb`` (``make ecc``) places
+errors in all 80 bits of a stored word by flipping them in the kit's SRAM
+models, on the RTL and on the routed top with the routed slice in it, with
+the kit's SRAM and cell models, at the functional clock and without delays.
+
+An error is tied to the data of one stored word, which is unique in this
+traffic. At each falling edge of ``core_clk`` the bench looks at the write
+pins of every store's macros. The first write of that data into either data
+macro of the chosen store gives the row and the half, and at the next falling
+edge, after the write, the bench flips the chosen bits of that row, in the
+data macro of that half and in the 256x32. The word is then read as in
+normal operation.
+
+After a core reset the bench sends five events, one at a time, each with an
+81-word fragment from every source. A fragment stores 82 words, so every
+queue position keeps its parity from one event to the next, and bit *i* in
+payload word *i* of one fragment and in word *i* + 1 of another lands in both
+halves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - errors
+     - stores
+   * - 1 to 4, one at each destination *d*
+     - single: bit *i* (0 to 79) in payload word *i* of the first fragment of a pair and in word *i* + 1 of the second
+     - slice *d*'s reassembly store (sources *d* + 1 and *d* + 2), and the ingress stores of sources *d* + 3 and *d*
+   * - 5, at destination 1
+     - double: two data bits in an even and in an odd word, and a data bit with check bit 3 or 7
+     - slice 1's reassembly store (source 2) and slice 3's ingress store
+
+This places 1,280 single errors, every bit of both halves of both stores in
+all four slices, and six double errors. The bench requires:
+
+* every word on ``tx`` as it was sent for a single error, and for a double
+  error the data as read, with flag bit 6 set, and the event trailer's CRC
+  over the words as they left;
+* after each event, ``ECC_CORRECTED`` and ``ECC_FAILED`` of every slice, one
+  count for each word with an error in a store of that slice (the source's
+  slice for the ingress store, the destination's for the reassembly store);
+* at the end, every counter of every slice but ``RX_STALL``;
+* every planned error placed, and each bit of both halves of both stores of
+  every slice hit by a single error.
+
+A run passes when the bench prints ``ECC check passed`` and the simulator
+exits with 0. ``+bit_step=N`` places only every Nth bit, for a quick look by
+hand, and then drops the last requirement.
+
+``make ecc-bad`` builds mutant 2 of the slice's draw from the RTL with
+``tests/cases/ecc/mutant_2.sed``, which drops the correction of data bit 6 in
+the even decoder of every slice's reassembly buffer, and requires the bench
+to fail at a word that carried that error. The bench is the project's own,
+so the slice's sign-off figure above stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - result
+   * - RTL
+     - passed: 1,280 single and 6 double errors, 1,650 words on ``tx``
+   * - routed netlists of the final layouts (clean build of commit 0e78c4e)
+     - passed, the same
+   * - mutant 2 (``make ecc-bad``)
+     - failed as required: data bit 6 uncorrected in an even word of the
+       reassembly store at all four destinations, and the CRC of each of
+       those events
+
+The record is in runs (ECC errors placed in simulation). The bench checks no
+timing, no errors in the trigger record, which has no code, and no more than
+two errors in a word.
+
 Model and case files
 --------------------
 
@@ -426,7 +578,10 @@ Model and case files
 fails at its first line. The bench runs a script's links in parallel with its
 later steps, so an event that the model has already emitted may still hold
 its context in the design. The model therefore refuses a script in which an
-accept could find no free context, unless the case means it to. ``python3 -m pytest tests`` runs the model's own
+accept could find no free context, unless the case means it to. Only the
+accepts at a close count contexts as free without waiting for the words on
+``tx``: their trials are fixed waits long enough for every event to leave,
+and a wait too short would show as a lost accept. ``python3 -m pytest tests`` runs the model's own
 tests, one of which checks that the committed case files are the model's
 current output. ``python3 model/evb_model.py show NAME`` prints the words
 expected on each port and the counters of one case.

@@ -471,6 +471,15 @@ class Case:
     def wait(self, cycles):
         self.op(OP_WAIT, 0, cycles, 0)
 
+    def wait_settled(self, cycles):
+        """A fixed wait that the script makes long enough for every event the
+        model has emitted so far to leave the design as well, so that their
+        contexts count as free again without a wait_tx. A wait that is too
+        short shows in the bench as a lost accept."""
+        self.wait(cycles)
+        self.unwaited = [sum(1 for flags, _ in self.model.tx[d] if flags == KIND_EVENT_HEADER)
+                         for d in range(PORTS)]
+
     def core_reset(self):
         self.wait_tx()
         self.model.reset()
@@ -807,7 +816,84 @@ def case_errors(contexts):
         case.fragment(last, repeated[d], 5)
         case.fragment(last, following[d], 3)
     case.check_counters()
+
+    accepts_meeting_closes(case)
     return case
+
+
+# Timing of the sweep below, in core cycles. The slot pattern repeats every
+# 4 x 32 cycles, and each trial lasts a whole number of patterns.
+SLOT_PATTERN = 128
+MEETING_TRIAL = 5 * SLOT_PATTERN
+MEETING_ACCEPTS = 7
+MEETING_DELAYS = [window + offset for window in (0, 112) for offset in range(16)]
+
+
+def accepts_meeting_closes(case):
+    """Accepts that meet the close of the head context, at every destination.
+
+    An accept taken in the cycle in which its destination closes a context
+    leaves the live count as it was. Each trial sends the head's last
+    fragment at every destination and then seven accepts a destination, the
+    four destinations in turn, one accept every 4 cycles, after a delay that
+    steps from trial to trial. Only fixed waits follow the core reset, and
+    each trial lasts a whole number of slot patterns, so the head closes at
+    the same distance from its last fragment in every trial. The accepts of the 32 trials cover 224 cycles in a row after that
+    fragment at each destination. The ring is never full, so every accept
+    is taken, whatever cycle it meets.
+    """
+    case.core_reset()
+    base = 0x0F4000
+    count = [0] * PORTS
+    last_source = [(d + 2) % PORTS for d in range(PORTS)]
+
+    def next_event(destination):
+        e = base + 4 * count[destination] + destination
+        count[destination] += 1
+        return e
+
+    heads = [next_event(d) for d in range(PORTS)]
+    for d, e in enumerate(heads):
+        if d:
+            case.wait(3)
+        case.accept(e)
+    case.wait(40)
+    for d, e in enumerate(heads):
+        for s in range(PORTS):
+            if s != last_source[d]:
+                case.fragment(s, e, 0)
+    case.wait_settled(MEETING_TRIAL)
+
+    for delay in MEETING_DELAYS:
+        for d, e in enumerate(heads):
+            case.fragment(last_source[d], e, 0)
+        elapsed = 0
+        if delay:
+            case.wait(delay)
+            elapsed += delay
+        # The bench keeps 4 cycles between accepts, so an accept after a
+        # wait of 3 takes one cycle, and the trial's length stays known.
+        burst = [[] for _ in range(PORTS)]
+        for _ in range(MEETING_ACCEPTS):
+            for d in range(PORTS):
+                if burst[0]:
+                    case.wait(3)
+                    elapsed += 3
+                e = next_event(d)
+                case.accept(e)
+                elapsed += 1
+                burst[d].append(e)
+        for d in range(PORTS):
+            for e in burst[d]:
+                for s in range(PORTS):
+                    if e != burst[d][-1] or s != last_source[d]:
+                        case.fragment(s, e, 0)
+        heads = [burst[d][-1] for d in range(PORTS)]
+        case.wait_settled(MEETING_TRIAL - elapsed)
+
+    for d, e in enumerate(heads):
+        case.fragment(last_source[d], e, 0)
+    case.check_counters()
 
 
 def case_review(contexts):

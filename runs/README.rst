@@ -627,6 +627,17 @@ column by its title.
      -
      -
      - Memory BIST in simulation, with injected faults
+   * - ECC errors placed in every bit of both stores, RTL, routed netlists and mutant 2; accepts at a close
+     - top with four slices
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ECC errors placed in simulation
    * - hand-off views, model against flat timing
      - slice and top
      - GDS

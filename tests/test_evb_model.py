@@ -215,6 +215,59 @@ def test_framing_words_are_counted():
     assert builder.counters[2]["FRAMING"] == 2
 
 
+def sweep_ops(case):
+    """Operations of the accepts-at-a-close sweep: everything after the last core reset."""
+    ops = [(word >> 120, (word >> 96) & m.MASK24, (word >> 64) & 0xFFFFFFFF) for word in case.ops]
+    start = max(i for i, op in enumerate(ops) if op[0] == m.OP_CORE_RESET)
+    return ops[start + 1:]
+
+
+def test_accepts_step_across_the_close_at_every_destination():
+    case = m.case_errors(CONTEXTS)
+    ops = sweep_ops(case)
+
+    # an accept 3 cycles or more after the last one takes one cycle, a
+    # fragment none, and a trial opens with the heads' last fragments right
+    # after a wait
+    cycle = 0
+    last_accept = -100
+    trial_starts = []
+    accepts = [[] for _ in range(m.PORTS)]
+    previous = None
+    for code, a, b in ops:
+        if code == m.OP_FRAGMENT and previous == m.OP_WAIT and (b >> 30) == ((a & 3) + 2) % 4:
+            trial_starts.append(cycle)
+        previous = code
+        if code == m.OP_WAIT:
+            cycle += b
+        elif code == m.OP_ACCEPT:
+            assert cycle - last_accept >= 3
+            accepts[a & 3].append(cycle)
+            cycle += 1
+            last_accept = cycle
+        elif code in (m.OP_WAIT_TX, m.OP_REG_WRITE, m.OP_CHECK_COUNTERS):
+            break
+
+    # the last start only completes the final heads
+    trials = trial_starts[:-1]
+    assert len(trials) == len(m.MEETING_DELAYS)
+    assert {later - earlier for earlier, later in zip(trial_starts, trial_starts[1:])} == {m.MEETING_TRIAL}
+    assert m.MEETING_TRIAL % m.SLOT_PATTERN == 0
+    for destination in range(m.PORTS):
+        distances = set()
+        for start in trials:
+            distances |= {c - start for c in accepts[destination] if start <= c < start + m.MEETING_TRIAL}
+        assert set(range(4 * destination, 4 * destination + 224)) <= distances
+
+
+def test_accepts_at_a_close_are_all_taken():
+    case = m.case_errors(CONTEXTS)
+    for d in range(m.PORTS):
+        assert case.model.counters[d]["CTX_LOST"] == 0
+        assert case.model.counters[d]["EVENTS"] == 1 + len(m.MEETING_DELAYS) * m.MEETING_ACCEPTS
+        assert case.model.rings[d] == []
+
+
 def test_committed_cases_match_the_model(tmp_path):
     committed = pathlib.Path(__file__).resolve().parent / "cases"
     m.write_cases(tmp_path, m.package_contexts())

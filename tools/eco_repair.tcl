@@ -14,19 +14,19 @@ source $::env(FLOW_DIR)/cut_resistance.tcl
 set rules $::env(ECO_RULES)
 
 # Sign-off times the slow corner with the kit's rules' capacitance times
-# 1.12. The top's hub-long nets read 0.44 ns later there than on the plain
-# rules, so the top extracts with a scaled copy of them (ECO_RULES) and
-# aims at a smaller margin than the slice.
+# 1.12, and so does this session, with a scaled copy of them (ECO_RULES).
+# It extracts once for both corners, so hold at the fast corner is read on
+# the slow corner's capacitance.
 set extract_args [list -ext_model_file $rules]
 
 # Nets that run round an SRAM strip come out far longer than their global
-# routes said. Sign-off reads wires about 11 % slower at the slow corner
-# than these rules, so loads keep 20 % in hand and setup aims at 0.3 ns in the slice, and
-# hold keeps the 0.1 ns that the SRAM inputs need at the fast corner. A
-# slew over 0.6 ns on such a net also costs the register behind it up to
-# 0.3 ns of setup time, so the slice's session buffers every net past that
-# (ECO_MAX_TRANSITION). At the top that took 2,700 buffers, whose routes
-# the router could not close, so the top keeps Liberty's limits.
+# routes said, so loads keep 20 % in hand. Setup and hold aim at the
+# margins that the timing specification derives from the correlation with
+# sign-off (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN). A slew over 0.6 ns on such a
+# net also costs the register behind it up to 0.3 ns of setup time, so the
+# slice's session buffers every net past that (ECO_MAX_TRANSITION). At the
+# top that took 2,700 buffers, whose routes the router could not close, so
+# the top keeps Liberty's limits.
 remove_fillers
 extract_parasitics -for_timing {*}$extract_args
 
@@ -68,7 +68,7 @@ source $::env(FLOW_DIR)/sram_clocks.tcl
 # 68 % of its core, and more at the top, whose hub and channels have room
 # and whose monitor read paths ended 1 ps short at sign-off with 20.
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin 0.1 -more_rounds -all_gains -rounds 6 \
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -more_rounds -all_gains -rounds 6 \
     -extract_args $extract_args -design_args {-cap_margin 20 -slew_margin 20}
 
 source $::env(FLOW_DIR)/remove_dangling.tcl

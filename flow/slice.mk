@@ -166,7 +166,7 @@ SLICE_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32
 
 eco-slice: build/slice/eco/evb_slice.odb
 
-build/slice/eco/evb_slice.odb: build/slice/route/evb_slice.odb $(PNR_ECO_SCRIPT) flow/cut_resistance.tcl scripts/scale_rules.py flow/sram_clocks.tcl flow/remove_dangling.tcl
+build/slice/eco/evb_slice.odb: build/slice/route/evb_slice.odb flow/slice.mk $(PNR_ECO_SCRIPT) flow/cut_resistance.tcl scripts/scale_rules.py flow/sram_clocks.tcl flow/remove_dangling.tcl
 	mkdir -p build/slice/eco
 	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --factor 1.12 \
 	    -o build/slice/eco/rcx_max.rules
@@ -175,7 +175,7 @@ build/slice/eco/evb_slice.odb: build/slice/route/evb_slice.odb $(PNR_ECO_SCRIPT)
 	    TIMING_OUT=build/slice/eco/timing.txt CORNERS="slow fast" \
 	    SLOW_LIBS="$(SLICE_SLOW_LIBS)" FAST_LIBS="$(SLICE_FAST_LIBS)" FLOW_HOME=$(FLOW_HOME) \
 	    PNR_THREADS=$(PNR_THREADS) FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-	    ECO_RULES=build/slice/eco/rcx_max.rules ECO_SETUP_MARGIN=0.3 ECO_MAX_TRANSITION=0.6 ECO_CLOCK_TCL="" ECO_AREA_PER_PERIOD=20 FLOW_DIR=$(CURDIR)/flow $(SLICE_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/slice/eco.log 2>&1 \
+	    ECO_RULES=build/slice/eco/rcx_max.rules ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.15 ECO_MAX_TRANSITION=0.6 ECO_CLOCK_TCL="" ECO_AREA_PER_PERIOD=20 FLOW_DIR=$(CURDIR)/flow $(SLICE_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/slice/eco.log 2>&1 \
 	    || { tail -n 30 build/slice/eco.log; exit 1; }
 	ODB_IN=build/slice/eco/evb_slice.odb DEF_OUT=build/slice/eco/evb_slice.def \
 	    $(SLICE_PIN) $(PNR_EXE) -exit flow/write_def.tcl >build/slice/eco/write_def.log 2>&1

@@ -86,7 +86,7 @@ routed-slice routed-evb: routed-%:
 CI_STEPS := bench-slice bench-evb place-slice early-slice final-slice routed-slice \
             place-evb early-evb check-floorplan final-evb routed-evb clock-latency clock-latency-bad \
             flat-ir flat-ir-bad equiv-slice equiv-evb equiv-bad bist ecc ecc-bad views views-compare-routed \
-            views-compare-bad views-signoff-bad-routed views-bad correlate-routed correlate-routed-bad
+            views-compare-bad-routed views-signoff-bad-routed views-bad correlate-routed correlate-routed-bad
 
 .PHONY: ci
 ci:

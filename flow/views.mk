@@ -79,10 +79,10 @@ define views_level
 
 endef
 
-.PHONY: views views-compare views-compare-bad views-signoff-bad views-bad views-compare-routed views-signoff-bad-routed
+.PHONY: views views-compare views-compare-bad views-signoff-bad views-bad views-compare-routed views-compare-bad-routed views-signoff-bad-routed
 
 # Against the routed checks that CI runs in place of the whole sign-off
-views-compare-routed views-signoff-bad-routed: %-routed:
+views-compare-routed views-compare-bad-routed views-signoff-bad-routed: %-routed:
 	$(MAKE) --no-print-directory $* VIEWS_SIGNOFF_TIMING=build/signoff_routed_evb/timing
 
 views: $(VIEWS_FINAL)
@@ -122,7 +122,16 @@ VIEWS_COMPARE_LIBS_fast = $(FLAT_LIBS_fast)
 # that the runs above read. Sign-off drives every input with sg13g2_buf_4,
 # so its figures are set against the runs with the budgets' drivers.
 VIEWS_SIGNOFF_TIMING ?= build/signoff/evb/timing
-VIEWS_SIGNOFF_TOLERANCE ?= 0.05
+
+# The flat run counts the port budgets from sign-off's reference registers;
+# VIEWS_REFERENCE=own has it pick its own over all registers
+VIEWS_REFERENCE ?= signoff
+
+# Against sign-off the model may read better by what the timing
+# specification allows (Timing, Hand-off views): 0.05 ns of extraction and
+# timer difference that flat timing keeps against sign-off, and 0.10 ns for
+# the view's lumped input and clock pins under the constraints' 4x drivers
+VIEWS_SIGNOFF_TOLERANCE ?= 0.15
 VIEWS_SIGNOFF_RUN ?= the layout of the current build
 VIEWS_SIGNOFF_CORNER_slow = slow_1p08V_125C
 VIEWS_SIGNOFF_CORNER_typ = typ_1p20V_25C
@@ -140,6 +149,7 @@ views_compare = COMPARE_RUN=$(1) COMPARE_CORNER=$(2) COMPARE_DRIVERS=$(3) \
 	COMPARE_SLICE_NETLIST=$(VIEWS_DIR)/slice/evb_slice.v COMPARE_TOP_NETLIST=$(VIEWS_DIR)/evb/evb_top.v \
 	COMPARE_SLICE_SPEF=$(VIEWS_DIR)/slice/evb_slice_$(2).spef COMPARE_TOP_SPEF=$(VIEWS_DIR)/evb/evb_top_$(2).spef \
 	COMPARE_SDC=constraints/evb_$(VIEWS_COMPARE_MODE).sdc COMPARE_THREADS=$(VIEWS_THREADS) \
+	COMPARE_REFERENCE=$(if $(filter own,$(VIEWS_REFERENCE)),own,$(VIEWS_SIGNOFF_TIMING)/$(VIEWS_COMPARE_MODE)/$(VIEWS_SIGNOFF_CORNER_$(2))/sta.tsv) \
 	$(VIEWS_PIN) $(PNR_EXE) -exit scripts/compare_model.tcl >$(4)/$(1).log 2>&1
 
 views_compare_title_none = Judged, no input driver, tolerance $(VIEWS_TOLERANCE) ns

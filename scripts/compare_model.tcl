@@ -53,6 +53,10 @@ if {$::env(COMPARE_RUN) eq "flat"} {
     if {$::env(COMPARE_DRIVERS) eq "none"} {
         set timing_views 1
     }
+    if {[info exists ::env(COMPARE_REFERENCE)] && $::env(COMPARE_REFERENCE) ne "own"} {
+        source [file join [file dirname [info script]] port_reference.tcl]
+        puts "reference [read_port_reference $::env(COMPARE_REFERENCE)]"
+    }
     read_sdc $::env(COMPARE_SDC)
     set_propagated_clock [all_clocks]
 
@@ -61,11 +65,15 @@ if {$::env(COMPARE_RUN) eq "flat"} {
     # registers to measure.
     set reference [open $flat_out/reference.txt w]
     foreach clock {core_clk reg_clk} {
-        set words [at_mean_arrival $clock]
-        if {[lsearch $words -reference_pin] < 0} {
-            error "at_mean_arrival gave no reference register for $clock"
+        if {[info exists ::port_reference]} {
+            set pin [get_pins [dict get $::port_reference $clock]]
+        } else {
+            set words [at_mean_arrival $clock]
+            if {[lsearch $words -reference_pin] < 0} {
+                error "at_mean_arrival gave no reference register for $clock"
+            }
+            set pin [lindex $words end]
         }
-        set pin [lindex $words end]
         puts $reference [list $clock [get_full_name $pin] \
             [format %.6f [get_property $pin arrival_max_rise]] [format %.6f [get_property $pin arrival_min_rise]]]
     }

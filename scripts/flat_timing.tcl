@@ -83,27 +83,8 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 # this mode and corner, unless the run is told to pick its own
 set reference_note "own pick over all registers"
 if {$::env(FLAT_CLOCKS) eq "propagated" && $::env(FLAT_REFERENCE) ne "own"} {
-    if {![file exists $::env(FLAT_REFERENCE)]} {
-        error "no sign-off timing facts at $::env(FLAT_REFERENCE) to take the reference registers from"
-    }
-    set facts [open $::env(FLAT_REFERENCE)]
-    set ::port_reference {}
-    foreach line [split [read $facts] "\n"] {
-        set fields [split $line "\t"]
-        if {[lindex $fields 0] eq "reference"} {
-            dict set ::port_reference [lindex $fields 1] [regsub -all {([][])} [lindex $fields 2] {\\\1}]
-        }
-    }
-    close $facts
-    foreach clock {core_clk reg_clk} {
-        if {![dict exists $::port_reference $clock]} {
-            error "no reference register of $clock in $::env(FLAT_REFERENCE)"
-        }
-        if {![llength [get_pins -quiet [dict get $::port_reference $clock]]]} {
-            error "reference register [dict get $::port_reference $clock] of $clock is not in the flat netlist"
-        }
-    }
-    set reference_note "sign-off's, [join [dict values $::port_reference] {, }]"
+    source [file join [file dirname [info script]] port_reference.tcl]
+    set reference_note [read_port_reference $::env(FLAT_REFERENCE)]
 }
 read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_CLOCKS) eq "propagated"} {

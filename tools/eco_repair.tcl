@@ -41,8 +41,8 @@ if {$::env(ECO_MAX_TRANSITION) ne ""} {
     set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 }
 global_route -start_incremental
-if {$::env(ECO_CLOCK_TCL) ne ""} {
-    source $::env(ECO_CLOCK_TCL)
+foreach clock_script $::env(ECO_CLOCK_TCL) {
+    source $clock_script
 }
 repair_design -cap_margin 20 -slew_margin 20
 detailed_placement

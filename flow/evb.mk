@@ -165,7 +165,7 @@ EVB_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_
 
 eco-evb: build/evb/eco/evb_top.odb
 
-build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb flow/evb.mk $(PNR_ECO_SCRIPT) flow/cut_resistance.tcl scripts/scale_rules.py flow/evb/slice_clock_delay.tcl flow/remove_dangling.tcl \
+build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb flow/evb.mk $(PNR_ECO_SCRIPT) flow/cut_resistance.tcl scripts/scale_rules.py flow/evb/counter_clock_delay.tcl flow/evb/slice_clock_delay.tcl flow/remove_dangling.tcl \
 	    build/slice/final/clock_latency.txt
 	mkdir -p build/evb/eco
 	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --factor 1.12 \
@@ -175,7 +175,7 @@ build/evb/eco/evb_top.odb: build/evb/route/evb_top.odb flow/evb.mk $(PNR_ECO_SCR
 	    TIMING_OUT=build/evb/eco/timing.txt CORNERS="slow fast" \
 	    SLOW_LIBS="$(EVB_SLOW_LIBS)" FAST_LIBS="$(EVB_FAST_LIBS)" FLOW_HOME=$(FLOW_HOME) \
 	    PNR_THREADS=$(PNR_THREADS) FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-	    ECO_RULES=build/evb/eco/rcx_max.rules ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.1 ECO_MAX_TRANSITION="" ECO_CLOCK_TCL=flow/evb/slice_clock_delay.tcl SLICE_CLOCK_LATENCY=$$(cat build/slice/final/clock_latency.txt) ECO_AREA_PER_PERIOD=100 FLOW_DIR=$(CURDIR)/flow $(EVB_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/evb/eco.log 2>&1 \
+	    ECO_RULES=build/evb/eco/rcx_max.rules ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.1 ECO_MAX_TRANSITION="" ECO_CLOCK_TCL="flow/evb/counter_clock_delay.tcl flow/evb/slice_clock_delay.tcl" SLICE_CLOCK_LATENCY=$$(cat build/slice/final/clock_latency.txt) ECO_AREA_PER_PERIOD=100 FLOW_DIR=$(CURDIR)/flow $(EVB_PIN) $(PNR_EXE) -exit $(PNR_ECO_SCRIPT) >build/evb/eco.log 2>&1 \
 	    || { tail -n 30 build/evb/eco.log; exit 1; }
 	ODB_IN=build/evb/eco/evb_top.odb DEF_OUT=build/evb/eco/evb_top.def \
 	    $(EVB_PIN) $(PNR_EXE) -exit flow/write_def.tcl >build/evb/eco/write_def.log 2>&1

@@ -250,10 +250,14 @@ middle of the inner edge, with clusters of at most 8 sinks. The SRAM read
 paths (clock to ``A_DOUT`` of 5.4 to 5.5 ns, straight into a register) have
 the least slack, so each SRAM's clock pins hang one stage above its leaf
 buffer, and a weak driver left above them is raised to the 8x size. The
-final slice (commit 0e78c4e) has 1.38 ns of mean latency at the slow corner
-and spreads its flops by 0.41 ns, over the slice's budget of 0.3 ns. Flat
-across the levels, the clock reaches every flop and SRAM clock pin 2.82 to
-3.43 ns after the ``core_clk`` pin at the slow corner, 0.60 ns apart,
+slice of release 1.1 has 1.48 ns of mean latency at the slow corner and
+spreads its flops by 0.49 ns (0.53 ns with the SRAM clock pins), inside the
+slice's re-derived budget of 0.55 ns (specification, Timing, Clock
+insertion delay and skew). The top's ECO also delays each monitor counter's
+gated clock by one buffer, which brings those branches level with the
+event registers that feed them. Flat across the levels, each corner on its
+own extraction, the clock reaches every flop and SRAM clock pin 3.63 to
+4.22 ns after the ``core_clk`` pin at the slow corner, 0.59 ns apart,
 against 5.1 ns and 0.7 ns (runs: Flat clock insertion delay and skew).
 
 Power grid

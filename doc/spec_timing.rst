@@ -61,47 +61,96 @@ Clock insertion delay and skew
 
 The specification allows 5.1 ns from the ``core_clk`` pin at the south-west
 corner to any flop or macro clock pin, and 0.7 ns of skew, both measured
-flat. We share them between the levels as below. The top's tree reaches the
-four slice clock pins and its own registers, and the hub's registers are
-balanced to the slice pins plus the slice's own latency, because the
-shifter paths run between hub and slice registers. A hub register therefore
-sees about the same latency as a slice register: 2.82 to 3.43 ns at the
-slow corner, 0.603 ns apart, on the clean build of commit 0e78c4e, against
-4.0 ns planned. The ECO that levels the slices with the hub reads the
-slice's mean latency from the routed slice itself (1.382 ns at the slow
-corner there), since a fixed figure left the slices 0.34 ns late once the
-slice changed. On that layout the slice's own flops spread by 0.414 ns, over
-the 0.3 ns below; the flat skew still meets 0.7 ns.
+flat. The top's tree reaches the four slice clock pins and its own
+registers, and the hub's registers are balanced to the slice pins plus the
+slice's own latency, because the shifter paths run between hub and slice
+registers. The ECO that levels the slices with the hub reads the slice's
+mean latency from the routed slice itself.
 
-.. list-table::
+We first shared the skew as 0.4 ns for the top and 0.3 ns inside the slice,
+in proportion to each level's planned insertion delay. The routed slices
+never met 0.3 ns: the tree is built on wires that run straight across the
+SRAM strips, and on the routes, which go round the strips through the
+corridors, it spreads by about 0.5 ns before the repairs on the global
+routes bring it back (runs: Clock tree of the slice). What is left lies in
+the registers that take the SRAMs' read data beside the strips
+(``read_even``, ``dout_odd`` and ``dout_even`` of both stores), which come
+latest, and in registers behind clock gates, which come earliest. The SRAM
+clock pins, which the ECO moves one stage up, stay inside the flops'
+spread. The top's own share is far smaller than planned, so the budget now
+follows the layout: 0.55 ns inside the slice, SRAM clock pins included, and
+0.15 ns for the top, which covers the slice pins against each other and the
+hub's registers against the slices' range.
+
+.. list-table:: Flat insertion delay and skew of ``core_clk`` on the layout of release 1.1 (ns)
    :header-rows: 1
 
    * - figure
-     - top
-     - slice
-     - flat limit
-   * - insertion delay, planned
-     - 1.8 ns to each slice clock pin
-     - 2.2 ns from its clock pin
-     - 
-   * - insertion delay, budget
-     - 2.3 ns to each slice clock pin
-     - 2.8 ns from its clock pin
-     - 5.1 ns
-   * - skew, budget
-     - 0.4 ns between slice pins and hub registers, with the slice latency added
-     - 0.3 ns inside the slice
-     - 0.7 ns
+     - slow
+     - typical
+     - fast
+     - budget
+   * - insertion delay, latest flop or macro clock pin
+     - 4.218
+     - 2.759
+     - 1.934
+     - 5.1 (flat limit)
+   * - from the ``core_clk`` pin to the slice clock pins
+     - 2.418 to 2.447
+     - 1.571 to 1.609
+     - 1.107 to 1.146
+     - 2.9
+   * - inside the slice, latest
+     - 1.772
+     - 1.149
+     - 0.789
+     - 2.2
+   * - skew, flat
+     - 0.585
+     - 0.398
+     - 0.295
+     - 0.7 (flat limit)
+   * - spread inside the slice, flops and SRAM clock pins
+     - 0.534
+     - 0.350
+     - 0.246
+     - 0.55
+   * - spread inside the slice, flops only
+     - 0.494
+     - 0.335
+     - 0.243
+     -
+   * - the top's share, flat skew less the slice's spread
+     - 0.051
+     - 0.048
+     - 0.049
+     - 0.15
 
-The budgets keep the plan's 1.1 ns of margin on the insertion delay in
-proportion to each level's planned share. The SRAM clocks may be advanced
-inside the slice's 0.3 ns, since their read path binds.
+Every figure is measured on each corner's own extraction, as sign-off
+extracts (capacitance times 1.12 at the slow corner and 0.88 at the fast
+one, vias at the technology LEF's resistance). On release 1.0 the same
+layout read 0.603 ns of skew and 3.43 ns of insertion delay at the slow
+corner on the nominal extraction with a tenth of the via resistance, and
+0.634 ns and 3.85 ns measured as above.
 
 Port budgets of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each budget is an input or output delay against the mean clock arrival at
-the port registers, applied to both directions of its edge. Every input is
+Each budget is an input or output delay against the clock arrival of one
+reference register, applied to both directions of its edge. The constraints
+pick the register nearest the mean clock arrival of the level's own
+registers at every corner. At the top, sign-off reads the slices by their
+timing views, so only the hub's registers count: on the layout of release
+1.1 that is ``u_monitor.g_slice[2].g_counter[1].count[23]`` at the slow
+corner, 3.672 ns after the ``core_clk`` pin midway between its early and
+late arrival. An input is
+launched from the reference's late arrival, and an output is required
+before its early one. Flat timing, which sees the
+slices' registers as well, and the comparison of the hand-off views count
+from the same register as the top's sign-off in each mode and corner. On
+release 1.0 the flat run had picked its own register among all 25,887
+(3.310 ns on the nominal extraction, against sign-off's 3.504 ns), which
+read every input 0.19 ns better than sign-off. Every input is
 driven by ``sg13g2_buf_4`` and every output loads 10 fF. The minimum delay is
 0 ns on every port, so the hold checks at the ports stay.
 
@@ -209,6 +258,133 @@ wire, and get 30% of the period: the top's 20% and 10% for the route.
 
 In scan shift every slice port gets 30% of the period, for the same reason
 as the test pins.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each routed level is repaired by an ECO on its own extraction, and the
+margins that it aims at must cover the difference between its timing and
+sign-off's. ``make correlate`` measures that difference on every routed
+layout: the layout's timing in the router, on the parasitics of each
+source, against sign-off's slack at the 200 worst setup endpoints (slow
+corner, ``func`` and ``bist``) and the 200 worst hold endpoints (fast
+corner, ``func``, ``bist`` and ``shift``) of each level. On the layout of
+release 1.1 the worst optimistic differences are these (runs: Timing
+correlation with sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - difference, flow minus sign-off
+     - slice
+     - top
+   * - setup, the ECO's extraction
+     - +0.007
+     - +0.014
+   * - hold, the ECO's extraction at each corner's capacitance
+     - +0.009
+     - +0.005
+   * - hold, as the ECO session reads it (one extraction on the slow
+       corner's capacitance for both corners)
+     - +0.078
+     - +0.053
+   * - from one build to the next at a fixed thread count
+     - 0
+     - 0
+
+Builds repeat exactly at a fixed thread count: CI's build from a clean
+clone and the release build give the same routed DEF files byte for byte,
+so run-to-run noise adds nothing while the thread count is pinned (8 for
+the router in CI and in ``make signoff``).
+
+Sign-off must show at least 0.10 ns of setup slack and 0.05 ns of hold slack
+at each level, in every mode and at both corners. The ECO aims at that plus
+the worst difference above as it reads it, rounded up: 0.15 ns of setup at
+both levels, 0.15 ns of hold in the slice (0.05 ns and +0.078 ns, on the
+SRAM data inputs) and 0.10 ns at the top, which the correlation of the
+first rebuild gave (0.05 ns and +0.029 ns). On the final layout the top's
+figure is 0.103 ns (0.05 ns and +0.053 ns, at the slices' link inputs),
+3 ps more than its ECO aims at, and sign-off shows +0.083 ns of hold there,
+above the 0.05 ns that it must show. For setup the ECO aims higher where
+area allows: 0.30 ns in the slice, whose SRAM read paths stop the repair
+before that, and 0.45 ns at the top, whose hub has room. ``make correlate`` fails where the ECO's
+extraction or the hand-off SPEF reads an endpoint more than 0.10 ns better
+than sign-off.
+
+.. list-table:: Worst slack at sign-off on the layout of release 1.1 (ns)
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup, slow
+     - hold, fast
+     - setup margin
+     - hold margin
+   * - slice
+     - ``func``
+     - +0.214
+     - +0.143
+     - 0.10
+     - 0.05
+   * - slice
+     - ``bist``
+     - +0.214
+     - +0.143
+     - 0.10
+     - 0.05
+   * - slice
+     - ``shift``
+     - +24.001
+     - +0.143
+     - 0.10
+     - 0.05
+   * - top
+     - ``func``
+     - +0.261
+     - +0.083
+     - 0.10
+     - 0.05
+   * - top
+     - ``bist``
+     - +0.261
+     - +0.083
+     - 0.10
+     - 0.05
+   * - top
+     - ``shift``
+     - +19.521
+     - +0.083
+     - 0.10
+     - 0.05
+
+At the slow corner hold is +0.404 ns in the slice and +0.224 ns at the top,
+and at the fast corner setup is +1.415 ns and +1.699 ns. The slice's worst
+setup path is a read of the reassembly store's odd SRAM, the top's a read of the
+trigger record's SRAM (``record[19]``). The trigger inputs, which had left
+the top 6 ps on release 1.0, now have +0.292 ns (``trg_bcid[5]``): each
+input has a buffer beside its pin and a repeater where the central channel
+meets the hub, on Metal4 and Metal5, so that no wire leaves the channel or
+the hub. The ECO also delays each monitor counter's gated clock by one
+buffer before it repairs: the counters' 32-bit ripple increments and the
+reset's recovery into them had missed by up to 0.055 ns behind branches
+0.1 to 0.25 ns ahead of the event registers that feed them.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The timing view of each level is written from the routed layout on each
+corner's extraction, a corner a session, from constraints without the
+input drivers. ``make views-compare`` holds the top's view to flat timing
+(inputs within 3 ps, outputs no better) and to sign-off's slack at every
+port: the view may read no more than 0.15 ns better than sign-off. Of that,
+0.05 ns is the difference that flat timing keeps against sign-off at the
+ports (0.044 ns at ``trg_bcid[8]`` on the layout of release 1.1), and
+0.10 ns is what a Liberty view cannot show under the constraints' 4x
+drivers: it lumps the clock pin's 185 fF of trunk wire, and the view reads
+the inputs up to 0.092 ns better than flat timing with the same drivers.
+Without drivers the two agree within 3 ps. A port that sign-off's report
+names on no path of its own, because another port's path is worse at every
+register that it reaches, is held by the worst figure of its edge.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

@@ -28,8 +28,8 @@ column by its title.
      - -0.73
      - -27.0
      - not timed
-     - 
-     - 
+     -
+     -
      - 0.671 (0.784)
      - 38,145
      - First synthesis and the choice of CONTEXTS
@@ -39,8 +39,8 @@ column by its title.
      - -0.64
      - -53.7
      - not timed
-     - 
-     - 
+     -
+     -
      - 0.343 (0.400)
      - 19,466
      - First synthesis and the choice of CONTEXTS
@@ -50,8 +50,8 @@ column by its title.
      - -0.65
      - -27.4
      - not timed
-     - 
-     - 
+     -
+     -
      - 0.473 (0.554)
      - 26,062
      - First synthesis and the choice of CONTEXTS
@@ -61,8 +61,8 @@ column by its title.
      - -0.65
      - -46.5
      - not timed
-     - 
-     - 
+     -
+     -
      - 0.343 (0.401)
      - 19,536
      - First synthesis and the choice of CONTEXTS
@@ -70,11 +70,11 @@ column by its title.
      - slice
      - global route
      - -0.65
-     - 
+     -
      - not timed
      - 8,404
-     - 
-     - 
+     -
+     -
      - 39,147 synthesized
      - Slice macro plan at global route
    * - placement, facing pairs, ``CONTEXTS`` = 32
@@ -84,8 +84,8 @@ column by its title.
      - -19.0
      - not timed
      - 58
-     - 
-     - 
+     -
+     -
      - 39,147 synthesized
      - Slice macro plan at global route
    * - placement, hub 264.6 um, ``CONTEXTS`` = 32
@@ -95,9 +95,9 @@ column by its title.
      - 0.00
      - not timed
      - 43,914
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - Top hub height and the record SRAM
    * - placement, ``CONTEXTS`` = 8
      - slice
@@ -106,7 +106,7 @@ column by its title.
      - 0.00
      - not timed
      - 588
-     - 
+     -
      - 0.576
      - 29,661
      - Placement of both levels at CONTEXTS = 8
@@ -117,7 +117,7 @@ column by its title.
      - -1.55
      - not timed
      - 8,893
-     - 
+     -
      - 0.442
      - 24,333
      - Placement of both levels at CONTEXTS = 8
@@ -127,8 +127,8 @@ column by its title.
      - -0.84
      - -14.2
      - not timed
-     - 
-     - 
+     -
+     -
      - 0.421 (0.500)
      - 18,510
      - Clock gates inferred in synthesis
@@ -139,7 +139,7 @@ column by its title.
      - 0.00
      - not timed
      - 438
-     - 
+     -
      - 0.548
      - 24,059
      - Clock gates inferred in synthesis
@@ -150,7 +150,7 @@ column by its title.
      - -0.33
      - not timed
      - 6,143
-     - 
+     -
      - 0.433
      - 23,999
      - Clock gates inferred in synthesis
@@ -161,7 +161,7 @@ column by its title.
      - -0.47
      - not timed
      - 26,670
-     - 
+     -
      - 0.440
      - 24,842
      - Outline with clock-gated slices, hub height and shifter region
@@ -172,7 +172,7 @@ column by its title.
      - -0.46
      - not timed
      - 15,346
-     - 
+     -
      - 0.438
      - 24,516
      - Outline with clock-gated slices, hub height and shifter region
@@ -183,7 +183,7 @@ column by its title.
      - 0.00
      - not timed
      - 220
-     - 
+     -
      - 0.543
      - 23,643
      - Outline with clock-gated slices, hub height and shifter region
@@ -194,7 +194,7 @@ column by its title.
      - -0.04
      - not timed
      - 3,232
-     - 
+     -
      - 0.433
      - 24,043
      - Outline with clock-gated slices, hub height and shifter region
@@ -204,10 +204,10 @@ column by its title.
      - -0.02
      - -0.04
      - -0.30 (fast)
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - Flat timing of the placed levels
    * - clock tree, first layout
      - slice
@@ -715,3 +715,69 @@ column by its title.
      -
      -
      - Release run
+   * - release 1.1, first build: ECO and views on the LEF's via resistance, trigger inputs buffered, third hot-spot list (slice)
+     - slice
+     - GDS
+     - 0.11
+     - 0.00
+     - 0.11
+     -
+     - 0
+     -
+     -
+     - Timing correlation with sign-off
+   * - the same build, top
+     - top
+     - GDS
+     - 0.30
+     - 0.00
+     - 0.10
+     -
+     - 0
+     -
+     -
+     - Timing correlation with sign-off
+   * - slice with a hold margin of 0.15 ns; top on its views, ECO's own timing before the counters' clock delay
+     - top
+     - ECO
+     - -0.06
+     - -0.07
+     - 0.10
+     -
+     -
+     -
+     -
+     - Timing correlation with sign-off
+   * - release 1.1 layouts, sign-off of the slice
+     - slice
+     - GDS
+     - 0.21
+     - 0.00
+     - 0.14
+     -
+     - 0
+     - 0.613
+     -
+     - Timing correlation with sign-off
+   * - release 1.1 layouts, sign-off of the top, counters' clocks delayed
+     - top
+     - GDS
+     - 0.26
+     - 0.00
+     - 0.08
+     -
+     - 0
+     -
+     -
+     - Timing correlation with sign-off
+   * - release 1.1 layouts: flat timing and clock on each corner's extraction, flat drop with the third list, correlation, views against sign-off
+     - top with four slices
+     - GDS
+     - 0.21
+     - 0.00
+     - 0.09
+     -
+     -
+     -
+     -
+     - Flat timing of the routed levels

@@ -186,6 +186,53 @@ enables of ``u_slice3``'s clock gates, bound the mode's setup at
 b0e6967 (runs: Slice at the new outline, Clean build) gave +0.168 ns and
 +0.109 ns.
 
+Each corner on its own extraction
+---------------------------------
+
+Up to release 1.0 the flat runs read each level's extraction at the kit's
+nominal capacitance, with the database's tenth of the via resistance, at
+every corner, and picked the budgets' reference register among all the
+registers of both levels. Sign-off times the slow corner with capacitance
+times 1.12 and the fast corner with 0.88, at the technology LEF's via
+resistance, and counts the top's budgets from a register of the hub. The
+flat runs now do the same: ``flat-views`` extracts each level once for each
+corner with ``build/rules/rcx_CORNER.rules`` after ``flow/cut_resistance.tcl``,
+and each session counts the budgets from the reference register that the
+top's sign-off used in the same mode and corner (``FLAT_REFERENCE``). The
+clock figures read the same files.
+
+On the release 1.0 layout (a checkout of commit a8d4080 with its own build),
+before and after:
+
+.. list-table:: Flat timing and clock of release 1.0, slow and fast corners (ns)
+   :header-rows: 1
+
+   * - figure
+     - nominal extraction, own reference
+     - each corner's extraction, sign-off's reference
+   * - worst setup, every mode
+     - +0.209
+     - +0.066
+   * - worst hold, every mode
+     - +0.131
+     - +0.068
+   * - ``core_clk`` insertion delay, slow, latest
+     - 3.425
+     - 3.853
+   * - ``core_clk`` skew, slow / typical / fast
+     - 0.603 / 0.386 / 0.274
+     - 0.634 / 0.415 / 0.288
+   * - slice spread, slow / typical / fast
+     - 0.414 / 0.268 / 0.199
+     - 0.471 / 0.322 / 0.235
+
+The nominal reading had hidden 0.14 ns of setup and 0.06 ns of hold. On
+the layout of release 1.1 the flat runs give +0.209 ns of setup (an SRAM
+read inside a slice, at the slow corner) and +0.085 ns of hold (at the
+fast corner), +0.298 ns and +0.107 ns across the slice boundary, and the
+clock figures of the timing specification (Clock insertion delay and
+skew): 4.218 ns of insertion delay and 0.585 ns of skew at the slow corner.
+
 What was not checked
 --------------------
 

@@ -513,9 +513,94 @@ slices' egress routes gather::
     VDD  ( 720.96, 1345.68)  18.87  evb_top    22.1  14.07   4.79   143.9   0.41, 1 0.00, evb_top/rebuffer9639 0.033
     VSS  (1362.00,  941.22)  18.40  evb_top    19.2  15.19   3.21   203.1   1.34, 6 0.10, evb_top/rebuffer6942 0.045
 
-They are not in either list, so their stacks are as drawn. A third round
-was not run: the top's setup slack on this layout is +0.006 ns, and any
-change to the hub would have to be closed and signed off again.
+They were not in either list, so their stacks were as drawn.
+
+Round 3, the hub's remaining spots
+----------------------------------
+
+With the top's setup margin back (release 1.1), the top's pre-route hook
+widens the stacks at a third list too, ``flow/ir_hotspots_3.csv``: the 60
+spots of the top's own rails in both payload orders of the release 1.0 map.
+The layout changed in other ways in the same build (buffers on the trigger
+inputs, the ECO on the LEF's via resistance, the counters' clocks), so not
+all of each change below is the stacks'. ``make flat-ir IR_TRACK=...``
+reports the drop at each listed place again.
+
+.. list-table:: Highest spots of the release 1.0 map, before and after their stacks (mV)
+   :header-rows: 1
+
+   * - spot
+     - rail
+     - place (um), hub
+     - cause
+     - drop before, strap share / local
+     - fix
+     - drop after
+     - setup / hold before (ns)
+     - setup / hold after (ns)
+   * - 42
+     - VDD
+     - (1342.80, 945.00), south channel
+     - group of repair buffers, 1.43 mA within 28 um
+     - 19.67, 15.91 / 3.76
+     - stacks widened, list 3
+     - 17.72
+     - +0.006 / +0.120
+     - +0.261 / +0.083
+   * - 43
+     - VDD
+     - (720.96, 1345.68), north channel
+     - group of repair buffers, 0.41 mA within 28 um
+     - 18.87, 14.07 / 4.79
+     - stacks widened, list 3
+     - 16.94
+     - +0.006 / +0.120
+     - +0.261 / +0.083
+   * - 44
+     - VSS
+     - (1362.00, 941.22), south channel
+     - group of repair buffers, 1.34 mA within 28 um
+     - 18.40, 15.19 / 3.21
+     - stacks widened, list 3
+     - 16.51
+     - +0.006 / +0.120
+     - +0.261 / +0.083
+   * - 45
+     - VDD
+     - (1340.40, 1345.68), north channel
+     - repair buffers and output buffers, 0.86 mA within 28 um
+     - 18.17, 16.50 / 1.66
+     - stacks widened, list 3
+     - 17.56
+     - +0.006 / +0.120
+     - +0.261 / +0.083
+   * - 46
+     - VDD
+     - (1273.20, 1330.56), north channel
+     - repair buffers, 0.55 mA within 28 um
+     - 18.10, 16.38 / 1.72
+     - stacks widened, list 3
+     - 17.57
+     - +0.006 / +0.120
+     - +0.261 / +0.083
+
+Setup and hold are the top's sign-off on release 1.0 and 1.1; flat timing
+on release 1.1 gives +0.209 ns and +0.085 ns. Where the local share was
+large (spots 42 to 44, 3.2 to 4.8 mV) the spots fell by 1.9 mV; where the
+strap's share made most of the drop (spots 45 and 46, 16.4 to 16.5 mV of
+18.1 to 18.2 mV) they fell by about 0.6 mV only. Near spot 42 the highest
+listed point is now VSS at (1312.32, 941.22), 16.77 mV, of which the strap
+makes 16.15 mV and the rail 0.62 mV: what is left there is set by the
+distance from the taps, which stacks cannot shorten.
+
+On release 1.1 the judged drop is 19.36 mV VDD and 17.91 mV VSS in the
+default payload order (17.92 mV in the alternating one; sustained
+17.73 mV and 16.36 mV), 4.6 mV under the limit, and the hub's worst is
+18.24 mV. The highest spots are now at the east edge of the two east
+slices, (2947.44, 752.22) and its mirror, at 19.36 mV, of which the strap
+makes 17.66 mV and the rail 1.70 mV: they lie 471 um east of the nearest
+feed point (5W/6), so their drop too is set by the distance from the taps.
+They got no stacks of their own.
 
 Not checked
 -----------

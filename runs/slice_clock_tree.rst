@@ -158,3 +158,61 @@ does not see, costs most of the skew too. A tree drawn by region, with a
 trunk down each corridor into the two channels and the logic band fed from
 the pin, would avoid both and has not been tried. Flat insertion delay and
 skew across both levels are left to the top.
+
+Spread at release 1.0 and 1.1
+------------------------------
+
+On release 1.0 the slices' own flops spread by 0.414 ns at the slow corner
+on the nominal extraction, over the 0.3 ns that the timing specification
+then gave the slice, and 0.471 ns on the slow corner's own extraction. We
+traced it on the routed slice of this release's first build, whose spread
+was 0.467 ns:
+
+- The tree builder balances to 154 ps on estimates that run straight over
+  the SRAM strips (``CTS-0901``: latency 1,171 to 1,326 ps). On the global
+  routes, which go round the strips through the corridors, the same tree
+  reads 588 ps, and the repair there brings it to 483 ps in two rounds; the
+  third was undone, since it cost 42 ps of setup.
+- The latest registers are those that take the SRAMs' read data beside the
+  strips: of the 60 latest in ``u_slice0``, 36 are ``read_even``,
+  ``dout_odd`` and ``dout_even`` of the ingress store and 4 ``dout_odd`` of
+  the reassembly store, on leaf nets fed through 1x and 2x buffers at the
+  strips' ends. The earliest are the emitter's staging registers behind a
+  clock gate.
+- The SRAM clock pins, which the ECO moves one stage up the tree, come
+  before the earliest flop by 0.04 ns at most, so they widen the spread
+  only that much.
+
+Two repairs were tried on the routed slice of this release's first build,
+in its ECO. ``repair_clock_tree`` on the routed wires, held to 0.25 ns and
+judged by skew, made the tree's skew worse (444 to 599 ps, derates
+included) and was undone. The repair on the global routes with no skew
+spent on purpose (``-useful_skew 0``) gave the same tree to the last
+buffer. A tree drawn by region, with trunks down the corridors, is still
+untried.
+
+The timing specification therefore re-derives the budget from the flat
+limit (Clock insertion delay and skew): 0.55 ns inside the slice, SRAM
+clock pins included, and 0.15 ns for the top, whose share is the slice
+pins against each other and the hub's registers and the record SRAM
+against the slices' range.
+
+.. list-table:: Slice spread and flat skew of ``core_clk``, each corner's extraction (ns)
+   :header-rows: 1
+
+   * - layout
+     - slice flops, slow / typical / fast
+     - with SRAM clock pins, slow
+     - flat skew, slow / typical / fast
+   * - release 1.0
+     - 0.471 / 0.322 / 0.235
+     - 0.511
+     - 0.634 / 0.415 / 0.288
+   * - release 1.1
+     - 0.494 / 0.335 / 0.243
+     - 0.534
+     - 0.585 / 0.398 / 0.295
+
+The slice of release 1.1 spreads 23 ps more than that of release 1.0, and
+the flat skew is 49 ps less; neither change was traced. Both levels are
+inside the re-derived budgets, the slice by 16 ps at the slow corner.

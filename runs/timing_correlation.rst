@@ -149,3 +149,121 @@ every source but ``eco_setrc``. The pessimistic tail, up to -0.21 ns at
 the router's copy of the constraint helper picks ``u_monitor.events[87]``
 where sign-off picks ``u_monitor.g_slice[1].g_counter[10].count[28]``. It
 errs on the safe side and is listed, not removed.
+
+On the layout of release 1.1, built with the fix, ``make correlate`` passes
+with no endpoint over its tolerance of 0.10 ns:
+
+.. list-table:: Flow minus sign-off on the layout of release 1.1, 1,000 endpoints a level (ns)
+   :header-rows: 1
+
+   * - level
+     - source
+     - median
+     - most optimistic
+     - most pessimistic
+     - where most optimistic
+   * - slice
+     - ``eco_cuts``, ``views``
+     - +0.001
+     - +0.009
+     - -0.080
+     - hold at the ingress even SRAM's ``A_DIN[0]``
+   * - slice
+     - ``eco_run``
+     - +0.002
+     - +0.078
+     - -0.080
+     - the same endpoint, read on the slow corner's capacitance
+   * - slice
+     - ``eco_setrc``
+     - +0.001
+     - +0.065
+     - -0.057
+     - setup at ``u_ingress.u_store.read_even[5]``
+   * - top
+     - ``eco_cuts``, ``views``
+     - +0.001
+     - +0.014
+     - -0.229
+     - setup at ``u_trigger_record.trigger_event[3]`` from ``trg_event[3]``
+   * - top
+     - ``eco_run``
+     - +0.002
+     - +0.053
+     - -0.229
+     - hold at ``u_slice0/rx_data[10]``
+   * - top
+     - ``eco_setrc``
+     - +0.004
+     - +0.399
+     - -0.237
+     - setup at ``u_bist_ctrl.bist_en`` from the reset synchronizer
+   * - top
+     - ``signoff_spef``
+     - -0.000
+     - +0.001
+     - -0.227
+     -
+
+By class, the ECO's extraction reads SRAM reads and writes within 0.011 ns
+of sign-off at both levels, register-to-register paths within +0.005 ns
+and the top's hub wires within +0.014 ns. The ECO session itself reads hold
+at the fast corner on the slow corner's capacitance, which makes SRAM data
+inputs look up to 0.078 ns better than they are; the hold margins allow for
+it (specification, Timing, Repair margins).
+
+The pessimistic tail at the top, up to -0.229 ns, lies on the outputs that
+the slices drive through the hub (``txP_data``), and shows on sign-off's own
+SPEF as well, so it is the router's timer that reads these paths through
+the slice view's arcs slower than sign-off's, by about 5% of their 4.3 ns.
+Its cause was not traced further. It errs on the safe side, so the ECO
+repairs those paths harder than sign-off needs.
+
+Margin
+------
+
+The timing specification (Repair margins) now derives the ECO's margins
+from these figures: sign-off must show 0.10 ns of setup and 0.05 ns of
+hold, the ECO aims at that plus the worst difference it reads, and builds
+at a pinned thread count repeat exactly, so run-to-run noise adds nothing.
+The slice's hold margin went from 0.10 to 0.15 ns on that account, and the
+slice's sign-off hold went from +0.067 ns (release 1.0) to +0.143 ns.
+
+Rebuilt with the fix alone, the top came out at +0.297 ns of setup. After
+the slice's new hold margin changed its views, the next top build missed in
+the ECO's own timing by 0.055 ns on two monitor counters' increments and
+held +0.078 ns of recovery on the reset into them. Their gated clocks sat
+0.1 to 0.25 ns ahead of the event registers that feed them, and the ECO's
+logic repair could not close the 5.4 ns ripple increments ("further steps
+gained less than they cost"; a round that tried was taken back at +9.6%
+area). A routed ``repair_clock_tree`` round on the top made the skew worse
+(537 to 576 ps) and was undone. The ECO now delays each counter's gated
+clock by one buffer before it repairs (``flow/evb/counter_clock_delay.tcl``,
+68 gates), since the counters feed only each other and the register port's
+read path, with 4 ns in hand. That build ended the ECO at +0.265 ns and
+sign-off at +0.261 ns of setup and +0.083 ns of hold. A hold margin of
+0.15 ns was tried at the top as well, before the counter fix; it did not
+cause the counters' miss, which a hold margin of 0.10 ns showed too, and
+the top keeps 0.10 ns.
+
+.. list-table:: Sign-off, release 1.0 and release 1.1 (ns)
+   :header-rows: 1
+
+   * - level
+     - setup, release 1.0
+     - hold, release 1.0
+     - setup, release 1.1
+     - hold, release 1.1
+   * - slice
+     - +0.173
+     - +0.067
+     - +0.214
+     - +0.143
+   * - top
+     - +0.006
+     - +0.120
+     - +0.261
+     - +0.083
+
+Not checked: the typical corner is not compared, and recovery and removal
+are left out of the 200 endpoints, whose classes come from names alone.

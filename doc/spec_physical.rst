@@ -82,11 +82,12 @@ corridors, so the slice is 26 pitches less the channel, 1,455.36 um.
      - 66.4%
      - 76.7%
    * - routed
-     - 74.3%
-     - 81.5%
+     - 75.9%
+     - 82.5%
 
-The placed and routed figures are those of the clean build of commit
-0e78c4e (``make check-floorplan``). The global placer needs a target density above
+The placed and routed figures are those of release 1.1 (``make
+check-floorplan``); release 1.0 had routed at 74.3% and 81.5%, before its
+ECO saw the vias' real resistance and added repair and hold buffers. The global placer needs a target density above
 the cells' share of the free area, so the slice is placed at a density of
 0.68. The slice routed with no violation at this density, and
 global routing of the placed slice left 1,700 tracks of overflow in

@@ -375,14 +375,15 @@ Hand-off views
 The timing view of each level is written from the routed layout on each
 corner's extraction, a corner a session, from constraints without the
 input drivers. ``make views-compare`` holds the top's view to flat timing
-(inputs within 3 ps, outputs no better) and to sign-off's slack at every
+(inputs within 20 ps, outputs no better) and to sign-off's slack at every
 port: the view may read no more than 0.15 ns better than sign-off. Of that,
 0.05 ns is the difference that flat timing keeps against sign-off at the
-ports (0.044 ns at ``trg_bcid[8]`` on the layout of release 1.1), and
-0.10 ns is what a Liberty view cannot show under the constraints' 4x
-drivers: it lumps the clock pin's 185 fF of trunk wire, and the view reads
-the inputs up to 0.092 ns better than flat timing with the same drivers.
-Without drivers the two agree within 3 ps. A port that sign-off's report
+ports (0.044 ns, for hold at ``rx2_data[13]`` on the layout of release 1.1), and
+0.10 ns is the view's own error under the constraints' 4x drivers, which
+drive its lumped pin capacitance (185 fF at the clock pin) in place of the
+wires behind the pins: with those drivers the view reads the inputs up to
+0.092 ns better than flat timing, and without them within 6 ps. A port that
+sign-off's report
 names on no path of its own, because another port's path is worse at every
 register that it reaches, is held by the worst figure of its edge.
 

@@ -274,9 +274,9 @@ Whole block
      - 18 of 20
      - 14
 
-The figures now are from sign-off's mutant check alone (``--only
-mutants``) on the working tree of commit 95e0efd, with the accepts at a
-close in ``errors``.
+The figures now are those of the top's full sign-off on the layouts of
+release 1.1, with the accepts at a close in ``errors``.
+
 Three survivors sat in paths that the runs reached only for some sources or
 queues, and are caught since ``review_cases`` stops every source at every
 destination and ``backpressure`` fills every ingress queue. A fourth moved

@@ -2,31 +2,31 @@ name,figure,value
 evb,bench_payload_mbps,39680
 evb,bench_steady_end_ns,42865.6
 evb,bench_steady_start_ns,17265.6
-evb,cell_area_um2,526152
+evb,cell_area_um2,519120
 evb,core_area_um2,6.56897e+06
 evb,die_area_um2,6.79484e+06
 evb,excepted_endpoints,8868
 evb,exceptions,15
-evb,hold_slack_ns,0.119868
+evb,hold_slack_ns,0.082582
 evb,max_delays_ns,71.25
 evb,period_ns,6.25
-evb,power_mw,437.828
-evb,setup_slack_ns,0.006482
+evb,power_mw,440.593
+evb,setup_slack_ns,0.260542
 evb,synth_cells,19539
 evb,timed_endpoints,44981
-evb,wire_length_um,3.82201e+06
+evb,wire_length_um,3.80866e+06
 slice,bench_payload_mbps,39680
 slice,bench_steady_end_ns,42865.6
 slice,bench_steady_start_ns,17265.6
-slice,cell_area_um2,600283
+slice,cell_area_um2,613342
 slice,core_area_um2,1.3038e+06
 slice,die_area_um2,1.3148e+06
 slice,excepted_endpoints,0
 slice,exceptions,5
-slice,hold_slack_ns,0.066875
+slice,hold_slack_ns,0.142984
 slice,period_ns,6.25
-slice,power_mw,101.118
-slice,setup_slack_ns,0.172883
+slice,power_mw,101.895
+slice,setup_slack_ns,0.213731
 slice,synth_cells,18542
 slice,timed_endpoints,62405
-slice,wire_length_um,2.38931e+06
+slice,wire_length_um,2.41634e+06

@@ -11,7 +11,7 @@ copies of one hardened port slice `evb_slice` and a hub between them, and holds
 
 ![Routed top level: four slices around the hub](doc/evb_top_routed.png)
 
-The picture is the routed top level of commit 0e78c4e (`make readme-picture`),
+The picture is the routed top level of release 1.1 (`make readme-picture`),
 with the slices as their abstracts and the supply straps hidden. The hub
 between the slice rows is filled with its routes, mostly on Metal5; the record
 SRAM at its west end and the shifter's region at its centre lie under them.
@@ -19,36 +19,42 @@ SRAM at its west end and the shifter's region at its centre lie under them.
 **Both levels are signed off.** The slice and the top are routed to GDS and
 pass sign-off in full (`SIGNOFF PASS`), in the modes `func`, `shift` and
 `bist`, on the outline of 2,971.20 x 2,286.90 um (6.795 mm2). The project's
-own scripts pass on the same layouts. One item of the project's own BIST
-bench stays open in `signoff/pending`: a fault behind a BIST collar that is
-held off is not caught (see the verification plan, Memory BIST with placed
-faults). The RTL is frozen (below).
+own scripts pass on the same layouts. Release 1.1 (below) closes the gap
+between the flow's timing and sign-off's: the flow's extraction had read
+every via at a tenth of its resistance, which left the top 6 ps of setup at
+the trigger inputs on release 1.0 where the flow read 0.68 ns. One item of
+the project's own BIST bench stays open in `signoff/pending`: a fault
+behind a BIST collar that is held off is not caught (see the verification
+plan, Memory BIST with placed faults). The RTL is frozen (below).
 
 ## Targets and results
 
 Figures of the full sign-off runs are those of `runs/signoff.csv`, written by
-`signoff run --record` on the clean build of commit 0e78c4e; the flat
-scripts ran on the same layouts.
+`signoff run --record` on the layouts of release 1.1; the flat scripts ran
+on the same layouts.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | payload throughput, `sustained` run | 39,660 Mb/s or more | 39,680 Mb/s | bench on the RTL, sign-off of both levels |
 | line and branch coverage | 90% | 99.71% of lines, 99.42% of branches | top sign-off |
-| mutants caught, whole block | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | top sign-off |
+| mutants caught, whole block | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | top sign-off |
 | mutants caught, slice's own draw | 26 of 30 | 27 of 30, 17 of 20 | slice sign-off |
-| die area | 7 mm2 or less | 6.795 mm2 (2,971.20 x 2,286.90 um) | `flow/outline.mk`, top sign-off goals |
+| die area | 7 mm2 or less | 6.795 mm2 (2,971.20 x 2,286.90 um) | `flow/outline.mk`, sign-off goals of both levels |
 | aspect ratio | 1.3:1 | 1.299:1 | same |
-| slice utilization | 62% | standard cells over the placeable area: 62.0% planned, 66.4% placed, 74.3% routed (with the SRAMs counted, 74.0% of the outline planned) | `make check-floorplan` |
+| slice utilization | 62% | standard cells over the placeable area: 62.0% planned, 66.4% placed, 75.9% routed (with the SRAMs counted, 74.0% of the outline planned, 82.5% routed) | `make check-floorplan` |
 | slice cells | estimate 26,000, ceiling 52,000 | 18,542 synthesized | slice sign-off |
 | top cells | estimate 20,000, ceiling 40,000 | 19,539 synthesized | top sign-off |
-| setup and hold, every mode, slow and fast corners, extracted | met | slice setup +0.173, hold +0.067 ns; top setup +0.006, hold +0.120 ns | sign-off of each level |
-| flat setup and hold, every mode, slow and fast corners | met | setup +0.209, hold +0.131 ns | `make flat-timing` |
+| setup and hold, every mode, slow and fast corners, extracted | met, with 0.10 ns of setup and 0.05 ns of hold in hand | slice setup +0.214, hold +0.143 ns; top setup +0.261, hold +0.083 ns | sign-off of each level |
+| flat setup and hold, every mode, slow and fast corners | met | setup +0.209, hold +0.085 ns, each corner on its own extraction | `make flat-timing` |
+| the flow's timing against sign-off's | within 0.10 ns | ECO extraction and hand-off SPEF at most +0.009 ns (slice) and +0.014 ns (top) better than sign-off over the 200 worst endpoints of each check | `make correlate` |
+| hand-off timing view against sign-off | within 0.15 ns | at most +0.111 ns better (`trg_bcid[0]`) | `make views-compare` |
 | DRC, LVS, antennas, routing | clean | clean at both levels | sign-off of each level |
-| static IR drop at virus power, by level | 1.2% top, 0.4% slice | top 0.762% VDD (9.14 mV), 0.360% VSS; slice 0.146% VDD, 0.158% VSS | sign-off of each level |
-| static IR drop at 1.25 times virus power, flat, per rail | 24 mV (2%) | 19.67 mV VDD, 18.40 mV VSS in the alternating payload order, which is the higher (19.54 and 18.20 mV in pairs; sustained 17.63 and 16.22 mV) | `make flat-ir` |
-| insertion delay and skew of `core_clk`, flat, slow corner | 5.1 ns, 0.7 ns | 3.43 ns, 0.603 ns | `make clock-latency` |
-| power, `virus` and `sustained` runs, typical corner | | 439.3 mW and 399.4 mW (slice 102.4 and 92.4 mW, top 30.0 mW) | `make power-runs` |
+| static IR drop at virus power, by level | 1.2% top, 0.4% slice | top 0.68% VDD (8.17 mV), 0.43% VSS; slice 0.164% | sign-off of each level |
+| static IR drop at 1.25 times virus power, flat, per rail | 24 mV (2%) | 19.36 mV VDD, 17.91 mV VSS in the default payload order, which is the higher (17.92 mV in the alternating one; sustained 17.73 and 16.36 mV) | `make flat-ir` |
+| insertion delay and skew of `core_clk`, flat, slow corner | 5.1 ns, 0.7 ns | 4.22 ns, 0.585 ns | `make clock-latency` |
+| power, `virus` and `sustained` runs, typical corner | | 442.8 mW and 401.8 mW (slice 103.3 and 93.0 mW, top 29.7 mW) | `make power-runs` |
 | memory BIST on the routed netlists | `bist_done` at 5,142 edges, every placed fault caught | as specified; 32 faults caught on both designs, one listed miss | `make bist` |
+| ECC errors placed in the SRAM models | corrected word at the ports, counters as specified | 1,280 single and 6 double errors on the RTL and the routed netlists | `make ecc` |
 
 The IR virus map below is that of `make flat-ir` on the final layouts, at
 1.25 times power; the hot spots of the drop and how they were cleared are in
@@ -58,12 +64,14 @@ The IR virus map below is that of `make flat-ir` on the final layouts, at
 
 Open and thin, with their records in `runs/`: a fault behind a BIST collar
 that is held off is not caught (listed in `signoff/pending`; closing it
-needs an RTL change); the top's worst setup slack is +0.006 ns, on the
-trigger input `trg_bcid[8]`; the slices' own clock spread is 0.414 ns
-against their budget of 0.3 ns, inside the flat skew limit; the highest
-spots of the final drop map, in the hub's south channel, got no stacks of
-their own; and the flat drop model leaves out the chip's TopMetal2 and
-package.
+needs an RTL change); the slices' own clock spread (0.534 ns at the slow
+corner with the SRAM clock pins) is inside the budget that the timing
+specification now derives from the flat limit, 0.55 ns, by 16 ps only,
+after two repairs of the routed tree made it worse; the highest spots of
+the drop map, at the east edge of the east slices (19.36 mV), are set by
+their distance from the taps and got no stacks; the top's ECO aims at
+0.10 ns of hold, 3 ps under what its measured correlation asks; and the
+flat drop model leaves out the chip's TopMetal2 and package.
 
 `CONTEXTS` is 8, the value that came nearest 124,000 cells as placed at the
 first synthesis. The first full pass left the die at 7.85 mm2, with the
@@ -92,17 +100,18 @@ same way to its merged GDS, the floorplan and scan check with its faulty
 cases, the flat clock insertion delay and skew with its faulty case, the
 power runs and the flat drop with its faulty inputs, the equivalence of each
 level's last netlist with its RTL, memory BIST with placed faults, and the
-hand-off views with the model held against flat timing. A run from a clean
-clone of commit a8d4080 passed in 28 minutes on 8 threads, beside a
-`make signoff` run, and its routed DEF files of both levels were the same,
-byte for byte, as those of the layouts recorded here.
+hand-off views with the model held against flat timing and against the
+routed checks' slack, the ECC bench, and the correlation of the flow's
+timing with sign-off's. A run from a clean clone of commit 134dd22 passed in
+35 minutes on 8 threads.
 
 `make signoff` rebuilds every level from a clean build, runs the whole
 sign-off of each, and then the project's own scripts: flat timing across the
 levels, the flat clock insertion delay and skew, the flat drop, the scan
 shift through every chain, the four-state reset simulation, the
-equivalence checks, memory BIST and the hand-off views (`make views`, into
-`build/views`). Results go to `build/`. The sign-off
+equivalence checks, memory BIST, the ECC bench, the hand-off views (`make
+views`, into `build/views`) held against flat timing and sign-off, and the
+correlation of the flow's timing with sign-off's. Results go to `build/`. The sign-off
 command is the project's sign-off, and only its `SIGNOFF PASS` signs a level
 off; the scripts cover what it does not measure (see the specification and
 `runs/`).
@@ -113,18 +122,31 @@ IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`, and the team's synthesis, layout,
 simulation and equivalence tools, whose versions and roles are listed in
 [tools/README.rst](tools/README.rst).
 
-## Release 1.0
+## Releases
+
+The release 1.1 candidate is the current main. Both levels were signed off
+on its layouts in the working build, and CI passed on a clean clone, but
+`make signoff` on a clean checkout has not been run yet, so release 1.1 is
+not declared (runs: Release run). Against release 1.0 it changes the flow, not the RTL:
+the flow's extraction now takes the technology LEF's via resistance, which
+the platform's RC script had cut to a tenth, and the ECO reads the
+constraints on its extracted wires, so the ECO, the hand-off views and the
+flat runs agree with sign-off (`make correlate`); each trigger input has a
+buffer beside its pin and a repeater at the hub, the monitor counters'
+gated clocks are delayed by one buffer, the ECO's margins are derived from
+the correlation, the flat runs read each corner's own extraction and
+sign-off's reference registers, a third list of stacks treats the hub's
+drop spots, and `make views-compare`, `make ecc` and `make correlate` hold
+the views to sign-off, place ECC errors and measure the correlation. The
+top's worst setup went from +0.006 to +0.261 ns and the slice's from
++0.173 to +0.214 ns.
 
 Release 1.0 is commit a8d4080, with the layouts of the clean build of commit
-0e78c4e; the commits after it change documents only. `make signoff
-THREADS=14 PNR_THREADS=8` on a clean checkout of commit a8d4080 passed in
-51 minutes: `SIGNOFF PASS` at the slice (29 checks, its recorded figures
-compared) and at the top (31 checks, die area met), and every project script
-passed, with the figures of the table above. To rebuild it, check out that
-commit with the tools below installed and run the same command; the hand-off
-set for chip integration lands in `build/views/evb` and `build/views/slice`,
-as the integration notes describe. The items listed under the targets stay
-open in this release.
+0e78c4e. `make signoff THREADS=14 PNR_THREADS=8` on a clean checkout of it
+passed in 51 minutes, `SIGNOFF PASS` at both levels. It stays buildable:
+check out that commit and run the same command; the hand-off set lands in
+`build/views/evb` and `build/views/slice`, as the integration notes of that
+commit describe.
 
 ## Where things are
 

@@ -5,10 +5,11 @@ Europa-EVB is delivered as one hard block, ``evb_top``, in IHP SG13G2 at
 160 MHz. Its four port slices and the hub are inside it and need no work
 from the chip. This page gives what the chip needs to place the block,
 supply it, clock it and time it against its views. The figures are those
-of the layout of release 1.1 (the slice placed four times in the top), and
-each names the run that measured it. A few runs were not repeated on that
-layout, and their figures name release 1.0, the clean build of commit
-0e78c4e. Pins and registers are described in Europa-EVB interface, and the
+of the layout of release 1.1, commit a11e065 (the slice placed four times
+in the top), and each names the run that measured it; its clean-checkout
+``make signoff`` repeated the sign-off, flat timing, clock, power and drop,
+scan, BIST and views runs on the same layouts with the same figures (runs:
+Release run). Pins and registers are described in Europa-EVB interface, and the
 budgets are derived in the specification (Timing).
 
 Both levels are signed off by the project's sign-off (``signoff run
@@ -407,12 +408,8 @@ the flops and must stay high while shifting. A capture cycle starts when
 within one 40 ns period, which the ``shift`` constraints check. A bit
 shifted in at ``scan_in`` leaves at ``scan_out`` after as many clocks as its
 chain has flops. The lengths below are those that ``make scan-shift``
-found on the routed netlists of release 1.0 (commit 0e78c4e), where it
-passed on all 20 chains, and ``make check-floorplan-evb
-check-floorplan-slice`` traces the same lengths through the placed
-netlists of that build. Neither has been run on release 1.1, whose clock
-run counts the same flops (22,016 in the slices and 3,871 in the hub on
-``core_clk``, 119 on ``reg_clk``).
+found on the routed netlists of release 1.1 in its release run, where it
+passed on all 20 chains, as it had on release 1.0 with the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +440,7 @@ background and then with a checkerboard. It is started as follows.
 
 The 5,142 edges are those of the BIST testbench (Europa-EVB verification,
 Memory BIST with placed faults), and ``make bist`` met them on the RTL and
-on the routed netlists of release 1.0 (commit 0e78c4e). It has not been
-run on the netlists of release 1.1. The ports take nothing during
+on the routed netlists of release 1.1 in its release run. The ports take nothing during
 BIST, and ``bist_done`` and ``bist_fail`` hold until the next core reset.
 
 What the chip must provide

@@ -558,7 +558,8 @@ so the slice's sign-off figure above stays as it is.
      - result
    * - RTL
      - passed: 1,280 single and 6 double errors, 1,650 words on ``tx``
-   * - routed netlists of the final layouts (clean build of commit 0e78c4e)
+   * - routed netlists of release 1.0 (clean build of commit 0e78c4e) and of
+       release 1.1 (its clean-checkout ``make signoff``)
      - passed, the same
    * - mutant 2 (``make ecc-bad``)
      - failed as required: data bit 6 uncorrected in an even word of the

@@ -781,3 +781,14 @@ column by its title.
      -
      -
      - Flat timing of the routed levels
+   * - make signoff on a clean checkout of commit a11e065, release 1.1
+     - slice and top
+     - GDS
+     - 0.21
+     - 0.00
+     - 0.08
+     -
+     - 0
+     -
+     -
+     - Release run

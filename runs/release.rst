@@ -1,6 +1,9 @@
 Release run
 ===========
 
+Release 1.0
+-----------
+
 ``make signoff THREADS=14 PNR_THREADS=8`` on a clean checkout of commit
 a8d4080, beside a clean-clone CI run of the same commit, took 3,085 s
 (51 minutes) and ended ``make signoff passed``. It rebuilt both levels from
@@ -24,6 +27,9 @@ figures compared, and then the project's scripts::
      - setup +0.209 ns, hold +0.131 ns at the fast corner
    * - flat clock, slow corner
      - skew 0.603 ns
+   * - power runs, typical corner
+     - virus 442.8 mW (slice 103.3 mW, hub 29.7 mW), alternating order
+       383.6 mW
    * - flat drop at 1.25 times virus power
      - 19.67 mV VDD in the alternating order (judged), sustained 17.63 mV
    * - scan shift
@@ -43,29 +49,90 @@ Every figure equals that of the local clean build of commit 0e78c4e, and
 the CI run (28 minutes, CI passed) routed both levels to DEF files that
 are the same, byte for byte, as that build's.
 
-Release 1.1 candidate
----------------------
+Release 1.1
+-----------
 
-The layouts of release 1.1 were built in the working build folder at a
-pinned thread count (8 for the router) and signed off there:
+``make signoff THREADS=14 PNR_THREADS=8`` on a clean checkout of commit
+a11e065, with nothing else running on the machine, took 3,513 s
+(59 minutes) and ended ``make signoff passed``. It rebuilt both levels from
+synthesis to GDS, signed off the slice and then the top with the slice
+signed off beneath it, compared each level's figures with the record in
+``runs/signoff.csv``, and ran the project's scripts::
 
-- slice: ``SIGNOFF PASS slice: 30 passed`` (setup +0.214 ns, hold
-  +0.143 ns, recorded figures compared);
-- top: ``SIGNOFF PASS evb: 30 passed`` (setup +0.261 ns, hold +0.083 ns,
-  power 440.6 mW, drop 0.68% VDD and 0.43% VSS, die area goal met; its
-  figures written to the record by this run).
+    SIGNOFF PASS slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS evb: 31 passed; not applicable: frozen, rebuilt, faults
+    make signoff passed
 
-CI on a clean clone of commit 134dd22, which holds the same flow, passed in
-2,121 s (35 minutes) on 8 threads, with the new steps ``ecc``, ``ecc-bad``,
-``views-compare-routed``, ``views-signoff-bad-routed``, ``correlate-routed``
-and ``correlate-routed-bad``.
+The top's DRC took 1,456 s of its run and treated the slices as black
+boxes signed off in the slice's report (``levels`` passed), as in release
+1.0. The routed DEF files of both levels, the slices' and the top's timing
+views, the top's abstract and its hand-off netlist are the same, byte for
+byte, as those of the working build whose sign-off wrote the record.
 
-``make signoff`` on a clean checkout of the candidate commit was not run:
-the top's first full sign-off on these layouts ran its DRC over the slices'
-SRAM cells, since the slice had been rebuilt byte-identical in its DEF but
-with a new GDS timestamp after its own sign-off, so the slice no longer
-counted as signed off beneath the top (its LVS stopped on the same cause).
-That run was stopped after 1 hour 50 minutes, the slice was signed off
-again and the top once more, which left no time for the clean-checkout run
-within the session. Release 1.1 is therefore not yet declared; release 1.0
-(commit a8d4080) stays the released state.
+.. list-table:: Figures of the release 1.1 run
+   :header-rows: 1
+
+   * - step
+     - result
+   * - slice sign-off
+     - setup +0.214 ns, hold +0.143 ns, as recorded (record: 17 of 17)
+   * - top sign-off
+     - setup +0.261 ns, hold +0.083 ns, power 440.6 mW, drop 0.68% VDD and
+       0.43% VSS, die 6,794,800 um2, as recorded (record: 18 of 18)
+   * - flat timing, every mode, each corner on its own extraction
+     - setup +0.209 ns at the slow corner, hold +0.085 ns at the fast one
+   * - flat clock of ``core_clk``, slow, typical and fast corners
+     - insertion 4.218, 2.759 and 1.934 ns; skew 0.585, 0.398 and 0.295 ns
+       (late); spread inside each slice at the fast corner 0.243 ns
+   * - power runs, typical corner
+     - virus 442.8 mW (slice 103.3 mW, hub 29.7 mW), alternating order
+       383.6 mW
+   * - flat drop at 1.25 times virus power
+     - 19.36 mV VDD and 17.91 mV VSS in the default payload order (judged,
+       against 24 mV), 17.92 mV in the alternating one; sustained 17.73 and
+       16.36 mV
+   * - scan shift
+     - all 4 slice chains and all 20 top chains (1,376 flops in each slice
+       chain; 1,290, 1,290 and 1,291 in the hub; 119 on ``reg_clk``); the
+       tied scan input fails as it must
+   * - four-state reset
+     - 3,008 checks, no unknown control output, on the RTL and with the
+       routed slice
+   * - equivalence
+     - both levels' routed netlists equal to the RTL; the changed gate found
+       unequal
+   * - memory BIST
+     - every placed fault caught but the listed one, on the RTL and on the
+       routed netlists; ``bist_done`` at 5,142 edges
+   * - ECC errors placed in the SRAM models
+     - passed on the RTL and on the routed netlists of this run (1,280
+       single and 6 double errors)
+   * - hand-off views
+     - both levels written (12 views each), the stand-alone constraints
+       timing as the project's; the model within 0.020 ns of flat timing
+       with no input driver, and at most +0.111 ns better than sign-off
+       (``trg_bcid[0]``, tolerance 0.15 ns)
+   * - correlation with sign-off
+     - passed: most optimistic flow minus sign-off +0.009 ns (slice) and
+       +0.014 ns (top) on the ECO's extraction and on the views' SPEF
+
+Every figure equals that of the working build's runs recorded in
+Timing correlation with sign-off and Flat timing of the routed levels.
+Release 1.1 is commit a11e065; the later commits change documents and
+records only.
+
+Against release 1.0 (commit a8d4080) the RTL is the same. The flow's
+extraction takes the technology LEF's via resistance in every session
+that extracts, the ECO reads the project's constraints after its first
+extraction, each trigger input has a buffer beside its pin and a repeater
+where the central channel meets the hub, on Metal4 and Metal5, each
+monitor counter's gated clock is delayed by one buffer, the ECO's margins
+are derived from the correlation (hold 0.15 ns in the slice, 0.10 ns at the
+top), the flat runs read each corner's own extraction and sign-off's
+reference registers, a third list of stacks treats the hub's drop spots,
+and ``make ecc``, ``make correlate`` and the views' comparison with
+sign-off were added. Top setup went from +0.006 to +0.261 ns, slice setup
+from +0.173 to +0.214 ns, slice hold from +0.067 to +0.143 ns; top hold
+went from +0.120 to +0.083 ns, flat hold from +0.131 to +0.085 ns (the
+latter now on the fast corner's own extraction, +0.068 ns on release 1.0
+read the same way), and the judged flat drop from 19.67 to 19.36 mV.

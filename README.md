@@ -19,7 +19,8 @@ SRAM at its west end and the shifter's region at its centre lie under them.
 **Both levels are signed off.** The slice and the top are routed to GDS and
 pass sign-off in full (`SIGNOFF PASS`), in the modes `func`, `shift` and
 `bist`, on the outline of 2,971.20 x 2,286.90 um (6.795 mm2). The project's
-own scripts pass on the same layouts. Release 1.1 (below) closes the gap
+own scripts pass on the same layouts. Release 1.1 (commit a11e065, below)
+passed `make signoff` on a clean checkout and is the released state. It closes the gap
 between the flow's timing and sign-off's: the flow's extraction had read
 every via at a tenth of its resistance, which left the top 6 ps of setup at
 the trigger inputs on release 1.0 where the flow read 0.68 ns. One item of
@@ -29,9 +30,11 @@ plan, Memory BIST with placed faults). The RTL is frozen (below).
 
 ## Targets and results
 
-Figures of the full sign-off runs are those of `runs/signoff.csv`, written by
-`signoff run --record` on the layouts of release 1.1; the flat scripts ran
-on the same layouts.
+Figures are those of release 1.1 (commit a11e065). The full sign-off
+figures are those of `runs/signoff.csv`, written by `signoff run --record`
+on its layouts and met again by the clean-checkout `make signoff` of the
+release, which also ran the flat scripts on the same layouts (runs: Release
+run).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -124,29 +127,37 @@ simulation and equivalence tools, whose versions and roles are listed in
 
 ## Releases
 
-The release 1.1 candidate is the current main. Both levels were signed off
-on its layouts in the working build, and CI passed on a clean clone, but
-`make signoff` on a clean checkout has not been run yet, so release 1.1 is
-not declared (runs: Release run). Against release 1.0 it changes the flow, not the RTL:
-the flow's extraction now takes the technology LEF's via resistance, which
-the platform's RC script had cut to a tenth, and the ECO reads the
-constraints on its extracted wires, so the ECO, the hand-off views and the
-flat runs agree with sign-off (`make correlate`); each trigger input has a
-buffer beside its pin and a repeater at the hub, the monitor counters'
-gated clocks are delayed by one buffer, the ECO's margins are derived from
-the correlation, the flat runs read each corner's own extraction and
-sign-off's reference registers, a third list of stacks treats the hub's
-drop spots, and `make views-compare`, `make ecc` and `make correlate` hold
-the views to sign-off, place ECC errors and measure the correlation. The
-top's worst setup went from +0.006 to +0.261 ns and the slice's from
-+0.173 to +0.214 ns.
+| release | commit | `make signoff` on a clean checkout | top setup / hold | slice setup / hold | flat setup / hold | flat drop, judged |
+|---|---|---|---|---|---|---|
+| 1.1 | a11e065 | passed in 59 minutes, `SIGNOFF PASS` at both levels | +0.261 / +0.083 ns | +0.214 / +0.143 ns | +0.209 / +0.085 ns, each corner on its own extraction | 19.36 mV |
+| 1.0 | a8d4080 | passed in 51 minutes, `SIGNOFF PASS` at both levels | +0.006 / +0.120 ns | +0.173 / +0.067 ns | +0.209 / +0.131 ns, nominal wires | 19.67 mV |
+
+Release 1.1 is commit a11e065. `make signoff THREADS=14 PNR_THREADS=8` on a
+clean checkout of it passed in 3,513 s, with `SIGNOFF PASS` at both levels
+and every project script passing; its layouts, views and figures are the
+same, byte for byte, as those of the working build whose sign-off wrote
+`runs/signoff.csv` (runs: Release run). Against release 1.0 it changes the
+flow, not the RTL: the flow's extraction now takes the technology LEF's via
+resistance, which the platform's RC script had cut to a tenth, and the ECO
+reads the constraints on its extracted wires, so the ECO, the hand-off
+views and the flat runs agree with sign-off (`make correlate`); each
+trigger input has a buffer beside its pin and a repeater at the hub, the
+monitor counters' gated clocks are delayed by one buffer, the ECO's margins
+are derived from the correlation, the flat runs read each corner's own
+extraction and sign-off's reference registers, a third list of stacks
+treats the hub's drop spots, and `make views-compare`, `make ecc` and `make
+correlate` hold the views to sign-off, place ECC errors and measure the
+correlation. The top's worst setup went from +0.006 ns (at the trigger
+inputs) to +0.261 ns (the record SRAM's read; the trigger inputs now have
++0.292 ns), and its worst hold from +0.120 to +0.083 ns, which still leaves
+the 0.05 ns that the specification asks.
 
 Release 1.0 is commit a8d4080, with the layouts of the clean build of commit
 0e78c4e. `make signoff THREADS=14 PNR_THREADS=8` on a clean checkout of it
-passed in 51 minutes, `SIGNOFF PASS` at both levels. It stays buildable:
-check out that commit and run the same command; the hand-off set lands in
-`build/views/evb` and `build/views/slice`, as the integration notes of that
-commit describe.
+passed in 51 minutes, `SIGNOFF PASS` at both levels. Both releases stay
+buildable: check out the commit and run the same command; the hand-off set
+lands in `build/views/evb` and `build/views/slice`, as the integration
+notes of that commit describe.
 
 ## Where things are
 

@@ -792,3 +792,14 @@ column by its title.
      -
      -
      - Release run
+   * - make signoff on a clean checkout of commit a8d4080 (release 1.0) after release 1.1
+     - slice and top
+     - GDS
+     - 0.01
+     - 0.00
+     - 0.07
+     -
+     - 0
+     -
+     -
+     - Release run

@@ -136,3 +136,29 @@ from +0.173 to +0.214 ns, slice hold from +0.067 to +0.143 ns; top hold
 went from +0.120 to +0.083 ns, flat hold from +0.131 to +0.085 ns (the
 latter now on the fast corner's own extraction, +0.068 ns on release 1.0
 read the same way), and the judged flat drop from 19.67 to 19.36 mV.
+
+Release 1.0 rebuilt
+-------------------
+
+To see that release 1.0 stays buildable, ``make signoff THREADS=14
+PNR_THREADS=8`` ran on a clean checkout of commit a8d4080 after the release
+1.1 run, alone on the machine. It took 2,985 s and ended ``make signoff
+failed: signoff-slice signoff-evb``::
+
+    SIGNOFF FAIL slice (not signed off): 28 passed; failed: lock; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF FAIL evb (not signed off): 29 passed; failed: lock, levels; not applicable: frozen, rebuilt, faults
+
+Both levels built from synthesis to GDS, and every other check passed,
+DRC, LVS and the record included (17 of 17 and 18 of 18: the figures of
+release 1.0 came out again). ``lock`` fails at both levels because the
+locked limits gained the outline goals (top 6,795,000 um2, slice
+1,315,000 um2) after release 1.0, so that commit's copies of
+``signoff/evb.limits.toml`` and ``signoff/slice.limits.toml`` no longer
+match the lock; the top's ``levels`` fails only because the slice's report
+says FAIL. Both layouts of release 1.0 lie within the new goals (6,794,800
+and 1,314,800 um2), but release 1.0 cannot pass sign-off against today's
+lock without a new commit, which would be a new release. Every project
+script passed on it: flat timing, clock, drop, scan shift, reset,
+equivalence, BIST, views and their comparison with flat timing (the ECC
+bench, the views' comparison with sign-off and the correlation came with
+release 1.1).

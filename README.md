@@ -157,7 +157,12 @@ Release 1.0 is commit a8d4080, with the layouts of the clean build of commit
 passed in 51 minutes, `SIGNOFF PASS` at both levels. Both releases stay
 buildable: check out the commit and run the same command; the hand-off set
 lands in `build/views/evb` and `build/views/slice`, as the integration
-notes of that commit describe.
+notes of that commit describe. Run again from a clean checkout after
+release 1.1, release 1.0 built to GDS at both levels and passed every
+project script and every sign-off check but `lock` (and, at the top,
+`levels`, which follows from the slice): the locked limits gained the
+outline goals after that release, so its copy of them no longer matches
+the lock (runs: Release run, Release 1.0 rebuilt).
 
 ## Where things are
 

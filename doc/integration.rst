@@ -726,6 +726,19 @@ at any port, is +0.111 ns at ``trg_bcid[0]``, inside the tolerance, so the
 trigger inputs need no more care than the other inputs. For hold
 the view reads at most 0.045 ns better than sign-off, at ``rx3_data[2]``.
 
+At the outputs the view reads up to 0.49 ns worse than sign-off for setup
+at the slow corner (``trg_busy``; ``tx1_data[16]`` +0.143 ns in the view,
++0.396 ns in flat timing, +0.607 ns at sign-off). Between flat timing and
+the view lies the shared clock path that the view cannot credit (above).
+Between flat timing and sign-off, about 0.22 ns, lies sign-off's own
+reading: its timer counts each output budget from the reference register's
+late clock arrival (1.05 derate, 3.856 ns at the slow corner, 0.183 ns
+after the nominal mean that the budgets name), where the router, which
+times flat and writes the view, counts from the early one and credits the
+shared clock path (runs: Timing correlation with sign-off, The outputs'
+pessimistic tail traced). The chip times against the view, which is the
+harshest of the three.
+
 Sign-off's report gives only the worst path at each endpoint. At the
 register port the worst path into the registers that capture address and
 write data starts at ``reg_req``, so the report has no path from 45 of the

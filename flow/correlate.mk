@@ -102,3 +102,26 @@ correlate-bad: $(CORRELATE_RULES_DIR)/rcx_slow.rules
 	grep '$(CORRELATE_BAD_FAULT)' $(CORRELATE_BAD_DIR)/correlation.txt \
 	    || { echo "platform cut resistance: no setup fault"; tail -n 20 $(CORRELATE_BAD_DIR)/compare.log; exit 1; }
 	@echo "faulty case fails as expected"
+
+# The outputs' pessimistic tail traced: the same output paths timed from the
+# routed DEF on sign-off's own SPEF (slow corner, func) in the router's
+# timer and in the open OpenROAD that sign-off runs, both counting from
+# sign-off's reference register. Not a check: both sessions must finish,
+# and the table and path reports go to build/correlate_reference.
+REFPIN_DIR = build/correlate_reference
+REFPIN_PORTS ?= tx0_data[60] tx1_data[16] trg_busy rx0_ready
+REFPIN_OPEN_TIMER ?= openroad
+refpin_session = REFPIN_TIMER=$(1) REFPIN_LEFS="$(EVB_LEFS)" REFPIN_LIBS="$(EVB_SLOW_LIBS)" \
+	REFPIN_DEF=build/evb/final/evb_top.def REFPIN_SPEF=$(CORRELATE_SIGNOFF)evb/parasitics/slow_1p08V_125C.spef \
+	REFPIN_FACTS=$(CORRELATE_SIGNOFF)evb/timing/func/slow_1p08V_125C/sta.tsv REFPIN_SDC=constraints/evb_func.sdc \
+	REFPIN_PORTS="$(REFPIN_PORTS)" REFPIN_OUT=$(REFPIN_DIR)/$(1).tsv \
+	$(CORRELATE_PIN) timeout $(CORRELATE_TIMEOUT) $(2) -exit scripts/reference_pin_paths.tcl \
+	>$(REFPIN_DIR)/$(1).log 2>&1 || { tail -n 20 $(REFPIN_DIR)/$(1).log; exit 1; }
+
+.PHONY: correlate-reference
+correlate-reference:
+	rm -rf $(REFPIN_DIR)
+	mkdir -p $(REFPIN_DIR)
+	$(call refpin_session,router,$(PNR_EXE))
+	$(call refpin_session,open,$(REFPIN_OPEN_TIMER))
+	cat $(REFPIN_DIR)/router.tsv; tail -n +2 $(REFPIN_DIR)/open.tsv

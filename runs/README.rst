@@ -803,3 +803,14 @@ column by its title.
      -
      -
      - Release run
+   * - outputs' pessimistic tail traced: router and open timer on sign-off's SPEF (``make correlate-reference``, release 1.1)
+     - top
+     - GDS
+     - 0.38
+     -
+     -
+     -
+     -
+     -
+     -
+     - Timing correlation with sign-off

@@ -145,10 +145,13 @@ the ECO's extraction came within +0.050 ns at the top (at ``trg_bcid[8]``,
 whose long net still read 10% less resistance than sign-off's) and
 +0.008 ns in the slice. SRAM read and write paths stay within 0.01 ns in
 every source but ``eco_setrc``. The pessimistic tail, up to -0.21 ns at
-``tx0_data[39]`` even on sign-off's own SPEF, is the reference register:
-the router's copy of the constraint helper picks ``u_monitor.events[87]``
-where sign-off picks ``u_monitor.g_slice[1].g_counter[10].count[28]``. It
-errs on the safe side and is listed, not removed.
+``tx0_data[39]`` even on sign-off's own SPEF, was read then as the
+reference register: the router's copy of the constraint helper picks
+``u_monitor.events[87]`` where sign-off picks
+``u_monitor.g_slice[1].g_counter[10].count[28]``. On release 1.1, with the
+same register in both, the gap stays; its cause is the timers' reading of
+the reference register's arrival (The outputs' pessimistic tail traced,
+below). It errs on the safe side and is listed, not removed.
 
 On the layout of release 1.1, built with the fix, ``make correlate`` passes
 with no endpoint over its tolerance of 0.10 ns:
@@ -214,10 +217,78 @@ it (specification, Timing, Repair margins).
 
 The pessimistic tail at the top, up to -0.229 ns, lies on the outputs that
 the slices drive through the hub (``txP_data``), and shows on sign-off's own
-SPEF as well, so it is the router's timer that reads these paths through
-the slice view's arcs slower than sign-off's, by about 5% of their 4.3 ns.
-Its cause was not traced further. It errs on the safe side, so the ECO
+SPEF as well, with the same reference register in both, so it is the timer's
+and not the parasitics' (traced below). It errs on the safe side, so the ECO
 repairs those paths harder than sign-off needs.
+
+The outputs' pessimistic tail traced
+------------------------------------
+
+``make correlate-reference`` times four outputs of the top in ``func`` at
+the slow corner from the routed DEF on sign-off's own SPEF, once in the
+router's timer and once in the open OpenROAD that sign-off runs, each
+counting the budget from sign-off's reference register
+(``u_monitor.g_slice[2].g_counter[1].count[23]``). The open timer gives
+sign-off's slack at all four, to the picosecond; the router's timer reads
+them 0.139 to 0.227 ns worse (release 1.1, the release run's build):
+
+.. list-table:: Output setup slack, func, slow corner, on sign-off's SPEF (ns)
+   :header-rows: 1
+
+   * - output
+     - sign-off
+     - open OpenROAD
+     - router
+     - router, data arrival / required
+     - open, data arrival / required
+   * - ``tx0_data[60]``
+     - +0.634
+     - +0.634
+     - +0.407
+     - 6.475 / 6.882
+     - 6.472 / 7.106
+   * - ``tx1_data[16]``
+     - +0.607
+     - +0.607
+     - +0.383
+     - 6.500 / 6.882
+     - 6.499 / 7.106
+   * - ``trg_busy``
+     - +0.915
+     - +0.915
+     - +0.776
+     - 5.592 / 6.368
+     - 5.591 / 6.506
+   * - ``rx0_ready``
+     - +1.456
+     - +1.456
+     - +1.231
+     - 5.952 / 7.182
+     - 5.950 / 7.406
+
+The data arrival agrees within 3 ps; the required time differs. Both take
+the required time from the reference register's clock arrival, since the
+output budget counts from it (``-reference_pin``). The router's timer takes
+that register's early arrival, with the 0.95 derate (3.489 ns after the
+edge: ``count[23]/CLK`` at 9.739 ns in its path report), and then credits the clock path that it shares with the
+launching register (reconvergence pessimism, 0.143 ns for the slices'
+outputs, 0.229 ns for ``trg_busy``). The open timer takes the late
+arrival, with the 1.05 derate (3.856 ns: ``count[23]/CLK`` at 10.106 ns),
+and credits nothing. 3.856 - 3.489 -
+0.143 = 0.224 ns at the slices' outputs. The earlier explanation, the
+different reference register that each picked on release 1.0, held there
+too but is not the whole cause: with the same register the gap stays.
+
+The router's reading is the usual one for a setup check, the capturing
+clock taken early. Sign-off's counts each output budget from a point
+0.183 ns later than the nominal mean arrival that the specification names
+(3.673 ns at the slow corner), so at the outputs sign-off's setup slack is
+that much more generous than the specification's reference and the router's
+about 0.04 ns harsher. No check turns on it: the worst output on the router's
+reading is ``tx1_data[16]`` at +0.383 ns, and the ECO, the flat runs and the
+hand-off views, all timed by the router, carry the harsher figure. It stays
+as a finding, not an open item, since no check of the project's or sign-off's
+fails under either reading.
 
 Margin
 ------

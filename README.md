@@ -74,7 +74,12 @@ after two repairs of the routed tree made it worse; the highest spots of
 the drop map, at the east edge of the east slices (19.36 mV), are set by
 their distance from the taps and got no stacks; the top's ECO aims at
 0.10 ns of hold, 3 ps under what its measured correlation asks; and the
-flat drop model leaves out the chip's TopMetal2 and package.
+flat drop model leaves out the chip's TopMetal2 and package. One finding
+changes no verdict: sign-off's timer counts each output budget from the
+reference register's late clock arrival, so it reads outputs about 0.22 ns
+better at the slow corner than the router, which times flat and writes the
+views (`make correlate-reference`; worst output +0.383 ns on the router's
+reading).
 
 `CONTEXTS` is 8, the value that came nearest 124,000 cells as placed at the
 first synthesis. The first full pass left the die at 7.85 mm2, with the

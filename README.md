@@ -110,8 +110,8 @@ power runs and the flat drop with its faulty inputs, the equivalence of each
 level's last netlist with its RTL, memory BIST with placed faults, and the
 hand-off views with the model held against flat timing and against the
 routed checks' slack, the ECC bench, and the correlation of the flow's
-timing with sign-off's. A run from a clean clone of commit 134dd22 passed in
-35 minutes on 8 threads.
+timing with sign-off's. A run from a clean clone of commit e757a2d passed in
+33 minutes on 8 threads (1,988 s).
 
 `make signoff` rebuilds every level from a clean build, runs the whole
 sign-off of each, and then the project's own scripts: flat timing across the

@@ -147,7 +147,7 @@ registers.
      - 1, 1
      - ``core_clk``
      - north ends
-     - BIST finished; a macro failed
+     - BIST finished; a macro failed, or from release 1.2 a collar made no compares. Both rise together at a fixed edge after the release of ``core_rst_n``, which the closing step of release 1.2 moves 17 edges later than in release 1.1 (specification, Memory BIST), and hold until the next core reset
 
 Link side (rx)
 ~~~~~~~~~~~~~~
@@ -400,7 +400,7 @@ the top, and are cleared by core reset.
      - ``STATUS``
      - RO
      - 0
-     - [0] BIST mode latched, [1] BIST done, [2] BIST failed, [3] ``trg_busy``, [7:4] serializer stalled now, one bit a port
+     - [0] BIST mode latched, [1] BIST done, [2] BIST failed (as the ``bist_fail`` pin), [3] ``trg_busy``, [7:4] serializer stalled now, one bit a port
    * - 0x003
      - ``TIMEOUT``
      - RW
@@ -415,7 +415,7 @@ the top, and are cleared by core reset.
      - ``BIST_RESULT``
      - RO
      - 0
-     - [5:0] to [23:18] slices 0 to 3 in ``bist_fail`` order, [24] trigger record, [31] done
+     - [5:0] to [23:18] slices 0 to 3 in ``bist_fail`` order, [24] trigger record, [31] done. From release 1.2, [24:0] hold the March's result during the closing read and its drain, and a slice whose collar made no compares reads as its six bits set. In release 1.1 they follow the collars throughout, and such a slice reads as passed
    * - 0x008
      - ``TRG_ACCEPTS``
      - RW

@@ -333,6 +333,112 @@ macros with the background and keeps a sticky fail bit for each. When the run
 ends, ``bist_done`` rises and ``bist_fail`` shows whether any macro failed.
 Both stay until the next core reset.
 
+Closing step
+~~~~~~~~~~~~
+
+From release 1.2 the controller ends the run with a closing step, which makes
+a collar that compared nothing read as failed. After the March (both
+backgrounds) and its 16-cycle drain, the fail bits of all 25 macros are held
+as the March's result. The controller then makes one more read of row 0xFF,
+the last row of the last element, and expects the inverse of what that row
+holds. Every macro whose collar compares must fail this read. After a second
+drain of 16 cycles, every fail bit that did not rise on the closing read is
+set. A working collar therefore reports exactly the March's result, and a
+collar that made no compares reports all six macros of its slice as failed.
+The trigger record's compare, which sits in the controller (bit 24), is
+closed the same way. The closing read writes nothing, so the macros hold the
+same data after BIST as without the step.
+
+Release 1.1 has no closing step. There a collar that makes no compares, for
+example one whose ``macro_bist_men`` is held low, leaves its six bits at 0,
+and the run reads as a pass.
+
+``bist_done`` rises at a fixed ``core_clk`` edge, counted from the release of
+``core_rst_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``core_clk`` edges
+   * - reset synchronizer
+     - 2
+   * - start count
+     - 3
+   * - March C- (10 accesses a row, 256 rows, two backgrounds)
+     - 5,120
+   * - drain
+     - 16
+   * - closing read
+     - 1
+   * - second drain
+     - 16
+   * - result register
+     - 1
+   * - ``bist_done`` rises at edge
+     - 5,159
+
+Release 1.1 has neither the closing read nor the second drain, so its
+``bist_done`` rises at edge 5,142. The memory BIST bench saw exactly these
+edges in the simulator: 5,159 on release 1.1's RTL (frozen at commit
+ec0822e) with the release 1.2 controller patch applied, and 5,142 on the
+RTL alone.
+
+In release 1.2 the results read as in the table below. ``STATUS[2:0]`` holds
+``bist_fail``, ``bist_done`` and the sampled ``bist_mode``, and
+``BIST_RESULT`` holds ``bist_done`` in bit 31 above the 25 fail bits. The
+edges were read in the simulator on the same patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges after the release
+     - ``BIST_RESULT[24:0]``
+     - ``BIST_RESULT[31]``
+     - ``STATUS[2:0]``
+     - ``bist_fail`` pin
+   * - up to 5,141 (March and first drain)
+     - live, each collar's sticky bits one cycle late and the record's own sticky bit
+     - 0
+     - 001
+     - 0
+   * - 5,142 to 5,157 (closing read and second drain)
+     - held at the March's result
+     - 0
+     - 001
+     - 0
+   * - 5,158
+     - final result
+     - 0
+     - 001
+     - 0
+   * - from 5,159 (``bist_done``) to the next core reset
+     - final result
+     - 1
+     - 011 if every bit is 0, else 111
+     - OR of the 25 final bits, rising together with ``bist_done``
+
+In release 1.1 the fail bits follow the collars live throughout the run,
+and ``STATUS`` and the pins read as above with ``bist_done`` at edge 5,142.
+
+A held-off collar reads as all six bits of its slice failed, whatever its
+macros hold. With slice 1's ``macro_bist_men`` forced low, the memory BIST
+bench read ``BIST_RESULT`` 0x80000fc0, ``STATUS[2]`` 1 and ``bist_fail`` 1
+on the patched RTL (same run). Release 1.1 reads the same case as
+0x80000000 with ``bist_fail`` 0. A fault behind a working collar in another
+slice adds its own bit.
+
+We chose the closing step over the other known form, in which each collar's
+fail bits read as failed until that collar has made its first compare. That
+form changes no pin of the slice, but it does change the slice, and the
+slice is one hardened block placed four times. All four copies would change,
+the slice level would be implemented and signed off again, and the top's
+views and GDS would be merged again on it. The closing step changes one
+level, the top, and no pins. It adds 2 flip-flops to the controller
+(``closing`` and ``record_rose``) and changes the next-state logic of a few
+of its registers: ``state``, ``record_fail``, ``slice_fail_seen`` and
+``bist_data``.
+
 Test
 ----
 

@@ -134,7 +134,7 @@ the finding of the design review (Europa-EVB design review) and the row of
      - counter write meeting an increment; ``CTX_STATUS`` write
    * - ``bist``
      - core reset with ``bist_mode`` high, link words and an accept during BIST, ``bist_mode`` dropped during BIST, then a functional reset and traffic
-     - ``bist_done`` 5,120 to 5,320 cycles after the reset, ``bist_fail`` low, ``STATUS``, ``BIST_RESULT``, nothing taken in BIST, clean traffic after
+     - ``bist_done`` at exactly the edge that the specification gives from release 1.2 (Memory BIST, Closing step), and 5,120 to 5,320 cycles after the reset in release 1.1; ``bist_fail`` low, ``STATUS``, ``BIST_RESULT``, nothing taken in BIST, clean traffic after
      - finding 12
    * - ``review_cases``
      - at every destination: S1, event *e*'s header from one source reads *e* + 8 while *e*, *e* + 4 and *e* + 8 are live; a source that sends two events in the wrong order; S3, a source that stops after 22 words of a 60-word fragment until its event has timed out. Then, in four rounds, every source at every destination stops after 10 words of a fragment whose header is the first that the destination takes after an event of all four sources has left. Then, in two rounds at every destination, an event at an odd place of its ring that times out while all four sources are sending it 96-word fragments, with ``tx3`` held for 16 cycles between the rounds. Then S5, full rate at 45 words, and S2, a stall of ``tx0`` longer than the timeout
@@ -334,14 +334,24 @@ documents fix, for these reasons.
   which fault-free macro models cannot tell from a pass, and the bench cannot
   place a fault in a macro.
 
-``bist_tb`` runs both BIST survivors against faults placed in the SRAM
-models (see Memory BIST with placed faults): mutant 1 misses a write to
-row 128 of slice 3's ingress-even macro that also lands in row 0, which the
-RTL catches, and ``bist_tb`` sees it anyway, since it requires ``bist_done``
-at exactly 5,142 edges. Mutant 104 misses every fault in slice 1's macros,
+In release 1.1, ``bist_tb`` runs both BIST survivors against faults placed
+in the SRAM models (see Memory BIST with placed faults): mutant 1 misses a
+write to row 128 of slice 3's ingress-even macro that also lands in row 0,
+which the RTL catches, and ``bist_tb`` sees it anyway, since it requires
+``bist_done`` at exactly 5,142 edges. Mutant 104 misses every fault in slice 1's macros,
 for example bit 3 of row 0 of the ingress-even macro stuck at 1. Both
 benches are the project's own, so the sign-off mutant figures above do not
 change.
+
+Release 1.2 shows both mutants at the pins. We ran ``evb_tb``'s ``bist`` run
+of release 1.2 in the simulator on release 1.1's RTL (commit 9f07a7d) with
+the release 1.2 controller patch, once with each mutant as the project's sed
+scripts place it. Mutant 1 raises ``bist_done`` after 5,143 cycles, where
+the bench now requires the exact edge. Mutant 104 raises ``bist_fail`` on
+good memories, because slice 1's collar compares nothing and the closing
+step reports its six macros as failed. Sign-off draws its mutants from the text of the RTL,
+which the ECO changes in the controller, so the mutant figures of release
+1.2 will come from that release's sign-off.
 
 Port slice
 ~~~~~~~~~~
@@ -445,7 +455,7 @@ Memory BIST with placed faults
 
 ``bist_tb`` runs the BIST procedure of the specification on the RTL and on
 the routed top with the routed slice inside it, with the kit's SRAM and cell
-models, at the functional clock and without delays. It requires
+models, at the functional clock and without delays. In release 1.1 it requires
 ``bist_done`` to rise exactly 5,142 ``core_clk`` edges after the release of
 ``core_rst_n``: 2 in the synchronizer, 3 at the start, 5,120 accesses, 16 of
 drain and 1 for the result register. It reaches into the SRAM models and
@@ -468,11 +478,102 @@ pass.
    * - a stuck bit at row 0 behind slice 1's collar held off
      - slice 1's ingress even
 
-The last case is not caught: the controller ORs the collars' fail bits, so
-a collar that made no compares reads as a pass. It stands in
+In release 1.1 the last case is not caught: the controller ORs the collars'
+fail bits, so a collar that made no compares reads as a pass. It stands in
 ``signoff/pending`` as a listed miss, and closing it needs each collar to
 report that it compared, which is an RTL change. The record is in runs
 (Memory BIST on the final netlist).
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 closes that miss with the closing step of the controller
+(specification, Memory BIST, Closing step). Its bench, case table, sign-off
+bench and open items are patches of release 1.1's files in ``eco/``, applied
+together with the controller patch, so release 1.1 still builds and is
+judged with its own files. In release 1.2 ``bist_tb`` requires
+``bist_done`` at the edge that the specification gives. With the collar held
+off (``+collar_off``) it expects exactly the six bits of that slice in
+``BIST_RESULT``, and no others. A mutant can also leave a collar without
+compares, which the bench does not force. ``+dead_collar=N`` names such a
+slice, and the bench then expects its six bits as well, so that a run that
+finds them counts as caught. The two rows of ``signoff/pending`` for the held-off
+collar are removed, so that case must now be caught on its own.
+
+Mutant 104 inverts the memory enable of slice 1's collar, which then
+compares nothing, so BIST flags that slice even on good memories. Its
+three rows are therefore caught with ``+dead_collar=1``: a fault-free run,
+the stuck bit in slice 1 that it used to miss, and a stuck bit in slice 0.
+Mutant 1 still misses its shadow write and keeps its row. All of them run
+in ``make bist-misses``, as before.
+
+We ran every row of the release 1.2 case table under the verdict rules of
+``make bist``, in the simulator, on release 1.1's RTL (commit 9f07a7d) with
+the release 1.2 patches applied. Every run ended as its row expects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - cases
+     - expected
+     - ``bist_done`` edge
+     - ``BIST_RESULT``
+     - verdict
+   * - RTL
+     - ``clean``
+     - pass
+     - 5,159
+     - 0x80000000
+     - passed
+   * - RTL
+     - 32 placed faults, stuck, aliased and shadowed
+     - caught
+     - 5,159
+     - the faulty macro's bit alone
+     - caught
+   * - RTL
+     - ``s1_collar_held_off``
+     - caught
+     - 5,159
+     - 0x80000fc0
+     - caught
+   * - mutant 1
+     - ``mutant_1_shadow``
+     - missed
+     - 5,143
+     - 0x80000000
+     - missed
+   * - mutant 104
+     - ``mutant_104_clean``, ``mutant_104_stuck``
+     - caught
+     - 5,159
+     - 0x80000fc0
+     - caught
+   * - mutant 104
+     - ``mutant_104_slice0``
+     - caught
+     - 5,159
+     - 0x80000fc2
+     - caught
+
+No routed netlist of release 1.2 existed for these runs, so the netlist
+rows were not run.
+
+To see that the new check fails, we ran the release 1.2 bench and case
+table on release 1.1's RTL. ``s1_collar_held_off`` then ends with
+``BENCH FAIL fault missed: bist_fail 0, BIST_RESULT 80000000``, beside
+``bist_done`` at edge 5,142 instead of 5,159, and its verdict is wrong. ``clean`` fails on
+the edge alone there. On the patched RTL without the mutant,
+``+dead_collar=1`` ends with the same ``fault missed`` line, because slice
+1's collar works, and ``+dead_collar=7`` is refused before the run starts.
+``evb_tb``'s ``bist`` run of release 1.2 fails on release 1.1's RTL with
+``bist_done after 5142 cycles, expected 5159``, and passes on the patched RTL
+in the simulator and in Verilator 5.046, as do its other eleven runs in the
+simulator.
+
+The Python reference model has no BIST. It writes no BIST case and reads
+neither ``STATUS`` nor ``BIST_RESULT``, so it needs no patch.
 
 ECC errors placed in the SRAMs
 ------------------------------

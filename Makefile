@@ -60,6 +60,7 @@ PLACED_DEF_evb ?= build/evb/place/evb_top.def
 # top, where the bench covers all the RTL, coverage and mutants too
 BENCH_CHECKS_slice := lock,design,bench
 BENCH_CHECKS_evb := lock,design,bench,coverage,mutants
+BENCH_CHECKS_eco := lock,design,bench
 
 .PHONY: bench-slice bench-evb
 bench-slice bench-evb: bench-%:
@@ -86,7 +87,8 @@ routed-slice routed-evb: routed-%:
 CI_STEPS := bench-slice bench-evb place-slice early-slice final-slice routed-slice \
             place-evb early-evb check-floorplan final-evb routed-evb clock-latency clock-latency-bad \
             flat-ir flat-ir-bad equiv-slice equiv-evb equiv-bad bist ecc ecc-bad views views-compare-routed \
-            views-compare-bad-routed views-signoff-bad-routed views-bad correlate-routed correlate-routed-bad
+            views-compare-bad-routed views-signoff-bad-routed views-bad correlate-routed correlate-routed-bad \
+            bench-eco eco-evb eco-patch-bad routed-eco eco-checks-routed eco-root-bad
 
 .PHONY: ci
 ci:
@@ -100,19 +102,41 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 
-# Full sign-off from a clean build: the slice first, since the top needs its
-# views, then the project's own scripts. Every step runs, and any failure
-# fails the whole.
-SIGNOFF_STEPS := final-slice signoff-slice final-evb signoff-evb \
-                 flat-timing clock-latency flat-ir scan-shift reset-xcheck equiv bist ecc views views-compare \
-                 correlate
+# Release 1.2 on release 1.1: the patched design's bench in sign-off, and
+# the ECO's layout through the routed checks and its frozen table
+.PHONY: bench-eco routed-eco eco-checks-routed
+bench-eco: eco-src
+	signoff run signoff/evb_eco.toml -j $(THREADS) --only $(BENCH_CHECKS_eco) --out build/signoff_bench_eco
 
-.PHONY: signoff signoff-slice signoff-evb
+routed-eco: eco-evb
+	signoff run signoff/evb_eco.toml -j $(THREADS) --only $(ROUTED_CHECKS),frozen --out build/signoff_routed_eco
+
+# The ECO's equivalence and memory BIST in the patched copy, on the routed
+# checks' sign-off folder
+ECO_CHECKS_ROUTED := eco-root eco-equiv eco-bist
+
+eco-checks-routed:
+	@failed=""; \
+	for step in $(ECO_CHECKS_ROUTED); do \
+	    $(MAKE) --no-print-directory $$step ECO_SIGNOFF_DIR=$(CURDIR)/build/signoff_routed_eco || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks-routed failed:$$failed"; exit 1; fi
+
+# Full sign-off of release 1.2 from a clean build: release 1.1's layouts,
+# the slice signed off as released, the top's ECO signed off with its own
+# configuration, then the project's own scripts on the ECO's layout (and
+# the slice's own). Every step runs, and any failure fails the whole.
+SIGNOFF_STEPS := final-slice signoff-slice equiv-slice scan-shift-slice final-evb eco-evb signoff-eco eco-scripts
+
+.PHONY: signoff signoff-slice signoff-evb signoff-eco
 signoff-slice signoff-evb: signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
+signoff-eco: eco-src
+	signoff run signoff/evb_eco.toml -j $(THREADS)
+
 signoff:
-	rm -rf build/slice build/evb build/signoff build/views build/bist build/ecc build/correlate
+	rm -rf build/slice build/evb build/eco build/signoff build/views build/bist build/ecc build/correlate
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -123,4 +147,4 @@ signoff:
 
 .PHONY: clean
 clean:
-	rm -rf build/slice build/evb build/signoff build/signoff_* build/views build/bist build/ecc build/correlate
+	rm -rf build/slice build/evb build/eco build/signoff build/signoff_* build/views build/bist build/ecc build/correlate

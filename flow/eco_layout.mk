@@ -49,6 +49,9 @@ $(SYNTH_NETLIST_eco): $(FILES_eco) $(wildcard constraints/evb_*.sdc) tools/synth
 # The patch: registers whose inputs changed between the released and the
 # patched synthesis, and their new cones built on the routed netlist
 ECO_START := build/evb/final
+$(ECO_START)/evb_top.odb: $(ECO_START)/evb_top.gds
+build/evb/eco/rcx_max.rules: build/evb/eco/evb_top.odb
+
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
 	build/slice/final/evb_slice.lef
 
@@ -153,3 +156,12 @@ $(ECO_EVB)/final/evb_top_%.lib: $(ECO_EVB)/final/evb_top.gds flow/abstract.tcl f
 # The whole ECO of the top, from the released layout to its views
 eco-evb: synth-eco
 	$(MAKE) --no-print-directory $(ECO_VIEWS)
+
+# The ECO's new cells marked on the top's outline, for the run record;
+# the Python needs the klayout module
+PYTHON_EXE ?= python3
+.PHONY: eco-picture
+eco-picture: $(ECO_EVB)/final/evb_top.gds
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(ECO_START)/evb_top.def --final $(ECO_EVB)/final/evb_top.def \
+	    --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef build/slice/final/evb_slice.lef \
+	    -o runs/eco_release12.png

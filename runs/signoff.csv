@@ -15,6 +15,22 @@ evb,setup_slack_ns,0.260542
 evb,synth_cells,19539
 evb,timed_endpoints,44981
 evb,wire_length_um,3.80866e+06
+evb_eco,bench_payload_mbps,39680
+evb_eco,bench_steady_end_ns,42865.6
+evb_eco,bench_steady_start_ns,17265.6
+evb_eco,cell_area_um2,520542
+evb_eco,core_area_um2,6.56897e+06
+evb_eco,die_area_um2,6.79484e+06
+evb_eco,excepted_endpoints,8872
+evb_eco,exceptions,15
+evb_eco,hold_slack_ns,0.100949
+evb_eco,max_delays_ns,71.25
+evb_eco,period_ns,6.25
+evb_eco,power_mw,440.684
+evb_eco,setup_slack_ns,0.260454
+evb_eco,synth_cells,19650
+evb_eco,timed_endpoints,45001
+evb_eco,wire_length_um,3.85555e+06
 slice,bench_payload_mbps,39680
 slice,bench_steady_end_ns,42865.6
 slice,bench_steady_start_ns,17265.6

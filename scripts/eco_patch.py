@@ -2,12 +2,11 @@
 """Functional patch of a routed level from two synthesized netlists.
 
 The registers whose next-state logic differs between the released and the
-patched synthesis are found by comparing their input cones. Each changed
-cone of the patched netlist is then built in the routed netlist: a net whose
-logic the routed netlist already holds (buffers, delay cells and drive
-strengths aside) is taken as it is, and the rest is new cells. Old gates that
-are left without loads are removed. The result is a Tcl script of database
-edits and a summary.
+patched synthesis are found by simulating both. Each changed input cone of
+the patched netlist is then built in the routed netlist: a net whose
+function the routed netlist already computes is taken as it is, and the
+rest becomes new cells. Old gates that are left without loads are removed.
+The result is a Tcl script of database edits and a summary.
 """
 
 import argparse
@@ -19,10 +18,8 @@ import sys
 
 sys.setrecursionlimit(100000)
 
-# Cells that pass their input through, and cells that end a cone
-TRANSPARENT = re.compile(r"^sg13g2_(buf|dlygate4sd[13]|dlygate4sd2|dlyb)_?\d*$")
+# Cells that end a cone
 SEQUENTIAL = re.compile(r"^sg13g2_(s?dfrbpq?|dllrq|slgcp|lgcp|dfrbp)_\d+$")
-TIE = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
 ANTENNA = re.compile(r"^sg13g2_antenna")
 SCAN_PINS = {"SCD", "SCE"}
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")

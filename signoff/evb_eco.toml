@@ -94,3 +94,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low until the layout stitches the chains"
+
+# Size of the ECO, from the frozen comparison with release 1.1's top: the
+# controller's new and resized logic, its repair, and the nets that the
+# router took up again around them (runs: Release 1.2 ECO)
+[[goal]]
+figure = "cells_added"
+max = 160
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800

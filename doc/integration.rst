@@ -26,6 +26,71 @@ together, on each corner's own extraction, leaves +0.209 ns of setup at the
 slow corner and +0.085 ns of hold at the fast one over every mode (``make
 flat-timing`` on the final stages of release 1.1).
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO of release 1.1's routed top that changes the memory
+BIST controller, and nothing else the chip sees but what follows. A run of
+BIST now ends with a closing read, so that a collar that made no compares
+reads as failed (Europa-EVB specification, Memory BIST, Closing step):
+
+- ``bist_done`` rises 5,159 ``core_clk`` edges after the release of
+  ``core_rst_n``, 17 later than in release 1.1.
+- A slice whose collar made no compares reads as all six of its bits failed
+  in ``BIST_RESULT``, with ``bist_fail`` high. A working collar reports the
+  March's result as before.
+- Core scan chain 16 is two flops longer (1,292), for the controller's two
+  new registers.
+
+Pins, outline, supply bars and the slice are unchanged: the ECO's sign-off
+found no change of ports, pin shapes, pin order or outline against release
+1.1's top, and the slice's views are release 1.1's. The abstract differs
+from release 1.1's only in the antenna areas of pins whose nearby wires the
+router moved. The hand-off set of release 1.2 is written by ``make
+eco-scripts`` into ``build/eco/root/build/views`` (``evb`` and ``slice``),
+with the same files and manifest as below.
+
+.. list-table:: Release 1.2 against release 1.1, the same runs on each layout
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - run
+   * - sign-off of the top, setup and hold
+     - +0.261, +0.083 ns
+     - +0.260, +0.101 ns
+     - ``signoff/evb.toml``, ``signoff/evb_eco.toml``
+   * - flat setup and hold, every mode
+     - +0.209, +0.085 ns
+     - +0.209, +0.108 ns
+     - ``make flat-timing``
+   * - ``core_clk`` insertion (max) and skew, slow corner
+     - 4.218, 0.585 ns
+     - 4.220, 0.583 ns
+     - ``make clock-latency``
+   * - power, ``virus`` run, typical corner
+     - 442.8 mW
+     - 442.9 mW
+     - ``make power-runs``
+   * - flat drop at 1.25 times virus power, judged
+     - 19.36 mV
+     - 19.36 mV
+     - ``make flat-ir``
+   * - timing view against sign-off, most optimistic port
+     - +0.111 ns
+     - +0.106 ns (``trg_bcid[0]``)
+     - ``make views-compare``
+   * - ``bist_done``
+     - 5,142 edges
+     - 5,159 edges
+     - ``make bist``
+
+The tables below give release 1.1's layout, as their titles say. Release
+1.2 changes the hub only around the controller, and its runs above, which
+read the same reports, stay within a few picoseconds of release 1.1 except
+where the ECO repaired hold to its derived margin.
+
 Outline and pins
 ----------------
 
@@ -409,7 +474,9 @@ within one 40 ns period, which the ``shift`` constraints check. A bit
 shifted in at ``scan_in`` leaves at ``scan_out`` after as many clocks as its
 chain has flops. The lengths below are those that ``make scan-shift``
 found on the routed netlists of release 1.1 in its release run, where it
-passed on all 20 chains, as it had on release 1.0 with the same lengths.
+passed on all 20 chains, as it had on release 1.0 with the same lengths. In
+release 1.2 chain 16 has 1,292 flops, and ``make eco-scripts`` passed the
+shift on all 20 chains.
 
 .. list-table::
    :header-rows: 1
@@ -433,14 +500,17 @@ background and then with a checkerboard. It is started as follows.
 #. Hold ``scan_en`` and ``test_mode`` low and ``bist_mode`` high.
 #. Assert ``core_rst_n`` for at least its minimum length, and release it.
    The block samples ``bist_mode`` while the reset is asserted.
-#. ``bist_done`` rises exactly 5,142 ``core_clk`` edges after the release,
-   32.1 us at 160 MHz. ``bist_fail`` is then high if any SRAM failed, and
-   ``BIST_RESULT`` holds a fail bit for each SRAM.
+#. ``bist_done`` rises exactly 5,159 ``core_clk`` edges after the release
+   in release 1.2 (5,142 in release 1.1), 32.2 us at 160 MHz. ``bist_fail``
+   is then high if any SRAM failed or any collar made no compares, and
+   ``BIST_RESULT`` holds a fail bit for each SRAM. A collar that made no
+   compares sets all six bits of its slice.
 #. Leave BIST with another core reset with ``bist_mode`` low.
 
-The 5,142 edges are those of the BIST testbench (Europa-EVB verification,
-Memory BIST with placed faults), and ``make bist`` met them on the RTL and
-on the routed netlists of release 1.1 in its release run. The ports take nothing during
+The edges are those of the BIST testbench (Europa-EVB verification,
+Memory BIST with placed faults). ``make bist`` met 5,142 on the RTL and
+the routed netlists of release 1.1 in its release run, and 5,159 on the
+patched RTL and the ECO's routed netlists of release 1.2. The ports take nothing during
 BIST, and ``bist_done`` and ``bist_fail`` hold until the next core reset.
 
 What the chip must provide

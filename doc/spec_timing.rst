@@ -311,6 +311,15 @@ before that, and 0.45 ns at the top, whose hub has room. ``make correlate`` fail
 extraction or the hand-off SPEF reads an endpoint more than 0.10 ns better
 than sign-off.
 
+Release 1.2's ECO of the top repairs its own logic to 0.15 ns of setup and
+0.103 ns of hold, and then hold alone at every endpoint of the top under
+0.103 ns, so the margin that the correlation derives is met there. On the
+ECO's layout ``make correlate`` gives the same worst differences as on
+release 1.1 (+0.014 ns of setup, +0.053 ns of hold as the ECO session reads
+it, +0.005 ns at each corner's capacitance), so the derived margin stays
+0.103 ns. Sign-off shows +0.260 ns of setup and +0.101 ns of hold on that
+layout, in every mode.
+
 .. list-table:: Worst slack at sign-off on the layout of release 1.1 (ns)
    :header-rows: 1
 

@@ -263,19 +263,24 @@ Whole block
 
    * - draw
      - caught before
-     - caught now
+     - caught, release 1.1
+     - caught, release 1.2
      - bar
    * - all modules
      - 23 of 30
      - 26 of 30
+     - 27 of 30
      - 26
    * - control logic
      - 17 of 20
      - 18 of 20
+     - 19 of 20
      - 14
 
-The figures now are those of the top's full sign-off on the layouts of
-release 1.1, with the accepts at a close in ``errors``.
+The release 1.1 figures are those of the top's full sign-off on the layouts
+of release 1.1, with the accepts at a close in ``errors``. Release 1.2
+changes the controller's RTL, so its sign-off draws from the patched text,
+and its figures are those of the ECO top's sign-off (runs: Release 1.2 ECO).
 
 Three survivors sat in paths that the runs reached only for some sources or
 queues, and are caught since ``review_cases`` stops every source at every
@@ -350,8 +355,13 @@ scripts place it. Mutant 1 raises ``bist_done`` after 5,143 cycles, where
 the bench now requires the exact edge. Mutant 104 raises ``bist_fail`` on
 good memories, because slice 1's collar compares nothing and the closing
 step reports its six macros as failed. Sign-off draws its mutants from the text of the RTL,
-which the ECO changes in the controller, so the mutant figures of release
-1.2 will come from that release's sign-off.
+which the ECO changes in the controller, so release 1.2 has a draw of its
+own. In it, mutant 1 of the whole draw and mutant 104 of the control draw
+are the same changes as in release 1.1, and sign-off's own bench now catches
+both in its ``bist`` run: 27 of 30 of the whole draw and 19 of 20 of the
+control draw, against 26 and 18 in release 1.1. The survivors left are
+mutants 12, 22 and 25 of the whole draw and 99 of the control draw (runs:
+Release 1.2 ECO).
 
 Port slice
 ~~~~~~~~~~
@@ -557,8 +567,12 @@ the release 1.2 patches applied. Every run ended as its row expects:
      - 0x80000fc2
      - caught
 
-No routed netlist of release 1.2 existed for these runs, so the netlist
-rows were not run.
+The same table ran on the routed netlists of release 1.2 (the ECO's top
+with the released slice inside it, ``make eco-bist`` on the layout of
+``make eco-evb``), where every run also ended as its row expects: the clean
+run passed at edge 5,159, each of the 32 placed faults was caught with its
+own macro's bit alone, and the held-off collar read 0x80000fc0. The release
+run of release 1.2 repeated it (runs: Release run).
 
 To see that the new check fails, we ran the release 1.2 bench and case
 table on release 1.1's RTL. ``s1_collar_held_off`` then ends with

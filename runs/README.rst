@@ -814,3 +814,58 @@ column by its title.
      -
      -
      - Timing correlation with sign-off
+   * - release 1.2 ECO, first patch: every changed register's reset moved onto one branch of the reset tree
+     - top
+     - ECO repair
+     - -1.06
+     - -13.3
+     - 0.10
+     -
+     -
+     -
+     -
+     - Release 1.2 ECO
+   * - release 1.2 ECO, repair of the whole design: 110 cells of release 1.1 moved and 17 resized
+     - top
+     - GDS
+     - 0.19
+     - 0.00
+     - 0.11
+     -
+     -
+     -
+     -
+     - Release 1.2 ECO
+   * - release 1.2 ECO, cones matched on 256 random bits: sign-off's equivalence failed at 3 registers
+     - top
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.2 ECO
+   * - release 1.2 ECO, other nets held as special wiring during the route: 2,046 nets rerouted
+     - top
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.2 ECO
+   * - release 1.2 ECO signed off (``make eco-evb``, ``signoff run signoff/evb_eco.toml --record``, ``make eco-scripts``)
+     - top
+     - GDS
+     - 0.26
+     - 0.00
+     - 0.10
+     -
+     - 0
+     - 0.521
+     - 19,650
+     - Release 1.2 ECO

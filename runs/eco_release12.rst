@@ -184,3 +184,51 @@ the timing specification derives, where release 1.1's ECO aimed at 0.10 ns.
 The worst hold endpoint of the ECO's session read 0.097 to 0.102 ns after
 the first call, on scan paths into the monitor's counters that the ECO did
 not touch, and 0.105 ns after the hold call.
+
+The project's scripts passed on the same layout in the patched copy
+(``make eco-scripts``, 574 s on 3 cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - release 1.1
+     - release 1.2
+   * - flat timing, every mode, worst setup (slow) and hold (fast)
+     - +0.209, +0.085 ns
+     - +0.209, +0.108 ns
+   * - ``core_clk`` insertion (max) and skew, flat, slow corner
+     - 4.218, 0.585 ns
+     - 4.220, 0.583 ns
+   * - power, ``virus`` and ``sustained`` runs (top alone)
+     - 442.8 and 401.8 mW (29.7 mW)
+     - 442.9 and 401.9 mW (29.8 mW)
+   * - flat drop at 1.25 times virus power, judged, and VSS
+     - 19.36 and 17.91 mV
+     - 19.36 and 17.91 mV
+   * - scan shift
+     - 20 chains, hub chains 1,290, 1,290, 1,291
+     - 20 chains, hub chains 1,292, 1,290, 1,291
+   * - four-state reset
+     - 3,008 checks, no unknown control output
+     - the same
+   * - equivalence of the top with its RTL
+     - exit 0
+     - exit 0, with the patched RTL
+   * - memory BIST on the RTL and the routed netlists
+     - 32 faults caught at 5,142 edges, the held-off collar a listed miss
+     - 33 faults caught at 5,159 edges, the held-off collar included
+   * - ECC bench
+     - 1,280 single and 6 double errors
+     - the same
+   * - views against flat timing at the inputs, and against sign-off
+     - within 0.020 ns; at most +0.111 ns better
+     - within 0.006 ns; at most +0.106 ns better (``trg_bcid[0]``)
+   * - correlation with sign-off, top, setup and hold as the ECO reads it
+     - +0.014, +0.053 ns
+     - +0.014, +0.053 ns
+
+Not rerun for release 1.2: the slice's own layout and its scripts beyond
+its equivalence and scan shift, which ``make signoff`` runs on the
+released slice; the release's faulty cases of the flat scripts, which
+``make eco-scripts-bad`` can run in the copy but ``make signoff`` does not.

@@ -228,7 +228,9 @@ The project's scripts passed on the same layout in the patched copy
      - +0.014, +0.053 ns
      - +0.014, +0.053 ns
 
-Not rerun for release 1.2: the slice's own layout and its scripts beyond
-its equivalence and scan shift, which ``make signoff`` runs on the
-released slice; the release's faulty cases of the flat scripts, which
-``make eco-scripts-bad`` can run in the copy but ``make signoff`` does not.
+The faulty cases of those scripts (clock, drop, ECC, views, views against
+sign-off, correlation) also failed as they must in the copy on the ECO's
+layout (``make eco-scripts-bad``, 142 s), which ``make signoff`` does not
+run. Not rerun for release 1.2: the slice's own layout and its scripts
+beyond its equivalence and scan shift, which ``make signoff`` runs on the
+released slice.

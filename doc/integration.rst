@@ -10,7 +10,10 @@ in the top), and each names the run that measured it; its clean-checkout
 ``make signoff`` repeated the sign-off, flat timing, clock, power and drop,
 scan, BIST and views runs on the same layouts with the same figures (runs:
 Release run). Pins and registers are described in Europa-EVB interface, and the
-budgets are derived in the specification (Timing).
+budgets are derived in the specification (Timing). Release 1.2, commit
+ad01bec, changes the memory BIST controller by an ECO of that layout; the
+section Release 1.2 gives what the chip sees of it, with the figures of its
+own clean-checkout ``make signoff``.
 
 Both levels are signed off by the project's sign-off (``signoff run
 signoff/slice.toml --record`` and ``signoff run signoff/evb.toml
@@ -50,7 +53,7 @@ router moved. The hand-off set of release 1.2 is written by ``make
 eco-scripts`` into ``build/eco/root/build/views`` (``evb`` and ``slice``),
 with the same files and manifest as below.
 
-.. list-table:: Release 1.2 against release 1.1, the same runs on each layout
+.. list-table:: Release 1.2 against release 1.1, the same runs on each layout (release runs of commits a11e065 and ad01bec)
    :header-rows: 1
 
    * - figure

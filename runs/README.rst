@@ -869,3 +869,14 @@ column by its title.
      - 0.521
      - 19,650
      - Release 1.2 ECO
+   * - make signoff on a clean checkout of commit ad01bec, release 1.2
+     - slice as released and the ECO's top
+     - GDS
+     - 0.21
+     - 0.00
+     - 0.10
+     -
+     - 0
+     -
+     -
+     - Release run

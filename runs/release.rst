@@ -137,6 +137,82 @@ went from +0.120 to +0.083 ns, flat hold from +0.131 to +0.085 ns (the
 latter now on the fast corner's own extraction, +0.068 ns on release 1.0
 read the same way), and the judged flat drop from 19.67 to 19.36 mV.
 
+Release 1.2
+-----------
+
+``make signoff THREADS=14 PNR_THREADS=8`` on a clean checkout of commit
+ad01bec took 3,692 s (62 minutes) and ended ``make signoff passed``; for
+most of its first 45 minutes a CI run from a clean clone of the same commit
+shared the machine. It rebuilt release 1.1's layouts of both levels from
+synthesis to GDS, signed off the slice as released, with its equivalence
+and scan shift, made the ECO of the top (``make eco-evb``), signed off the
+ECO's top with its own configuration and compared its figures with the
+record in ``runs/signoff.csv``, and ran the project's scripts on the ECO's
+layout in the patched copy (``make eco-scripts``)::
+
+    SIGNOFF PASS slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS evb_eco: 32 passed; not applicable: rebuilt, faults
+    make eco-scripts passed
+    make signoff passed
+
+The top's DRC took 1,511 s. Release 1.1's routed DEF files of both levels,
+the ECO's patch, its routed DEF, abstract, timing views and hand-off set
+are the same, byte for byte, as those of the working build whose sign-off
+wrote the record (runs: Release 1.2 ECO).
+
+.. list-table:: Figures of the release 1.2 run
+   :header-rows: 1
+
+   * - step
+     - result
+   * - slice sign-off, as released
+     - setup +0.214 ns, hold +0.143 ns, as recorded (record: 17 of 17)
+   * - the ECO's top, sign-off
+     - setup +0.260 ns, hold +0.101 ns, power 440.7 mW, drop 0.68% VDD and
+       0.43% VSS, as recorded (record: 18 of 18); frozen table met with
+       152 cells added, 14 removed, none moved or resized, 767 nets
+       rerouted; mutants 27 of 30 and 19 of 20
+   * - flat timing, every mode, each corner on its own extraction
+     - setup +0.209 ns at the slow corner, hold +0.108 ns at the fast one
+   * - flat clock of ``core_clk``, slow, typical and fast corners
+     - insertion 4.220, 2.759 and 1.935 ns; skew 0.583, 0.396 and 0.294 ns
+       (late)
+   * - power runs, typical corner
+     - virus 442.9 mW (slice 103.3 mW, hub 29.8 mW), sustained 401.9 mW
+   * - flat drop at 1.25 times virus power
+     - 19.36 mV VDD and 17.91 mV VSS in the default payload order (judged,
+       against 24 mV), 17.96 mV in the alternating one; sustained 17.73 and
+       16.36 mV
+   * - scan shift
+     - all 4 slice chains and all 20 top chains (1,292, 1,290 and 1,291 in
+       the hub)
+   * - four-state reset
+     - 3,008 checks, no unknown control output, on the patched RTL and with
+       the routed slice
+   * - equivalence
+     - the slice's routed netlist equal to its RTL, the ECO's routed top
+       equal to the patched RTL
+   * - memory BIST
+     - every placed fault caught with its own macro's bit, the fault behind
+       the held-off collar included (0x80000fc0), on the patched RTL and on
+       the routed netlists; ``bist_done`` at 5,159 edges; mutant 104 caught,
+       mutant 1 missed as its row expects
+   * - ECC errors placed in the SRAM models
+     - passed on the patched RTL and on the routed netlists (1,280 single
+       and 6 double errors)
+   * - hand-off views
+     - both levels written, the stand-alone constraints timing as the
+       project's; at most +0.106 ns better than sign-off (``trg_bcid[0]``,
+       tolerance 0.15 ns)
+   * - correlation with sign-off
+     - passed: most optimistic flow minus sign-off +0.009 ns (slice) and
+       +0.014 ns (top)
+
+Release 1.2 is commit ad01bec; the later commits change documents and
+records only. Against release 1.1 it changes the function of the top alone,
+by the patches in ``eco/`` and the ECO of the top on release 1.1's routed
+layout; the slice, the outline and every pin are release 1.1's.
+
 Release 1.0 rebuilt
 -------------------
 

@@ -30,17 +30,20 @@ carried into release 1.1's routed top by `make eco-evb` with every cell of
 the release kept in place; the slice is not touched. The top's ECO passes
 its own sign-off (`signoff/evb_eco.toml`) with a frozen table against
 release 1.1's top, and every project script passes on its layout. Release
-1.1 (commit a11e065) and release 1.0 stay buildable from their commits
-(below).
+1.2 (commit ad01bec, below) passed `make signoff` on a clean checkout and
+is the released state; release 1.1 (commit a11e065) and release 1.0 stay
+buildable from their commits.
 
 ## Targets and results
 
-Figures are those of release 1.2: the top's ECO on release 1.1, with the
-slice as released. The top's sign-off figures are those of the `evb_eco`
-rows of `runs/signoff.csv`, written by `signoff run
+Figures are those of release 1.2 (commit ad01bec): the top's ECO on
+release 1.1, with the slice as released. The top's sign-off figures are
+those of the `evb_eco` rows of `runs/signoff.csv`, written by `signoff run
 signoff/evb_eco.toml --record` on the ECO's layout; the flat figures are
 those of `make eco-scripts` on the same layout (runs: Release 1.2 ECO).
-Where release 1.1's figure differs, it is given in brackets.
+The clean-checkout `make signoff` of the release met them all again on
+layouts that were the same byte for byte (runs: Release run). Where
+release 1.1's figure differs, it is given in brackets.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -130,8 +133,10 @@ on the routed release (`make eco-evb`) with its patch's faulty case,
 sign-off's routed and frozen checks on the ECO's layout, and in the patched
 copy the equivalence of the ECO's netlist with the patched RTL, memory BIST
 on the patched RTL and the ECO's routed netlists, and the copy's own faulty
-cases. A run from a clean clone of commit e757a2d (release 1.1's steps
-alone) passed in 33 minutes on 8 threads (1,988 s).
+cases. A run from a clean clone of commit ad01bec passed in 42 minutes on
+8 threads (2,510 s), with the release run sharing the machine for most of
+it; the release 1.2 steps took 336 s of that. Release 1.1's steps alone
+had passed in 33 minutes (1,988 s) on a clean clone of commit e757a2d.
 
 `make signoff` builds release 1.2 from a clean build: release 1.1's
 layouts of both levels, the slice's sign-off as released with its
@@ -158,8 +163,25 @@ simulation and equivalence tools, whose versions and roles are listed in
 
 | release | commit | `make signoff` on a clean checkout | top setup / hold | slice setup / hold | flat setup / hold | flat drop, judged |
 |---|---|---|---|---|---|---|
+| 1.2 | ad01bec | passed in 62 minutes, `SIGNOFF PASS` of the slice as released and of the ECO's top | +0.260 / +0.101 ns | +0.214 / +0.143 ns | +0.209 / +0.108 ns, each corner on its own extraction | 19.36 mV |
 | 1.1 | a11e065 | passed in 59 minutes, `SIGNOFF PASS` at both levels | +0.261 / +0.083 ns | +0.214 / +0.143 ns | +0.209 / +0.085 ns, each corner on its own extraction | 19.36 mV |
 | 1.0 | a8d4080 | passed in 51 minutes, `SIGNOFF PASS` at both levels | +0.006 / +0.120 ns | +0.173 / +0.067 ns | +0.209 / +0.131 ns, nominal wires | 19.67 mV |
+
+Release 1.2 is commit ad01bec. `make signoff THREADS=14 PNR_THREADS=8` on a
+clean checkout of it passed in 3,692 s: release 1.1's layouts rebuilt, the
+slice signed off as released, the ECO of the top made and signed off with
+`SIGNOFF PASS evb_eco` (record 18 of 18), and every project script passing
+on the ECO's layout; the ECO's layout, views and hand-off set are the same,
+byte for byte, as those of the working build whose sign-off wrote the
+record (runs: Release run). Against release 1.1 it changes the function of
+the top alone: the BIST controller's closing step makes a collar that
+compares nothing read as failed, so the fault behind a held-off collar is
+now caught, and `bist_done` rises at 5,159 edges instead of 5,142. The ECO
+adds 152 cells to the top and removes 14, moves and resizes none, and
+reroutes 767 nets; it also repaired the top's hold to the 0.103 ns that
+its correlation asks, which took the top's hold from +0.083 to +0.101 ns.
+Sign-off's own bench now catches mutants 1 and 104, which survived release
+1.1. Its hand-off set lands in `build/eco/root/build/views`.
 
 Release 1.1 is commit a11e065. `make signoff THREADS=14 PNR_THREADS=8` on a
 clean checkout of it passed in 3,513 s, with `SIGNOFF PASS` at both levels
@@ -183,10 +205,10 @@ the 0.05 ns that the specification asks.
 
 Release 1.0 is commit a8d4080, with the layouts of the clean build of commit
 0e78c4e. `make signoff THREADS=14 PNR_THREADS=8` on a clean checkout of it
-passed in 51 minutes, `SIGNOFF PASS` at both levels. Both releases stay
+passed in 51 minutes, `SIGNOFF PASS` at both levels. Every release stays
 buildable: check out the commit and run the same command; the hand-off set
-lands in `build/views/evb` and `build/views/slice`, as the integration
-notes of that commit describe. Run again from a clean checkout after
+of releases 1.0 and 1.1 lands in `build/views/evb` and `build/views/slice`,
+as the integration notes of that commit describe. Run again from a clean checkout after
 release 1.1, release 1.0 built to GDS at both levels and passed every
 project script and every sign-off check but `lock` (and, at the top,
 `levels`, which follows from the slice): the locked limits gained the

@@ -101,6 +101,10 @@ project's checks and mended in the script.
   cells to bring the worst hold from +0.102 to +0.105 ns in the session's
   reading.
 
+The hub is 89% full where the controller lies, so legalization put 14 of
+the new cells more than 12 rows from their nets' mean, one of them 229 um
+away; the repair buffered their nets and timing closed with them there.
+
 The detailed router takes up wires of other nets to make way: 767 nets were
 rerouted where the edits touched 200 (sign-off's frozen figures below).
 Setting the other nets ``dont_touch`` changed nothing. Holding every net

@@ -101,7 +101,7 @@ project's checks and mended in the script.
   cells to bring the worst hold from +0.102 to +0.105 ns in the session's
   reading.
 
-The hub is 89% full where the controller lies, so legalization put 14 of
+The core is 89% filled, slices and SRAMs counted, and legalization put 14 of
 the new cells more than 12 rows from their nets' mean, one of them 229 um
 away; the repair buffered their nets and timing closed with them there.
 

@@ -133,10 +133,10 @@ on the routed release (`make eco-evb`) with its patch's faulty case,
 sign-off's routed and frozen checks on the ECO's layout, and in the patched
 copy the equivalence of the ECO's netlist with the patched RTL, memory BIST
 on the patched RTL and the ECO's routed netlists, and the copy's own faulty
-cases. A run from a clean clone of commit ad01bec passed in 42 minutes on
-8 threads (2,510 s), with the release run sharing the machine for most of
-it; the release 1.2 steps took 336 s of that. Release 1.1's steps alone
-had passed in 33 minutes (1,988 s) on a clean clone of commit e757a2d.
+cases. A run from a clean clone of commit 884ee6b passed in 38 minutes on
+8 threads (2,309 s) with nothing else on the machine, the release 1.2 steps
+taking 345 s of it; release 1.1's steps alone had passed in 33 minutes
+(1,988 s) on a clean clone of commit e757a2d.
 
 `make signoff` builds release 1.2 from a clean build: release 1.1's
 layouts of both levels, the slice's sign-off as released with its

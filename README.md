@@ -135,7 +135,7 @@ copy the equivalence of the ECO's netlist with the patched RTL, memory BIST
 on the patched RTL and the ECO's routed netlists, and the copy's own faulty
 cases. A run from a clean clone of commit 884ee6b passed in 38 minutes on
 8 threads (2,309 s) with nothing else on the machine, the release 1.2 steps
-taking 345 s of it; release 1.1's steps alone had passed in 33 minutes
+taking 330 s of it; release 1.1's steps alone had passed in 33 minutes
 (1,988 s) on a clean clone of commit e757a2d.
 
 `make signoff` builds release 1.2 from a clean build: release 1.1's

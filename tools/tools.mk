@@ -31,6 +31,7 @@ PNR_CTS_ARGS ?= -sink_clustering_size 8 -max_skew 0.1 -max_sink_slew 0.15
 # Hooks that hold the router's own repair commands
 PNR_GROUTE_HOOK ?= $(CURDIR)/tools/groute_repair.tcl
 PNR_ECO_SCRIPT ?= tools/eco_repair.tcl
+PNR_ECO_REGION_SCRIPT ?= tools/eco_region_repair.tcl
 PNR_ECO_FUNCTIONAL_SCRIPT ?= tools/eco_functional_repair.tcl
 PNR_PORT_ROUTING_HOOK ?= $(CURDIR)/tools/port_routing.tcl
 

@@ -2,13 +2,15 @@ include = "signoff/evb.limits.toml"
 design = "designs/evb_eco.json"
 
 # Release 1.3: release 1.2's top, the ECO layout as signed off, with the
-# slice of release 1.3 beneath it. The top's files are release 1.2's, so
-# there is no [frozen] table: sign-off refuses a start that equals the
-# final layout ("frozen.start is the final layout itself").
+# slice of release 1.3 beneath it. The top's DEF, netlist and constraints
+# are release 1.2's files, copied; its GDS is streamed again with the new
+# slice's GDS, and its timing views are made again on the new slice's
+# views. There is no [frozen] table: sign-off refuses a start that equals
+# the final layout, and here the layout is release 1.2's own.
 [files]
 synth = "build/eco/evb/synth/evb_top.v"
-def = "build/eco/evb/final/evb_top.def"
-gds = "build/eco/evb/final/evb_top.gds"
+def = "build/region/evb/final/evb_top.def"
+gds = "build/region/evb/final/evb_top.gds"
 
 [[mode]]
 name = "func"

@@ -84,11 +84,35 @@ define slice_clock_corners
 	done;
 endef
 
+# A miss that stands in signoff/pending (key slice_region:slice-clock:FIGURE)
+# is open, not failed; a corner with a fault, a miss without a row, or a
+# row whose figure passes fails the target
+SLICE_CLOCK_PENDING := slice_region:slice-clock
+
 slice-clock:
 	@start=$$(date +%s); failed=""; \
 	$(call slice_clock_corners,$(REGION_CHECK_SLICE),$(REGION_CHECK_OUT)/slice_clock) \
 	echo "slice clock: $$(( $$(date +%s) - start )) s"; \
-	if [ -n "$$failed" ]; then echo "slice clock failed:$$failed"; exit 1; fi
+	open=""; \
+	for corner in $$failed; do \
+	    summary=$(REGION_CHECK_OUT)/slice_clock/$$corner/summary.txt; \
+	    misses=$$(awk '$$NF == "MISS" { print $$1 }' $$summary 2>/dev/null); \
+	    if [ ! -f $$summary ] || grep -q '^FAULT' $$summary || [ -z "$$misses" ]; then continue; fi; \
+	    listed=1; \
+	    for figure in $$misses; do \
+	        grep -q "^$(SLICE_CLOCK_PENDING):$$figure[[:space:]]" signoff/pending || listed=0; \
+	    done; \
+	    if [ $$listed = 1 ]; then open="$$open $$corner"; echo "slice clock $$corner: open, listed in signoff/pending:" $$misses; fi; \
+	done; \
+	for row in $$(awk -v key=$(SLICE_CLOCK_PENDING): 'index($$1, key) == 1 { print substr($$1, length(key) + 1) }' signoff/pending); do \
+	    if ! cat $(foreach corner,$(SLICE_CLOCK_CORNERS),$(REGION_CHECK_OUT)/slice_clock/$(corner)/summary.txt) 2>/dev/null \
+	        | awk -v figure=$$row '$$1 == figure && $$NF == "MISS" { found = 1 } END { exit !found }'; then \
+	        echo "signoff/pending lists $(SLICE_CLOCK_PENDING):$$row, which no corner misses: remove the row"; \
+	        failed="$$failed pending"; fi; \
+	done; \
+	for corner in $$open; do failed=$$(echo " $$failed " | sed "s/ $$corner / /"); done; \
+	failed=$$(echo $$failed); \
+	if [ -n "$$failed" ]; then echo "slice clock failed: $$failed"; exit 1; fi
 
 # Release 1.1's slice spreads by about 0.53 ns at the slow corner, so the
 # check must fail on that spread, and its other corners must run

@@ -278,3 +278,116 @@ routed layout of the first pass.
      - Table and text brought into line in the plan and in the physical
        specification.
      - none needed
+
+Review of the slice clock tree by region
+----------------------------------------
+
+Release 1.3's change to the slice's clock structure was reviewed as the plan
+was: against its targets and the plan's text (specification, Physical,
+Slice clock tree by region), with read-only timing queries on the routed
+slice (DEF sha256 006ff3ab) and its reports. Each row is a failing case
+with its numbers. Rows C1 to C3 are the cases that the change had to be
+reviewed for; the rest came up in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A channel divided at its midline cuts a 256x64 from part of its
+       capture registers. The read paths share the clock up to
+       ``clk_trunk_west_lower`` (0.045 ns of common-path credit under 5 %
+       OCV); cut at the midline they share only the pin (0.007 ns). 23 of
+       the ingress even SRAM's 64 captures lie east of the midline, and its
+       worst read path would go from +0.220 to +0.182 ns, 12 of the
+       reassembly odd SRAM's from +0.230 to +0.194 ns.
+     - serious
+     - Each channel is divided at the gap between macro ends nearest its
+       middle (x = 911.6 um and 543.6 um), so that every 256x64 and its
+       captures hang on one mouth's subtree. The price is the 787 um
+       ``reassembly_east`` region, whose spread (0.189 ns) is the largest.
+     - ``make slice-clock`` (``setup.sram_read`` +0.125 ns), sign-off
+       slack of the slice
+   * - C2
+     - A power baseline taken from another run than the target's. The
+       power table in the build had been made on an earlier layout of the
+       tree (DEF a136f45d) while the documents gave 006ff3ab, so the
+       figures beside the target came from another run. Release 1.1's
+       101.9 mW itself is sound: same bench window (17,265.6 to 42,865.6
+       ns), typical corner and DEF 9385928 as the goal's figure.
+     - serious
+     - The table is made again on the documented layout, and prints the
+       sha256 of each DEF that it reads; the run record gives the figures
+       with that DEF and sign-off's own ``power_mw`` beside them.
+     - ``make slice-power-groups``, the run record (Slice clock tree by
+       region)
+   * - C3
+     - A latency baseline wider than its tolerance. The layout's
+       constraints drive the clock pin through a 4x cell and read the same
+       tree 0.105 ns later on one layout and 0.169 ns on the next, more
+       than the 0.05 ns that the mean must hold; balanced on that reading,
+       the slice came 0.07 ns early. With the top's own 8x driver the
+       offsets are +0.044, +0.038 and +0.042 ns at the three corners, 6 to
+       12 ps inside the tolerance.
+     - serious
+     - The balance measures from the trunk's first outputs and adds their
+       delay with a sharp edge at the pin (0.108 ns), which is how the top
+       was tuned. ``make slice-clock`` reads the mean with the views'
+       constraints, as ``flow/slice_latency.tcl`` did for the tuning.
+     - ``make slice-clock`` (``mean.offset`` +0.036, +0.029, +0.033 ns)
+   * - C4
+     - Sign-off's ``power_mw`` is 105.8 mW against the goal of 99.8 mW. The
+       clock group rose from 13.4 to 17.0 mW: 1,873 tree buffers against
+       1,629, 46 padding buffers (0.6 mW), larger leaves.
+     - serious
+     - Open (``signoff/pending``), with the three sizings tried.
+     - sign-off goal ``power_mw``
+   * - C5
+     - The recovery check of ``core_rst_n`` at
+       ``u_ingress.u_store.read_even[1]`` has +0.095 ns at sign-off, under
+       the 0.10 ns margin. Its reset path grew from 1.827 to 2.583 ns, a
+       chain of buffers left by the repairs; release 1.1 had +0.904 ns at
+       that endpoint.
+     - serious
+     - Open. The clock checks do not look at asynchronous or port paths,
+       and sign-off's own bar is 0.
+     - sign-off ``setup_slack_ns``
+   * - C6
+     - The spread is 0.309 ns against 0.30 ns. The earliest sink is the
+       ingress odd SRAM, led by 0.224 ns, because the extra lead was
+       decided before the routed repair, which then mended its read paths
+       anyway (+0.228 ns). Padding buffers are 0.128 to 0.175 ns at the slow
+       corner against the 0.12 ns that the balance assumes, so some
+       overshoot, and the regions' centres end 0.129 ns apart.
+     - serious
+     - Open (``signoff/pending``). To try: the extra lead taken back after
+       the repair where the read slack allows (0.300 ns by the review's
+       reckoning), each pad's delay measured, and a finer last step.
+     - ``make slice-clock`` (``spread``)
+   * - C7
+     - The pin's load equals release 1.1's at the slow corner (53.0 against
+       52.5 fF), but not at the fast one (59.3 against 47.1 fF), which
+       costs the top's 8x buffer 3 ps there.
+     - minor
+     - Stated in the specification. The top's sign-off and flat timing run
+       on the new views.
+     - sign-off of the top, ``make flat-timing``
+   * - C8
+     - The cross-region figure leaves out SRAM pins, ports and recovery
+       paths, and reads ``func`` only. Register-to-SRAM paths do cross
+       subtrees (worst hold at the ingress check SRAM's ``A_DIN[28]``,
+       +0.119 ns at the fast corner).
+     - minor
+     - Open: sign-off alone covers those paths.
+     - sign-off slack of the slice
+   * - C9
+     - The specification said every root was 8x, where five are 16x, and a
+       trunk stage 0.15 ns, where the stages measure 0.10 to 0.18 ns.
+     - minor
+     - Text brought to the layout.
+     - none needed

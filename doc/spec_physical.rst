@@ -261,6 +261,101 @@ own extraction, the clock reaches every flop and SRAM clock pin 3.63 to
 4.22 ns after the ``core_clk`` pin at the slow corner, 0.59 ns apart,
 against 5.1 ns and 0.7 ns (runs: Flat clock insertion delay and skew).
 
+Slice clock tree by region
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 builds the slice's tree again, on release 1.1's placement, by
+region. Over an SRAM strip only Metal5 is free and it runs east to west, so
+a clock net drawn across a strip is routed round it through a corridor. In
+release 1.1 that spread the flops and SRAM clock pins by 0.53 ns at the slow
+corner. The free area of the slice is therefore cut into regions that no
+strip divides, and each region gets a subtree of its own. The regions are
+found from the SRAMs' placed boxes by ``flow/slice/clock_regions.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - area
+     - fed from
+   * - ``logic_west``, ``logic_centre``, ``logic_east``
+     - the logic band north of strip 4, in thirds
+     - the arms of the trunk along the band
+   * - ``nested_gates``
+     - the 8 clock gates of the context table, which clock 160 other gates
+     - the clock pin
+   * - ``corridor_west``, ``corridor_east``
+     - the corridors between the strips' ends and the slice's edges
+     - the corridor trunk at the reassembly channel's mouth
+   * - ``strip4_end``, ``strip2_end``
+     - the open ends of strips 4 (west) and 2 (east)
+     - the corridor trunk on their side
+   * - ``reassembly_west``, ``reassembly_east``
+     - the reassembly channel, divided at x = 543.6 um
+     - the corridor trunk at each mouth
+   * - ``ingress_west``, ``ingress_east``
+     - the ingress channel, divided at x = 911.6 um
+     - the corridor trunk at each mouth
+
+Each channel is divided at the gap between macro ends nearest its middle,
+never at its midline. A 256x64 is 785 um long, more than half the 1,207 um
+channel, so a midline cut would hang part of its capture registers on the
+other mouth's subtree, and the 5.4 ns read path would see the skew between
+the two. Registers that capture an SRAM's read data join the SRAM's region
+where only free area lies between (the other half of the channel or the
+corridor). Five capture registers that the placer had put across a strip
+from their SRAM (``dout_even[47]`` and ``[53]`` of the reassembly store,
+``dout_odd[50]``, ``[57]`` and ``[63]`` of the ingress store) are placed
+beside it, since their read path would otherwise run round the strip. Two
+clock gates whose registers lie on both sides of strip 2
+(``clockgate$_485`` and ``clockgate$_486``) get a copy on the far side, with
+the same enables.
+
+The trunk is ``sg13g2_buf_16``. Two buffers at the clock pin drive the west
+and east arms, which run down to the logic band's south edge and along it
+to the head of each corridor. There two more buffers drive the corridor
+down, one to the reassembly channel's mouth and one past it to the ingress
+channel's. A stage costs 0.10 to 0.18 ns at the slow corner, so the trunk
+has only these two. The pin sees the three buffers beside it and their short
+wires, 53 fF at the slow corner, where release 1.1's slice had 52 fF, so the top's clock
+buffers, which were tuned to that load, see the same. At the fast corner the
+load is 59 fF against 47 fF, which costs the top's 8x buffer about 3 ps.
+
+Each region's root (``clk_root_REGION``, 8x, and 16x where the balance
+needed it faster) stands at the middle of its clock sinks and is fed from the trunk at the region's
+mouth, so that the subtree spans half the region. The tree builder builds
+the trees behind the clock gates first, those of the context table last,
+and then each region's subtree below its root, from buffers up to 8x. A
+buffer that it leaves behind a gate is moved beside the gate and given the
+smallest size that keeps both edges under 0.10 ns on placement estimates,
+since a gate driving a distant 16x buffer had 0.3 ns edges.
+
+The regions are balanced by delay in front of their roots, never by a
+detour. The balance (``flow/slice/clock_balance.tcl``) runs after the tree
+is built, on placement estimates, and again on the detailed routes of the
+routed slice in its ECO, each round routed and extracted again. The first
+padding buffer of a region stands at its mouth, so that the trunk's nets
+end there. Each round centres every region's arrivals on the latest one
+that needs no padding, or higher where the registers' mean arrival would
+otherwise stay under the 1.441 ns that the top was tuned to. The context
+table's 8 gates are balanced the same way at their clock pins. The root's
+size then takes up what a padding buffer is too coarse for.
+
+Each SRAM's clock pins hang on a branch of their own from the trunk at its
+region's mouth, running along the channel to the pins. The SRAM read path
+has the least setup slack in the slice, so the branch's length is set for a
+lead of 0.10 ns over the mean of the SRAM's capture registers, and on the
+routed slice for up to 0.08 ns more where a read path still lacks the
+0.15 ns that the layout's timing must show (the timing specification's
+0.10 ns margin and the correlation's difference). The leads come out at
+0.15 to 0.22 ns at the slow corner.
+
+No clock wire crosses a strip. ``make clock-strips`` reads the routed clock
+nets and fails where a wire reaches more than 2 um into a macro's box or a
+load has no staircase path from its driver clear of the macros, and
+``make slice-clock`` gives the figures by corner and region
+(specification, Timing, Clock insertion delay and skew).
+
 Power grid
 ~~~~~~~~~~
 

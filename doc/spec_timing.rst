@@ -133,6 +133,66 @@ layout read 0.603 ns of skew and 3.43 ns of insertion delay at the slow
 corner on the nominal extraction with a tenth of the via resistance, and
 0.634 ns and 3.85 ns measured as above.
 
+Release 1.3 builds the slice's tree again by region (specification,
+Physical, Slice clock tree by region), so that no clock net runs round a
+strip, and aims the slice's spread back at the 0.30 ns that the plan first
+gave it. The top is release 1.2's, so the slice's mean register latency
+must stay within 0.05 ns of the 1.441 ns that the top's buffers at the
+slice clock pins were tuned to, at each corner over the same sinks and
+extraction (the sg13g2 registers, with a sharp edge at the pin, as
+``flow/slice_latency.tcl`` reads them). Note that the layout's constraints
+drive the clock pin through a cell, and read the same tree 0.11 to 0.17 ns
+later, more than that tolerance, so the balance is referred to the trunk's
+first outputs and not to the layout's own reading. The paths that cross
+from one region's subtree to another are a class of their own, with the
+same margins as every other path.
+
+.. list-table:: Slice clock, each corner's own extraction (ns)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, slow / typical / fast
+     - release 1.3, slow / typical / fast
+     - target
+   * - spread, flops and SRAM clock pins
+     - 0.531 / 0.348 / 0.244
+     - 0.309 / 0.211 / 0.154
+     - 0.30 at the slow corner
+   * - spread, flops only
+     - 0.494 / 0.334 / 0.243
+     - 0.253 / 0.168 / 0.124
+     -
+   * - mean register latency
+     - 1.441 / 0.918 / 0.618
+     - 1.477 / 0.947 / 0.651
+     - release 1.1's, within 0.05
+   * - insertion delay, latest pin
+     - 1.729 / 1.123 / 0.773
+     - 1.593 / 1.031 / 0.716
+     - 2.2
+   * - slowest edge on the tree
+     - 0.362 / 0.300 / 0.253
+     - 0.132 / 0.108 / 0.095
+     - 0.15 at the slow corner
+   * - SRAM leads over their capture registers
+     - 0.172 to 0.277 (slow)
+     - 0.148 to 0.224 (slow)
+     - about 0.10
+   * - SRAM read paths, setup slack, slow
+     - +0.209
+     - +0.125
+     - 0.10
+   * - across regions, setup slow / hold fast
+     - one region
+     - +0.230 / +0.152
+     - 0.10 / 0.05
+
+The figures are ``make slice-clock`` on each routed slice (release 1.3:
+commit of the tree by region, DEF sha256 006ff3ab). The spread misses its
+0.30 ns by 9 ps and stays open (runs: Slice clock tree by region). The
+slice's budget inside the flat 0.7 ns therefore stays at the 0.55 ns
+derived above, and the release 1.3 slice sits 0.24 ns inside it.
+
 Port budgets of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 

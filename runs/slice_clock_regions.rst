@@ -1,0 +1,179 @@
+Slice clock tree by region
+==========================
+
+Release 1.3 builds the slice's clock tree again on release 1.1's placed
+slice, by region (specification, Physical, Slice clock tree by region). The
+layout is ``make views-region`` at commit 022dcd4, 8 router threads, routed
+DEF sha256 006ff3ab. Synthesis, floorplan, pins, macro plan, grid, scan
+chains and placement are release 1.1's. The new stages run in a variant of
+the slice's flow (``build/region/slice``), and the release's own stages and
+files are left as they are.
+
+Results
+-------
+
+Each figure is taken on the corner's own extraction (``make slice-clock``,
+``make clock-strips``, ``make slice-power-groups``, and sign-off of
+``signoff/slice_region.toml`` with ``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.3
+     - target
+   * - spread of flops and SRAM clock pins, slow / typical / fast (ns)
+     - 0.531 / 0.348 / 0.244
+     - 0.309 / 0.211 / 0.154
+     - 0.30 at the slow corner (missed)
+   * - mean register latency, slow / typical / fast (ns)
+     - 1.441 / 0.918 / 0.618
+     - 1.477 / 0.947 / 0.651
+     - within 0.05 of release 1.1's
+   * - insertion delay inside the slice, slow (ns)
+     - 1.729
+     - 1.593
+     - 2.2
+   * - slowest edge on the tree, slow (ns)
+     - 0.362, at 440 of 10,484 tree pins over 0.15
+     - 0.132
+     - 0.15
+   * - SRAM leads over their capture registers, slow (ns)
+     - 0.172 to 0.277
+     - 0.148 to 0.224
+     - about 0.10
+   * - clock nets over a strip, or round one
+     - 2 over, 16 round
+     - none
+     - none
+   * - SRAM read paths, setup slack at sign-off (ns)
+     - +0.209
+     - +0.127
+     - 0.10
+   * - paths across regions, setup slow / hold fast (ns)
+     -
+     - +0.230 / +0.152
+     - 0.10 / 0.05
+   * - sign-off setup / hold, every mode (ns)
+     - +0.214 / +0.143
+     - +0.127 / +0.113 (recovery of ``core_rst_n`` +0.095)
+     - 0.10 / 0.05
+   * - sign-off ``power_mw``, virus window, typical corner (mW)
+     - 101.9
+     - 105.8
+     - 99.8 (missed)
+   * - clock tree buffers, their power (mW)
+     - 1,629, 10.28
+     - 1,873, 13.87
+     -
+   * - hold buffers, their power (mW)
+     - 2,783, 1.66
+     - 2,379, 1.37
+     -
+   * - standard-cell area (um2)
+     - 613,342
+     - 637,016
+     -
+
+The power groups come from one script (``scripts/slice_power_groups.tcl``)
+on both layouts and one bench window, each on its own typical extraction.
+Sign-off reads release 1.1's slice 0.43 mW lower than that script:
+
+.. list-table:: Power groups in the virus window (mW)
+   :header-rows: 1
+
+   * - group
+     - release 1.1
+     - release 1.3
+   * - clock (tree buffers and gates)
+     - 13.63
+     - 17.22
+   * - sequential
+     - 31.19
+     - 30.83
+   * - combinational
+     - 18.71
+     - 19.40
+   * - macro
+     - 38.79
+     - 38.78
+   * - total
+     - 102.32
+     - 106.22
+
+The tree
+--------
+
+Twelve roots carry the regions: the logic band in thirds, the context
+table's 8 gates that clock other gates, both corridors, the open ends of
+strips 2 and 4, and both halves of each channel, divided at x = 543.6 um and
+911.6 um between the macros' ends. The trunk has two ``sg13g2_buf_16``
+stages from the pin to each mouth. The balance put 41 padding buffers in
+front of the roots and on the SRAM branches on placement estimates and
+46 on the detailed routes::
+
+    [INFO FLW-0978] routed: regions centred at 1.624 ns for a mean arrival of 1.441 ns
+    [INFO FLW-0979] routed: 4 of 6 roots and branch ends kept a new size
+    [INFO FLW-0993] clock balance on routed: 46 padding buffers in the tree, mean arrival 1.472 ns ...
+
+By region at the slow corner, mean arrival and spread (ns): logic west,
+centre and east 1.486, 1.430, 1.455 (0.124, 0.085, 0.102), context gates
+1.524 (0.142), corridors west and east 1.441, 1.450 (0.148, 0.160), strip
+ends 4 and 2 1.504, 1.464 (0.078, 0.115), reassembly west and east 1.524,
+1.453 (0.097, 0.189), ingress west and east 1.500, 1.564 (0.074, 0.060).
+
+What went wrong on the way
+--------------------------
+
+Each trunk or root stage costs 0.12 to 0.16 ns at the slow corner. The first
+tree, with trunk buffers every 250 um and a buffer at each mouth ahead of
+the root, reached its registers at 1.96 ns on placement estimates, against
+the 1.44 ns that the top was tuned to. The trunk now has two stages, and
+each root stands at the middle of its sinks.
+
+The tree builder left the clock gates' outputs unbuffered when only the
+region nets were given to it, with edges up to 0.87 ns at their registers.
+The trees behind the gates are now built first. A gate that drove the 16x
+buffer that the builder put up to 80 um away still had a 0.29 ns edge; that
+buffer now stands beside the gate at the smallest size that holds both
+edges. The builder then put the 16x into over a hundred leaves and behind
+most gates, which cost 3 mW, so the 16x is barred while it builds.
+
+On the global routes the tree builder's nets of one region read up to
+0.2 ns later than on the detailed routes, and a balance made there padded
+every other region up to it. The regions are balanced on placement
+estimates and on the extracted detailed routes only.
+
+The layout's constraints drive the clock pin through a 4x cell, which made
+the tree read 0.105 ns later than the views' constraints on one layout and
+0.169 ns on the next, more than the 0.05 ns that the latency must hold. The
+balance now measures from the trunk's first outputs and adds their delay
+with a sharp edge (0.108 ns).
+
+One clock net joined a gate at the ingress channel's west mouth to three
+registers across strip 2, so ``clockgate$_485`` and ``clockgate$_486`` each
+have a copy on the far side. Five capture registers lay across a strip from
+their SRAM and took its read path round the strip (+0.039 ns at the slow
+corner); they are placed beside their SRAM.
+
+Open
+----
+
+- The spread misses 0.30 ns by 9 ps. The padding buffers part the regions
+  in steps of about 0.15 ns, and the leads that the read paths need put the
+  SRAM clock pins at the bottom of the range. With a lead of 0.10 ns alone
+  the spread was 0.279 ns and the read paths missed their margin (+0.069
+  ns); with up to 0.04 ns more, 0.294 ns and +0.049 ns.
+- Power rose 3.9 mW, where the target asked for 2.1 mW less. The clock
+  group is most of it: the leaves drive the context and store gates' clock
+  pins, and the released tree is held to 0.10 ns edges, which takes 805
+  leaves. Every tree buffer at its smallest size for 0.12 ns edges drew
+  101.5 mW but spread the slice by 0.39 ns and came 0.20 ns late; the
+  builder held to 1x to 4x drew 103.2 mW and spread by 0.44 ns.
+- The recovery check of ``core_rst_n`` at ``u_ingress.u_store.read_even[1]``
+  has +0.095 ns at sign-off, 5 ps under the 0.10 ns margin. The reset net
+  runs from the pin round the strips to the ingress channel through 22
+  buffers (2.6 ns), as the repairs built it, and the ECO's repair left it
+  there.
+- Hold buffers fell by 404, the clock tree grew by 244 buffers.

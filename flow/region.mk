@@ -23,7 +23,10 @@ SRAM_READ_MARGIN ?= 0.15
 CLOCK_MEAN_TARGET ?= 1.441
 CLOCK_PLACEMENT_MEAN ?= 1.391
 CLOCK_PIN_BUFFER_DELAY ?= 0.108
-REGION_ECO_CLOCK_TCL = $(CURDIR)/flow/slice/eco_clock.tcl
+REGION_ECO_CLOCK_TCL = $(CURDIR)/flow/slice/eco_clock.tcl $(CURDIR)/flow/slice/eco_ports.tcl
+
+# Release 1.1's routed slice, whose port cells the top was signed off on
+REGION_PORT_REFERENCE = build/slice/final/evb_slice.def
 REGION_WORK = $(CURDIR)/$(REGION_DIR)/orfs
 REGION_RESULTS = $(REGION_WORK)/results/ihp-sg13g2/slice/region
 REGION_REPORTS = $(REGION_WORK)/reports/ihp-sg13g2/slice/region
@@ -91,7 +94,7 @@ $(REGION_DIR)/route/evb_slice.odb: $(REGION_DIR)/groute/evb_slice.odb
 eco-region: $(REGION_DIR)/eco/evb_slice.odb
 
 $(REGION_DIR)/eco/evb_slice.odb: $(REGION_DIR)/route/evb_slice.odb flow/region.mk $(PNR_ECO_REGION_SCRIPT) \
-	    flow/slice/eco_clock.tcl flow/slice/clock_balance.tcl \
+	    flow/slice/eco_clock.tcl flow/slice/clock_balance.tcl flow/slice/eco_ports.tcl $(REGION_PORT_REFERENCE) \
 	    flow/cut_resistance.tcl scripts/scale_rules.py flow/remove_dangling.tcl
 	mkdir -p $(REGION_DIR)/eco
 	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --factor 1.12 \
@@ -103,6 +106,7 @@ $(REGION_DIR)/eco/evb_slice.odb: $(REGION_DIR)/route/evb_slice.odb flow/region.m
 	    PNR_THREADS=$(PNR_THREADS) FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	    ECO_RULES=$(REGION_DIR)/eco/rcx_max.rules ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.15 \
 	    ECO_MAX_TRANSITION=0.6 ECO_CLOCK_TCL="$(REGION_ECO_CLOCK_TCL)" SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) SRAM_READ_MARGIN=$(SRAM_READ_MARGIN) CLOCK_MEAN_TARGET=$(CLOCK_MEAN_TARGET) CLOCK_PIN_BUFFER_DELAY=$(CLOCK_PIN_BUFFER_DELAY) ECO_AREA_PER_PERIOD=20 \
+	    ECO_PORT_REFERENCE=$(REGION_PORT_REFERENCE) \
 	    FLOW_DIR=$(CURDIR)/flow $(SLICE_PIN) $(PNR_EXE) -exit $(PNR_ECO_REGION_SCRIPT) >$(REGION_DIR)/eco.log 2>&1 \
 	    || { tail -n 30 $(REGION_DIR)/eco.log; exit 1; }
 	ODB_IN=$(REGION_DIR)/eco/evb_slice.odb DEF_OUT=$(REGION_DIR)/eco/evb_slice.def \
@@ -141,3 +145,12 @@ $(REGION_DIR)/final/clock_latency.txt: $(REGION_DIR)/final/evb_slice_slow.lib fl
 	    $(SLICE_PIN) $(PNR_EXE) -exit flow/slice_latency.tcl >$(REGION_DIR)/final/clock_latency.log 2>&1 \
 	    || { tail -n 30 $(REGION_DIR)/final/clock_latency.log; exit 1; }
 	cat $@
+
+# The routed slice's clock wires by region over its SRAMs, for the run
+# record; the Python needs the klayout module
+PYTHON_EXE ?= python3
+.PHONY: region-picture
+region-picture: $(REGION_DIR)/final/evb_slice.gds
+	$(PYTHON_EXE) scripts/clock_picture.py --def $(REGION_DIR)/final/evb_slice.def \
+	    --lef $(foreach m,256x64 256x32,$(SRAM_VIEWS)/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef) \
+	    -o runs/slice_clock_regions.png

@@ -353,9 +353,10 @@ utl::info FLW 986 "capture registers: $moved clock sinks moved to their SRAM's r
 # band's south edge and along it to the head of its corridor, and two
 # buffers there that drive the corridor down, one to the reassembly
 # channel's mouth and one past it to the ingress channel's. The pin sees
-# only the buffers beside it, 40 fF against the 52 fF of release 1.1's
-# slice, whose load the top's clock buffers were tuned to. Each stage costs about
-# 0.12 ns at the slow corner, so the trunk has only these two.
+# only the buffers beside it, 53 fF at the slow corner against the 52 fF of
+# release 1.1's slice, whose load the top's clock buffers were tuned to.
+# Each stage costs 0.10 to 0.18 ns at the slow corner, so the trunk has
+# only these two.
 set bterm_box [[lindex [$clock_port getBPins] 0] getBBox]
 set pin_x [slice_clock::um [expr {([$bterm_box xMin] + [$bterm_box xMax]) / 2}]]
 set die_width [slice_clock::um [$die xMax]]

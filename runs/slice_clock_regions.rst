@@ -105,6 +105,16 @@ Sign-off reads release 1.1's slice 0.43 mW lower than that script:
 The tree
 --------
 
+.. image:: slice_clock_regions.png
+   :alt: Clock wires of the routed slice by region over its SRAMs
+
+The picture is ``make region-picture`` on the layout above: the trunk, the
+padding and the SRAM branches in black, the logic band's subtrees in blue,
+the context table's in purple, the corridors' in green, the strip ends' in
+cyan, the reassembly channel's in red and the ingress channel's in orange,
+the trees behind the clock gates in grey, and the SRAMs in pale grey. No
+clock wire crosses a strip.
+
 Twelve roots carry the regions: the logic band in thirds, the context
 table's 8 gates that clock other gates, both corridors, the open ends of
 strips 2 and 4, and both halves of each channel, divided at x = 543.6 um and

@@ -66,6 +66,12 @@ set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -more_rounds -all_gains -rounds 6 \
     -extract_args $extract_args -design_args {-cap_margin 20 -slew_margin 20}
 
+# Steps after the repair, routed by themselves (the port cells of the
+# slice)
+foreach finish_script $::env(ECO_FINISH_TCL) {
+    source $finish_script
+}
+
 source $::env(FLOW_DIR)/remove_dangling.tcl
 
 filler_placement $::env(FILL_CELLS)

@@ -23,7 +23,8 @@ SRAM_READ_MARGIN ?= 0.15
 CLOCK_MEAN_TARGET ?= 1.441
 CLOCK_PLACEMENT_MEAN ?= 1.391
 CLOCK_PIN_BUFFER_DELAY ?= 0.108
-REGION_ECO_CLOCK_TCL = $(CURDIR)/flow/slice/eco_clock.tcl $(CURDIR)/flow/slice/eco_ports.tcl
+REGION_ECO_CLOCK_TCL = $(CURDIR)/flow/slice/eco_clock.tcl
+REGION_ECO_FINISH_TCL = $(CURDIR)/flow/slice/eco_ports.tcl
 
 # Release 1.1's routed slice, whose port cells the top was signed off on
 REGION_PORT_REFERENCE = build/slice/final/evb_slice.def
@@ -106,7 +107,7 @@ $(REGION_DIR)/eco/evb_slice.odb: $(REGION_DIR)/route/evb_slice.odb flow/region.m
 	    PNR_THREADS=$(PNR_THREADS) FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	    ECO_RULES=$(REGION_DIR)/eco/rcx_max.rules ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.15 \
 	    ECO_MAX_TRANSITION=0.6 ECO_CLOCK_TCL="$(REGION_ECO_CLOCK_TCL)" SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) SRAM_READ_MARGIN=$(SRAM_READ_MARGIN) CLOCK_MEAN_TARGET=$(CLOCK_MEAN_TARGET) CLOCK_PIN_BUFFER_DELAY=$(CLOCK_PIN_BUFFER_DELAY) ECO_AREA_PER_PERIOD=20 \
-	    ECO_PORT_REFERENCE=$(REGION_PORT_REFERENCE) \
+	    ECO_PORT_REFERENCE=$(REGION_PORT_REFERENCE) ECO_FINISH_TCL="$(REGION_ECO_FINISH_TCL)" \
 	    FLOW_DIR=$(CURDIR)/flow $(SLICE_PIN) $(PNR_EXE) -exit $(PNR_ECO_REGION_SCRIPT) >$(REGION_DIR)/eco.log 2>&1 \
 	    || { tail -n 30 $(REGION_DIR)/eco.log; exit 1; }
 	ODB_IN=$(REGION_DIR)/eco/evb_slice.odb DEF_OUT=$(REGION_DIR)/eco/evb_slice.def \

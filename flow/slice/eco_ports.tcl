@@ -4,8 +4,8 @@
 # carry the drive of that layout's port cells. The repairs of the new tree
 # sized some of them down (output2149 driving trq_valid from 2x to 1x),
 # which halves the pin's capacitance limit at the top, so every cell on a
-# port net takes the size that release 1.1's routed slice gives the cell in
-# the same place on that net, and the repairs after this keep it.
+# port net takes, after the repair, the size that release 1.1's routed slice
+# gives the cell in the same place on that net.
 set block [ord::get_db_block]
 set reference [open $::env(ECO_PORT_REFERENCE)]
 set section ""
@@ -76,4 +76,4 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 global_route -end_incremental
 detailed_route -droute_end_iter 64
-utl::info FLW 973 "port cells: $resized of $kept given release 1.1's size, all $kept kept by the repairs"
+utl::info FLW 973 "port cells: $resized of $kept given release 1.1's size"

@@ -29,6 +29,37 @@ together, on each corner's own extraction, leaves +0.209 ns of setup at the
 slow corner and +0.085 ns of hold at the fast one over every mode (``make
 flat-timing`` on the final stages of release 1.1).
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's top with a new port slice beneath it. The
+slice's clock tree is built again by region, on release 1.1's placement,
+so that no clock net runs round an SRAM strip (Europa-EVB specification,
+Physical, Slice clock tree by region). Its function, pins, pin order,
+outline and supply straps are release 1.1's, and so are the sizes of the
+cells on its port nets. What the chip sees of the slice changes as
+follows:
+
+- The slice's own clock spread falls from 0.531 to 0.309 ns at the slow
+  corner, and its mean register latency rises by 0.037 ns (1.478 ns against
+  1.441 ns), inside the 0.05 ns that the top's buffers at the slice clock
+  pins allow.
+- The ``core_clk`` pin's capacitance is 53 fF at the slow corner as before,
+  59 fF at the fast one against 47 fF.
+- The timing views are made again on the new layout. Input pins on long
+  internal wires read up to 50 fF more capacitance (``trs_record[36]``
+  163 fF against 115 fF at the slow corner), which the top's sign-off on
+  the new views includes.
+- The slice's netlist has two more clock gates, copies of
+  ``clockgate$_485`` and ``clockgate$_486`` for registers across strip 2,
+  with the same enables; the scan chains are unchanged.
+
+The top's DEF, netlist and constraints are release 1.2's files. Its GDS is
+streamed again with the new slice's GDS (``make region-top``), and its
+timing views are made again on the new slice's views, in
+``build/region/evb/final``. The slice's are in
+``build/region/slice/final``.
+
 Release 1.2
 -----------
 

@@ -164,7 +164,7 @@ same margins as every other path.
      -
    * - mean register latency
      - 1.441 / 0.918 / 0.618
-     - 1.477 / 0.947 / 0.651
+     - 1.478 / 0.947 / 0.651
      - release 1.1's, within 0.05
    * - insertion delay, latest pin
      - 1.729 / 1.123 / 0.773
@@ -188,7 +188,7 @@ same margins as every other path.
      - 0.10 / 0.05
 
 The figures are ``make slice-clock`` on each routed slice (release 1.3:
-commit of the tree by region, DEF sha256 006ff3ab). The spread misses its
+commit 2cb6b8d, DEF sha256 b183d149). The spread misses its
 0.30 ns by 9 ps and stays open (runs: Slice clock tree by region). The
 slice's budget inside the flat 0.7 ns therefore stays at the 0.55 ns
 derived above, and the release 1.3 slice sits 0.24 ns inside it.

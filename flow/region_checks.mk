@@ -84,10 +84,10 @@ define slice_clock_corners
 	done;
 endef
 
-# A miss that stands in signoff/pending (key slice_region:slice-clock:FIGURE)
+# A miss that stands in signoff/pending (key slice-clock:FIGURE)
 # is open, not failed; a corner with a fault, a miss without a row, or a
 # row whose figure passes fails the target
-SLICE_CLOCK_PENDING := slice_region:slice-clock
+SLICE_CLOCK_PENDING := slice-clock
 
 slice-clock:
 	@start=$$(date +%s); failed=""; \

@@ -3,8 +3,8 @@ Slice clock tree by region
 
 Release 1.3 builds the slice's clock tree again on release 1.1's placed
 slice, by region (specification, Physical, Slice clock tree by region). The
-layout is ``make views-region`` at commit 022dcd4, 8 router threads, routed
-DEF sha256 006ff3ab. Synthesis, floorplan, pins, macro plan, grid, scan
+layout is ``make views-region`` at commit 2cb6b8d, 6 router threads, routed
+DEF sha256 b183d149. Synthesis, floorplan, pins, macro plan, grid, scan
 chains and placement are release 1.1's. The new stages run in a variant of
 the slice's flow (``build/region/slice``), and the release's own stages and
 files are left as they are.
@@ -29,7 +29,7 @@ Each figure is taken on the corner's own extraction (``make slice-clock``,
      - 0.30 at the slow corner (missed)
    * - mean register latency, slow / typical / fast (ns)
      - 1.441 / 0.918 / 0.618
-     - 1.477 / 0.947 / 0.651
+     - 1.478 / 0.947 / 0.651
      - within 0.05 of release 1.1's
    * - insertion delay inside the slice, slow (ns)
      - 1.729
@@ -128,8 +128,8 @@ front of the roots and on the SRAM branches on placement estimates and
     [INFO FLW-0993] clock balance on routed: 46 padding buffers in the tree, mean arrival 1.472 ns ...
 
 By region at the slow corner, mean arrival and spread (ns): logic west,
-centre and east 1.486, 1.430, 1.455 (0.124, 0.085, 0.102), context gates
-1.524 (0.142), corridors west and east 1.441, 1.450 (0.148, 0.160), strip
+centre and east 1.486, 1.430, 1.456 (0.124, 0.085, 0.102), context gates
+1.524 (0.143), corridors west and east 1.441, 1.450 (0.148, 0.160), strip
 ends 4 and 2 1.504, 1.464 (0.078, 0.115), reassembly west and east 1.524,
 1.453 (0.097, 0.189), ingress west and east 1.500, 1.564 (0.074, 0.060).
 
@@ -166,6 +166,15 @@ registers across strip 2, so ``clockgate$_485`` and ``clockgate$_486`` each
 have a copy on the far side. Five capture registers lay across a strip from
 their SRAM and took its read path round the strip (+0.039 ns at the slow
 corner); they are placed beside their SRAM.
+
+The first sign-off of the top on the new slice failed its electrical
+check: two slice outputs (``trq_valid``, ``shf_out_word[4]``) had half the
+capacitance limit of release 1.1's, since the repairs of the new tree had
+sized their drivers down (``output2149`` from 2x to 1x), and the top's nets
+on them carry 440 fF against 300 fF. After the routed repair each cell on a
+port net now takes the size that release 1.1's routed slice gives it
+(42 of 516 cells changed), which leaves the repair and the clock figures as
+they were.
 
 Open
 ----

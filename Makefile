@@ -82,13 +82,15 @@ routed-slice routed-evb: routed-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_$*
 
 # Continuous integration: every step runs, and any failure fails the whole.
-# Both levels go through detailed routing to GDS; the top is placed on the
-# routed slice's views, so the slice comes first.
-CI_STEPS := bench-slice bench-evb place-slice early-slice final-slice routed-slice \
-            place-evb early-evb check-floorplan final-evb routed-evb clock-latency clock-latency-bad \
-            flat-ir flat-ir-bad equiv-slice equiv-evb equiv-bad bist ecc ecc-bad views views-compare-routed \
-            views-compare-bad-routed views-signoff-bad-routed views-bad correlate-routed correlate-routed-bad \
-            bench-eco eco-evb eco-patch-bad routed-eco eco-checks-routed eco-root-bad
+# The released steps run only as far as release 1.3 needs them: the patched
+# design's bench, release 1.1's slice and top to GDS, on which release 1.2's
+# top is made, then the new slice through detailed routing to its views
+# with its own checks, release 1.2's top on it, sign-off's routed checks of
+# both, and the slice's equivalence, scan shift, memory BIST and the flat
+# clock in the copy of release 1.3.
+CI_STEPS := bench-eco place-slice final-slice place-evb final-evb eco-evb eco-patch-bad \
+            views-region routed-region region-checks region-top routed-region-top \
+            region-checks-routed region-root-bad
 
 .PHONY: ci
 ci:
@@ -122,21 +124,50 @@ eco-checks-routed:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks-routed failed:$$failed"; exit 1; fi
 
-# Full sign-off of release 1.2 from a clean build: release 1.1's layouts,
-# the slice signed off as released, the top's ECO signed off with its own
-# configuration, then the project's own scripts on the ECO's layout (and
-# the slice's own). Every step runs, and any failure fails the whole.
-SIGNOFF_STEPS := final-slice signoff-slice equiv-slice scan-shift-slice final-evb eco-evb signoff-eco eco-scripts
+# Release 1.3 on release 1.2: the slice with its tree by region through
+# the routed checks and its frozen table, and release 1.2's top on it
+.PHONY: routed-region routed-region-top
+routed-region: views-region
+	signoff run signoff/slice_region.toml -j $(THREADS) --only $(ROUTED_CHECKS),frozen --out build/signoff_routed_region
 
-.PHONY: signoff signoff-slice signoff-evb signoff-eco
+routed-region-top: region-top eco-src
+	signoff run signoff/evb_region.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_region_top
+
+# The slice's own clock checks and the power groups, each with its faulty case
+REGION_CHECKS := clock-strips clock-strips-bad slice-clock slice-clock-bad slice-power-groups slice-power-groups-bad
+
+.PHONY: region-checks
+region-checks: views-region
+	@failed=""; \
+	for step in $(REGION_CHECKS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "region-checks failed:$$failed"; exit 1; fi
+
+# Full sign-off of release 1.3 from a clean build: release 1.1's layouts and
+# release 1.2's top, which the new slice and the top need, the new slice
+# and its checks, each level signed off with its own configuration, then
+# the project's own scripts on the new layouts. Every step runs, and any
+# failure fails the whole.
+SIGNOFF_STEPS := final-slice final-evb eco-evb views-region region-checks signoff-region region-top \
+	signoff-region-top region-scripts
+
+.PHONY: signoff signoff-slice signoff-evb signoff-eco signoff-region signoff-region-top
 signoff-slice signoff-evb: signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
 signoff-eco: eco-src
 	signoff run signoff/evb_eco.toml -j $(THREADS)
 
+signoff-region: views-region
+	signoff run signoff/slice_region.toml -j $(THREADS)
+
+signoff-region-top: region-top eco-src
+	signoff run signoff/evb_region.toml -j $(THREADS)
+
 signoff:
-	rm -rf build/slice build/evb build/eco build/signoff build/views build/bist build/ecc build/correlate
+	rm -rf build/slice build/evb build/eco build/region build/signoff build/views build/bist build/ecc build/correlate
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -147,4 +178,15 @@ signoff:
 
 .PHONY: clean
 clean:
-	rm -rf build/slice build/evb build/eco build/signoff build/signoff_* build/views build/bist build/ecc build/correlate
+	rm -rf build/slice build/evb build/eco build/region build/signoff build/signoff_* build/views build/bist build/ecc build/correlate
+
+# Release 1.3's copy on the routed checks' sign-off folders, with the steps
+# that CI runs there
+REGION_CHECKS_ROUTED := equiv-slice scan-shift-slice bist clock-latency clock-latency-bad
+REGION_ROUTED_FOLDERS := REGION_ROOT_SLICE_SIGNOFF=build/signoff_routed_region \
+	REGION_ROOT_SIGNOFF=build/signoff_routed_region_top
+
+.PHONY: region-checks-routed
+region-checks-routed:
+	+$(MAKE) --no-print-directory region-root $(REGION_ROUTED_FOLDERS)
+	+$(MAKE) --no-print-directory region-steps $(REGION_ROUTED_FOLDERS) "REGION_STEPS=$(REGION_CHECKS_ROUTED)"

@@ -3,7 +3,12 @@
 
 ECO_ROOT := build/eco/root
 ECO_EVB_DIR ?= $(CURDIR)/build/eco/evb
+ECO_EVB_SYNTH_DIR ?= $(ECO_EVB_DIR)/synth
 ECO_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/evb_eco
+ECO_SLICE_DIR ?= $(CURDIR)/build/slice
+ECO_SLICE_SYNTH_DIR ?= $(ECO_SLICE_DIR)/synth
+ECO_SLICE_SIGNOFF_DIR ?= $(CURDIR)/build/signoff/slice
+ECO_RULES_DIR ?= $(CURDIR)/build/rules
 ECO_ROOT_SOURCES := Makefile flow scripts constraints tools designs signoff model doc rtl tb tests
 ECO_ROOT_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_ROOT_RECORD := $(ECO_ROOT)/build/patches.md5
@@ -11,7 +16,34 @@ ECO_ROOT_RECORD := $(ECO_ROOT)/build/patches.md5
 # Layout files that must be there before the root is used
 ECO_ROOT_EVB_FILES := $(addprefix final/evb_top,.odb .def .v .sdc .gds .lef .full.lef \
 	$(foreach corner,slow typ fast,_$(corner).lib _$(corner).spef)) final/timing.txt synth/evb_top.v synth/hints
+ECO_ROOT_SLICE_FILES := $(addprefix final/evb_slice,.odb .def .v .gds .lef \
+	$(foreach corner,slow typ fast,_$(corner).lib _$(corner).spef)) synth/evb_slice.v synth/hints
 ECO_ROOT_SIGNOFF_FILES := timing parasitics
+
+# The slice's sign-off is not required by default, because CI builds the
+# root without it
+ECO_ROOT_SLICE_SIGNOFF_FILES ?=
+
+# A level's folder in the root is one link to the level's folder. Where its
+# synthesis lies elsewhere, it is a folder that links that synthesis and
+# each stage of the layout. $(1) level, $(2) its folder, $(3) its synthesis
+ECO_ROOT_STAGES := place cts groute route eco final
+eco_root_level = $(if $(filter $(abspath $(2)/synth),$(abspath $(3))),ln -s $(abspath $(2)) $(ECO_ROOT)/build/$(1),\
+	mkdir $(ECO_ROOT)/build/$(1) && ln -s $(abspath $(3)) $(ECO_ROOT)/build/$(1)/synth \
+	$(foreach stage,$(wildcard $(addprefix $(2)/,$(ECO_ROOT_STAGES))),&& ln -s $(abspath $(stage)) $(ECO_ROOT)/build/$(1)/))
+
+# files $(2) of level $(1) in the root, named where they were looked for
+# in folder $(3) and synthesis $(4)
+define eco_root_files
+	@for file in $(2); do \
+	    test -e $(ECO_ROOT)/build/$(1)/$$file && continue; \
+	    case $$file in synth/*) echo "$(4)/$${file#synth/} is missing" ;; *) echo "$(3)/$$file is missing" ;; esac; \
+	    exit 1; \
+	done
+endef
+
+# the same existing file or folder through both paths
+eco_same = test -n "$$(realpath -e $(1))" -a "$$(realpath -e $(1))" = "$$(realpath -e $(2))"
 
 # Inside the root the layouts are inputs and are never rebuilt. The layout
 # rules reach them through the links, and the patched sources are newer
@@ -63,28 +95,39 @@ eco-root:
 	done
 
 # The slice, the rules and the slice's sign-off of the main build, the top
-# and its sign-off from the ECO
-	ln -s $(CURDIR)/build/slice $(ECO_ROOT)/build/slice
-	ln -s $(abspath $(ECO_EVB_DIR)) $(ECO_ROOT)/build/evb
-	ln -s $(CURDIR)/build/rules $(ECO_ROOT)/build/rules
-	ln -s $(CURDIR)/build/signoff/slice $(ECO_ROOT)/build/signoff/slice
+# and its sign-off from the ECO, unless other folders are given
+	$(call eco_root_level,slice,$(ECO_SLICE_DIR),$(ECO_SLICE_SYNTH_DIR))
+	$(call eco_root_level,evb,$(ECO_EVB_DIR),$(ECO_EVB_SYNTH_DIR))
+	ln -s $(abspath $(ECO_RULES_DIR)) $(ECO_ROOT)/build/rules
+	ln -s $(abspath $(ECO_SLICE_SIGNOFF_DIR)) $(ECO_ROOT)/build/signoff/slice
 	ln -s $(abspath $(ECO_SIGNOFF_DIR)) $(ECO_ROOT)/build/signoff/evb
-	@for file in $(ECO_ROOT_EVB_FILES); do \
-	    test -e $(ECO_ROOT)/build/evb/$$file || { echo "$(ECO_EVB_DIR)/$$file is missing"; exit 1; }; done
+	$(call eco_root_files,evb,$(ECO_ROOT_EVB_FILES),$(ECO_EVB_DIR),$(ECO_EVB_SYNTH_DIR))
 	@for file in $(ECO_ROOT_SIGNOFF_FILES); do \
 	    test -e $(ECO_ROOT)/build/signoff/evb/$$file || { echo "$(ECO_SIGNOFF_DIR)/$$file is missing"; exit 1; }; done
+	$(call eco_root_files,slice,$(ECO_ROOT_SLICE_FILES),$(ECO_SLICE_DIR),$(ECO_SLICE_SYNTH_DIR))
+	@for file in $(ECO_ROOT_SLICE_SIGNOFF_FILES); do \
+	    test -e $(ECO_ROOT)/build/signoff/slice/$$file || { echo "$(ECO_SLICE_SIGNOFF_DIR)/$$file is missing"; exit 1; }; done
 	md5sum $(ECO_ROOT_PATCHES) >$(ECO_ROOT_RECORD)
 	cat $(ECO_ROOT_RECORD)
 
 # A root built from other patches than eco/ now holds, or on another
-# layout or sign-off, is refused
+# layout, synthesis, sign-off or rules, is refused. The layouts are
+# compared by their final stage, which a root reaches through one link or
+# two.
 eco-root-ready:
 	@test -f $(ECO_ROOT_RECORD) || { echo "no complete ECO root: run make eco-root"; exit 1; }
 	@test -n "$(ECO_ROOT_PATCHES)" && md5sum $(ECO_ROOT_PATCHES) | cmp -s - $(ECO_ROOT_RECORD) \
 	    || { echo "eco/ has changed since the root was built: run make eco-root"; exit 1; }
-	@test "$$(readlink $(ECO_ROOT)/build/evb)" = $(abspath $(ECO_EVB_DIR)) \
-	    -a "$$(readlink $(ECO_ROOT)/build/signoff/evb)" = $(abspath $(ECO_SIGNOFF_DIR)) \
+	@$(call eco_same,$(ECO_ROOT)/build/evb/final,$(ECO_EVB_DIR)/final) \
+	    && $(call eco_same,$(ECO_ROOT)/build/evb/synth,$(ECO_EVB_SYNTH_DIR)) \
+	    && test "$$(readlink $(ECO_ROOT)/build/signoff/evb)" = $(abspath $(ECO_SIGNOFF_DIR)) \
 	    || { echo "the root reads another layout or sign-off than $(ECO_EVB_DIR) and $(ECO_SIGNOFF_DIR)"; exit 1; }
+	@$(call eco_same,$(ECO_ROOT)/build/slice/final,$(ECO_SLICE_DIR)/final) \
+	    && $(call eco_same,$(ECO_ROOT)/build/slice/synth,$(ECO_SLICE_SYNTH_DIR)) \
+	    && test "$$(readlink $(ECO_ROOT)/build/signoff/slice)" = $(abspath $(ECO_SLICE_SIGNOFF_DIR)) \
+	    || { echo "the root reads another slice or slice sign-off than $(ECO_SLICE_DIR) and $(ECO_SLICE_SIGNOFF_DIR)"; exit 1; }
+	@test "$$(readlink $(ECO_ROOT)/build/rules)" = $(abspath $(ECO_RULES_DIR)) \
+	    || { echo "the root reads other extraction rules than $(ECO_RULES_DIR)"; exit 1; }
 
 # Faulty roots must be refused, each for its own reason: a patch whose
 # context was changed, a patch on a file outside the copied sources, an

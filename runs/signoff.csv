@@ -49,15 +49,15 @@ slice,wire_length_um,2.41634e+06
 slice_region,bench_payload_mbps,39680
 slice_region,bench_steady_end_ns,42865.6
 slice_region,bench_steady_start_ns,17265.6
-slice_region,cell_area_um2,637016
+slice_region,cell_area_um2,637110
 slice_region,core_area_um2,1.3038e+06
 slice_region,die_area_um2,1.3148e+06
 slice_region,excepted_endpoints,0
 slice_region,exceptions,5
-slice_region,hold_slack_ns,0.112704
+slice_region,hold_slack_ns,0.112707
 slice_region,period_ns,6.25
-slice_region,power_mw,105.788
-slice_region,setup_slack_ns,0.09541
+slice_region,power_mw,105.806
+slice_region,setup_slack_ns,0.0953
 slice_region,synth_cells,18542
 slice_region,timed_endpoints,62413
-slice_region,wire_length_um,2.45334e+06
+slice_region,wire_length_um,2.45337e+06

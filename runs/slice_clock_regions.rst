@@ -69,16 +69,17 @@ Each figure is taken on the corner's own extraction (``make slice-clock``,
      -
    * - hold buffers, their power (mW)
      - 2,783, 1.66
-     - 2,379, 1.37
+     - 2,379, 1.38
      -
    * - standard-cell area (um2)
      - 613,342
-     - 637,016
+     - 637,110
      -
 
 The power groups come from one script (``scripts/slice_power_groups.tcl``)
-on both layouts and one bench window, each on its own typical extraction.
-Sign-off reads release 1.1's slice 0.43 mW lower than that script:
+on both layouts and one bench window, each on its own typical extraction
+(``make slice-power-groups``). Sign-off reads each slice about 0.43 mW
+lower than that script (101.90 and 105.81 mW):
 
 .. list-table:: Power groups in the virus window (mW)
    :header-rows: 1
@@ -88,19 +89,19 @@ Sign-off reads release 1.1's slice 0.43 mW lower than that script:
      - release 1.3
    * - clock (tree buffers and gates)
      - 13.63
-     - 17.22
+     - 17.23
    * - sequential
      - 31.19
      - 30.83
    * - combinational
      - 18.71
-     - 19.40
+     - 19.41
    * - macro
      - 38.79
      - 38.78
    * - total
      - 102.32
-     - 106.22
+     - 106.24
 
 The tree
 --------

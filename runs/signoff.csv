@@ -31,6 +31,22 @@ evb_eco,setup_slack_ns,0.260454
 evb_eco,synth_cells,19650
 evb_eco,timed_endpoints,45001
 evb_eco,wire_length_um,3.85555e+06
+evb_region,bench_payload_mbps,39680
+evb_region,bench_steady_end_ns,42865.6
+evb_region,bench_steady_start_ns,17265.6
+evb_region,cell_area_um2,520542
+evb_region,core_area_um2,6.56897e+06
+evb_region,die_area_um2,6.79484e+06
+evb_region,excepted_endpoints,8872
+evb_region,exceptions,15
+evb_region,hold_slack_ns,0.045779
+evb_region,max_delays_ns,71.25
+evb_region,period_ns,6.25
+evb_region,power_mw,456.329
+evb_region,setup_slack_ns,0.094801
+evb_region,synth_cells,19650
+evb_region,timed_endpoints,45001
+evb_region,wire_length_um,3.85555e+06
 slice,bench_payload_mbps,39680
 slice,bench_steady_end_ns,42865.6
 slice,bench_steady_start_ns,17265.6

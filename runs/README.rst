@@ -880,3 +880,25 @@ column by its title.
      -
      -
      - Release run
+   * - release 1.3, slice with the clock tree by region (``make views-region``, ``signoff run signoff/slice_region.toml --record``)
+     - slice
+     - GDS
+     - 0.10
+     - 0.00
+     - 0.11
+     -
+     - 0
+     - 0.637
+     - 18,542
+     - Slice clock tree by region
+   * - release 1.3, release 1.2's top on the new slice (``make region-top``, ``signoff run signoff/evb_region.toml --record``, ``make region-scripts``)
+     - top
+     - GDS
+     - 0.09
+     - 0.00
+     - 0.05
+     -
+     - 0
+     - 0.521
+     - 19,650
+     - Slice clock tree by region

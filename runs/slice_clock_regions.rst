@@ -177,6 +177,48 @@ port net now takes the size that release 1.1's routed slice gives it
 (42 of 516 cells changed), which leaves the repair and the clock figures as
 they were.
 
+The top on the new slice
+------------------------
+
+Release 1.2's top is signed off again with the new slice's views beneath
+it (``signoff/evb_region.toml``): ``SIGNOFF OPEN evb_region``, 29 checks
+passed and ``levels`` open, since the slice's sign-off is open. The first
+run failed ``electrical`` on the slice outputs' capacitance limits (see
+above). The project's scripts passed on the new layouts in the patched copy
+(``make region-scripts``, 397 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - sign-off of the top, setup / hold (ns)
+     - +0.260 / +0.101
+     - +0.095 / +0.046
+   * - flat setup / hold, every mode (ns)
+     - +0.209 / +0.108
+     - +0.087 / +0.051
+   * - flat ``core_clk`` insertion / skew, slow, typical, fast (ns)
+     - 4.220 / 0.583, 2.759 / 0.396, 1.935 / 0.294
+     - 4.111 / 0.474, 2.674 / 0.311, 1.886 / 0.245
+   * - flat drop at 1.25 times virus power, judged (mV)
+     - 19.36
+     - 20.27
+   * - power, ``virus`` and ``sustained`` runs (mW)
+     - 442.9, 401.9
+     - 459.7, 417.7
+   * - timing view against sign-off, most optimistic port (ns)
+     - +0.106 (``trg_bcid[0]``)
+     - +0.106 (``trg_bcid[0]``)
+
+The top's worst setup path runs from ``u_trigger_record.record[36]`` through
+an inverter that drives the ``trs_record`` inputs of the slices; the new
+slice's view reads those inputs with up to 49 fF more wire inside the slice
+(163 fF at ``trs_record[36]``, 115 fF in release 1.1), on the same port
+cells. The hold at ``tx3_ready`` into slice 3 lost 0.055 ns to the new tree's
+later capture clock at its register.
+
 Open
 ----
 
@@ -197,3 +239,8 @@ Open
   buffers (2.6 ns), as the repairs built it, and the ECO's repair left it
   there.
 - Hold buffers fell by 404, the clock tree grew by 244 buffers.
+- The top's setup (+0.095 ns) and hold (+0.046 ns) pass sign-off but lack
+  the timing specification's 0.10 and 0.05 ns, and the top's hand-off view
+  reads the east output budgets 0.22 ns lower than on release 1.2
+  (-0.110 ns at ``tx1_data[7]`` with budget drivers, +0.355 ns at sign-off),
+  since the slice's output registers are clocked later.

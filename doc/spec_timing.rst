@@ -380,6 +380,15 @@ it, +0.005 ns at each corner's capacitance), so the derived margin stays
 0.103 ns. Sign-off shows +0.260 ns of setup and +0.101 ns of hold on that
 layout, in every mode.
 
+Release 1.3 leaves these margins unmet at three checks, which pass sign-off
+(runs: Slice clock tree by region). In the slice, the recovery of
+``core_rst_n`` at ``u_ingress.u_store.read_even[1]`` has +0.095 ns, its
+reset path a 2.6 ns buffer chain round the strips that the repairs built.
+At the top, on the new slice's views, the trigger record's path to the BIST
+controller has +0.095 ns of setup, since the slice's ``trs_record`` inputs
+read up to 49 fF more wire, and ``tx3_ready`` into slice 3 has +0.046 ns of
+hold, since the new tree clocks its register later.
+
 .. list-table:: Worst slack at sign-off on the layout of release 1.1 (ns)
    :header-rows: 1
 

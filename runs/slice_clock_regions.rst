@@ -212,6 +212,10 @@ above). The project's scripts passed on the new layouts in the patched copy
      - +0.106 (``trg_bcid[0]``)
      - +0.106 (``trg_bcid[0]``)
 
+The drop's highest spots stay at the east edge of the east slices
+(2950.80, 1602.72 and 2950.80, 684.18 um), now beside a leaf of the east
+corridor's subtree, 0.9 mV higher than in release 1.2.
+
 The top's worst setup path runs from ``u_trigger_record.record[36]`` through
 an inverter that drives the ``trs_record`` inputs of the slices; the new
 slice's view reads those inputs with up to 49 fF more wire inside the slice

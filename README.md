@@ -154,7 +154,9 @@ of their release. A run from a clean clone of commit 54a24a9 passed in 29
 minutes on 8 threads (1,764 s), beside a sign-off run of the top on 7 other
 cores; the new slice's build to its views took 183 s of it and the release
 1.3 steps 801 s. The new slice came out the same, byte for byte, as the
-working build's (DEF sha256 b183d149).
+working build's (DEF sha256 b183d149). A second clean clone, of commit
+f244157, whose later commits change documents and records only, passed in
+30 minutes (1,814 s) with nothing else on the machine.
 
 `make signoff` builds release 1.3 from a clean build: release 1.1's
 layouts of both levels and release 1.2's top, which release 1.3 stands on,

@@ -391,3 +391,83 @@ reviewed for; the rest came up in the review.
      - minor
      - Text brought to the layout.
      - none needed
+
+Review of the spare cells
+-------------------------
+
+Release 1.4's spare clusters were reviewed as a plan, against the
+requirements, the run records of releases 1.2 and 1.3 and the kit's cell
+sizes, before the first layout run. Rows S1 to S6 are the cases that the
+change had to be reviewed for; the rest came up on the first layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A whole cluster does not fit a 30 x 15 um box without moving
+       release cells. Its cells take 95 um of row, a 15 um box holds three
+       rows (90 um), and at the routed slice's 75.9% fill such a box has
+       about 109 um2 free, a third of a cluster. Each spare flop also needs
+       35 unbroken free sites.
+     - serious
+     - Each cluster takes the free sites of a window sized from the free
+       fraction around it (about 50 x 30 um where a quarter is free), each
+       flop on a 35-site run. The free sites of each region were counted
+       on both routed databases before the goals were written.
+     - the spare check's cluster windows; sign-off's ``frozen`` placement
+       (no release cell moved)
+   * - S2
+     - A spare flop on the nearest leaf with room can land behind a clock
+       gate (3,914 of the slice's 5,492 flops are gated, some twice behind
+       the context table's gates, and the hub's monitor counters) or on
+       ``reg_clk``. A later fix that needs a free-running register would
+       then have to move its clock, the very tree edit that spares exist to
+       avoid.
+     - serious
+     - The clock is taken only from a ``core_clk`` leaf with no clock gate
+       above it and room under the fanout limit.
+     - the spare check traces each spare flop's clock to the pin and fails
+       on a gate or on ``reg_clk``
+   * - S3
+     - Staggered hub rows leave the hub's ends uncovered. With a half-pitch
+       stagger the end cluster stands 294 um from a hub end and a corner
+       cell is 383 um from it; any stagger above about 13 um breaks the
+       250 um rule.
+     - serious
+     - Two aligned rows of 10 at a 294 um pitch, about 92 um either side
+       of the centre line (worst cell 238 um as planned), positions chosen
+       for coverage first.
+     - the spare check's farthest cell at each level
+   * - S4
+     - A rerouted-net goal taken from touched nets fails by construction,
+       since the router reroutes by pins and cells. Release 1.2 rerouted
+       1.6 nets for each new pin (767 for about 470), and a cluster has 62
+       connected pins (1,054 in the slice, 1,240 in the hub).
+     - serious
+     - Goals from new pins, with headroom for the wires that cross the
+       clusters' Metal1: at most 2,200 rerouted nets in the slice and
+       2,600 at the top, written before the first run.
+     - sign-off's frozen figures against the goals
+   * - S5
+     - One tie per cluster would drive 50 inputs against Liberty's fanout
+       limit of 8, which sign-off's electrical check reads on every net.
+     - serious
+     - Seven ``tielo`` and one ``tiehi`` per cluster, none driving more
+       than 8 inputs (32 cells a cluster, 544 in the slice, 640 in the
+       hub).
+     - sign-off's electrical check; the spare check's tie fanout
+   * - S6
+     - Release 1.3's outcome said that the tree could not reach its power
+       cut, but only sizing was tried, while the tree above the leaves grew
+       by 244 buffers and its buffers' power by 3.6 mW, more than the cut.
+     - minor
+     - Outcome reworded: sizing could not reach it. Fewer buffers above
+       the leaves and gated subtrees split by region are listed as not
+       tried.
+     - release 1.3's run record and the releases table

@@ -356,6 +356,116 @@ load has no staircase path from its driver clear of the macros, and
 ``make slice-clock`` gives the figures by corner and region
 (specification, Timing, Clock insertion delay and skew).
 
+Spare cells
+~~~~~~~~~~~
+
+A block that goes into a chip must take a late functional fix in metal
+alone, once its base layers are fixed. Release 1.2 had no room for that:
+its own fix added 152 base-layer cells to a hub that placement had already
+filled, and the legalizer put 14 of them more than 12 rows from their nets.
+Release 1.4 therefore adds clusters of spare cells to both levels of
+release 1.2, as an ECO on their routed databases, and changes nothing else.
+A later metal-only ECO takes its cells from the nearest whole cluster.
+
+A cluster holds 24 spares and 8 ties on about 400 um2 (107 um of row):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - connection
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``D``, ``SCD``, ``SCE`` tied low, ``RESET_B`` tied high, ``CLK`` on
+       a free-running ``core_clk`` leaf, ``Q`` open
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - inputs tied low, output open
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_buf_4``
+     - 2 each
+     - inputs tied low, output open
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - inputs tied low, output open
+   * - ``sg13g2_tielo``
+     - 7
+     - 50 spare inputs, at most 8 each
+   * - ``sg13g2_tiehi``
+     - 1
+     - the two flops' ``RESET_B``
+
+Liberty's fanout limit of 8 applies to tie nets too, and sign-off's
+electrical check reads fanout on every net, so a cluster has seven
+``tielo`` cells and no tie drives more than 8 inputs. Each spare input goes
+to the nearest tie of its own cluster with room. The spare flops stay out
+of the scan chains, since their data is constant. Each takes its clock from
+the nearest ``core_clk`` leaf that has no clock gate above it and at most 7
+loads, so that a fix never has to edit the tree and no flop is left
+unclocked. A leaf behind a gate (3,914 of the slice's 5,492 flops, and the
+hub's monitor counters) or on ``reg_clk`` would clock a fix only while the
+gate is open. Every spare, tie and tie net carries the prefix ``spare_``
+(``spare_REGION_K_KIND``, for example ``spare_logic_3_nand2``) and is
+``dont_touch``, so that repair, fill and the scripts leave them alone.
+
+Clusters cover about 1% of each level's standard-cell area: 17 in the slice
+(544 cells) and 20 in the hub (640 cells). The rule is that every standard
+cell of the slice and of the hub lies within 250 um (Manhattan, cell centre
+to cluster centre) of a whole cluster. The cluster centre is the mean of
+its cells' centres. The top's cells outside the hub, in the periphery and
+the channels, are left out of the rule. Most of them are pin buffers,
+trigger repeaters, antenna diodes and the clock trunk, but the south
+channel also holds some of the hub's own logic that placement spilled over
+its edge, so the spare check counts the cells left out by kind and prints
+the farthest of them.
+
+The clusters are placed from the regions found by query, never from typed
+coordinates. In the slice these are the regions of the slice clock tree:
+the logic band (5 clusters), both corridors (2 each), the open ends of
+strips 2 and 4 (1 each) and each channel (3, spread over both of its
+halves). The centres start evenly along each region's long axis and are
+then moved, one step at a time, while the farthest covered cell comes
+nearer. In the hub they stand in two aligned rows of 10 at a pitch of
+294 um, a quarter of the hub's height (92.6 um) either side of its centre
+line, with 10 um kept clear of the record SRAM. A stagger between the rows
+would leave the hub's corner cells out of reach.
+
+No release cell may move, so a cluster takes only sites that fill held.
+The routed slice is 76% full, and a 30 x 15 um box holds about a third of a
+cluster's area free, so each cluster gets a window sized from the free
+fraction of the 100 x 60 um around its centre, about 50 x 30 um where a
+quarter of the sites are free. Within the window the flops go first, each
+on an unbroken run of 35 free sites (16.8 um), then the other cells by
+width. Each takes the free run where the placed density around it is
+lowest, and the nearest such run to the centre. A window that cannot take
+the whole cluster moves by a quarter of its size and then grows. The free
+sites of every region were counted on both routed databases before the
+goals were written (``runs/spare_sites_slice.txt`` and
+``runs/spare_sites_evb.txt``, written by ``scripts/spare_plan.py``). In the
+slice 19% to 27% of each region's sites are free, and in the hub 54%.
+
+The ECO is a flow variant of its own at each level (``make spares``):
+``flow/spare_dump.tcl`` reads the routed database, ``scripts/spare_plan.py``
+plans the clusters, and ``flow/spare_apply.tcl`` removes the fill, locks
+every release cell, creates and connects the clusters, reroutes the new
+tie nets and the clock leaves that gained a flop, and writes the database.
+The release's final stage then fills, reports and streams it, and each
+corner's timing view is written in a session of its own. The top is
+streamed and timed with the new slice's views and GDS beneath it.
+
+The spare check (``make spare-check``) reads each routed level and fails
+unless every cluster is whole, every spare input is on one of its
+cluster's ties with no tie over 8 inputs, every spare output is open, no
+spare is in a chain, every spare flop is clocked from a ``core_clk`` leaf
+with no gate above it and at most 8 loads, and every covered cell lies
+within 250 um of a whole cluster. It prints the clusters by region and the
+farthest cell at each level. It fails on release 1.2's layouts and on a
+copy of the new layouts with one region's clusters removed. The clusters'
+places and contents, for the next ECO, are listed in the integration
+notes.
+
 Power grid
 ~~~~~~~~~~
 

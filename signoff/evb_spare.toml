@@ -1,0 +1,117 @@
+include = "signoff/evb.limits.toml"
+design = "designs/evb_eco.json"
+
+# Release 1.4: release 1.2's routed top with spare-cell clusters added in
+# the hub (the physical specification, Spare cells), on release 1.4's slice
+[files]
+synth = "build/eco/evb/synth/evb_top.v"
+def = "build/spare/evb/final/evb_top.def"
+gds = "build/spare/evb/final/evb_top.gds"
+
+# Against release 1.2's routed top: the clusters take only sites that fill
+# held, and every release cell stays where and as it was
+[frozen]
+start = "build/eco/evb/final/evb_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # added to the clock tree: the spare flops, each on a free-running
+    # core_clk leaf with room under the fanout limit of 8
+    "spare_*_dff*",
+]
+reason = "release 1.4 adds 20 spare-cell clusters in the hub as an ECO on release 1.2's routed top. Fill is removed and placed again around the clusters, so its cells are not compared; neither level holds decap cells. The spare flops join existing clock leaves, which is the only change to the clock tree."
+
+[[mode]]
+name = "func"
+sdc = ["constraints/evb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evb_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/evb_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The hardened port slice of release 1.4, placed four times, and its own
+# sign-off run
+[[macro]]
+name = "evb_slice"
+lef = "build/spare/slice/final/evb_slice.lef"
+gds = "build/spare/slice/final/evb_slice.gds"
+lib = { slow = "build/spare/slice/final/evb_slice_slow.lib", typical = "build/spare/slice/final/evb_slice_typ.lib", fast = "build/spare/slice/final/evb_slice_fast.lib" }
+report = "build/signoff/slice_spare/report.json"
+
+# The chip's TopMetal2 taps land on the bars at W/6, W/2 and 5W/6 of the
+# north and south edges (Physical specification, Power grid)
+[power]
+sources.VDD = [["TopMetal1", 489.2, 5.25], ["TopMetal1", 1479.6, 5.25], ["TopMetal1", 2470.0, 5.25],
+               ["TopMetal1", 489.2, 2281.65], ["TopMetal1", 1479.6, 2281.65], ["TopMetal1", 2470.0, 2281.65]]
+sources.VSS = [["TopMetal1", 501.2, 15.75], ["TopMetal1", 1491.6, 15.75], ["TopMetal1", 2482.0, 15.75],
+               ["TopMetal1", 501.2, 2271.15], ["TopMetal1", 1491.6, 2271.15], ["TopMetal1", 2482.0, 2271.15]]
+
+# Register port: request and acknowledge levels into two-stage synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.ack"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+# Register port: words held around the request and the acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.core_read_data"]
+reason = "held from the request until the acknowledge, and taken only after the synchronized level has stayed high for three cycles"
+
+# Resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset is released through a two-stage synchronizer in its own clock domain"
+
+# Scan shift: test_mode bypasses both reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset pins drive the registers directly, so that the tester controls reset while the chains shift"
+
+# Scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the scan outputs low until the layout stitches the chains"
+
+# Size of the spares ECO, written before its first run from the plan's
+# counts: 20 clusters of 32 cells, and the router's reroutes at release
+# 1.2's 1.6 nets a new pin with headroom for the wires across the clusters'
+# Metal1 (the design review, release 1.4, finding 25)
+[[goal]]
+figure = "cells_added"
+min = 640
+max = 640
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2600

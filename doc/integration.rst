@@ -13,7 +13,8 @@ Release run). Pins and registers are described in Europa-EVB interface, and the
 budgets are derived in the specification (Timing). Release 1.2, commit
 ad01bec, changes the memory BIST controller by an ECO of that layout; the
 section Release 1.2 gives what the chip sees of it, with the figures of its
-own clean-checkout ``make signoff``.
+own clean-checkout ``make signoff``. Release 1.2 is the hand-off. Release
+1.3 is not signed off and is not the hand-off (section Release 1.3).
 
 Both levels are signed off by the project's sign-off (``signoff run
 signoff/slice.toml --record`` and ``signoff run signoff/evb.toml
@@ -58,7 +59,17 @@ The top's DEF, netlist and constraints are release 1.2's files. Its GDS is
 streamed again with the new slice's GDS (``make region-top``), and its
 timing views are made again on the new slice's views, in
 ``build/region/evb/final``. The slice's are in
-``build/region/slice/final``.
+``build/region/slice/final``, and ``make region-scripts`` writes a hand-off
+set of both into ``build/region/root/build/views``.
+
+The chip should not take these views. The slice's sign-off is open on its
+power goal (105.8 mW against 99.8 mW), and the top passes sign-off on it
+with +0.095 ns of setup and +0.046 ns of hold, under the 0.10 and 0.05 ns
+that the timing specification asks for. The top's view reads the east
+output budgets 0.22 ns lower than on release 1.2, -0.110 ns at
+``tx1_data[7]`` with the budgets' drivers where sign-off reads +0.355 ns,
+since the slice's output registers are clocked later in the new tree (runs:
+Slice clock tree by region).
 
 Release 1.2
 -----------
@@ -76,13 +87,15 @@ reads as failed (Europa-EVB specification, Memory BIST, Closing step):
 - Core scan chain 16 is two flops longer (1,292), for the controller's two
   new registers.
 
-Pins, outline, supply bars and the slice are unchanged: the ECO's sign-off
-found no change of ports, pin shapes, pin order or outline against release
-1.1's top, and the slice's views are release 1.1's. The abstract differs
-from release 1.1's only in the antenna areas of pins whose nearby wires the
-router moved. The hand-off set of release 1.2 is written by ``make
-eco-scripts`` into ``build/eco/root/build/views`` (``evb`` and ``slice``),
-with the same files and manifest as below.
+The ECO adds 152 cells to the hub and removes 14, and its run record
+pictures where they lie (runs: Release 1.2 ECO). Pins, outline, supply bars
+and the slice are unchanged: the ECO's sign-off found no change of ports,
+pin shapes, pin order or outline against release 1.1's top, and the slice's
+views are release 1.1's. The abstract differs from release 1.1's only in
+the antenna areas of pins whose nearby wires the router moved. The hand-off
+set of release 1.2 is written by ``make eco-scripts`` into
+``build/eco/root/build/views`` (``evb`` and ``slice``), with the same files
+and manifest as below.
 
 .. list-table:: Release 1.2 against release 1.1, the same runs on each layout (release runs of commits a11e065 and ad01bec)
    :header-rows: 1
@@ -132,6 +145,12 @@ The block is a rectangle of 2,971.20 x 2,286.90 um (6.795 mm2), long side
 east-west, as its abstract ``evb_top.lef`` from ``make views`` gives it. It
 uses every layer up to TopMetal1, and its abstract blocks Metal1 to
 TopMetal1 over the whole outline. TopMetal2 belongs to the chip.
+
+Inside the outline the slices stand in two rows of two, with the hub
+between the rows. The hub is filled with its routes, mostly on Metal5, and
+the record SRAM at its west end and the shifter's region at its centre lie
+under them (``make readme-picture`` on the routed top of release 1.1, with
+the slices drawn as their abstracts and the supply straps hidden).
 
 Signal pins lie on the edges at the positions below, unchanged from
 release 1.0. The positions are pin centres along the edge, read from the

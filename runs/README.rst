@@ -902,3 +902,14 @@ column by its title.
      - 0.521
      - 19,650
      - Slice clock tree by region
+   * - releases 1.0 to 1.3: notes and outcome of each, and ``make ci`` on clean clones
+     - slice and top
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Releases

@@ -248,3 +248,23 @@ Open
   reads the east output budgets 0.22 ns lower than on release 1.2
   (-0.110 ns at ``tx1_data[7]`` with budget drivers, +0.355 ns at sign-off),
   since the slice's output registers are clocked later.
+
+Outcome
+-------
+
+Release 1.3 is not signed off, and release 1.2 stays the hand-off. The
+slice's sign-off is open on its power goal (105.8 mW against 99.8 mW), the
+top on it passes with +0.095 ns of setup and +0.046 ns of hold where the
+timing specification asks for 0.10 and 0.05 ns, its hand-off view reads
+the east outputs at -0.110 ns with budget drivers, and ``make signoff`` of
+the release never ran from a clean checkout.
+
+The power goal asked for 2.1 mW under release 1.1's 101.9 mW, and no
+sizing of the tree reached it. The smallest buffers that hold 0.12 ns edges
+gave 101.5 mW by the power-groups script, with the spread at 0.39 ns, and
+removing hold buffers could not make up the rest, since all of those in
+release 1.1's slice drew 1.66 mW. The tree itself grew by 244 buffers
+(1,873 against 1,629), and its buffers' power by 3.6 mW (13.87 against
+10.28 mW), more than the whole cut. Two ways were not tried: a tree with
+fewer buffers above the leaves, and the clock gates' subtrees split by
+region.

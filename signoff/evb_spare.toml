@@ -115,3 +115,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 2600
+
+# Power held to release 1.2's: at most 0.5 % over the top's 440.684 mW,
+# sign-off's power_mw of release 1.2's top (runs/signoff.csv), rounded down
+[[goal]]
+figure = "power_mw"
+max = 442.88

@@ -144,3 +144,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 2200
+
+# Power held to release 1.2's: at most 0.5 % over the slice's 101.895 mW,
+# sign-off's power_mw of release 1.1's slice (runs/signoff.csv), rounded down
+[[goal]]
+figure = "power_mw"
+max = 102.40

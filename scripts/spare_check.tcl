@@ -1,0 +1,558 @@
+# Spare-cell clusters of one routed level against the physical specification
+
+set level $::env(SPARE_LEVEL)
+set expected $::env(SPARE_CLUSTERS)
+set def_file $::env(SPARE_DEF)
+set reach 250.0
+set max_fanout 8
+set clock_port core_clk
+set faults 0
+
+set recipe {
+    sg13g2_sdfrbpq_1 2 sg13g2_inv_2 4 sg13g2_nand2_1 4 sg13g2_nor2_1 4
+    sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_mux2_1 2 sg13g2_xor2_1 1
+    sg13g2_xnor2_1 1 sg13g2_buf_4 2 sg13g2_tielo 7 sg13g2_tiehi 1
+}
+set repeater_pattern {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)}
+set gate_pattern {^sg13g2_s?lgcp}
+
+proc fault {text} {
+    incr ::faults
+    puts "FAULT $text"
+}
+
+proc abort {text} {
+    puts "FAULT $text"
+    puts "spare check: FAIL (cannot run)"
+    exit 1
+}
+
+# Inputs
+if {$level ni {slice top}} {
+    abort "SPARE_LEVEL is $level, not slice or top"
+}
+if {![string is integer -strict $expected] || $expected < 1} {
+    abort "SPARE_CLUSTERS is '$expected', not a cluster count"
+}
+if {$level eq "top"} {
+    if {![info exists ::env(SPARE_CHANNEL)] || ![string is double -strict $::env(SPARE_CHANNEL)]} {
+        abort "the top needs its channel width in SPARE_CHANNEL"
+    }
+    set channel $::env(SPARE_CHANNEL)
+}
+if {![llength $::env(SPARE_LEFS)]} {
+    abort "no LEF given in SPARE_LEFS"
+}
+foreach file [concat $::env(SPARE_LEFS) [list $def_file]] {
+    if {![file isfile $file] || [file size $file] == 0} {
+        abort "missing input $file"
+    }
+}
+foreach lef $::env(SPARE_LEFS) {
+    if {[catch {read_lef $lef} message]} {
+        abort "$lef does not read: $message"
+    }
+}
+if {[catch {read_def $def_file} message]} {
+    abort "$def_file does not read: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    abort "$def_file gave no design"
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# The reader stops on a statement it cannot parse. Its section counts are
+# compared as well, so that a record it skipped quietly still fails.
+set declared {}
+set stream [open $def_file]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^(COMPONENTS|PINS|SPECIALNETS|NETS) (\d+) ;} $line - section count]} {
+        dict set declared $section $count
+    }
+}
+close $stream
+foreach section {COMPONENTS PINS NETS} {
+    if {![dict exists $declared $section]} {
+        abort "$def_file has no $section section"
+    }
+}
+set special [expr {[dict exists $declared SPECIALNETS] ? [dict get $declared SPECIALNETS] : 0}]
+set inst_count [llength [$block getInsts]]
+set net_count [llength [$block getNets]]
+set port_count [llength [$block getBTerms]]
+if {$inst_count != [dict get $declared COMPONENTS]} {
+    abort "read $inst_count cells of the [dict get $declared COMPONENTS] that the DEF declares"
+}
+if {$port_count != [dict get $declared PINS]} {
+    abort "read $port_count ports of the [dict get $declared PINS] that the DEF declares"
+}
+if {$net_count < [dict get $declared NETS] || $net_count > [dict get $declared NETS] + $special} {
+    abort "read $net_count nets where the DEF declares [dict get $declared NETS] and $special special nets"
+}
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The kit's LEF gives a flop's CLK the use SIGNAL, so the name marks it too
+proc is_clock_pin {iterm} {
+    set mterm [$iterm getMTerm]
+    return [expr {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"}]
+}
+
+proc drivers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Cells by kind
+set slices {}
+set candidates {}
+set spares {}
+set standard 0
+set fill 0
+set clusters [dict create]
+foreach table {spare_cluster cluster_region cluster_index cluster_box cluster_centre cluster_clocks} {
+    set $table [dict create]
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isBlock]} {
+        if {$master_name eq "evb_slice"} {
+            lappend slices $inst
+        }
+        continue
+    }
+    incr standard
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+        if {![regexp {^(spare_(.+)_(\d+))_([a-z]+)(\d+)$} $name - cluster region index]} {
+            fault "$name does not name its cluster (spare_REGION_K_KIND)"
+            continue
+        }
+        dict lappend clusters $cluster $inst
+        dict set spare_cluster $name $cluster
+        dict set cluster_region $cluster $region
+        dict set cluster_index $cluster $index
+        lappend spares $inst
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            fault "$name is not placed"
+        }
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER" || [string match sg13g2_fill_* $master_name]} {
+        incr fill
+        continue
+    }
+    set box [$inst getBBox]
+    lappend candidates [list $name {*}[centre $inst] $master_name [$master getType] [expr {[$box yMin] + [$box yMax]}]]
+}
+if {!$standard} {
+    abort "no standard cell read from $def_file"
+}
+puts [format "%s %s: %d cells, %d standard cells (%d fill), %d spares and ties in %d clusters" \
+    $level [$block getName] $inst_count $standard $fill [llength $spares] [dict size $clusters]]
+
+# Clusters whole
+set whole {}
+set centres {}
+dict for {cluster members} $clusters {
+    set counts [dict create]
+    set xs 0.0
+    set ys 0.0
+    set box {}
+    foreach inst $members {
+        dict incr counts [[$inst getMaster] getName]
+        lassign [centre $inst] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+        set cell_box [$inst getBBox]
+        set edges [list [um [$cell_box xMin]] [um [$cell_box yMin]] [um [$cell_box xMax]] [um [$cell_box yMax]]]
+        if {![llength $box]} {
+            set box $edges
+        } else {
+            set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+                [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+        }
+    }
+    dict set cluster_box $cluster $box
+    dict set cluster_centre $cluster [list [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]]
+    set wrong {}
+    foreach {master count} $recipe {
+        set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+        if {$found != $count} {
+            lappend wrong "$found $master of $count"
+        }
+    }
+    dict for {master found} $counts {
+        if {![dict exists $recipe $master]} {
+            lappend wrong "$found $master of 0"
+        }
+    }
+    if {[llength $wrong]} {
+        fault "$cluster is not whole: [join $wrong {, }]"
+    } else {
+        lappend whole $cluster
+        lappend centres [list $cluster {*}[dict get $cluster_centre $cluster]]
+    }
+}
+if {[llength $whole] != $expected} {
+    fault "cluster count: [llength $whole] whole clusters, $expected expected"
+}
+
+# Ties of the spare inputs
+set flops {}
+foreach inst $spares {
+    set name [$inst getName]
+    set cluster [dict get $spare_cluster $name]
+    set master_name [[$inst getMaster] getName]
+    if {$master_name in {sg13g2_tielo sg13g2_tiehi}} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_clock_pin $iterm]} {
+            lappend flops $iterm
+            continue
+        }
+        set tie [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            fault "[pin_name $iterm] is not connected"
+            continue
+        }
+        set sources [drivers $net]
+        set ports [llength [$net getBTerms]]
+        set source [lindex $sources 0]
+        if {[llength $sources] != 1 || $ports || [[[$source getInst] getMaster] getName] ne $tie
+                || ![dict exists $spare_cluster [[$source getInst] getName]]
+                || [dict get $spare_cluster [[$source getInst] getName]] ne $cluster} {
+            set named [lmap driver $sources {format "%s (%s)" [pin_name $driver] [[[$driver getInst] getMaster] getName]}]
+            if {$ports} {
+                lappend named "[llength [$net getBTerms]] ports"
+            }
+            fault "[pin_name $iterm] is on [$net getName], driven by [expr {[llength $named] ? [join $named {, }] : {nothing}}], not by a $tie of $cluster"
+        }
+    }
+}
+
+# Tie nets
+foreach inst $spares {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name ni {sg13g2_tielo sg13g2_tiehi}} {
+        continue
+    }
+    set cluster [dict get $spare_cluster [$inst getName]]
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} {
+                continue
+            }
+            set load [[$iterm getInst] getName]
+            if {![dict exists $spare_cluster $load] || [dict get $spare_cluster $load] ne $cluster} {
+                fault "tie net [$net getName] of $cluster reaches [pin_name $iterm], not a spare of its own cluster"
+            }
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } else {
+                fault "tie net [$net getName] also reaches the output [pin_name $iterm]"
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            fault "tie net [$net getName] reaches the port [$bterm getName]"
+        }
+        if {$loads > $max_fanout} {
+            fault "[pin_name $output] drives $loads inputs, more than $max_fanout"
+        }
+    }
+}
+
+# Open outputs
+foreach inst $spares {
+    if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$others} {
+            fault "[pin_name $iterm] is not open: [$net getName] has $others other pins"
+        }
+    }
+}
+
+# Spare pins that reach release cells or ports, every flop's CLK aside
+set reaching 0
+foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+        if {!([$iterm isInputSignal] || [$iterm isOutputSignal]) || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[$iterm isInputSignal] && [is_clock_pin $iterm]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set outside {}
+        foreach other [$net getITerms] {
+            if {![string match spare_* [[$other getInst] getName]]} {
+                lappend outside [pin_name $other]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend outside "port [$bterm getName]"
+        }
+        if {[llength $outside]} {
+            incr reaching
+            fault "chain: [pin_name $iterm] shares [$net getName] with [lindex $outside 0][expr {[llength $outside] > 1 ? " and [expr {[llength $outside] - 1}] more" : ""}]"
+        }
+    }
+}
+puts "scan isolation: $reaching spare pins on a net that also reaches a release cell or a port, flop clocks aside"
+
+# Clock leaves, traced up through buffers and inverters to their port
+proc trace_clock {net} {
+    for {set depth 0} {$depth < 200} {incr depth} {
+        set sources [drivers $net]
+        set ports {}
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                lappend ports [$bterm getName]
+            }
+        }
+        if {[llength $sources] + [llength $ports] != 1} {
+            return [list fault "[$net getName] has [llength $sources] driving pins and [llength $ports] input ports"]
+        }
+        if {[llength $ports]} {
+            return [list port [lindex $ports 0]]
+        }
+        set inst [[lindex $sources 0] getInst]
+        set master_name [[$inst getMaster] getName]
+        set inputs {}
+        set outputs 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            } elseif {[$iterm isOutputSignal]} {
+                incr outputs
+            }
+        }
+        if {[regexp $::gate_pattern $master_name]} {
+            return [list fault "[$net getName] is behind the clock gate [$inst getName] ($master_name)"]
+        }
+        if {![regexp $::repeater_pattern $master_name] || [llength $inputs] != 1 || $outputs != 1} {
+            return [list fault "[$net getName] is behind [$inst getName] ($master_name), not a buffer or inverter"]
+        }
+        set net [[lindex $inputs 0] getNet]
+        if {$net eq "NULL"} {
+            return [list fault "the input of [$inst getName] ($master_name) is not connected"]
+        }
+    }
+    return [list fault "no port within $depth cells"]
+}
+
+set leaves [dict create]
+foreach iterm $flops {
+    set cluster [dict get $spare_cluster [[$iterm getInst] getName]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        fault "[pin_name $iterm] is not clocked"
+        dict lappend cluster_clocks $cluster "[[$iterm getInst] getName]: none"
+        continue
+    }
+    set leaf [$net getName]
+    set loads [input_loads $net]
+    dict lappend cluster_clocks $cluster "$leaf $loads"
+    if {[dict exists $leaves $leaf]} {
+        continue
+    }
+    dict set leaves $leaf 1
+    lassign [trace_clock $net] kind text
+    if {$kind eq "fault"} {
+        fault "clock of [pin_name $iterm]: $text"
+    } elseif {$text ne $clock_port} {
+        fault "clock of [pin_name $iterm]: $leaf comes from the port $text, not $clock_port"
+    }
+    if {$loads > $max_fanout} {
+        fault "clock leaf $leaf has $loads loads, more than $max_fanout"
+    }
+}
+
+# Nearest whole cluster of a point
+proc nearest {x y} {
+    set best {}
+    foreach record $::centres {
+        lassign $record cluster cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {![llength $best] || $distance < [lindex $best 1]} {
+            set best [list $cluster $distance]
+        }
+    }
+    return $best
+}
+
+# Covered cells, the hub's alone at the top
+set covered $candidates
+set left_out {}
+if {$level eq "top"} {
+    if {[llength $slices] != 4} {
+        abort "the top holds [llength $slices] slices, not 4"
+    }
+    set die [$block getDieArea]
+    set middle [um [expr {([$die yMin] + [$die yMax]) / 2.0}]]
+    set south {}
+    set north {}
+    foreach inst $slices {
+        set box [$inst getBBox]
+        if {[um [$box yMax]] < $middle} {
+            lappend south [$box yMax]
+        } elseif {[um [$box yMin]] > $middle} {
+            lappend north [$box yMin]
+        }
+    }
+    if {[llength $south] != 2 || [llength $north] != 2} {
+        abort "the slices do not stand in a south and a north row"
+    }
+
+    # Hub edges in database units, since cells stand right on them
+    set channel_dbu [expr {round($channel * $dbu)}]
+    set hub_bottom [expr {[tcl::mathfunc::max {*}$south] + $channel_dbu}]
+    set hub_top [expr {[tcl::mathfunc::min {*}$north] - $channel_dbu}]
+    puts [format "hub: y %.2f to %.2f um (slice rows less a channel of %.2f um)" [um $hub_bottom] [um $hub_top] $channel]
+    set covered {}
+    foreach record $candidates {
+        set doubled [lindex $record 5]
+        if {$doubled >= 2 * $hub_bottom && $doubled <= 2 * $hub_top} {
+            lappend covered $record
+        } else {
+            lappend left_out $record
+        }
+    }
+}
+if {![llength $covered]} {
+    abort "no cell to cover"
+}
+
+# Clusters by region
+puts ""
+puts [format "%-28s %9s %9s   %-38s %s" cluster x y "box (um)" "clock leaves (loads)"]
+foreach cluster [lsort -command {apply {{a b} {
+    set order [string compare [dict get $::cluster_region $a] [dict get $::cluster_region $b]]
+    expr {$order ? $order : [dict get $::cluster_index $a] - [dict get $::cluster_index $b]}
+}}} [dict keys $clusters]] {
+    lassign [dict get $cluster_centre $cluster] x y
+    set clocks [expr {[dict exists $cluster_clocks $cluster] ? [join [dict get $cluster_clocks $cluster] {, }] : "none"}]
+    puts [format "%-28s %9.2f %9.2f   %-38s %s%s" $cluster $x $y \
+        [format "(%.2f, %.2f) (%.2f, %.2f)" {*}[dict get $cluster_box $cluster]] $clocks \
+        [expr {$cluster in $whole ? "" : "  NOT WHOLE"}]]
+}
+puts ""
+
+# Coverage
+if {![llength $centres]} {
+    fault "coverage: no whole cluster, so none of [llength $covered] cells is covered"
+} else {
+    set farthest {}
+    set beyond 0
+    foreach record $covered {
+        lassign $record name x y
+        lassign [nearest $x $y] cluster distance
+        if {$distance > $reach} {
+            incr beyond
+        }
+        if {![llength $farthest] || $distance > [lindex $farthest 4]} {
+            set farthest [list $name $x $y $cluster $distance]
+        }
+    }
+    lassign $farthest name x y cluster distance
+    puts [format "covered cells %d, farthest %s at (%.2f, %.2f) um, %.1f um from %s" \
+        [llength $covered] $name $x $y $distance $cluster]
+    if {$beyond} {
+        fault [format "coverage: %d of %d cells beyond %.0f um of a whole cluster, farthest %s at (%.2f, %.2f) um, %.1f um from %s" \
+            $beyond [llength $covered] $reach $name $x $y $distance $cluster]
+    }
+}
+
+# Cells outside the hub, counted for information
+if {$level eq "top"} {
+    set labels {repeater "buffers and inverters" antenna "antenna diodes" logic "other logic"}
+    set kinds [dict create repeater 0 antenna 0 logic 0]
+    set far_kinds [dict create repeater 0 antenna 0 logic 0]
+    set farthest [dict create]
+    foreach record $left_out {
+        lassign $record name x y master_name type
+        if {$type eq "CORE_ANTENNACELL" || [string match sg13g2_antenna* $master_name]} {
+            set kind antenna
+        } elseif {[regexp $repeater_pattern $master_name]} {
+            set kind repeater
+        } else {
+            set kind logic
+        }
+        dict incr kinds $kind
+        if {[llength $centres]} {
+            lassign [nearest $x $y] cluster distance
+            if {$distance > $reach} {
+                dict incr far_kinds $kind
+            }
+            if {![dict exists $farthest $kind] || $distance > [lindex [dict get $farthest $kind] 4]} {
+                dict set farthest $kind [list $name $x $y $cluster $distance $master_name]
+            }
+        }
+    }
+    puts [format "outside the hub, left out of the rule: %d cells (%d buffers and inverters, %d antenna diodes, %d other logic)" \
+        [llength $left_out] [dict get $kinds repeater] [dict get $kinds antenna] [dict get $kinds logic]]
+    foreach {kind label} $labels {
+        if {![dict exists $farthest $kind]} {
+            continue
+        }
+        lassign [dict get $farthest $kind] name x y cluster distance master_name
+        puts [format "outside the hub, %s: %d beyond %.0f um, farthest %s (%s) at (%.2f, %.2f) um, %.1f um from %s" \
+            $label [dict get $far_kinds $kind] $reach $name $master_name $x $y $distance $cluster]
+    }
+}
+
+if {$faults} {
+    puts "spare check: FAIL ($faults faults)"
+    exit 1
+}
+puts "spare check: PASS"

@@ -58,6 +58,7 @@ $(SPARE_DIR)/%/apply/design.odb: $(SPARE_DIR)/%/plan/edits.tcl flow/spare_apply.
 	mkdir -p $(@D)
 	ODB_IN=$(SPARE_START_$*)/$(SPARE_DESIGN_$*).odb SPARE_EDITS=$< ODB_OUT=$@.tmp NETS_OUT=$(@D)/nets.txt \
 	    PNR_THREADS=$(SPARE_THREADS) FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	    $(SPARE_PIN) $(PNR_EXE) -exit flow/spare_apply.tcl >$(@D)/apply.log 2>&1 \
 	    || { tail -n 30 $(@D)/apply.log; exit 1; }
 	mv $@.tmp $@

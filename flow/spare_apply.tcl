@@ -97,6 +97,11 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
     -droute_end_iter 64 -verbose 1
 check_antennas
 
+# Fill back on every free site, around the locked spares
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
 # Release cells back to placed, the spares stay locked and untouchable
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![string match spare_* [$inst getName]]} {

@@ -610,10 +610,10 @@ def main():
                     kind = n.rstrip("0123456789")
                     out.write(f"spare_cell {c['name']}_{n} {masters[kind]} {x:.3f} {y:.3f} {orient}\n")
                 for t in sorted(set(c["ties"].values())):
-                    out.write(f"spare_net {c['name']}_{t} {c['name']}_{t} "
+                    out.write(f"spare_net {c['name']}_{t}_out {c['name']}_{t} "
                               f"{'H' if t.startswith('hi') else 'L'}\n")
                 for (n, pin), t in sorted(c["ties"].items()):
-                    out.write(f"spare_hook {c['name']}_{n} {pin} {c['name']}_{t}\n")
+                    out.write(f"spare_hook {c['name']}_{n} {pin} {c['name']}_{t}_out\n")
                 for n, (net, dd, loads) in sorted(c["clocks"].items()):
                     out.write(f"spare_hook {c['name']}_{n} CLK {{{net}}}\n")
 

@@ -82,15 +82,16 @@ routed-slice routed-evb: routed-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_$*
 
 # Continuous integration: every step runs, and any failure fails the whole.
-# The released steps run only as far as release 1.3 needs them: the patched
-# design's bench, release 1.1's slice and top to GDS, on which release 1.2's
-# top is made, then the new slice through detailed routing to its views
-# with its own checks, release 1.2's top on it, sign-off's routed checks of
-# both, and the slice's equivalence, scan shift, memory BIST and the flat
-# clock in the copy of release 1.3.
+# The released steps run only as far as release 1.4 needs them: the patched
+# design's bench, release 1.1's slice and top to GDS, release 1.2's top on
+# them with its patch's faulty case, then the spares on both levels to
+# their views, sign-off's routed and frozen checks of both, the spare check
+# with its faulty cases, and in the patched copy of release 1.4 the
+# slice's equivalence, scan shift, memory BIST and the flat clock, and the
+# copy's own faulty cases. Release 1.3's steps stay in make.
 CI_STEPS := bench-eco place-slice final-slice place-evb final-evb eco-evb eco-patch-bad \
-            views-region routed-region region-checks region-top routed-region-top \
-            region-checks-routed region-root-bad
+            spares routed-spare routed-spare-top spare-check spare-check-bad spare-check-region-bad \
+            spare-checks-routed spare-root-bad
 
 .PHONY: ci
 ci:
@@ -133,6 +134,15 @@ routed-region: views-region
 routed-region-top: region-top eco-src
 	signoff run signoff/evb_region.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_region_top
 
+# Release 1.4 on release 1.2: both levels with their spare clusters through
+# the routed checks and their frozen tables
+.PHONY: routed-spare routed-spare-top
+routed-spare: spare-slice
+	signoff run signoff/slice_spare.toml -j $(THREADS) --only $(ROUTED_CHECKS),frozen --out build/signoff_routed_spare
+
+routed-spare-top: spare-evb eco-src
+	signoff run signoff/evb_spare.toml -j $(THREADS) --only $(ROUTED_CHECKS),frozen --out build/signoff_routed_spare_top
+
 # The slice's own clock checks and the power groups, each with its faulty case
 REGION_CHECKS := clock-strips clock-strips-bad slice-clock slice-clock-bad slice-power-groups slice-power-groups-bad
 
@@ -145,15 +155,16 @@ region-checks: views-region
 	done; \
 	if [ -n "$$failed" ]; then echo "region-checks failed:$$failed"; exit 1; fi
 
-# Full sign-off of release 1.3 from a clean build: release 1.1's layouts and
-# release 1.2's top, which the new slice and the top need, the new slice
-# and its checks, each level signed off with its own configuration, then
-# the project's own scripts on the new layouts. Every step runs, and any
-# failure fails the whole.
-SIGNOFF_STEPS := final-slice final-evb eco-evb views-region region-checks signoff-region region-top \
-	signoff-region-top region-scripts
+# Full sign-off of release 1.4 from a clean build: release 1.1's layouts and
+# release 1.2's top, on which the spares are added, the spares of both
+# levels with the spare check and its faulty cases, each level signed off
+# with its own configuration, then the project's own scripts on the new
+# layouts. Every step runs, and any failure fails the whole. Release 1.3
+# keeps its targets (signoff-region, region-scripts and the rest).
+SIGNOFF_STEPS := final-slice final-evb eco-evb spares spare-check spare-check-bad spare-check-region-bad \
+	signoff-spare signoff-spare-top spare-scripts
 
-.PHONY: signoff signoff-slice signoff-evb signoff-eco signoff-region signoff-region-top
+.PHONY: signoff signoff-slice signoff-evb signoff-eco signoff-region signoff-region-top signoff-spare signoff-spare-top
 signoff-slice signoff-evb: signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
@@ -166,8 +177,14 @@ signoff-region: views-region
 signoff-region-top: region-top eco-src
 	signoff run signoff/evb_region.toml -j $(THREADS)
 
+signoff-spare: spare-slice
+	signoff run signoff/slice_spare.toml -j $(THREADS)
+
+signoff-spare-top: spare-evb eco-src
+	signoff run signoff/evb_spare.toml -j $(THREADS)
+
 signoff:
-	rm -rf build/slice build/evb build/eco build/region build/signoff build/views build/bist build/ecc build/correlate
+	rm -rf build/slice build/evb build/eco build/region build/spare build/signoff build/views build/bist build/ecc build/correlate
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -178,7 +195,7 @@ signoff:
 
 .PHONY: clean
 clean:
-	rm -rf build/slice build/evb build/eco build/region build/signoff build/signoff_* build/views build/bist build/ecc build/correlate
+	rm -rf build/slice build/evb build/eco build/region build/spare build/signoff build/signoff_* build/views build/bist build/ecc build/correlate
 
 # Release 1.3's copy on the routed checks' sign-off folders, with the steps
 # that CI runs there
@@ -190,3 +207,14 @@ REGION_ROUTED_FOLDERS := REGION_ROOT_SLICE_SIGNOFF=build/signoff_routed_region \
 region-checks-routed:
 	+$(MAKE) --no-print-directory region-root $(REGION_ROUTED_FOLDERS)
 	+$(MAKE) --no-print-directory region-steps $(REGION_ROUTED_FOLDERS) "REGION_STEPS=$(REGION_CHECKS_ROUTED)"
+
+# Release 1.4's copy on the routed checks' sign-off folders, with the steps
+# that CI runs there
+SPARE_CHECKS_ROUTED := equiv-slice scan-shift-slice bist clock-latency clock-latency-bad
+SPARE_ROUTED_FOLDERS := SPARE_ROOT_SLICE_SIGNOFF=build/signoff_routed_spare \
+	SPARE_ROOT_SIGNOFF=build/signoff_routed_spare_top
+
+.PHONY: spare-checks-routed
+spare-checks-routed:
+	+$(MAKE) --no-print-directory spare-root $(SPARE_ROUTED_FOLDERS)
+	+$(MAKE) --no-print-directory spare-steps $(SPARE_ROUTED_FOLDERS) "SPARE_STEPS=$(SPARE_CHECKS_ROUTED)"

@@ -10,12 +10,12 @@
 #   cell NAME MASTER CLASS X0 Y0 X1 Y1       every standard cell; CLASS is
 #                                            fill, spare or cell
 #   pins MASTER NAME ...                     input signal pins of a master
-#   leaf NET LOADS ROOT GATED XD YD          a clock net that drives
+#   leaf NET LOADS ROOT GATED XD YD MASTER   a clock net that drives
 #                                            registers: its loads, the port
 #                                            it comes from, 1 if a cell
 #                                            other than a buffer or an
 #                                            inverter lies above it, and
-#                                            its driver's place
+#                                            its driver's place and cell
 #   sink NET X Y                             each register clock pin on it
 # SPARE_MASTERS names the masters whose input pins are listed.
 
@@ -162,13 +162,15 @@ foreach net [$block getNets] {
     if {$driver eq ""} {
         set xd -1
         set yd -1
+        set driver_master none
     } else {
         lassign [$driver getAvgXY] - xd yd
         set xd [um $xd]
         set yd [um $yd]
+        set driver_master [[[$driver getInst] getMaster] getName]
     }
     lassign [trace_up $net] root gated
-    puts $out "leaf [$net getName] $loads $root $gated $xd $yd"
+    puts $out "leaf [$net getName] $loads $root $gated $xd $yd $driver_master"
     foreach iterm $sinks {
         lassign [$iterm getAvgXY] - x y
         puts $out "sink [$net getName] [um $x] [um $y]"

@@ -65,7 +65,7 @@ def parse(path):
             d["pins"][f[1]] = f[2:]
         elif k == "leaf":
             d["leaves"][f[1]] = dict(loads=int(f[2]), root=f[3], gated=int(f[4]),
-                                     xd=float(f[5]), yd=float(f[6]))
+                                     xd=float(f[5]), yd=float(f[6]), driver=f[7])
         elif k == "sink":
             d["sinks"][f[1]].append((float(f[2]), float(f[3])))
         else:
@@ -532,8 +532,12 @@ def main():
     if args.skip_region:
         clusters = [c for c in clusters if c["region"] != args.skip_region]
 
-    # clocks: nearest core_clk leaf with no gate above it and room for one
-    leaves = {n: v for n, v in d["leaves"].items() if v["root"] == "core_clk" and not v["gated"]}
+    # clocks: nearest core_clk leaf with no gate above it and room for one.
+    # A leaf driven by a 1x cell was sized for its one or two registers:
+    # four spare flops and 250 um of wire on one took its clock edge to
+    # 0.19 ns against the 0.15 ns limit, so such leaves are not taken.
+    leaves = {n: v for n, v in d["leaves"].items()
+              if v["root"] == "core_clk" and not v["gated"] and not v["driver"].endswith("_1")}
     extra = defaultdict(int)
     for c in clusters:
         c["clocks"] = {}

@@ -471,3 +471,67 @@ change had to be reviewed for; the rest came up on the first layouts.
        the leaves and gated subtrees split by region are listed as not
        tried.
      - release 1.3's run record and the releases table
+   * - S7
+     - The first layouts had no fill. The ECO removed the fill to place the
+       clusters, and the final stage's fill step is the metal density
+       fill, not the filler cells, so both levels were written with every
+       free site empty (0 fill cells where release 1.2 has 23,158 in the
+       slice and 59,233 at the top).
+     - serious
+     - The ECO places the filler cells again around the locked clusters
+       before it writes the level (22,754 in the slice, 58,779 at the
+       top).
+     - the spare check's cell counts; sign-off's DRC and LVS of both levels
+   * - S8
+     - Each tie's net had its tie cell's name. Sign-off's netlist reader
+       refused the routed netlist (a cell and a signal of the same name),
+       so equivalence, power, drop and the frozen table could not run, and
+       the parasitics check found the tie nets without parasitics.
+     - serious
+     - Tie nets are named ``CLUSTER_TIE_out``.
+     - sign-off's ``equiv``, ``frozen`` and ``parasitics`` of both levels
+   * - S9
+     - The nearest free-running ``core_clk`` leaf with room can be far
+       away. Every leaf at the hub's east end is behind a monitor gate or
+       already has 8 loads, so ``spare_hub_19`` and ``spare_hub_20`` take
+       their clocks from leaves about 420 to 520 um away (the longest
+       branch 544 um of wire), and ``spare_corridor_east_2`` in the slice
+       from one 160 to 170 um away.
+     - minor
+     - Kept: the plan asks for the nearest such leaf, and the branches add
+       no register to a timed path. Sign-off's electrical and slack checks
+       judge the leaves with them.
+     - sign-off's ``electrical`` and ``slack`` of both levels
+   * - S10
+     - The plan leaves the top's channels out of the rule as buffers with
+       no function, but placement spilled some of the hub's logic into the
+       south channel. Of the 4,283 cells outside the hub, 899 are logic
+       other than buffers, inverters and antenna diodes, and 11 of those
+       lie more than 250 um from a cluster (the farthest, ``eco12_117``
+       of release 1.2's fix, 679 um away in the central channel).
+     - minor
+     - Open: the rule stands as planned. The spare check counts the cells
+       left out by kind and prints the farthest of each kind.
+     - the spare check's lines on the cells outside the hub
+   * - S11
+     - The coverage has little margin: the farthest covered cell is
+       246.8 um from a cluster in the slice and 246.3 um at the top, and
+       the top's lies on the hub's lower edge. Of the 26 hub leaves that
+       took a spare flop, 18 now have 8 loads (1 of the slice's 25), so a
+       later fix can hang no new register on them.
+     - minor
+     - Stated in the integration notes, which list each cluster's clock
+       leaves.
+     - the spare check's farthest cell at each level
+   * - S12
+     - A spare flop on a leaf driven by a 1x buffer breaks the clock slew
+       limit. At the hub's west end the nearest free leaf with room was
+       ``clknet_own12414``, one ``sg13g2_buf_1`` sized for a single
+       register of the trigger record. With four spare flops and about
+       250 um of wire on it, sign-off read 0.192 ns at ``spare_hub_1_dff1``
+       against the 0.15 ns limit at the typical corner (5 pins over).
+     - serious
+     - A leaf whose driver is a 1x cell is not taken. The slice's plan
+       changes too (seven spare flops move to other leaves), and both
+       levels were built and signed off again.
+     - sign-off's ``clocks`` check (slew) of both levels

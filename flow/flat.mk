@@ -68,7 +68,7 @@ endef
 # one flat session: $(1) output folder, $(2) mode, $(3) corner, $(4) slice netlist, $(5) SDC
 flat_session = FLAT_OUT=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(FLAT_LIBS_$(3))" \
 	FLAT_SLICE_NETLIST=$(4) FLAT_TOP_NETLIST=$(FLAT_DIR)/evb/evb_top.v \
-	FLAT_SLICE_SPEF=$(FLAT_DIR)/slice/evb_slice_$(3).spef FLAT_TOP_SPEF=$(FLAT_DIR)/evb/evb_top_$(3).spef \
+	FLAT_SLICE_SPEF=$(or $(6),$(FLAT_DIR)/slice/evb_slice_$(3).spef) FLAT_TOP_SPEF=$(FLAT_DIR)/evb/evb_top_$(3).spef \
 	FLAT_SDC=$(5) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT_ONLY=$(FLAT_REPORT_ONLY) \
 	FLAT_REFERENCE=$(if $(filter own,$(FLAT_REFERENCE)),own,$(FLAT_REFERENCE)/$(2)/$(FLAT_CORNER_NAME_$(3))/sta.tsv) \
 	FLAT_STAGE_slice=$(FLAT_STAGE_slice) FLAT_STAGE_evb=$(FLAT_STAGE_evb) \
@@ -100,8 +100,9 @@ flat-timing: flat-views
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
 
 # The faulty cases must fail, each on the fault that it was built to show:
-# a slice netlist whose shf_in_word port was renamed, and a functional SDC
-# whose case analysis holds core_clk
+# a slice netlist whose shf_in_word port was renamed, a functional SDC
+# whose case analysis holds core_clk, and a slice SPEF without the wires of
+# its first net
 FLAT_BAD = tests/cases/flat_bad
 FLAT_BAD_DIR = build/flat_bad
 
@@ -119,4 +120,10 @@ flat-timing-bad: flat-views
 	    $(FLAT_BAD_DIR)/clock_held/summary.txt || { echo "held clock: failed for another reason"; \
 	    tail -n 20 $(FLAT_BAD_DIR)/clock_held.log; exit 1; }; \
 	grep '^FAULT' $(FLAT_BAD_DIR)/clock_held/summary.txt
+	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+	    $(FLAT_DIR)/slice/evb_slice_slow.spef >$(FLAT_BAD_DIR)/evb_slice_slow.spef
+	@if $(call flat_session,$(FLAT_BAD_DIR)/unwired,func,slow,$(FLAT_DIR)/slice/evb_slice.v,constraints/evb_func.sdc,$(FLAT_BAD_DIR)/evb_slice_slow.spef); then \
+	    echo "net without wires: flat timing passed"; exit 1; fi; \
+	grep '^FAULT [0-9]* drivers have no parasitics' $(FLAT_BAD_DIR)/unwired/summary.txt \
+	    || { echo "net without wires: failed for another reason"; tail -n 20 $(FLAT_BAD_DIR)/unwired.log; exit 1; }
 	@echo "faulty cases fail as expected"

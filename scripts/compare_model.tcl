@@ -1,5 +1,15 @@
 # Port slack of evb_top from its Liberty view against flat timing, one corner a run
 
+# An output that drives nothing, such as a spare cell's, has no wire
+proc drives_nothing {pin_name} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net eq ""} {
+        return 1
+    }
+    return [expr {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        && ![llength [get_ports -quiet -of_objects $net]]}]
+}
+
 set_thread_count $::env(COMPARE_THREADS)
 set out $::env(COMPARE_OUT)
 file mkdir $out
@@ -43,7 +53,8 @@ if {$::env(COMPARE_RUN) eq "flat"} {
     # Tie cells aside, every driver must have its wires
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
     foreach line [split $text "\n"] {
-        if {[regexp {^\s+(\S+)\s*$} $line -> pin] && ![regexp {/L_(HI|LO)$} $pin]} {
+        if {[regexp {^\s+(\S+)\s*$} $line -> pin] && ![regexp {/L_(HI|LO)$} $pin]
+            && ![drives_nothing $pin]} {
             error "driver $pin has no parasitics"
         }
     }

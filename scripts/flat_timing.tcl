@@ -91,11 +91,22 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
+# An output that drives nothing, such as a spare cell's, has no wire
+proc drives_nothing {pin_name} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net eq ""} {
+        return 1
+    }
+    return [expr {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        && ![llength [get_ports -quiet -of_objects $net]]}]
+}
+
 # Nets without parasitics, tie cells aside
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set bare {}
 foreach line [split $text "\n"] {
-    if {[regexp {^\s+(\S+)\s*$} $line -> pin] && ![regexp {/L_(HI|LO)$} $pin]} {
+    if {[regexp {^\s+(\S+)\s*$} $line -> pin] && ![regexp {/L_(HI|LO)$} $pin]
+            && ![drives_nothing $pin]} {
         lappend bare $pin
     }
 }

@@ -47,6 +47,22 @@ evb_region,setup_slack_ns,0.094801
 evb_region,synth_cells,19650
 evb_region,timed_endpoints,45001
 evb_region,wire_length_um,3.85555e+06
+evb_spare,bench_payload_mbps,39680
+evb_spare,bench_steady_end_ns,42865.6
+evb_spare,bench_steady_start_ns,17265.6
+evb_spare,cell_area_um2,528598
+evb_spare,core_area_um2,6.56897e+06
+evb_spare,die_area_um2,6.79484e+06
+evb_spare,excepted_endpoints,8872
+evb_spare,exceptions,15
+evb_spare,hold_slack_ns,0.096335
+evb_spare,max_delays_ns,71.25
+evb_spare,period_ns,6.25
+evb_spare,power_mw,442.235
+evb_spare,setup_slack_ns,0.260644
+evb_spare,synth_cells,19650
+evb_spare,timed_endpoints,45001
+evb_spare,wire_length_um,3.86438e+06
 slice,bench_payload_mbps,39680
 slice,bench_steady_end_ns,42865.6
 slice,bench_steady_start_ns,17265.6
@@ -77,3 +93,18 @@ slice_region,setup_slack_ns,0.0953
 slice_region,synth_cells,18542
 slice_region,timed_endpoints,62413
 slice_region,wire_length_um,2.45337e+06
+slice_spare,bench_payload_mbps,39680
+slice_spare,bench_steady_end_ns,42865.6
+slice_spare,bench_steady_start_ns,17265.6
+slice_spare,cell_area_um2,620189
+slice_spare,core_area_um2,1.3038e+06
+slice_spare,die_area_um2,1.3148e+06
+slice_spare,excepted_endpoints,0
+slice_spare,exceptions,5
+slice_spare,hold_slack_ns,0.1426
+slice_spare,period_ns,6.25
+slice_spare,power_mw,102.18
+slice_spare,setup_slack_ns,0.213455
+slice_spare,synth_cells,18542
+slice_spare,timed_endpoints,62405
+slice_spare,wire_length_um,2.42293e+06

@@ -535,3 +535,17 @@ change had to be reviewed for; the rest came up on the first layouts.
        changes too (seven spare flops move to other leaves), and both
        levels were built and signed off again.
      - sign-off's ``clocks`` check (slew) of both levels
+   * - S13
+     - The planner takes as a leaf any ``core_clk`` net that drives a
+       register, and some of these also drive a buffer of the tree below.
+       ``spare_reassembly_east_1_dff0`` hangs on ``clknet_leaf_350``, which
+       also feeds the 1x buffer of ``u_reassembly.u_store.dout_odd[5]``, so
+       that register came 10 ps later and is now the slice's latest sink:
+       the slice's spread with the SRAM clock pins rose from 0.531 to
+       0.539 ns (``make slice-clock`` on both slices, slow corner), 11 ps
+       inside the timing specification's 0.55 ns.
+     - minor
+     - Open. Taking only nets whose loads are all registers would avoid
+       it; release 1.4 was signed off before this was found, and it stays
+       as built.
+     - ``make slice-clock`` read on the new slice for its figures

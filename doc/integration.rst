@@ -30,6 +30,206 @@ together, on each corner's own extraction, leaves +0.209 ns of setup at the
 slow corner and +0.085 ns of hold at the fast one over every mode (``make
 flat-timing`` on the final stages of release 1.1).
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.2 with clusters of spare cells added to both
+levels, so that a later functional fix can be made in metal alone
+(specification, Physical, Spare cells). Pins, pin order, outline, grid,
+scan chains, constraints and every release cell's place and size are
+release 1.2's. The views are in ``build/spare/slice/final`` and
+``build/spare/evb/final``, and ``make spare-scripts`` writes the hand-off
+set into ``build/spare/root/build/views``.
+
+Each cluster holds 2 ``sg13g2_sdfrbpq_1``, 4 ``sg13g2_inv_2``, 4
+``sg13g2_nand2_1``, 4 ``sg13g2_nor2_1``, 2 ``sg13g2_a21oi_1``, 2
+``sg13g2_o21ai_1``, 2 ``sg13g2_mux2_1``, 1 ``sg13g2_xor2_1``, 1
+``sg13g2_xnor2_1`` and 2 ``sg13g2_buf_4``, with 7 ``sg13g2_tielo`` and 1
+``sg13g2_tiehi``. A cell is named ``CLUSTER_KINDn`` (kinds ``dff``,
+``inv``, ``nand``, ``nor``, ``aoi``, ``oai``, ``mux``, ``xor``, ``xnor``,
+``buf``, ``lo``, ``hi``), and a tie's net ``CLUSTER_loN_out`` or
+``CLUSTER_hi0_out``. Every spare input is on a tie of its cluster, every
+output is open, and each flop's ``RESET_B`` is on the ``tiehi``. Each flop
+is clocked from the free-running ``core_clk`` leaf named below, so a fix
+that uses it needs no clock edit. To use a spare, take its input off the
+tie net, connect it and its output in metal, and keep the cluster's other
+spares on their ties; a spare flop keeps its clock. Cells and ties are
+``dont_touch``, and the DEF holds them ``FIXED``.
+
+The slice has 17 clusters, one in every region of its clock tree, and the
+hub 20, in two rows of 10. Every standard cell of the slice and of the hub
+lies within 250 um of a whole cluster (246.8 um at most in the slice and
+246.3 um in the hub). The top's periphery and channels are outside that
+rule: 11 logic cells there lie farther, the farthest ``eco12_117`` of
+release 1.2's fix at 679 um (runs: Spare cells of release 1.4).
+
+.. list-table:: Spare clusters of the slice (``make spare-check``)
+   :header-rows: 1
+   :widths: 30 18 16 36
+
+   * - cluster
+     - centre (um)
+     - cells span (um)
+     - clock leaves of its flops
+   * - ``spare_corridor_east_1``
+     - 1385, 533
+     - 82 x 42
+     - ``clknet_leaf_588_core_clk``, ``clknet_leaf_596_core_clk``
+   * - ``spare_corridor_east_2``
+     - 1428, 170
+     - 59 x 23
+     - ``clknet_leaf_516_core_clk``
+   * - ``spare_corridor_west_1``
+     - 67, 501
+     - 47 x 26
+     - ``clknet_leaf_142_core_clk``
+   * - ``spare_corridor_west_2``
+     - 48, 170
+     - 69 x 38
+     - ``clknet_leaf_121_core_clk``
+   * - ``spare_ingress_east_1``
+     - 947, 184
+     - 51 x 34
+     - ``clknet_leaf_521_core_clk``, ``clknet_leaf_525_core_clk``
+   * - ``spare_ingress_west_1``
+     - 392, 173
+     - 54 x 38
+     - ``clknet_leaf_166_core_clk``, ``clknet_leaf_170_core_clk``
+   * - ``spare_ingress_west_2``
+     - 701, 167
+     - 43 x 26
+     - ``clknet_leaf_387_core_clk``, ``clknet_leaf_391_core_clk``
+   * - ``spare_logic_1``
+     - 146, 817
+     - 45 x 38
+     - ``clknet_leaf_202_core_clk``, ``clknet_leaf_226_core_clk``
+   * - ``spare_logic_2``
+     - 479, 874
+     - 46 x 38
+     - ``clknet_leaf_288_core_clk``
+   * - ``spare_logic_3``
+     - 719, 796
+     - 44 x 26
+     - ``clknet_leaf_331_core_clk``
+   * - ``spare_logic_4``
+     - 1028, 816
+     - 91 x 49
+     - ``clknet_leaf_451_core_clk``, ``clknet_leaf_456_core_clk``
+   * - ``spare_logic_5``
+     - 1292, 814
+     - 44 x 23
+     - ``clknet_leaf_484_core_clk``
+   * - ``spare_reassembly_east_1``
+     - 761, 543
+     - 67 x 38
+     - ``clknet_leaf_350_core_clk``, ``clknet_leaf_407_core_clk``
+   * - ``spare_reassembly_east_2``
+     - 1064, 541
+     - 51 x 30
+     - ``clknet_leaf_578_core_clk``
+   * - ``spare_reassembly_west_1``
+     - 434, 504
+     - 47 x 26
+     - ``clknet_leaf_343_core_clk``
+   * - ``spare_strip2_end_1``
+     - 1163, 291
+     - 85 x 42
+     - ``clknet_leaf_562_core_clk``
+   * - ``spare_strip4_end_1``
+     - 336, 674
+     - 65 x 30
+     - ``clknet_leaf_250_core_clk``, ``clknet_leaf_251_core_clk``
+
+.. list-table:: Spare clusters of the top (``make spare-check``)
+   :header-rows: 1
+   :widths: 30 18 16 36
+
+   * - cluster
+     - centre (um)
+     - cells span (um)
+     - clock leaves of its flops
+   * - ``spare_hub_1``
+     - 162, 1051
+     - 29 x 15
+     - ``clknet_own12421``
+   * - ``spare_hub_2``
+     - 162, 1236
+     - 29 x 15
+     - ``clknet_own12421``
+   * - ``spare_hub_3``
+     - 450, 1050
+     - 30 x 19
+     - ``clknet_leaf_35_core_clk_trunk_5_out``
+   * - ``spare_hub_4``
+     - 463, 1229
+     - 44 x 23
+     - ``clknet_leaf_34_core_clk_trunk_5_out``, ``clknet_leaf_66_core_clk_trunk_5_out``
+   * - ``spare_hub_5``
+     - 761, 1053
+     - 74 x 42
+     - ``clknet_leaf_81_core_clk_trunk_5_out``
+   * - ``spare_hub_6``
+     - 754, 1241
+     - 77 x 38
+     - ``clknet_leaf_87_core_clk_trunk_5_out``
+   * - ``spare_hub_7``
+     - 1046, 1052
+     - 38 x 23
+     - ``clknet_leaf_96_core_clk_trunk_5_out``
+   * - ``spare_hub_8``
+     - 1061, 1231
+     - 85 x 42
+     - ``clknet_leaf_100_core_clk_trunk_5_out``, ``clknet_leaf_101_core_clk_trunk_5_out``
+   * - ``spare_hub_9``
+     - 1350, 1050
+     - 40 x 15
+     - ``clknet_leaf_159_core_clk_trunk_5_out``, ``clknet_leaf_181_core_clk_trunk_5_out``
+   * - ``spare_hub_10``
+     - 1336, 1236
+     - 34 x 23
+     - ``clknet_leaf_183_core_clk_trunk_5_out``, ``clknet_leaf_185_core_clk_trunk_5_out``
+   * - ``spare_hub_11``
+     - 1632, 1044
+     - 40 x 15
+     - ``clknet_leaf_140_core_clk_trunk_5_out``, ``clknet_leaf_141_core_clk_trunk_5_out``
+   * - ``spare_hub_12``
+     - 1632, 1237
+     - 40 x 23
+     - ``clknet_leaf_224_core_clk_trunk_5_out``, ``clknet_leaf_226_core_clk_trunk_5_out``
+   * - ``spare_hub_13``
+     - 1947, 1040
+     - 31 x 30
+     - ``clknet_leaf_122_core_clk_trunk_5_out``
+   * - ``spare_hub_14``
+     - 1917, 1236
+     - 39 x 23
+     - ``clknet_leaf_121_core_clk_trunk_5_out``, ``clknet_leaf_122_core_clk_trunk_5_out``
+   * - ``spare_hub_15``
+     - 2224, 1055
+     - 53 x 30
+     - ``clknet_leaf_128_core_clk_trunk_5_out``
+   * - ``spare_hub_16``
+     - 2221, 1225
+     - 40 x 30
+     - ``clknet_leaf_130_core_clk_trunk_5_out``, ``clknet_leaf_133_core_clk_trunk_5_out``
+   * - ``spare_hub_17``
+     - 2525, 1050
+     - 56 x 26
+     - ``clknet_leaf_130_core_clk_trunk_5_out``, ``clknet_leaf_131_core_clk_trunk_5_out``
+   * - ``spare_hub_18``
+     - 2499, 1240
+     - 55 x 38
+     - ``clknet_leaf_132_core_clk_trunk_5_out``
+   * - ``spare_hub_19``
+     - 2812, 1051
+     - 33 x 15
+     - ``clknet_leaf_138_core_clk_trunk_5_out``
+   * - ``spare_hub_20``
+     - 2809, 1236
+     - 29 x 15
+     - ``clknet_leaf_134_core_clk_trunk_5_out``
+
+
 Release 1.3
 -----------
 

@@ -402,13 +402,16 @@ electrical check reads fanout on every net, so a cluster has seven
 ``tielo`` cells and no tie drives more than 8 inputs. Each spare input goes
 to the nearest tie of its own cluster with room. The spare flops stay out
 of the scan chains, since their data is constant. Each takes its clock from
-the nearest ``core_clk`` leaf that has no clock gate above it and at most 7
-loads, so that a fix never has to edit the tree and no flop is left
-unclocked. A leaf behind a gate (3,914 of the slice's 5,492 flops, and the
+the nearest ``core_clk`` leaf that has no clock gate above it, at most 7
+loads and a driver larger than 1x, so that a fix never has to edit the tree
+and no flop is left unclocked. A 1x leaf buffer was sized for one or two
+registers, and at the top four spare flops with 250 um of wire on one took
+its clock edge past the 0.15 ns limit. A leaf behind a gate (3,914 of the slice's 5,492 flops, and the
 hub's monitor counters) or on ``reg_clk`` would clock a fix only while the
 gate is open. Every spare, tie and tie net carries the prefix ``spare_``
-(``spare_REGION_K_KIND``, for example ``spare_logic_3_nand2``) and is
-``dont_touch``, so that repair, fill and the scripts leave them alone.
+(``spare_REGION_K_KINDn``, for example ``spare_logic_3_nand2``, and
+``spare_REGION_K_TIE_out`` for a tie's net) and is ``dont_touch``, so that
+repair, fill and the scripts leave them alone.
 
 Clusters cover about 1% of each level's standard-cell area: 17 in the slice
 (544 cells) and 20 in the hub (640 cells). The rule is that every standard
@@ -450,7 +453,8 @@ The ECO is a flow variant of its own at each level (``make spares``):
 ``flow/spare_dump.tcl`` reads the routed database, ``scripts/spare_plan.py``
 plans the clusters, and ``flow/spare_apply.tcl`` removes the fill, locks
 every release cell, creates and connects the clusters, reroutes the new
-tie nets and the clock leaves that gained a flop, and writes the database.
+tie nets and the clock leaves that gained a flop, places the fill again and
+writes the database.
 The release's final stage then fills, reports and streams it, and each
 corner's timing view is written in a session of its own. The top is
 streamed and timed with the new slice's views and GDS beneath it.

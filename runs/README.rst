@@ -902,7 +902,29 @@ column by its title.
      - 0.521
      - 19,650
      - Slice clock tree by region
-   * - releases 1.0 to 1.3: notes and outcome of each, and ``make ci`` on clean clones
+   * - release 1.4, spare clusters on release 1.1's routed slice (``make spare-slice``, ``signoff run signoff/slice_spare.toml --record``)
+     - slice
+     - GDS
+     - 0.21
+     - 0.00
+     - 0.14
+     -
+     - 0
+     - 0.620
+     - 18,542
+     - Spare cells of release 1.4
+   * - release 1.4, spare clusters on release 1.2's routed top (``make spare-evb``, ``signoff run signoff/evb_spare.toml --record``, ``make spare-scripts``)
+     - top
+     - GDS
+     - 0.26
+     - 0.00
+     - 0.10
+     -
+     - 0
+     - 0.529
+     - 19,650
+     - Spare cells of release 1.4
+   * - releases 1.0 to 1.4: notes and outcome of each, and ``make ci`` on clean clones
      - slice and top
      - GDS
      -

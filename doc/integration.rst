@@ -13,8 +13,10 @@ Release run). Pins and registers are described in Europa-EVB interface, and the
 budgets are derived in the specification (Timing). Release 1.2, commit
 ad01bec, changes the memory BIST controller by an ECO of that layout; the
 section Release 1.2 gives what the chip sees of it, with the figures of its
-own clean-checkout ``make signoff``. Release 1.2 is the hand-off. Release
-1.3 is not signed off and is not the hand-off (section Release 1.3).
+own clean-checkout ``make signoff``. Release 1.4, commit 879ce26, adds
+spare-cell clusters to both levels of release 1.2 and is the hand-off
+(section Release 1.4). Release 1.3 is not signed off and is not the
+hand-off (section Release 1.3).
 
 Both levels are signed off by the project's sign-off (``signoff run
 signoff/slice.toml --record`` and ``signoff run signoff/evb.toml
@@ -35,7 +37,14 @@ Release 1.4
 
 Release 1.4 is release 1.2 with clusters of spare cells added to both
 levels, so that a later functional fix can be made in metal alone
-(specification, Physical, Spare cells). Pins, pin order, outline, grid,
+(specification, Physical, Spare cells). Both levels pass sign-off with
+their own configurations (``SIGNOFF PASS slice_spare`` and ``evb_spare``),
+and a clean checkout of commit 879ce26 passed ``make signoff`` with every
+project script. Against release 1.2 the top's hold at the fast corner is
++0.096 ns (+0.101), the slice's clock spread 0.539 ns (0.531), and sign-off's
+power 102.18 mW in the slice and 442.23 mW at the top (101.90 and 440.68);
+every other figure stays inside its limit, as the run record's table
+shows (runs: Spare cells of release 1.4). Pins, pin order, outline, grid,
 scan chains, constraints and every release cell's place and size are
 release 1.2's. The views are in ``build/spare/slice/final`` and
 ``build/spare/evb/final``, and ``make spare-scripts`` writes the hand-off

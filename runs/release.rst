@@ -213,6 +213,41 @@ records only. Against release 1.1 it changes the function of the top alone,
 by the patches in ``eco/`` and the ECO of the top on release 1.1's routed
 layout; the slice, the outline and every pin are release 1.1's.
 
+Release 1.4
+-----------
+
+``make signoff THREADS=7 PNR_THREADS=8`` on a clean checkout of commit
+879ce26 took 4,014 s (67 minutes) and ended ``make signoff passed``; for
+its first 24 minutes a CI run from a clean clone of the same commit shared
+the machine. It rebuilt release 1.1's layouts of both levels and release
+1.2's top, added the spares to both (``make spares``), ran the spare check
+and its faulty cases, signed off both levels with their own configurations
+and compared their figures with the record in ``runs/signoff.csv``, and ran
+the project's scripts on the new layouts in the patched copy (``make
+spare-scripts``)::
+
+    spare check: PASS
+    SIGNOFF PASS slice_spare: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS evb_spare: 32 passed; not applicable: rebuilt, faults
+    make spare-scripts passed
+    make signoff passed
+
+The spares' routed DEF files (sha256 41a68378 and 54d46c28) are the same,
+byte for byte, as those of the working build whose sign-off wrote the
+record. The figures are those of the run record (Spare cells of release
+1.4): flat setup +0.208 ns and hold +0.105 ns, flat insertion 4.229 ns and
+skew 0.593 ns at the slow corner, flat drop 19.40 mV against 24 mV, virus
+power 443.9 mW at the typical corner, the scan shift through all 4 slice
+chains and all 20 top chains, the four-state reset (3,008 checks), both
+netlists equal to their RTL, memory BIST and ECC on the routed netlists,
+the views at most +0.106 ns better than sign-off, and the correlation at
+most +0.008 ns (slice) and +0.014 ns (top).
+
+A first clean-checkout run of commit 35edb66, beside a CI run of the same
+commit, stopped when the machine's disk filled during release 1.1's top;
+it is not counted. The commits between 35edb66 and 879ce26 change
+documents, records and the picture only.
+
 Release 1.0 rebuilt
 -------------------
 

@@ -234,6 +234,24 @@ corner fell by 5 ps and the flat clock's latest sink came 9 ps later, both
 where the router took up clock and signal nets round the clusters; every
 figure stays inside its limit.
 
+The flat drop's hot spots are release 1.2's, each about 0.04 mV higher
+from the spare flops' clock current (``make flat-ir``, virus run at 1.25
+times power; release 1.2 from its release run in brackets):
+
+.. code-block:: text
+
+   net  place (um)            drop (mV)      level     local (mV)  nearest largest load
+   VDD  (2947.44, 1534.68)    19.40 (19.36)  u_slice3  1.70        u_emitter.crc[2]
+   VDD  (2947.44,  752.22)    19.40 (19.36)  u_slice2  1.70        u_emitter.crc[2]
+   VDD  ( 927.36, 1980.72)    19.37 (19.33)  u_slice1  3.47        load_slew15000
+   VDD  ( 927.36,  306.18)    19.36 (19.33)  u_slice0  3.47        load_slew15000
+   VDD  (2936.40, 1610.28)    19.27 (19.23)  u_slice3  1.65        clkbuf_leaf_75_core_clk
+
+No cluster stands within 130 um of these spots (Manhattan, from the
+cluster's centre): the nearest is each west slice's ``spare_ingress_east_1``,
+131 um from the spot at x = 927.36 um, and the east-edge spots are 167 to
+243 um from ``spare_corridor_east_1`` and ``spare_logic_5``.
+
 Spare check
 -----------
 

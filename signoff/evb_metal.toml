@@ -1,0 +1,97 @@
+include = "signoff/evb.limits.toml"
+design = "designs/evb_metal.json"
+
+# Release 1.5: the TIMEOUT range held by the register port, wired in metal
+# from release 1.4's spare cells on release 1.4's routed top (the physical
+# specification, Release 1.5), on release 1.4's slice
+[files]
+synth = "build/metal/synth/evb_top.v"
+def = "build/metal/evb/final/evb_top.def"
+gds = "build/metal/evb/final/evb_top.gds"
+
+# Against release 1.4's routed top: no cell is added, moved or resized, and
+# only Metal1 to Metal4 and Via1 to Via3 may change
+[frozen]
+start = "build/spare/evb/final/evb_top.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "release 1.5 is a metal-only ECO on release 1.4's routed top: spare cells of the hub's clusters are wired into the register port, so the base layers, the ports and pins, the outline and the clock tree stay as they were, and the wiring above Metal4 does not change."
+
+[[mode]]
+name = "func"
+sdc = ["constraints/evb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evb_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/evb_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The hardened port slice of release 1.4, placed four times, and its own
+# sign-off run
+[[macro]]
+name = "evb_slice"
+lef = "build/spare/slice/final/evb_slice.lef"
+gds = "build/spare/slice/final/evb_slice.gds"
+lib = { slow = "build/spare/slice/final/evb_slice_slow.lib", typical = "build/spare/slice/final/evb_slice_typ.lib", fast = "build/spare/slice/final/evb_slice_fast.lib" }
+report = "build/signoff/slice_spare/report.json"
+
+# The chip's TopMetal2 taps land on the bars at W/6, W/2 and 5W/6 of the
+# north and south edges (Physical specification, Power grid)
+[power]
+sources.VDD = [["TopMetal1", 489.2, 5.25], ["TopMetal1", 1479.6, 5.25], ["TopMetal1", 2470.0, 5.25],
+               ["TopMetal1", 489.2, 2281.65], ["TopMetal1", 1479.6, 2281.65], ["TopMetal1", 2470.0, 2281.65]]
+sources.VSS = [["TopMetal1", 501.2, 15.75], ["TopMetal1", 1491.6, 15.75], ["TopMetal1", 2482.0, 15.75],
+               ["TopMetal1", 501.2, 2271.15], ["TopMetal1", 1491.6, 2271.15], ["TopMetal1", 2482.0, 2271.15]]
+
+# Register port: request and acknowledge levels into two-stage synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.ack"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+# Register port: words held around the request and the acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.core_read_data"]
+reason = "held from the request until the acknowledge, and taken only after the synchronized level has stayed high for three cycles"
+
+# Resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset is released through a two-stage synchronizer in its own clock domain"
+
+# Scan shift: test_mode bypasses both reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset pins drive the registers directly, so that the tester controls reset while the chains shift"
+
+# Scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the scan outputs low until the layout stitches the chains"
+
+# The register port without the TIMEOUT range: the registers and resets runs
+# must fail
+[[fault]]
+name = "metal_no_clamp"
+patch = "tests/faults/metal_no_clamp.patch"
+build = "make metal-src"
+fails = "bench"

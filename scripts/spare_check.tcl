@@ -104,6 +104,57 @@ proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The DEF reader keeps the escapes of bus bits (data\[3\]), which a table may leave out
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} [plain $name]]]
+    }
+    return $inst
+}
+
+# Rows of a CSV file below its comment line and header, as {line fields}.
+# A row of the wrong width goes to the problems, so that the caller can
+# report it with its own before it gives up.
+proc read_rows {file header_name problems_name} {
+    upvar $header_name header $problems_name problems
+    if {![file isfile $file] || [file size $file] == 0} {
+        abort "missing input $file"
+    }
+    set stream [open $file]
+    set lines [split [string trimright [read $stream] "\n"] "\n"]
+    close $stream
+    if {![string match #* [lindex $lines 0]]} {
+        abort "$file does not start with its comment line"
+    }
+    set header [split [string trimright [lindex $lines 1] "\r"] ,]
+    set rows {}
+    set number 2
+    foreach line [lrange $lines 2 end] {
+        incr number
+        set fields [split [string trimright $line "\r"] ,]
+        if {[llength $fields] != [llength $header]} {
+            lappend problems "$file line $number has [llength $fields] fields, not [llength $header]: '$line'"
+            continue
+        }
+        lappend rows [list $number $fields]
+    }
+    return $rows
+}
+
+proc give_up {file problems} {
+    if {[llength $problems]} {
+        foreach problem $problems {
+            puts "FAULT $problem"
+        }
+        abort "$file does not read"
+    }
+}
+
 # The kit's LEF gives a flop's CLK the use SIGNAL, so the name marks it too
 proc is_clock_pin {iterm} {
     set mterm [$iterm getMTerm]
@@ -142,7 +193,7 @@ set spares {}
 set standard 0
 set fill 0
 set clusters [dict create]
-foreach table {spare_cluster cluster_region cluster_index cluster_box cluster_centre cluster_clocks} {
+foreach table {spare_cluster cluster_region cluster_index cluster_box cluster_centre cluster_clocks cluster_counts} {
     set $table [dict create]
 }
 foreach inst [$block getInsts] {
@@ -184,6 +235,108 @@ if {!$standard} {
 puts [format "%s %s: %d cells, %d standard cells (%d fill), %d spares and ties in %d clusters" \
     $level [$block getName] $inst_count $standard $fill [llength $spares] [dict size $clusters]]
 
+# Edit table of a metal-only change and its budget, at the top alone
+set with_table [expr {[info exists ::env(SPARE_EDITS)] && $::env(SPARE_EDITS) ne ""}]
+set edited [dict create]
+set used [dict create]
+if {$with_table} {
+    if {$level ne "top"} {
+        abort "an edit table is checked at the top alone"
+    }
+    set edit_file $::env(SPARE_EDITS)
+    if {![info exists ::env(SPARE_BUDGET)] || $::env(SPARE_BUDGET) eq ""} {
+        abort "the edit table needs its budget in SPARE_BUDGET"
+    }
+    set budget_file $::env(SPARE_BUDGET)
+
+    set problems {}
+    set rows [read_rows $edit_file header problems]
+    if {$header ne {cell pin net_before net_after}} {
+        abort "$edit_file has the header '[join $header ,]', not 'cell,pin,net_before,net_after'"
+    }
+    if {![llength $rows] && ![llength $problems]} {
+        abort "$edit_file holds no row"
+    }
+    set edit_rows {}
+    foreach row $rows {
+        lassign $row number fields
+        lassign $fields cell pin before after
+        set where "$edit_file line $number"
+        if {$cell eq "" || $pin eq "" || $after eq ""} {
+            lappend problems "$where leaves the cell, the pin or net_after empty"
+            continue
+        }
+        if {[plain $before] eq [plain $after]} {
+            lappend problems "$where keeps $cell/$pin on $after"
+            continue
+        }
+        set inst [find_inst $cell]
+        if {$inst eq "NULL"} {
+            lappend problems "$where names the cell $cell, which the design does not hold"
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            lappend problems "$where names the pin $pin, which $cell ([[$inst getMaster] getName]) does not have"
+            continue
+        }
+        set key [pin_name $iterm]
+        if {[dict exists $edited $key]} {
+            lappend problems "$where lists $key a second time"
+            continue
+        }
+        dict set edited $key $after
+        lappend edit_rows [list $iterm $after]
+        if {[dict exists $spare_cluster [$inst getName]]} {
+            dict set used [$inst getName] $inst
+        }
+    }
+    give_up $edit_file $problems
+
+    # Budget rows by cluster number, and the row max
+    set problems {}
+    set rows [read_rows $budget_file header problems]
+    if {[lindex $header 0] ne "cluster" || [llength $header] < 2} {
+        abort "$budget_file has the header '[join $header ,]', not 'cluster,KIND...'"
+    }
+    set budget_kinds {}
+    foreach column [lrange $header 1 end] {
+        if {![dict exists $recipe sg13g2_$column]} {
+            abort "$budget_file has the column $column, which is no spare of the recipe"
+        }
+        lappend budget_kinds sg13g2_$column
+    }
+    set budget [dict create]
+    foreach row $rows {
+        lassign $row number fields
+        set cluster [lindex $fields 0]
+        if {$cluster ne "max"} {
+            set cluster spare_hub_$cluster
+        }
+        if {$cluster ne "max" && ![dict exists $clusters $cluster]} {
+            lappend problems "$budget_file line $number names the cluster [lindex $fields 0], and the design holds no $cluster"
+            continue
+        }
+        if {[dict exists $budget $cluster]} {
+            lappend problems "$budget_file line $number gives $cluster a second time"
+            continue
+        }
+        dict set budget $cluster {}
+        foreach master $budget_kinds value [lrange $fields 1 end] {
+            if {![string is digit -strict $value]} {
+                lappend problems "$budget_file line $number gives '$value' for $master, not a count"
+                set value 0
+            }
+            dict set budget $cluster $master $value
+        }
+    }
+    if {![dict exists $budget max]} {
+        lappend problems "$budget_file has no row max"
+    }
+    give_up $budget_file $problems
+    puts "edit table $edit_file: [llength $edit_rows] pins, [dict size $used] spares used; budget $budget_file: [expr {[dict size $budget] - 1}] clusters"
+}
+
 # Clusters whole
 set whole {}
 set centres {}
@@ -207,6 +360,7 @@ dict for {cluster members} $clusters {
         }
     }
     dict set cluster_box $cluster $box
+    dict set cluster_counts $cluster $counts
     dict set cluster_centre $cluster [list [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]]
     set wrong {}
     foreach {master count} $recipe {
@@ -241,7 +395,7 @@ foreach inst $spares {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || [dict exists $edited [pin_name $iterm]]} {
             continue
         }
         if {[is_clock_pin $iterm]} {
@@ -277,7 +431,7 @@ foreach inst $spares {
     }
     set cluster [dict get $spare_cluster [$inst getName]]
     foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [dict exists $edited [pin_name $output]]} {
             continue
         }
         set net [$output getNet]
@@ -311,7 +465,7 @@ foreach inst $spares {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [dict exists $edited [pin_name $iterm]]} {
             continue
         }
         set net [$iterm getNet]
@@ -326,7 +480,8 @@ foreach inst $spares {
 set reaching 0
 foreach inst $spares {
     foreach iterm [$inst getITerms] {
-        if {!([$iterm isInputSignal] || [$iterm isOutputSignal]) || [$iterm getNet] eq "NULL"} {
+        if {!([$iterm isInputSignal] || [$iterm isOutputSignal]) || [$iterm getNet] eq "NULL"
+                || [dict exists $edited [pin_name $iterm]]} {
             continue
         }
         if {[$iterm isInputSignal] && [is_clock_pin $iterm]} {
@@ -348,7 +503,24 @@ foreach inst $spares {
         }
     }
 }
-puts "scan isolation: $reaching spare pins on a net that also reaches a release cell or a port, flop clocks aside"
+puts "scan isolation: $reaching spare pins on a net that also reaches a release cell or a port, flop clocks[expr {$with_table ? " and the edit table's pins" : ""}] aside"
+
+# Pins of the edit table on their new nets
+if {$with_table} {
+    set moved 0
+    foreach row $edit_rows {
+        lassign $row iterm after
+        set net [$iterm getNet]
+        set now [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+        if {$net ne "NULL" && [plain $now] eq [plain $after]} {
+            incr moved
+            continue
+        }
+        set owner [expr {[dict exists $used [[$iterm getInst] getName]] ? "spare" : "release"}]
+        fault "edit: $owner pin [pin_name $iterm] is on $now, not on $after"
+    }
+    puts "edit table: $moved of [llength $edit_rows] pins on their new nets"
+}
 
 # Clock leaves, traced up through buffers and inverters to their port
 proc trace_clock {net} {
@@ -476,10 +648,12 @@ if {![llength $covered]} {
 # Clusters by region
 puts ""
 puts [format "%-28s %9s %9s   %-38s %s" cluster x y "box (um)" "clock leaves (loads)"]
-foreach cluster [lsort -command {apply {{a b} {
+proc by_place {a b} {
     set order [string compare [dict get $::cluster_region $a] [dict get $::cluster_region $b]]
     expr {$order ? $order : [dict get $::cluster_index $a] - [dict get $::cluster_index $b]}
-}}} [dict keys $clusters]] {
+}
+
+foreach cluster [lsort -command by_place [dict keys $clusters]] {
     lassign [dict get $cluster_centre $cluster] x y
     set clocks [expr {[dict exists $cluster_clocks $cluster] ? [join [dict get $cluster_clocks $cluster] {, }] : "none"}]
     puts [format "%-28s %9.2f %9.2f   %-38s %s%s" $cluster $x $y \
@@ -487,6 +661,54 @@ foreach cluster [lsort -command {apply {{a b} {
         [expr {$cluster in $whole ? "" : "  NOT WHOLE"}]]
 }
 puts ""
+
+# Spares used and left against the budget
+if {$with_table} {
+    set kinds {}
+    foreach {master count} $recipe {
+        if {$master ni {sg13g2_tielo sg13g2_tiehi}} {
+            lappend kinds $master
+        }
+    }
+    set taken [dict create]
+    dict for {name inst} $used {
+        dict incr taken [dict get $spare_cluster $name],[[$inst getMaster] getName]
+    }
+    set limits [dict get $budget max]
+    set spent {}
+    puts "spares used/left by cluster"
+    puts [format "%-16s%s" cluster [join [lmap master $kinds {format "%10s" [string range $master 7 end]}] ""]]
+    foreach cluster [lsort -command by_place [dict keys $clusters]] {
+        set counts [dict get $cluster_counts $cluster]
+        set cells {}
+        foreach master [dict keys $recipe] {
+            set taken_here [expr {[dict exists $taken $cluster,$master] ? [dict get $taken $cluster,$master] : 0}]
+            set planned [expr {[dict exists $budget $cluster $master] ? [dict get $budget $cluster $master] : 0}]
+            set limit [expr {[dict exists $limits $master] ? [dict get $limits $master] : 0}]
+            if {$taken_here != $planned} {
+                fault "budget: $cluster uses $taken_here $master where the budget gives $planned"
+            }
+            if {$taken_here > $limit} {
+                fault "budget: $cluster uses $taken_here $master, more than the budget's max of $limit"
+            }
+            if {$master ni $kinds} {
+                continue
+            }
+            set present [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+            set left [expr {$present - $taken_here}]
+            if {$left < 1} {
+                fault "cluster $cluster keeps no $master ($taken_here of $present used)"
+                lappend spent $cluster
+            }
+            lappend cells [format "%10s" $taken_here/$left]
+        }
+        puts [format "%-16s%s" $cluster [join $cells ""]]
+    }
+    puts ""
+
+    # A cluster that keeps none of a kind covers nothing
+    set centres [lmap record $centres {expr {[lindex $record 0] in $spent ? [continue] : $record}}]
+}
 
 # Coverage
 if {![llength $centres]} {

@@ -95,3 +95,32 @@ name = "metal_no_clamp"
 patch = "tests/faults/metal_no_clamp.patch"
 build = "make metal-src"
 fails = "bench"
+
+# Size of the fix, written after the trial on release 1.4's top and before
+# the first sign-off run: no cell added, removed, moved or resized, and no
+# more rerouted nets than the 81 nets that the committed edit table touches
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 81
+
+# Power held to release 1.4's: at most 0.1 % over the top's 442.235 mW,
+# sign-off's power_mw of release 1.4's top (runs/signoff.csv), rounded down
+[[goal]]
+figure = "power_mw"
+max = 442.67

@@ -12,13 +12,26 @@ METAL_DIR = build/metal/evb
 METAL_START = build/spare/evb/final
 METAL_SLICE = build/spare/slice/final
 METAL_EDITS = eco/metal/edits.csv
-METAL_THREADS ?= $(PNR_THREADS)
-METAL_CPUS ?= 0-$(shell expr $(METAL_THREADS) - 1)
+# The router repeats its result only at the same thread count, so the
+# count is fixed; the cores may move
+METAL_THREADS := 8
+METAL_CPUS ?= 0-7
 METAL_PIN = taskset -c $(METAL_CPUS)
 METAL_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
 	$(METAL_SLICE)/evb_slice.lef
 
-.PHONY: metal-plan-check metal-route metal-final metal-evb
+.PHONY: metal-probe metal-plan-check metal-route metal-final metal-evb
+
+# Spares that a fix cannot take on release 1.4's top: outputs that the
+# router cannot enter, and spares on ties with wiring above Metal4. Made
+# again, the list must come out as committed.
+metal-probe: $(METAL_START)/evb_top.def
+	rm -rf $(METAL_DIR)/probe
+	mkdir -p $(METAL_DIR)/probe
+	$(METAL_PIN) python3 scripts/metal_probe.py --def $< --lef $(METAL_LEFS) --work $(METAL_DIR)/probe \
+	    --out $(METAL_DIR)/probe/unusable.txt --pnr $(PNR_EXE) --threads $(METAL_THREADS)
+	cmp $(METAL_DIR)/probe/unusable.txt eco/metal/unusable.txt
+	@echo "unusable spares as committed"
 
 # The committed edit table and budget are the planner's on release 1.4's
 # routed top; made again, they must come out the same

@@ -28,8 +28,12 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 global_route -verbose
 
+set limit {}
+if {[info exists ::env(METAL_ROUTE_LIMIT)]} {
+    set limit [list -droute_time_limit $::env(METAL_ROUTE_LIMIT)]
+}
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal4 -droute_end_iter 64 -bridge_antennas -verbose 1 \
-    -output_drc $::env(DRC_OUT)
+    -output_drc $::env(DRC_OUT) {*}$limit
 check_antennas -report_file $::env(ANTENNA_OUT)
 
 write_def $::env(ROUTED_DEF)

@@ -446,7 +446,8 @@ def main():
             _, bpins, battr, bpieces = split_entry(before.nets[name])
             if sorted(rpins) != sorted(bpins):
                 fail("%s has other pins in the routed scratch DEF" % name)
-            if name in wiring or rpieces != bpieces:
+            # the router may write a fixed net's pieces again, once twice
+            if name in wiring or set(rpieces) != set(bpieces):
                 if name not in wiring:
                     moved.append(name)
                 if sorted(p for p in rpieces if above(p)) != sorted(p for p in bpieces if above(p)):

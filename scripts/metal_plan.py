@@ -73,11 +73,10 @@ GATES = (
     ]
 )
 
-# Spares that the router cannot enter: wiring of release 1.4 runs over an
-# open output, so that no via fits on it, or four new nets meet on pins
-# that touch (seen in the routing runs)
-SHUT_IN = {"spare_hub_5_oai0", "spare_hub_5_inv0", "spare_hub_5_nor2", "spare_hub_5_buf0",
-           "spare_hub_10_nand1", "spare_hub_10_oai0", "spare_hub_10_inv0"}
+# Spares that a fix cannot take as they stand, from make metal-probe on
+# release 1.4's top: outputs that the router cannot enter (shut), and
+# spares with an input on a tie that has wiring above Metal4 (tie)
+UNUSABLE = "eco/metal/unusable.txt"
 
 # Release nets whose pins the router cannot enter again once their wiring
 # is opened for a new branch (seen in the routing runs)
@@ -208,17 +207,20 @@ def check_network():
                 raise SystemExit("clamp changes bit %d at %#06x" % (bit, value))
 
 
-def copies(root, insts, driver, loads):
-    """Nets equal to a register output or its complement through buffers and inverters."""
-    found, todo = {}, [(root, 0)]
+def copies(root, insts, driver, loads, depth=None):
+    """Nets equal to a register output or its complement through buffers and
+    inverters, and the stages between each and the register."""
+    found, todo = {}, [(root, 0, 0)]
     while todo:
-        net, inverted = todo.pop()
+        net, inverted, stages = todo.pop()
         found[net] = inverted
+        if depth is not None:
+            depth[net] = stages
         for name, pin in loads.get(net, []):
             cell = insts[name][0]
             if kind(cell) in ("buf", "inv") and not name.startswith("spare_"):
                 out = insts[name][1].get("X") or insts[name][1].get("Y")
-                todo.append((out, inverted ^ (kind(cell) == "inv")))
+                todo.append((out, inverted ^ (kind(cell) == "inv"), stages + 1))
     return found
 
 
@@ -229,9 +231,15 @@ def main():
     ap.add_argument("--edits", required=True, help="edit table to write")
     ap.add_argument("--budget", required=True, help="gate budget by cluster to write")
     ap.add_argument("--summary", help="taps and distances")
+    ap.add_argument("--unusable", default=UNUSABLE, help="spares a fix cannot take (make metal-probe)")
     args = ap.parse_args()
 
     check_network()
+    unusable = {}
+    for line in open(args.unusable):
+        if line.strip() and not line.startswith("#"):
+            cell, pin, why = line.split()
+            unusable[cell] = why
     insts, driver, loads = read_netlist(args.netlist)
     places, layers = read_def(args.def_path)
     held = lambda net: bool(layers.get(net, set()) & {"Metal5", "Via4"})
@@ -289,13 +297,16 @@ def main():
 
     # taps: the nearest copy with room, its pins' nearest to the cluster
     fanout = Counter({net: len(loads.get(net, [])) for net in driver})
+    # The nearest copy. A copy deeper in the register's buffer tree arrives
+    # later, which make metal-paths judges after routing.
     def tap(signal, cluster):
         inverted = signal.startswith("~")
         root = signal.lstrip("~")
+        depth = {}
         if root.startswith("="):
-            found = copies(root[1:], insts, driver, loads)
+            found = copies(root[1:], insts, driver, loads, depth)
         else:
-            found = wdata[int(root[1:])]
+            found = copies("u_reg_port.access_wdata[%d]" % int(root[1:]), insts, driver, loads, depth)
         cx, cy = centre[cluster]
         best = None
         for net, pol in found.items():
@@ -304,10 +315,10 @@ def main():
             points = [places[driver[net][0]]] + [places[n] for n, _ in loads.get(net, []) if n in places]
             distance = min(abs(x - cx) + abs(y - cy) for x, y in points)
             if best is None or distance < best[0]:
-                best = (distance, net)
+                best = (distance, distance, depth[net], net)
         if best is None:
             raise SystemExit("no copy of %s with room near cluster %d" % (signal, cluster))
-        return best
+        return best[1:]
 
     rows = []
     used = defaultdict(Counter)
@@ -319,7 +330,7 @@ def main():
             raise SystemExit("cluster %d: more than %d %s" % (cluster, BUDGET[cell], cell))
         prefix = "spare_hub_%d_%s" % (cluster, SPARE_NAME[cell])
         candidates = [n for n in sorted(members[cluster]) if re.fullmatch(re.escape(prefix) + r"\d+", n)
-                      and n not in taken[cluster] and n not in SHUT_IN]
+                      and n not in taken[cluster] and n not in unusable]
         # a spare input's tie is routed again, so it must have nothing above Metal4
         clear = [n for n in candidates if not any(held(insts[n][1][pin]) for pin in pins)]
         if not clear:
@@ -331,15 +342,28 @@ def main():
             if sig.lstrip("~")[0] in "w=":
                 key = (sig, cluster)
                 if key not in chosen:
-                    distance, net = tap(sig, cluster)
+                    distance, stages, net = tap(sig, cluster)
                     chosen[key] = net
-                    summary.append("%s at cluster %d: %s, %.0f um" % (sig, cluster, net, distance))
+                    summary.append("%s at cluster %d: %s, %d stages behind the register, %.0f um" %
+                                   (sig, cluster, net, stages, distance))
                 net = chosen[key]
                 fanout[net] += 1
             else:
                 net = "metal_" + sig
             rows.append((spare, pin, insts[spare][1][pin], net))
         rows.append((spare, OUTPUT[cell], "", "metal_" + out))
+
+    # Every cluster keeps a spare of each kind (the budget); say where the
+    # one kept is a spare that the router cannot enter
+    for cluster in sorted(taken):
+        for cell in KINDS:
+            kind_name = re.escape("spare_hub_%d_%s" % (cluster, SPARE_NAME[cell])) + r"\d+"
+            left = [n for n in members[cluster] if re.fullmatch(kind_name, n) and n not in taken[cluster]]
+            if not left:
+                raise SystemExit("cluster %d keeps no %s" % (cluster, cell))
+            if all(unusable.get(n) == "shut" for n in left):
+                summary.append("cluster %d keeps only %s that the router cannot enter: %s" %
+                               (cluster, cell, " ".join(left)))
 
     for sig, (name, pin, before) in sinks.items():
         rows.append((name, pin, before, "metal_" + sig))

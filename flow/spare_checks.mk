@@ -102,8 +102,13 @@ metal_spare_lefs = $(call spare_top_lefs,$(SPARE_CHECK_SLICE))
 
 .PHONY: metal-spare-check metal-spare-check-table metal-spare-check-bad
 
-# one run with a table: $(1) DEF, $(2) table, $(3) log, $(4) budget if not the release's
+# Spares that a fix cannot take on release 1.4's top (make metal-probe)
+METAL_SPARE_UNUSABLE ?= eco/metal/unusable.txt
+
+# one run with a table: $(1) DEF, $(2) table, $(3) log, $(4) budget if not
+# the release's, $(5) list of unusable spares if not the release's
 metal_spare_check = SPARE_EDITS=$(2) SPARE_BUDGET=$(if $(4),$(4),$(METAL_SPARE_BUDGET)) \
+	SPARE_UNUSABLE=$(if $(5),$(5),$(METAL_SPARE_UNUSABLE)) \
 	$(call spare_check,top,$(1),$(metal_spare_lefs),$(SPARE_CLUSTERS_top),$(3))
 
 # one run with the edit table, printed: $(1) DEF, $(2) log
@@ -137,31 +142,37 @@ metal-spare-check-table:
 #             is then over its budget and covers nothing
 #   unparsed  a table with rows that cannot be read or do not fit the design
 #   budget    the table with a budget of broken rows and no row max
-# The last two must stop as unable to run, with a FAULT line for each row.
+#   unread    a list of spares that a fix cannot take, with a line that
+#             does not read
+# Unparsed, budget and unread must stop as unable to run, with a FAULT line
+# for each row.
 METAL_SPENT_ROWS = spare_hub_7_nand3,A,spare_hub_7_lo4_out,net9876 \
 	spare_hub_7_nand3,B,spare_hub_7_lo4_out,net9876 spare_hub_7_nand3,Y,,metal_spent_nand_n
 METAL_UNPARSED_ROWS = spare_hub_7_nand3,A,spare_hub_7_lo4_out \
 	spare_hub_21_nand0,A,spare_hub_21_lo0_out,net9876 spare_hub_7_nand3,C,spare_hub_7_lo4_out,net9876 \
-	spare_hub_7_nand3,Y,, spare_hub_7_nand3,B,spare_hub_7_lo4_out,spare_hub_7_lo4_out \
-	spare_hub_5_nor0,A,spare_hub_5_lo2_out,net2176
+	spare_hub_7_nand3,Y,, spare_hub_7_nand3,B,spare_hub_7_lo4_out,spare_hub_7_lo4_out
 METAL_BUDGET_ROWS = 7,1,1,1,1,1,1,1 21,0,0,0,0,0,0,0 6,x,0,0,0,0,0,0 8,0
 
 metal-spare-check-bad:
 	@mkdir -p $(METAL_SPARE_OUT)
 	@start=$$(date +%s); \
 	{ cat $(METAL_SPARE_EDITS); printf '%s\n' $(METAL_SPENT_ROWS); } >$(METAL_SPARE_OUT)/edits_spent.csv; \
-	{ cat $(METAL_SPARE_EDITS); printf '%s\n' $(METAL_UNPARSED_ROWS); } >$(METAL_SPARE_OUT)/edits_unparsed.csv; \
+	{ cat $(METAL_SPARE_EDITS); printf '%s\n' $(METAL_UNPARSED_ROWS); sed -n '3p' $(METAL_SPARE_EDITS); } \
+	    >$(METAL_SPARE_OUT)/edits_unparsed.csv; \
+	{ cat $(METAL_SPARE_UNUSABLE); echo "spare_hub_7_oai1 Y closed"; } >$(METAL_SPARE_OUT)/unusable_unread.txt; \
 	{ grep -v '^max,' $(METAL_SPARE_BUDGET); printf '%s\n' $(METAL_BUDGET_ROWS); } >$(METAL_SPARE_OUT)/budget_broken.csv; \
 	$(call metal_spare_apply,$(METAL_SPARE_OUT)/edits_spent.csv,$(METAL_SPARE_OUT)/evb_top_spent.def,$(METAL_SPARE_OUT)/spent_apply.log); \
 	failed=""; \
-	for name in unwired spent unparsed budget; do \
-	    def=$(METAL_SPARE_BEFORE); table=$(METAL_SPARE_EDITS); budget=$(METAL_SPARE_BUDGET); \
+	$(call metal_spare_apply,$(METAL_SPARE_EDITS),$(METAL_SPARE_OUT)/evb_top_table.def,$(METAL_SPARE_OUT)/table_apply.log); \
+	for name in unwired spent unparsed budget unread; do \
+	    def=$(METAL_SPARE_BEFORE); table=$(METAL_SPARE_EDITS); budget=$(METAL_SPARE_BUDGET); unusable=$(METAL_SPARE_UNUSABLE); \
 	    case $$name in \
 	        spent) def=$(METAL_SPARE_OUT)/evb_top_spent.def; table=$(METAL_SPARE_OUT)/edits_spent.csv ;; \
 	        unparsed) table=$(METAL_SPARE_OUT)/edits_unparsed.csv ;; \
 	        budget) budget=$(METAL_SPARE_OUT)/budget_broken.csv ;; \
+	        unread) def=$(METAL_SPARE_OUT)/evb_top_table.def; unusable=$(METAL_SPARE_OUT)/unusable_unread.txt ;; \
 	    esac; \
-	    if $(call metal_spare_check,$$def,$$table,$(METAL_SPARE_OUT)/$$name.log,$$budget); then \
+	    if $(call metal_spare_check,$$def,$$table,$(METAL_SPARE_OUT)/$$name.log,$$budget,$$unusable); then \
 	        echo "$$name: spare check passed"; failed="$$failed $$name"; fi; \
 	    log=$(METAL_SPARE_OUT)/$$name.log; \
 	    grep '^FAULT' $$log | head -n 8 | sed "s/^/$$name: /"; \
@@ -173,7 +184,8 @@ metal-spare-check-bad:
 	refuse() { if grep "$$2" $(METAL_SPARE_OUT)/$$1.log | head -n 1 | grep .; then \
 	    echo "$$1: failed for another reason as well"; failed="$$failed $$1"; fi; }; \
 	expect unwired '^spare check: FAIL ([0-9]'; \
-	expect unwired '^FAULT edit: spare pin spare_hub_5_nor0/A is on spare_hub_5_lo2_out'; \
+	first=$$(awk -F, '/^spare/ && $$3 != "" {print $$1 "/" $$2 " is on " $$3; exit}' $(METAL_SPARE_EDITS)); \
+	expect unwired "^FAULT edit: spare pin $$first"; \
 	expect unwired '^FAULT edit: release pin _21532_/B1 is on _06056_'; \
 	expect unwired '^edit table: 0 of '; \
 	refuse unwired '^Error\|cannot run\|^FAULT [^e]'; \
@@ -189,7 +201,8 @@ metal-spare-check-bad:
 	expect unparsed '^FAULT .* names the pin C'; \
 	expect unparsed '^FAULT .* leaves the cell, the pin or net_after empty'; \
 	expect unparsed '^FAULT .* keeps spare_hub_7_nand3/B on spare_hub_7_lo4_out'; \
-	expect unparsed '^FAULT .* lists spare_hub_5_nor0/A a second time'; \
+	again=$$(sed -n '3p' $(METAL_SPARE_EDITS) | cut -d, -f1,2 | tr , /); \
+	expect unparsed "^FAULT .* lists $$again a second time"; \
 	refuse unparsed '^Error'; \
 	expect budget '^spare check: FAIL (cannot run)'; \
 	expect budget '^FAULT .* gives spare_hub_7 a second time'; \
@@ -198,6 +211,8 @@ metal-spare-check-bad:
 	expect budget '^FAULT .* has 2 fields, not 8'; \
 	expect budget '^FAULT .* has no row max'; \
 	refuse budget '^Error\|^FAULT .*edits'; \
+	expect unread '^spare check: FAIL (cannot run)'; \
+	expect unread "^FAULT .*unusable_unread.txt line [0-9]* is not 'CELL PIN shut|tie'"; \
 	echo "faulty cases: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "faulty cases that did not fail as expected:$$failed"; exit 1; fi
 	@echo "faulty cases fail as expected"

@@ -293,6 +293,32 @@ if {$with_table} {
     }
     give_up $edit_file $problems
 
+    # Spares that a later fix cannot use (outputs the router cannot enter,
+    # or ties that must keep their wiring above Metal4) are not counted as
+    # left
+    set unusable [dict create]
+    if {[info exists ::env(SPARE_UNUSABLE)] && $::env(SPARE_UNUSABLE) ne ""} {
+        if {![file isfile $::env(SPARE_UNUSABLE)]} {
+            abort "missing input $::env(SPARE_UNUSABLE)"
+        }
+        set problems {}
+        set stream [open $::env(SPARE_UNUSABLE)]
+        set number 0
+        while {[gets $stream line] >= 0} {
+            incr number
+            if {[regexp {^\s*(#|$)} $line]} {
+                continue
+            }
+            if {[llength $line] != 3 || [lindex $line 2] ni {shut tie} || [find_inst [lindex $line 0]] eq "NULL"} {
+                lappend problems "$::env(SPARE_UNUSABLE) line $number is not 'CELL PIN shut|tie' of a cell in the design"
+                continue
+            }
+            dict set unusable [lindex $line 0] [lindex $line 2]
+        }
+        close $stream
+        give_up $::env(SPARE_UNUSABLE) $problems
+    }
+
     # Budget rows by cluster number, and the row max
     set problems {}
     set rows [read_rows $budget_file header problems]
@@ -676,6 +702,7 @@ if {$with_table} {
     }
     set limits [dict get $budget max]
     set spent {}
+    set closed {}
     puts "spares used/left by cluster"
     puts [format "%-16s%s" cluster [join [lmap master $kinds {format "%10s" [string range $master 7 end]}] ""]]
     foreach cluster [lsort -command by_place [dict keys $clusters]] {
@@ -695,14 +722,33 @@ if {$with_table} {
                 continue
             }
             set present [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+            set shut 0
+            set held 0
+            foreach inst [dict get $clusters $cluster] {
+                set name [$inst getName]
+                if {[[$inst getMaster] getName] eq $master && ![dict exists $used $name] && [dict exists $unusable $name]} {
+                    if {[dict get $unusable $name] eq "shut"} {
+                        incr shut
+                    } else {
+                        incr held
+                    }
+                }
+            }
             set left [expr {$present - $taken_here}]
             if {$left < 1} {
                 fault "cluster $cluster keeps no $master ($taken_here of $present used)"
                 lappend spent $cluster
+            } elseif {$shut && $left - $shut < 1} {
+                lappend closed "$cluster keeps only $master that the router cannot enter"
+            } elseif {$left - $shut - $held < 1} {
+                lappend closed "$cluster keeps only $master on ties with wiring above Metal4, to be trimmed"
             }
             lappend cells [format "%10s" $taken_here/$left]
         }
         puts [format "%-16s%s" $cluster [join $cells ""]]
+    }
+    foreach line $closed {
+        puts "note: $line"
     }
     puts ""
 

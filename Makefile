@@ -82,16 +82,19 @@ routed-slice routed-evb: routed-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_$*
 
 # Continuous integration: every step runs, and any failure fails the whole.
-# The released steps run only as far as release 1.4 needs them: the patched
-# design's bench, release 1.1's slice and top to GDS, release 1.2's top on
-# them with its patch's faulty case, then the spares on both levels to
-# their views, sign-off's routed and frozen checks of both, the spare check
-# with its faulty cases, and in the patched copy of release 1.4 the
-# slice's equivalence, scan shift, memory BIST and the flat clock, and the
-# copy's own faulty cases. Release 1.3's steps stay in make.
-CI_STEPS := bench-eco place-slice final-slice place-evb final-evb eco-evb eco-patch-bad \
-            spares routed-spare routed-spare-top spare-check spare-check-bad spare-check-region-bad \
-            spare-checks-routed spare-root-bad
+# The released steps run only as far as release 1.5 needs them: both
+# patched designs' benches and the new bench's faulty case, release 1.1's
+# slice and top to GDS, release 1.2's top on them with its patch's faulty
+# case, release 1.4's spares on both levels with the spare check and its
+# faulty cases, then release 1.5's edit table made again, its ECO on
+# release 1.4's top to its views, sign-off's routed and frozen checks of the
+# new top, the GDS comparison, the spare check with the table and the
+# clamp's path class, each with its faulty cases. Sign-off of release 1.4
+# and releases 1.3's and 1.4's own script runs stay in make.
+CI_STEPS := bench-eco bench-metal bench-metal-bad place-slice final-slice place-evb final-evb eco-evb eco-patch-bad \
+            spares spare-check spare-check-bad spare-check-region-bad \
+            metal-plan-check metal-evb routed-metal metal-gds-compare metal-gds-compare-bad \
+            metal-spare-check metal-spare-check-table metal-spare-check-bad metal-paths-bad
 
 .PHONY: ci
 ci:
@@ -134,6 +137,12 @@ routed-region: views-region
 routed-region-top: region-top eco-src
 	signoff run signoff/evb_region.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_region_top
 
+# Release 1.5 on release 1.4: the new top through the routed checks and
+# its frozen table
+.PHONY: routed-metal
+routed-metal: metal-evb metal-src synth-metal
+	signoff run signoff/evb_metal.toml -j $(THREADS) --only $(ROUTED_CHECKS),frozen --out build/signoff_routed_metal
+
 # Release 1.4 on release 1.2: both levels with their spare clusters through
 # the routed checks and their frozen tables
 .PHONY: routed-spare routed-spare-top
@@ -155,16 +164,23 @@ region-checks: views-region
 	done; \
 	if [ -n "$$failed" ]; then echo "region-checks failed:$$failed"; exit 1; fi
 
-# Full sign-off of release 1.4 from a clean build: release 1.1's layouts and
-# release 1.2's top, on which the spares are added, the spares of both
-# levels with the spare check and its faulty cases, each level signed off
-# with its own configuration, then the project's own scripts on the new
-# layouts. Every step runs, and any failure fails the whole. Release 1.3
-# keeps its targets (signoff-region, region-scripts and the rest).
-SIGNOFF_STEPS := final-slice final-evb eco-evb spares spare-check spare-check-bad spare-check-region-bad \
-	signoff-spare signoff-spare-top spare-scripts
+# Full sign-off of release 1.5 from a clean build: releases 1.1, 1.2 and
+# 1.4 made again and compared byte for byte with their signed-off layouts,
+# the spare check of release 1.4 with its faulty cases, release 1.4's slice
+# signed off, then release 1.5: its edit table made again, the bench of the
+# patched design and its faulty case, the ECO on release 1.4's top, the GDS
+# comparison, the spare check with the table and the clamp's paths, each
+# with its faulty cases, the new top signed off with its own configuration,
+# and the project's own scripts on it. Every step runs, and any failure
+# fails the whole. Releases 1.3 and 1.4 keep their targets (signoff-region,
+# signoff-spare-top, spare-scripts and the rest).
+SIGNOFF_STEPS := final-slice final-evb eco-evb spares release-layouts release-layouts-bad spare-check spare-check-bad \
+	spare-check-region-bad signoff-spare metal-plan-check bench-metal bench-metal-bad metal-evb \
+	metal-gds-compare metal-gds-compare-bad metal-spare-check metal-spare-check-table metal-spare-check-bad \
+	signoff-metal metal-paths metal-paths-bad metal-scripts
 
-.PHONY: signoff signoff-slice signoff-evb signoff-eco signoff-region signoff-region-top signoff-spare signoff-spare-top
+.PHONY: signoff signoff-slice signoff-evb signoff-eco signoff-region signoff-region-top signoff-spare signoff-spare-top \
+	signoff-metal
 signoff-slice signoff-evb: signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
@@ -183,8 +199,34 @@ signoff-spare: spare-slice
 signoff-spare-top: spare-evb eco-src
 	signoff run signoff/evb_spare.toml -j $(THREADS)
 
+signoff-metal: metal-evb metal-src synth-metal
+	signoff run signoff/evb_metal.toml -j $(THREADS)
+
+# The routed DEF files of releases 1.1, 1.2 and 1.4, made again, against
+# those that were signed off
+.PHONY: release-layouts release-layouts-bad release-layouts-record
+release-layouts:
+	grep -v '^#' runs/layouts.sha256 | sha256sum -c -
+
+# A list with one hash changed must fail on that file alone
+release-layouts-bad:
+	@mkdir -p build/checks
+	@grep -v '^#' runs/layouts.sha256 | sed '1s/^./0/;1s/^00/10/' >build/checks/layouts_bad.sha256
+	@if sha256sum -c build/checks/layouts_bad.sha256 >build/checks/layouts_bad.log 2>&1; then \
+	    echo "a changed hash passed"; exit 1; fi
+	@grep -q ': FAILED$$' build/checks/layouts_bad.log && test "$$(grep -c ': OK$$' build/checks/layouts_bad.log)" -eq 4 \
+	    || { cat build/checks/layouts_bad.log; exit 1; }
+	@grep ': FAILED$$' build/checks/layouts_bad.log
+	@echo "changed hash refused as expected"
+
+release-layouts-record:
+	{ sed -n '1,2p' runs/layouts.sha256; grep -v '^#' runs/layouts.sha256 | cut -d' ' -f3 | xargs sha256sum; } \
+	    >runs/layouts.sha256.new
+	mv runs/layouts.sha256.new runs/layouts.sha256
+
 signoff:
-	rm -rf build/slice build/evb build/eco build/region build/spare build/signoff build/views build/bist build/ecc build/correlate
+	rm -rf build/slice build/evb build/eco build/region build/spare build/metal build/signoff build/views build/bist \
+	    build/ecc build/correlate
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -195,7 +237,8 @@ signoff:
 
 .PHONY: clean
 clean:
-	rm -rf build/slice build/evb build/eco build/region build/spare build/signoff build/signoff_* build/views build/bist build/ecc build/correlate
+	rm -rf build/slice build/evb build/eco build/region build/spare build/metal build/signoff build/signoff_* build/views \
+	    build/bist build/ecc build/correlate
 
 # Release 1.3's copy on the routed checks' sign-off folders, with the steps
 # that CI runs there

@@ -549,3 +549,158 @@ change had to be reviewed for; the rest came up on the first layouts.
        it; release 1.4 was signed off before this was found, and it stays
        as built.
      - ``make slice-clock`` read on the new slice for its figures
+
+Review of release 1.5's metal fix
+---------------------------------
+
+Release 1.5's metal-only fix was reviewed as a plan before the first layout
+run. Rows M1 to M8 are the cases that the change had to be reviewed for; the
+rest came up on the trial of the method on release 1.4's top (runs: Release
+1.5: trial of the metal-only method).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A patch placed in ``eco/`` joins release 1.2's through the
+       ``eco/*.patch`` wildcard, so releases 1.2 and 1.4 would change with
+       it.
+     - serious
+     - Release 1.5's patches are in ``eco/metal/``, with their own rule
+       (``make metal-src``), design file (``designs/evb_metal.json``) and
+       synthesis folder (``build/metal/synth``).
+     - releases 1.1, 1.2 and 1.4 built again byte for byte in the release
+       run (``make release-layouts`` against ``runs/layouts.sha256``)
+   * - M2
+     - A clamp on the flop's D loses the hold multiplexer and is not
+       equivalent to the RTL: with the flops at 0 and no write, the netlist
+       would load 0x0030. An edit table of spare pins alone would also
+       leave two drivers on the old net.
+     - serious
+     - The clamp drives the hold multiplexer's data input, and the table
+       lists every pin that changes net, release cells included.
+     - sign-off's ``equiv`` and ``rtl`` checks; the project's equivalence
+       run
+   * - M3
+     - The project's ECO route moves neighbours (1.9 to 3.8 nets rerouted
+       for each touched net in releases 1.2 and 1.4) and would change the
+       held layers. Each used spare input also leaves a tie net that must
+       be routed again.
+     - serious
+     - Every net outside the table is held. The table's nets and the tie
+       nets that they leave are routed on Metal2 to Metal4 and spliced
+       back into release 1.4's DEF.
+     - sign-off's frozen figures and held layers; the GDS comparison; the
+       splice, which fails on any other changed net
+   * - M4
+     - The nearest clusters cannot supply the whole clamp and still keep
+       one spare of each kind, and hops of about 450 um leave the setup
+       margin unassured.
+     - serious
+     - A gate budget by cluster, each reduction tree within one cluster,
+       a ``buf_4`` on the hops over 200 um (the two all-zero outputs), and
+       the worst path estimated from Liberty before the goals were written
+       (+1.302 ns at the slow corner).
+     - ``make metal-paths`` (the class); sign-off's ``slack``
+   * - M5
+     - The bench is at sign-off's limit of 12 runs, and the power goal
+       rests on the ``virus`` run.
+     - serious
+     - The new checks go into the ``registers`` and ``resets`` runs, and
+       ``virus`` and ``sustained`` are unchanged.
+     - sign-off's ``bench`` and ``power``
+   * - M6
+     - The faulty cases of the spare check and of the GDS comparison must
+       each reach every failing branch.
+     - serious
+     - A faulty copy for every failing branch. GDS: fill moved, a Metal5
+       shape moved, a Via4 moved, a base shape, an unnamed layer, a slice
+       cell, a swapped cell, the database unit, a missing file, a wrong
+       layer map, and a pure wiring change that must pass. Spare check:
+       release 1.4's top with the table, a table that takes a cluster's
+       last ``nand2_1``, and an unreadable table and budget.
+     - ``make metal-gds-compare-bad`` and ``metal-spare-check-bad``
+   * - M7
+     - Spares and tie nets are ``dont_touch`` from release 1.4. They are
+       cleared for the reconnection and must be set again after it.
+     - serious
+     - DEF carries no ``dont_touch``, so ``flow/metal_load.tcl`` sets it
+       again on all 640 spares and ties and on 195 nets (the 160 tie nets
+       and the 35 new nets).
+     - the load step's line (``metal load:``); sign-off's ``structure``
+   * - M8
+     - The plan had every cluster keep "a whole set", which a cluster that
+       gives the fix any gate cannot do.
+     - minor
+     - Reworded: every cluster keeps one spare of each kind.
+     - the spare check's count of each kind by cluster
+   * - M9
+     - Held as special wiring, the other nets shut in 32 spare pins: the
+       tie trunks ran over the pins that they left, and the router found
+       no access point.
+     - serious
+     - The ties are routed anew, and every other net is held as FIXED
+       wiring.
+     - the route step, which fails on any router marker; the spare check
+   * - M10
+     - ``dont_touch`` on nets does not stop the router from moving their
+       wires (405 nets moved on the trial).
+     - serious
+     - FIXED wiring. The splice fails on any net outside the table that
+       changed.
+     - the splice's count of moved nets (0 on the trial)
+   * - M11
+     - Some open spare outputs of release 1.4 lie under other nets' wires,
+       so that no via fits on them, and in cluster 5 four new nets met on
+       touching pins and the route did not close. The probe over every
+       spare output found 16 of 480 shut in; 35 more spares sit on ties
+       with wiring on Metal5.
+     - minor
+     - The planner takes none of them (the probe's list) and does not use
+       cluster 5. Open: release 1.4's spare plan did not keep the open
+       outputs reachable. The spare kept of a kind is one that the router
+       cannot enter in three cases (cluster 8's ``mux2_1``, cluster 10's
+       ``nand2_1`` and ``o21ai_1``), besides the ``xor2_1`` of clusters 10
+       and 15 and the flop of cluster 1, which release 1.4 left so.
+     - ``make metal-probe``; the spare check's notes; the integration
+       notes (Release 1.5)
+   * - M12
+     - The tap ``_01490_``, a copy of ``access_wdata[8]``, walled its own
+       pins in once its wiring was opened.
+     - minor
+     - The planner skips it, and *w8* taps ``net2225``, 519 um away, which
+       carries the worst setup path.
+     - ``make metal-paths``
+   * - M13
+     - A new net was routed on Metal5 while the routing layers were given
+       net by net.
+     - serious
+     - The layers are bounded for the whole routing session.
+     - the splice's check above Metal4; the GDS comparison
+   * - M14
+     - The CONFIG read strobe ``_06036_`` and three ties in clusters 7 and
+       9 have wiring on Metal5, so they cannot be routed again.
+     - serious
+     - The address is decoded again from the strobe's two input nets, and
+       a spare whose tie has Metal5 is not taken.
+     - the planner's address check over 4,096 addresses; the GDS
+       comparison
+   * - M15
+     - The old data nets of bits 0 and 1 (``net1743``, ``_01444_``) have
+       Metal5.
+     - minor
+     - Trimmed and fixed whole. ``_01444_`` keeps a dead-end Metal4 wire of
+       about 17.6 um under its Via4, so that the via's Metal4 landing does
+       not fall under the minimum area. Open, as built.
+     - sign-off's DRC; the GDS comparison
+   * - M16
+     - The router's result depends on its thread count.
+     - minor
+     - The count is fixed at 8 in ``flow/metal.mk``.
+     - ``METAL_THREADS`` in ``flow/metal.mk``

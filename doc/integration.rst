@@ -15,8 +15,10 @@ ad01bec, changes the memory BIST controller by an ECO of that layout; the
 section Release 1.2 gives what the chip sees of it, with the figures of its
 own clean-checkout ``make signoff``. Release 1.4, commit 879ce26, adds
 spare-cell clusters to both levels of release 1.2 and is the hand-off
-(section Release 1.4). Release 1.3 is not signed off and is not the
-hand-off (section Release 1.3).
+(section Release 1.4). Release 1.5 makes the register port hold the range
+of ``TIMEOUT``, as a metal-only ECO of release 1.4's routed top (section
+Release 1.5). Release 1.3 is not signed off and is not the hand-off
+(section Release 1.3).
 
 Both levels are signed off by the project's sign-off (``signoff run
 signoff/slice.toml --record`` and ``signoff run signoff/evb.toml
@@ -31,6 +33,98 @@ the block is left to the chip's own DRC. Flat timing of both levels
 together, on each corner's own extraction, leaves +0.209 ns of setup at the
 slow corner and +0.085 ns of hold at the fast one over every mode (``make
 flat-timing`` on the final stages of release 1.1).
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the range of ``TIMEOUT`` held by the
+register port, wired from the hub's spare cells in metal alone
+(specification, Emission, and Physical, Release 1.5: the TIMEOUT range
+held in metal). What the chip sees changes as follows:
+
+- A write to ``TIMEOUT`` of 0 to 47 stores 48, and one of 0xFFF1 to
+  0xFFFF stores 0xFFF0. A read returns the stored value, and the reset
+  value stays 0x0200. Up to release 1.4 every value is stored as written.
+- ``CONFIG[15:8]`` holds the revision: 1 from release 1.5, 0 up to release
+  1.4. ``CONFIG`` therefore reads 0x0108.
+- Only the masks of Metal1 to Metal4 and Via1 to Via3 differ from release
+  1.4's, so a chip whose base masks are made can take the fix. The base
+  layers, Via4, Metal5, TopVia1 and TopMetal1 are release 1.4's, and so
+  are the pins, pin order, outline, grid, clock tree, scan chains,
+  constraints, every cell's place and size, and the slice.
+
+The views of the top are written into ``build/metal/evb/final``, on
+release 1.4's slice views in ``build/spare/slice/final``, and ``make
+metal-scripts`` writes the hand-off set into ``build/metal/root/build/views``.
+Sign-off's figures for the new top are recorded in the run record of
+release 1.5.
+
+The fix takes 35 spares from hub clusters 7 to 10 and wires them on new
+nets named ``metal_SIGNAL``. The spares that it uses and their nets are
+the rows of ``eco/metal/edits.csv``. The table below gives what each of
+those clusters has left for the next fix. Every cluster keeps its two
+flops, its ``xor2_1`` and its ``xnor2_1``, and the other 16 hub clusters
+and the 17 of the slice are whole.
+
+.. list-table:: Spares left in the clusters that release 1.5 uses, with those taken in brackets
+   :header-rows: 1
+
+   * - cluster
+     - centre (um)
+     - ``inv_2``
+     - ``nand2_1``
+     - ``nor2_1``
+     - ``a21oi_1``
+     - ``o21ai_1``
+     - ``mux2_1``
+     - ``buf_4``
+   * - ``spare_hub_7``
+     - 1046, 1052
+     - 3 (1)
+     - 1 (3)
+     - 2 (2)
+     - 1 (1)
+     - 1 (1)
+     - 1 (1)
+     - 2 (0)
+   * - ``spare_hub_8``
+     - 1061, 1231
+     - 3 (1)
+     - 2 (2)
+     - 2 (2)
+     - 2 (0)
+     - 2 (0)
+     - 1 (1)
+     - 2 (0)
+   * - ``spare_hub_9``
+     - 1350, 1050
+     - 3 (1)
+     - 1 (3)
+     - 1 (3)
+     - 1 (1)
+     - 1 (1)
+     - 2 (0)
+     - 1 (1)
+   * - ``spare_hub_10``
+     - 1336, 1236
+     - 3 (1)
+     - 1 (3)
+     - 1 (3)
+     - 1 (1)
+     - 1 (1)
+     - 2 (0)
+     - 1 (1)
+
+Not every spare left can be taken as it stands. ``make metal-probe``
+found 16 spare outputs of release 1.4's hub shut in under other nets'
+wires, so that the router cannot enter them, and 35 spares with an input
+on a tie that has wiring on Metal5, which a fix must trim rather than route
+again. They are listed in ``eco/metal/unusable.txt``, and the spare check
+notes every cluster whose kept spare of a kind is one of them. Of the
+clusters above, the ``mux2_1`` that ``spare_hub_8`` keeps and the
+``nand2_1`` and ``o21ai_1`` that ``spare_hub_10`` keeps are shut in, and
+``spare_hub_7`` keeps only spares on such ties for five kinds. A later fix
+should count these out and take the next clusters.
 
 Release 1.4
 -----------

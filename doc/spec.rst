@@ -233,6 +233,20 @@ them out. ``TIMEOUT`` must be at least 2 x ``CONTEXTS`` x 192 / 64 (48 for 8
 contexts), enough to emit a full set of contexts with 45-word fragments twice
 over, and at most 0xFFF0, because the age is kept modulo 65,536 ticks.
 
+From release 1.5 the register port holds ``TIMEOUT`` to this range: a write
+of 0 to 47 stores 48, a write of 0xFFF1 to 0xFFFF stores 0xFFF0, and a read
+returns the stored value. Up to release 1.4 every value is stored as
+written. Below 48 a context can time out before its four fragments can have
+arrived at full rate (at 0 every live head is taken as soon as it is staged
+and a slot is free), so events leave incomplete and their late fragments are
+dropped as closed. Above 0xFFF0 the age stays at or over the timeout for
+fewer than 16 ticks before the 16-bit age wraps. At 0xFFFF that is one tick
+of 64 cycles, shorter than the 186 cycles of one event with 45-word
+fragments, and a head that is not taken within it waits another 65,536
+ticks (about 26 ms) while its destination emits nothing. Software can tell
+the two behaviours apart by the revision in ``CONFIG[15:8]``, which is 0 up
+to release 1.4 and 1 from release 1.5 (Europa-EVB interface, Registers).
+
 On taking a context, the emitter closes it: from that cycle no fragment header
 matches it, and further words of a fragment of it that is still arriving are
 dropped until that source's next fragment header, and the fragment counts once

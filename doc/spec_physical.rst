@@ -610,3 +610,307 @@ row whose item passes. A faulty slice in
 ``tests/cases/floorplan_bad`` must fail on exactly seven items, and the
 outline of commit 1a4c048, sized with the SRAMs counted into the 62%, must
 fail on its utilization (47.0%) and die area (7.85 mm2).
+
+Release 1.5: the TIMEOUT range held in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 makes the register port hold ``TIMEOUT`` to 48 to 0xFFF0 and
+gives the revision, 1, in ``CONFIG[15:8]`` (specification, Emission). The
+fix goes into release 1.4's routed top without touching the base layers, so
+that a chip whose base masks are already made can still take it. Only
+Metal1 to Metal4 and Via1 to Via3 change, and these are the masks of the
+fix. Via4, Metal5, TopVia1 and TopMetal1 are held, no cell is added,
+removed, moved or resized, and the fill stays where it is. Release 1.4's
+slice is used as it is. The gates come from the hub's spare clusters
+(Spare cells above).
+
+The clamp
+^^^^^^^^^
+
+The clamp changes only bits [5:4] and [3:0] of the written word *w*. Two
+range detectors look at ``access_wdata[15:6]``: *Z* is true when those bits
+are all zero, and *O* when they are all one. The stored bits are then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - stored value
+   * - [15:6]
+     - *w*\ [15:6]
+   * - [5:4]
+     - *w*\ [5:4] OR *Z*
+   * - [3:0]
+     - *w*\ [3:0] AND NOT *clear*, where *clear* = (*Z* AND NOT(*w5* AND
+       *w4*)) OR (*O* AND *w5* AND *w4*)
+
+A value below 48 has *Z* with bits 5 and 4 not both set, and stores 0x0030.
+A value above 0xFFF0 has *O* with both bits set, and stores 0xFFF0. The RTL
+ORs bits [5:4] with the low detector, *Z* AND NOT(*w5* AND *w4*). Taking
+*Z* alone gives exactly the same bits, because the OR only matters where the
+bit itself is 0, and there the low detector is *Z*. ``scripts/metal_plan.py``
+checks the gate network below against the clamp for all 65,536 values
+before it writes the edit table.
+
+The gate network
+^^^^^^^^^^^^^^^^
+
+Each new net takes its signal's name with the prefix ``metal_``
+(``metal_clear_n``). In the table, *w6* is ``access_wdata[6]`` and ~\ *w6*
+its complement.
+
+.. list-table:: Gates of the fix by cluster (``GATES`` in ``scripts/metal_plan.py``)
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - cluster
+     - computes
+     - gates
+   * - 10
+     - bits 10 to 6 all zero
+     - ``nor2`` (*w6*, *w7*) and ``nor2`` (*w8*, *w9*), ``nand2`` of the
+       two, ``a21oi`` with A1 = A2 on that and B1 on *w10*, then a
+       ``buf_4`` for the hop to cluster 7
+   * - 10
+     - bits 10 to 6 all one
+     - ``nand2`` (*w6*, *w7*) and ``nand2`` (*w8*, *w9*), ``nor2`` of the
+       two, ``o21ai`` with A1 = A2 on that and B1 on *w10*, then an
+       ``inv_2``
+   * - 9
+     - bits 15 to 11 all zero and all one
+     - the same gates as cluster 10 on *w11* to *w15*
+   * - 8
+     - bits 5 and 4 not both set, *Z*, bit 4
+     - ``not_both_54`` = ``nand2`` (*w4*, *w5*), ``zero`` = ``inv_2`` of
+       ``zero_n``, and bit 4's complement = ``nor2`` (*w4*, ``zero``)
+   * - 8
+     - the revision
+     - ``nor2``, ``nand2`` and ``mux2`` (see below)
+   * - 7
+     - *Z*, *O* and *clear*
+     - ``zero_n`` = ``nand2`` of the two all-zero outputs, ``ones_n`` =
+       ``nand2`` of the two all-one outputs, ``clear_n`` = ``mux2`` with S
+       on ``not_both_54`` (``zero_n`` when bits 5 and 4 are not both set,
+       else ``ones_n``), ``clear`` = ``inv_2``
+   * - 7
+     - bits 5 and 3 to 0
+     - bit 5 = ``o21ai`` (~\ *w5*, ~\ *w5*, ``zero_n``), bit 3's complement
+       = ``nand2`` (*w3*, ``clear_n``), bits 2 and 1 = ``nor2`` (~\ *w*,
+       ``clear``), bit 0 = ``a21oi`` (~\ *w0*, ~\ *w0*, ``clear``)
+
+Each input taps the nearest copy of its ``access_wdata`` bit, found through
+release 1.4's buffers and inverters, in the polarity that the gate needs.
+The copy must have room under the fanout limit of 8 and no wiring above
+Metal4. The planner lists every tap with its distance from the cluster in
+its summary (``make metal-plan-check``). The longest is *w8* at cluster 10,
+which taps ``net2225`` 519 um away (planner's summary on release 1.4's top, DEF sha256
+54d46c28). The nearest copy, ``_01490_``, walled its own pins in once its
+wiring was opened for a new branch, so the planner skips it.
+
+Where the clamp enters
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each ``TIMEOUT`` bit is a flop behind a hold multiplexer, which takes the
+written word on a ``TIMEOUT`` write and the flop's own output otherwise.
+The clamp drives the multiplexer's data input, and the flop's D keeps its
+driver. A clamp on D would clamp the held value as well and would not be
+equivalent to the RTL: with the flops at 0 and no write, the netlist would
+load 0x0030. The release pins that change net are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - cell and pin
+     - net before
+     - net after
+     - pin takes
+   * - 0
+     - ``_16917_`` (``a22oi_1``) B1
+     - ``net1743``
+     - ``metal_timeout0``
+     - the value
+   * - 1
+     - ``_16924_`` (``a22oi_1``) B1
+     - ``_01444_``
+     - ``metal_timeout1``
+     - the value
+   * - 2
+     - ``_16931_`` (``a22oi_1``) B1
+     - ``net2086``
+     - ``metal_timeout2``
+     - the value
+   * - 3
+     - ``_16940_`` (``o21ai_1``) A1
+     - ``net2126``
+     - ``metal_timeout3_n``
+     - its complement
+   * - 4
+     - ``_16947_`` (``o21ai_1``) A1
+     - ``net6682``
+     - ``metal_timeout4_n``
+     - its complement
+   * - 5
+     - ``_16952_`` (``a22oi_1``) B1
+     - ``net6282``
+     - ``metal_timeout5``
+     - the value
+
+The revision
+^^^^^^^^^^^^
+
+``own_read[8]`` is loaded from ``_21532_`` (``o21ai_1``), whose output is
+the flop's D. Its B1 moves from ``_06056_`` to the output of a ``mux2``
+that is low during a CONFIG read and passes ``_06056_`` otherwise (S on the
+active-low CONFIG read, A1 on ``_06056_``, A0 left on its tie). The gate's
+output is then 1, so ``own_read[8]`` reads 1 for CONFIG and as before for
+every other register. The release's own CONFIG read strobe, ``_06036_``,
+has wiring on Metal5 and cannot take a new pin, so the fix decodes the
+address again from the two nets that feed it. A ``nor2`` of ``_00791_``
+(through its copy ``net9884``) and ``_01432_`` gives ``access_addr`` ==
+0x001, which the planner checks over all 4,096 addresses, and a ``nand2``
+with ``access_valid`` gives the read.
+
+The gate budget
+^^^^^^^^^^^^^^^
+
+A cluster gives the fix at most 3 ``inv_2``, 3 ``nand2_1``, 3 ``nor2_1``
+and 1 each of ``a21oi_1``, ``o21ai_1``, ``mux2_1`` and ``buf_4``, so that
+every cluster keeps one spare of each kind for the next fix. The budget is
+committed with the edit table (``eco/metal/budget.csv``). The fix takes 35
+spares from clusters 7 to 10, in the middle of the hub, and no flop,
+``xor2_1`` or ``xnor2_1``.
+
+.. list-table:: Spares taken, with those kept in brackets
+   :header-rows: 1
+
+   * - cluster
+     - role
+     - ``inv_2``
+     - ``nand2_1``
+     - ``nor2_1``
+     - ``a21oi_1``
+     - ``o21ai_1``
+     - ``mux2_1``
+     - ``buf_4``
+   * - 7
+     - *clear*, bits 5 and 3 to 0
+     - 1 (3)
+     - 3 (1)
+     - 2 (2)
+     - 1 (1)
+     - 1 (1)
+     - 1 (1)
+     - 0 (2)
+   * - 8
+     - bits 5 and 4, *Z*, revision
+     - 1 (3)
+     - 2 (2)
+     - 2 (2)
+     - 0 (2)
+     - 0 (2)
+     - 1 (1)
+     - 0 (2)
+   * - 9
+     - bits 15 to 11
+     - 1 (3)
+     - 3 (1)
+     - 3 (1)
+     - 1 (1)
+     - 1 (1)
+     - 0 (2)
+     - 1 (1)
+   * - 10
+     - bits 10 to 6
+     - 1 (3)
+     - 3 (1)
+     - 3 (1)
+     - 1 (1)
+     - 1 (1)
+     - 0 (2)
+     - 1 (1)
+
+Some spares of release 1.4 cannot be used as they stand. ``make
+metal-probe`` gives every spare logic cell of the hub a net from its output
+to its first input and routes them all with every other net fixed, round
+by round, until the router has entered every output that is left. On
+release 1.4's top, 16 of the 480 spare outputs are shut in: release 1.4's
+wiring runs over them and no via fits, for example
+``spare_hub_10_nand1``, ``spare_hub_10_oai0`` and ``spare_hub_8_mux1``.
+Another 35 spares have an input on a tie that has wiring on Metal5, which a
+metal-only fix must keep, so such a tie has to be trimmed rather than
+routed again, and they were not probed. The list is committed
+(``eco/metal/unusable.txt``), and ``make metal-probe`` must make it again
+unchanged. The planner takes none of these spares, and it does not use
+cluster 5, where four new nets met on touching pins and the route did not
+close on the first runs, which is why bits 10 to 6 are reduced in cluster
+10.
+
+The ECO
+^^^^^^^
+
+The ECO is ``make metal-evb`` (``flow/metal.mk``). It starts from the
+committed edit table (``eco/metal/edits.csv``), one row for each pin that
+changes net, with the cell, the pin, the net before and the net after: 113
+pins on 81 nets, 35 of them new. The release cells' pins are in it too, so
+that no net is left with two drivers. ``scripts/metal_plan.py`` writes the
+table and the budget from release 1.4's routed top, and ``make
+metal-plan-check`` makes both again and compares them with the committed
+files. The steps are:
+
+#. ``scripts/metal_def.py`` writes a scratch DEF of release 1.4's top with
+   the table's connections. Every other net keeps its wiring as FIXED, so
+   the router cannot move it. A release net that loses pins is trimmed: the
+   wires that led only to a lost pin go and the rest stays. A trimmed net
+   with wiring above Metal4 is fixed whole and keeps its Via4 and Metal5.
+   The spare ties that lose a pin are routed anew.
+#. ``flow/metal_route.tcl`` routes the free nets on Metal2 to Metal4 only.
+   The routing layers are bounded for the whole session, because a bound
+   set net by net let a new net onto Metal5. Antennas are cured by jumpers,
+   not by diodes, since a diode would be a new cell. The router's result
+   depends on its thread count, so ``flow/metal.mk`` fixes it at 8.
+#. The splice (``scripts/metal_def.py``) puts the routed nets back into
+   release 1.4's DEF, which keeps every other line. It fails if any other
+   net changed or anything above Metal4 changed.
+#. ``flow/metal_load.tcl`` makes the database and sets ``dont_touch`` again
+   on the spares, their ties and the fix's nets, since DEF carries none.
+#. The release's final stage reports and streams the top. Its fill step is
+   not run, because release 1.4's fill stays. Each corner's view is written
+   in a session of its own.
+
+The plan first held the other nets as special wiring. That shut 32 spare
+pins in, because the tie nets' trunks ran over the pins that they left, and
+the router found no access point on them. The ties are therefore
+routed anew, and the other nets are held as FIXED wiring, which the router
+leaves in place as well but keeps on its own net. Marking the other nets
+``dont_touch`` alone did not hold them, and the router moved 405 of them
+(runs: Release 1.5: trial of the metal-only method).
+
+Checks of the fix
+^^^^^^^^^^^^^^^^^
+
+* Sign-off runs with its own configuration (``signoff/evb_metal.toml``).
+  Its frozen table holds the base layers, ports, pins, pin order, outline
+  and clock tree to release 1.4's top, and the layers Via4, Metal5, TopVia1
+  and TopMetal1 as well. Its goals allow no cell added, removed, moved or
+  resized, at most 81 rerouted nets (the nets of the table) and at most
+  442.67 mW of power, 0.1% over release 1.4's 442.235 mW, rounded down.
+* ``make metal-gds-compare`` compares the GDS with release 1.4's layer by
+  layer and fails on any change to a base or held layer or to a cell.
+* ``make metal-spare-check`` reads the new top with the table and the
+  budget. It fails unless every used spare is on its nets, the others are
+  tied and open, every cluster keeps one spare of each kind, and every hub
+  cell is covered by such clusters.
+* ``make metal-paths`` times the paths through the fix's nets as one class,
+  7 endpoints (``TIMEOUT`` bits 5 to 0 and ``own_read[8]``), against 0.10 ns
+  of setup and 0.05 ns of hold at the slow and fast corners, on sign-off's
+  extraction.
+
+The last three have faulty cases that must fail (``make
+metal-gds-compare-bad``, ``metal-spare-check-bad`` and
+``metal-paths-bad``). On the trial layout, estimated from placement, the
+class had +1.302 ns of setup at the slow corner (bit 2, from
+``access_wdata[8]``) and +0.180 ns of hold at the fast corner (runs: Release
+1.5: trial of the metal-only method). Sign-off's figures are recorded in the
+run record of release 1.5.

@@ -3,7 +3,7 @@
 # by the top Makefile
 
 METAL_ROOT := build/metal/root
-METAL_ROOT_RUN := release 1.5: release 1.4's top with the TIMEOUT range held in metal, on release 1.4's slice
+METAL_ROOT_RUN := release 1.5: the top of release 1.4 with the TIMEOUT range held in metal, on the slice of release 1.4
 
 # Layouts and sign-offs that the root reads
 METAL_ROOT_SLICE ?= build/spare/slice

@@ -31,6 +31,22 @@ evb_eco,setup_slack_ns,0.260454
 evb_eco,synth_cells,19650
 evb_eco,timed_endpoints,45001
 evb_eco,wire_length_um,3.85555e+06
+evb_metal,bench_payload_mbps,39680
+evb_metal,bench_steady_end_ns,42865.6
+evb_metal,bench_steady_start_ns,17265.6
+evb_metal,cell_area_um2,528598
+evb_metal,core_area_um2,6.56897e+06
+evb_metal,die_area_um2,6.79484e+06
+evb_metal,excepted_endpoints,8872
+evb_metal,exceptions,15
+evb_metal,hold_slack_ns,0.096671
+evb_metal,max_delays_ns,71.25
+evb_metal,period_ns,6.25
+evb_metal,power_mw,442.251
+evb_metal,setup_slack_ns,0.222771
+evb_metal,synth_cells,19620
+evb_metal,timed_endpoints,45001
+evb_metal,wire_length_um,3.87394e+06
 evb_region,bench_payload_mbps,39680
 evb_region,bench_steady_end_ns,42865.6
 evb_region,bench_steady_start_ns,17265.6

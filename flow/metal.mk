@@ -170,3 +170,17 @@ metal-paths-bad: $(METAL_DIR)/final/evb_top.gds
 	grep -h '^metal paths: FAIL\|^FAULT the class' $(METAL_CHECKS)/bad/*.txt | sort | uniq -c; \
 	if [ -n "$$failed" ]; then echo "faulty cases that did not fail as expected:$$failed"; exit 1; fi
 	@echo "faulty cases fail as expected"
+
+# Pictures: the fix's wires over the hub for the run record, and the README's
+# routed top, supply straps hidden (the Python needs the klayout module)
+.PHONY: metal-picture metal-readme-picture
+metal-picture: $(METAL_DIR)/final/evb_top.gds
+	$(PYTHON_EXE) scripts/metal_picture.py --start $(METAL_START)/evb_top.def --def $(METAL_DIR)/final/evb_top.def \
+	    --edits $(METAL_EDITS) \
+	    --lef $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef -o runs/metal_fix.png
+
+metal-readme-picture: $(METAL_DIR)/final/evb_top.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(METAL_LEFS)" PICTURE_DEF=$(METAL_DIR)/final/evb_top.def \
+	    PICTURE_PNG=$(CURDIR)/doc/evb_top_routed.png PICTURE_RESOLUTION=3 \
+	    PICTURE_HIDE="Layers/TopMetal1" \
+	    openroad -no_init -exit flow/picture.tcl >$(METAL_DIR)/final/readme_picture.log 2>&1

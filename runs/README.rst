@@ -924,7 +924,29 @@ column by its title.
      - 0.529
      - 19,650
      - Spare cells of release 1.4
-   * - releases 1.0 to 1.4: notes and outcome of each, and ``make ci`` on clean clones
+   * - release 1.5, trial of the metal-only method on release 1.4's top with the committed table (``make metal-final metal-paths-estimate metal-gds-compare metal-spare-check``)
+     - top
+     - GDS
+     - 1.30
+     - 0.00
+     - 0.18
+     -
+     - 0
+     - 0.529
+     - 19,650
+     - Release 1.5: trial of the metal-only method
+   * - release 1.5, the TIMEOUT range held in metal on release 1.4's top (``make metal-evb``, ``signoff run signoff/evb_metal.toml --record``, ``make metal-scripts``)
+     - top
+     - GDS
+     - 0.22
+     - 0.00
+     - 0.10
+     -
+     - 0
+     - 0.529
+     - 19,620
+     - Release 1.5: the TIMEOUT range held in metal
+   * - releases 1.0 to 1.5: notes and outcome of each, and ``make ci`` on clean clones
      - slice and top
      - GDS
      -

@@ -14,11 +14,11 @@ budgets are derived in the specification (Timing). Release 1.2, commit
 ad01bec, changes the memory BIST controller by an ECO of that layout; the
 section Release 1.2 gives what the chip sees of it, with the figures of its
 own clean-checkout ``make signoff``. Release 1.4, commit 879ce26, adds
-spare-cell clusters to both levels of release 1.2 and is the hand-off
-(section Release 1.4). Release 1.5 makes the register port hold the range
-of ``TIMEOUT``, as a metal-only ECO of release 1.4's routed top (section
-Release 1.5). Release 1.3 is not signed off and is not the hand-off
-(section Release 1.3).
+spare-cell clusters to both levels of release 1.2 (section Release 1.4).
+Release 1.5, commit 6ffa70b, makes the register port hold the range of
+``TIMEOUT``, as a metal-only ECO of release 1.4's routed top, and is the
+hand-off (section Release 1.5). Release 1.3 is not signed off and is not
+the hand-off (section Release 1.3).
 
 Both levels are signed off by the project's sign-off (``signoff run
 signoff/slice.toml --record`` and ``signoff run signoff/evb.toml
@@ -56,8 +56,14 @@ held in metal). What the chip sees changes as follows:
 The views of the top are written into ``build/metal/evb/final``, on
 release 1.4's slice views in ``build/spare/slice/final``, and ``make
 metal-scripts`` writes the hand-off set into ``build/metal/root/build/views``.
-Sign-off's figures for the new top are recorded in the run record of
-release 1.5.
+The new top passes sign-off with its own configuration (``SIGNOFF PASS
+evb_metal``, 33 checks, DRC and LVS clean) in the clean-checkout ``make
+signoff`` of commit 6ffa70b, with setup +0.223 ns and hold +0.097 ns over
+every mode and corner, and the paths through the fix at +0.401 ns of setup
+and +0.334 ns of hold. Flat timing of the top with its four slices leaves
++0.155 ns of setup and +0.104 ns of hold, the flat drop at 1.25 times
+virus power is 19.40 mV, and the views are at most +0.108 ns better than
+sign-off (runs: Release 1.5: the TIMEOUT range held in metal).
 
 The fix takes 35 spares from hub clusters 7 to 10 and wires them on new
 nets named ``metal_SIGNAL``. The spares that it uses and their nets are

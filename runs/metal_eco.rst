@@ -168,11 +168,14 @@ only spares on such ties for five kinds.
 What failed or went unchecked
 -----------------------------
 
-* The first full sign-off run of the new top passed every check but
-  ``lvs``, which found no record that the slice it holds is clean: the
-  slice's report dated from before its GDS was streamed again (same
-  content, new bytes). The slice was signed off again (``SIGNOFF PASS
-  slice_spare``, 31 checks), and the release run signs both off afresh.
+* The first full sign-off run of the new top, on the working build,
+  passed every check it finished but ``lvs``, which found no record that
+  the slice it holds is clean: the slice's report dated from before its GDS
+  was streamed again (same content, new bytes). Three of its DRC runs were
+  then killed for memory while other runs shared the machine, and the run
+  was stopped. The slice was signed off again (``SIGNOFF PASS
+  slice_spare``), and the release run signed both levels off afresh, with
+  DRC and LVS clean (runs: Release run, Release 1.5).
 * A second choice of spares, made after the probe so that every used
   cluster would keep a spare of each kind that the router can enter, moved
   the tree of bits 10 to 6 to cluster 6 and the revision to a NAND and an

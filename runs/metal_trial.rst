@@ -1,5 +1,5 @@
 Release 1.5: trial of the metal-only method
-==========================================
+===========================================
 
 Release 1.5 wires the TIMEOUT clamp and the revision bit from the hub's
 spare clusters into release 1.4's routed top (physical specification,

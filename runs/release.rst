@@ -248,6 +248,49 @@ commit, stopped when the machine's disk filled during release 1.1's top;
 it is not counted. The commits between 35edb66 and 879ce26 change
 documents, records and the picture only.
 
+Release 1.5
+-----------
+
+``make signoff THREADS=7 PNR_THREADS=8`` on a clean checkout of commit
+6ffa70b took 4,278 s (71 minutes) and ended ``make signoff passed``; for
+its first 20 minutes a CI run from a clean clone of commit c1da101 shared
+the machine. It rebuilt releases 1.1, 1.2 and 1.4 and found their routed
+DEF files the same, byte for byte, as the signed-off ones
+(``runs/layouts.sha256``), ran release 1.4's spare check with its faulty
+cases and signed release 1.4's slice off again, then built release 1.5: the
+edit table made again as committed, the patched bench and its faulty case,
+the ECO on release 1.4's top, the GDS comparison, the spare check with the
+table and the fix's path class, each with its faulty cases, the new top
+signed off with its own configuration and compared with the record in
+``runs/signoff.csv``, and the project's scripts on the new top in the
+patched copy (``make metal-scripts``)::
+
+    build/spare/evb/final/evb_top.def: OK
+    SIGNOFF PASS slice_spare: 31 passed; not applicable: rebuilt, levels, faults
+    GDS comparison: PASS in 14 s
+    spare check: PASS
+    SIGNOFF PASS evb_metal: 33 passed; not applicable: rebuilt
+    metal paths: 7 endpoints, worst setup 0.401 ns, worst hold 1.142 ns
+    make metal-scripts passed
+    make signoff passed
+
+The new top's routed DEF (sha256 1923299f) is the same, byte for byte, as
+that of the working build whose sign-off wrote the record and as CI's.
+Sign-off's goals all held (no cell added, removed, moved or resized, 81
+rerouted nets of 81 allowed, 442.25 mW of 442.67), and so did the frozen
+table (base layers, ports, pins, pin order, outline, clock tree, and Via4,
+Metal5, TopVia1 and TopMetal1 unchanged), DRC, LVS, coverage (99.57% of
+lines, 99.24% of branches), mutants (27 of 30, 19 of 20 in control) and
+the fault ``metal_no_clamp``. The figures are those of the run record
+(Release 1.5: the TIMEOUT range held in metal): flat setup +0.155 ns and
+hold +0.104 ns, flat insertion 4.229 ns and skew 0.592 ns at the slow
+corner, flat drop 19.40 mV against 24 mV, the scan shift through all 20
+top chains, the four-state reset (3,008 checks), the top equal to its
+patched RTL, memory BIST and ECC on the routed netlists, the views at most
++0.108 ns better than sign-off, and the correlation at most +0.008 ns
+(slice) and +0.014 ns (top). The commits after 6ffa70b change documents,
+records and the pictures with their make targets only.
+
 Release 1.0 rebuilt
 -------------------
 

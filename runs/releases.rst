@@ -319,6 +319,34 @@ PNR_THREADS=8`` on a clean checkout of it passed in 4,014 s (Release run),
 and its spare layouts are the same, byte for byte, as those that the
 working build signed off and recorded.
 
+Release 1.5
+-----------
+
+Release 1.5 makes the register port hold ``TIMEOUT`` to 48..0xFFF0 and
+gives the block's revision in ``CONFIG[15:8]`` (specification, Emission),
+as a metal-only ECO on release 1.4's routed top (physical specification,
+Release 1.5: the TIMEOUT range held in metal; Release 1.5: the TIMEOUT
+range held in metal, in runs). The RTL patch, the model's, the interface's
+and the bench's stand in ``eco/metal``, on release 1.2's patched copy, with
+a design file and synthesis folder of their own, so releases 1.2 and 1.4
+are unchanged and are rebuilt byte for byte. The fix takes 35 spares of
+hub clusters 7 to 10, adds, moves and resizes no cell, leaves the fill
+where it was, and changes only Metal1 to Metal4 and Via1 to Via3; the 81
+nets of its edit table are the only nets rerouted. Release 1.4's slice is
+not touched.
+
+The new top passes sign-off with its own configuration and frozen table
+(``SIGNOFF PASS evb_metal``), release 1.4's slice passes again, and every
+project script passes on the new top. Setup at the top's slow corner fell
+from +0.261 to +0.223 ns and flat setup from +0.208 to +0.155 ns, on
+release paths from the ``access_wdata`` registers that the fix taps; the
+fix's own paths keep +0.401 ns of setup and +0.334 ns of hold. Hold, the
+flat clock, the flat drop (19.40 mV) and power (442.25 mW, +0.004%) are as
+in release 1.4. Release 1.5 is commit 6ffa70b and the hand-off.
+``make signoff THREADS=7 PNR_THREADS=8`` on a clean checkout of it passed
+in 4,278 s (Release run), and its layouts are the same, byte for byte, as
+those that the working build signed off and recorded.
+
 RTL freeze
 ----------
 
@@ -406,3 +434,10 @@ and checked the release of its day.
      - 1,414 s (24 minutes) on 8 threads, beside a ``make signoff`` run
      - passed; the spares of both levels (DEF sha256 41a68378 and
        54d46c28) the same, byte for byte, as the signed-off layouts
+   * - c1da101
+     - 1.5
+     - 1,425 s of steps (24 minutes) on 8 threads, beside a ``make
+       signoff`` run and a sign-off run of the top
+     - passed; release 1.5's steps took 433 s, and its top came out the
+       same, byte for byte, as the working build's (DEF sha256 1923299f);
+       the commits after it change records and documents only

@@ -127,6 +127,8 @@ What failed on the way
   (``spare_hub_5_oai0``, ``spare_hub_5_inv0``, ``spare_hub_10_nand1``,
   ``spare_hub_10_oai0``, ``spare_hub_10_inv0``), and cluster 5, where four
   new nets met on touching pins and the route did not close, is not used.
+  The planner has since read those spares from the probe over every spare
+  output (``make metal-probe``), and the table came out the same.
 * A tap on ``_01490_`` (a copy of ``access_wdata[8]``) walled its own pins
   in once its wiring was opened; the planner skips that net.
 * A net routed on Metal5 until the routing layers were bounded for the

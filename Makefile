@@ -82,30 +82,50 @@ routed-slice routed-evb: routed-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_$*
 
 # Continuous integration: every step runs, and any failure fails the whole.
-# The released steps run only as far as release 1.5 needs them: both
-# patched designs' benches and the new bench's faulty case, release 1.1's
-# slice and top to GDS, release 1.2's top on them with its patch's faulty
-# case, release 1.4's spares on both levels with the spare check and its
-# faulty cases, then release 1.5's edit table made again, its ECO on
-# release 1.4's top to its views, sign-off's routed and frozen checks of the
-# new top, the GDS comparison, the spare check with the table and the
-# clamp's path class, each with its faulty cases. Sign-off of release 1.4
-# and releases 1.3's and 1.4's own script runs stay in make.
-CI_STEPS := bench-eco bench-metal bench-metal-bad place-slice final-slice place-evb final-evb eco-evb eco-patch-bad \
-            spares spare-check spare-check-bad spare-check-region-bad \
-            metal-plan-check metal-evb routed-metal metal-gds-compare metal-gds-compare-bad \
-            metal-spare-check metal-spare-check-table metal-spare-check-bad metal-paths-bad
+# CI checks the delivered design, release 1.6. Its bench steps run beside
+# the layout steps, on cores that the layout leaves free: sign-off's lock,
+# design and bench checks of both levels with coverage and mutants at the
+# top, the new bench's faulty case and the mixed-length run's. The layout
+# steps build what release 1.6 stands on (release 1.1's slice and top,
+# release 1.2's top, release 1.4's spares and release 1.5's top), then the
+# new slice through detailed routing with the floorplan check and sign-off's
+# early, routed and frozen checks, release 1.5's top over it with the same
+# checks, and the equivalence of both levels' last netlists with the RTL.
+# The checks of earlier releases' own ECOs stay in make signoff.
+CI_BENCH_STEPS := bench-rate bench-rate-slice bench-rate-bad rate-mixed-bad
+CI_LAYOUT_STEPS := place-slice final-slice place-evb final-evb eco-evb spares metal-evb rate-slice early-rate-slice \
+	check-floorplan-rate routed-rate-slice rate-evb early-rate routed-rate equiv-rate
+CI_BENCH_CPUS ?= 8-14
 
-.PHONY: ci
-ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
+# one lane of steps: $(1) steps, $(2) file for the failed steps, $(3) make
+# arguments
+define ci_lane
+	failed=""; \
+	for step in $(1); do \
 	    echo "=== $$step"; \
 	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    $(MAKE) --no-print-directory $(3) $$step || failed="$$failed $$step"; \
 	    echo "=== $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
+	echo "$$failed" >$(2)
+endef
+
+# The patched copies are made once, before the lanes start, and the bench
+# lane takes them as they are, so that the lanes never make them at once
+CI_BENCH_KEEP := -o eco-src -o metal-src -o rate-src
+
+.PHONY: ci
+ci: rate-src
+	@mkdir -p build/ci
+	@rm -f build/ci/*.failed
+	@( taskset -c $(CI_BENCH_CPUS) bash -c '$(call ci_lane,$(CI_BENCH_STEPS),build/ci/bench.failed,$(CI_BENCH_KEEP))' \
+	    >build/ci/bench.log 2>&1 ) & bench=$$!; \
+	$(call ci_lane,$(CI_LAYOUT_STEPS),build/ci/layout.failed); \
+	wait $$bench; \
+	echo "=== bench steps, run beside the layout steps"; cat build/ci/bench.log; \
+	failed="$$(cat build/ci/bench.failed build/ci/layout.failed 2>/dev/null | tr '\n' ' ')"; \
+	test -f build/ci/bench.failed -a -f build/ci/layout.failed || failed="$$failed a lane that did not finish"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "CI failed: $$failed"; exit 1; fi; \
 	echo "CI passed"
 
 # Release 1.2 on release 1.1: the patched design's bench in sign-off, and
@@ -164,23 +184,56 @@ region-checks: views-region
 	done; \
 	if [ -n "$$failed" ]; then echo "region-checks failed:$$failed"; exit 1; fi
 
-# Full sign-off of release 1.5 from a clean build: releases 1.1, 1.2 and
-# 1.4 made again and compared byte for byte with their signed-off layouts,
-# the spare check of release 1.4 with its faulty cases, release 1.4's slice
-# signed off, then release 1.5: its edit table made again, the bench of the
-# patched design and its faulty case, the ECO on release 1.4's top, the GDS
-# comparison, the spare check with the table and the clamp's paths, each
-# with its faulty cases, the new top signed off with its own configuration,
-# and the project's own scripts on it. Every step runs, and any failure
-# fails the whole. Releases 1.3 and 1.4 keep their targets (signoff-region,
-# signoff-spare-top, spare-scripts and the rest).
-SIGNOFF_STEPS := final-slice final-evb eco-evb spares release-layouts release-layouts-bad spare-check spare-check-bad \
-	spare-check-region-bad signoff-spare metal-plan-check bench-metal bench-metal-bad metal-evb \
+# Release 1.6: the new slice and release 1.5's top over it, through
+# sign-off's routed checks and their frozen tables, the early checks on
+# each level's placed design, the floorplan check on the new slice and the
+# equivalence of both levels' last netlists in the copy of release 1.6,
+# read on the routed checks' sign-off folders
+.PHONY: bench-rate-slice routed-rate-slice routed-rate early-rate-slice early-rate check-floorplan-rate equiv-rate
+bench-rate-slice: rate-src
+	signoff run signoff/slice_rate.toml -j $(THREADS) --only $(BENCH_CHECKS_slice) --out build/signoff_bench_rate_slice
+
+routed-rate-slice: rate-slice
+	signoff run signoff/slice_rate.toml -j $(THREADS) --only $(ROUTED_CHECKS),frozen --out build/signoff_routed_rate_slice
+
+routed-rate: rate-evb
+	signoff run signoff/evb_rate.toml -j $(THREADS) --only $(ROUTED_CHECKS),frozen --out build/signoff_routed_rate
+
+early-rate-slice: rate-slice
+	signoff run signoff/slice_rate.toml -j $(THREADS) --early $(RATE_TREE)/build/slice/place/evb_slice.def \
+	    --out build/signoff_early_rate_slice
+
+early-rate: rate-slice
+	signoff run signoff/evb_rate.toml -j $(THREADS) --early $(PLACED_DEF_evb) --out build/signoff_early_rate
+
+check-floorplan-rate: rate-slice
+	+$(RATE_TREE_MAKE) check-floorplan-slice
+	+$(MAKE) --no-print-directory check-floorplan-plan check-floorplan-evb check-floorplan-bad check-floorplan-old-outline
+
+RATE_ROUTED_FOLDERS := RATE_ROOT_SLICE_SIGNOFF=build/signoff_routed_rate_slice \
+	RATE_ROOT_SIGNOFF=build/signoff_routed_rate
+
+equiv-rate:
+	+$(MAKE) --no-print-directory rate-root $(RATE_ROUTED_FOLDERS)
+	+$(MAKE) --no-print-directory rate-steps $(RATE_ROUTED_FOLDERS) "RATE_STEPS=equiv-slice equiv-evb"
+
+# Full sign-off of release 1.6 from a clean build: releases 1.1, 1.2, 1.4
+# and 1.5 made again and compared byte for byte with their signed-off
+# layouts, the checks of release 1.4's spares and of release 1.5's metal
+# fix with their faulty cases, then release 1.6: the new bench's faulty
+# case, the new slice and release 1.5's top over it, the floorplan check,
+# each level's early checks and its sign-off with its own configuration,
+# and the project's own scripts on the new layouts. Every step runs, and
+# any failure fails the whole. Releases 1.3 to 1.5 keep their own sign-off
+# targets (signoff-region, signoff-spare-top, signoff-metal and the rest).
+SIGNOFF_STEPS := final-slice final-evb eco-evb spares metal-evb release-layouts release-layouts-bad \
+	spare-check spare-check-bad spare-check-region-bad metal-plan-check bench-metal-bad \
 	metal-gds-compare metal-gds-compare-bad metal-spare-check metal-spare-check-table metal-spare-check-bad \
-	signoff-metal metal-paths metal-paths-bad metal-scripts
+	metal-paths-bad bench-rate-bad rate-mixed-bad rate-slice rate-evb check-floorplan-rate early-rate-slice early-rate \
+	signoff-rate-slice signoff-rate rate-scripts
 
 .PHONY: signoff signoff-slice signoff-evb signoff-eco signoff-region signoff-region-top signoff-spare signoff-spare-top \
-	signoff-metal
+	signoff-metal signoff-rate-slice signoff-rate
 signoff-slice signoff-evb: signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
@@ -202,8 +255,14 @@ signoff-spare-top: spare-evb eco-src
 signoff-metal: metal-evb metal-src synth-metal
 	signoff run signoff/evb_metal.toml -j $(THREADS)
 
-# The routed DEF files of releases 1.1, 1.2 and 1.4, made again, against
-# those that were signed off
+signoff-rate-slice: rate-slice
+	signoff run signoff/slice_rate.toml -j $(THREADS)
+
+signoff-rate: rate-evb synth-metal
+	signoff run signoff/evb_rate.toml -j $(THREADS)
+
+# The routed DEF files of releases 1.1, 1.2, 1.4 and 1.5, made again,
+# against those that were signed off
 .PHONY: release-layouts release-layouts-bad release-layouts-record
 release-layouts:
 	grep -v '^#' runs/layouts.sha256 | sha256sum -c -
@@ -214,7 +273,8 @@ release-layouts-bad:
 	@grep -v '^#' runs/layouts.sha256 | sed '1s/^./0/;1s/^00/10/' >build/checks/layouts_bad.sha256
 	@if sha256sum -c build/checks/layouts_bad.sha256 >build/checks/layouts_bad.log 2>&1; then \
 	    echo "a changed hash passed"; exit 1; fi
-	@grep -q ': FAILED$$' build/checks/layouts_bad.log && test "$$(grep -c ': OK$$' build/checks/layouts_bad.log)" -eq 4 \
+	@grep -q ': FAILED$$' build/checks/layouts_bad.log \
+	    && test "$$(grep -c ': OK$$' build/checks/layouts_bad.log)" -eq $$(( $$(grep -vc '^#' runs/layouts.sha256) - 1 )) \
 	    || { cat build/checks/layouts_bad.log; exit 1; }
 	@grep ': FAILED$$' build/checks/layouts_bad.log
 	@echo "changed hash refused as expected"
@@ -225,8 +285,8 @@ release-layouts-record:
 	mv runs/layouts.sha256.new runs/layouts.sha256
 
 signoff:
-	rm -rf build/slice build/evb build/eco build/region build/spare build/metal build/signoff build/views build/bist \
-	    build/ecc build/correlate
+	rm -rf build/slice build/evb build/eco build/region build/spare build/metal build/rate build/signoff build/views \
+	    build/bist build/ecc build/correlate
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -237,8 +297,8 @@ signoff:
 
 .PHONY: clean
 clean:
-	rm -rf build/slice build/evb build/eco build/region build/spare build/metal build/signoff build/signoff_* build/views \
-	    build/bist build/ecc build/correlate
+	rm -rf build/slice build/evb build/eco build/region build/spare build/metal build/rate build/signoff build/signoff_* \
+	    build/views build/bist build/ecc build/correlate
 
 # Release 1.3's copy on the routed checks' sign-off folders, with the steps
 # that CI runs there

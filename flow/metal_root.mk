@@ -10,7 +10,7 @@ METAL_ROOT_SLICE ?= build/spare/slice
 METAL_ROOT_EVB ?= build/metal/evb
 METAL_ROOT_SLICE_SIGNOFF ?= build/signoff/slice_spare
 METAL_ROOT_SIGNOFF ?= build/signoff/evb_metal
-METAL_ROOT_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.patch))
+METAL_ROOT_PATCHES = $(sort $(wildcard eco/*.patch)) $(METAL_PATCHES)
 
 # The top takes release 1.5's synthesis, the slice release 1.1's
 METAL_ROOT_VARIABLES = ECO_ROOT=$(METAL_ROOT) 'ECO_ROOT_PATCHES=$(METAL_ROOT_PATCHES)' \

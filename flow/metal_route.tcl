@@ -21,18 +21,26 @@ foreach net [$block getNets] {
 set_dont_touch $held
 puts "metal route: [llength $free] nets free, [llength $held] held"
 
-# Metal2 to Metal4 only, since Via4 and Metal5 are held
-set_routing_layers -signal Metal2-Metal4
+# Metal2 to Metal4 only, since Via4 and Metal5 are held; release 1.6 holds
+# only the layers above Metal5 (METAL_TOP_LAYER)
+set top_layer Metal4
+if {[info exists ::env(METAL_TOP_LAYER)]} {
+    set top_layer $::env(METAL_TOP_LAYER)
+}
+set_routing_layers -signal Metal2-$top_layer
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
+if {$top_layer eq "Metal5"} {
+    set_global_routing_layer_adjustment Metal5 0.15
+}
 global_route -verbose
 
 set limit {}
 if {[info exists ::env(METAL_ROUTE_LIMIT)]} {
     set limit [list -droute_time_limit $::env(METAL_ROUTE_LIMIT)]
 }
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal4 -droute_end_iter 64 -bridge_antennas -verbose 1 \
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top_layer -droute_end_iter 64 -bridge_antennas -verbose 1 \
     -output_drc $::env(DRC_OUT) {*}$limit
 check_antennas -report_file $::env(ANTENNA_OUT)
 

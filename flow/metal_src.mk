@@ -4,7 +4,10 @@
 include tools/bench_sim.mk
 
 METAL_SRC := build/metal/src
-METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+# The interface page's patch last ran at commit d9a4736. The page itself
+# now describes the delivered block, so the patch stays out of the build.
+METAL_RETIRED_PATCHES := eco/metal/interface.rst.patch
+METAL_PATCHES := $(filter-out $(METAL_RETIRED_PATCHES),$(sort $(wildcard eco/metal/*.patch)))
 
 # Patched sources: release 1.2's patched copy and the interface page in a
 # scratch folder, every patch of eco/metal on it, then each file that differs

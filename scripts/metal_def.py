@@ -13,6 +13,9 @@ pins that they leave.
 splice: release 1.4's DEF again, with only the table's nets changed, each
 as the router left it, and every other line as it was. A net outside the
 table that the router changed, or a change above Metal4, fails.
+
+--top-layer names another highest layer that the table's nets may use in
+place of Metal4 (Metal5 for release 1.6, which holds only the layers above).
 """
 
 import argparse
@@ -22,6 +25,11 @@ import sys
 from collections import defaultdict
 
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
+
+# Layers that the table's nets may use, and the via that leaves the highest
+# of them upwards; everything from that via up is held
+FREE_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
+HELD_VIA = "Via4"
 
 
 def fail(text):
@@ -265,8 +273,8 @@ def trim(name, pieces, kept_pins, lost_pins, places, macros, widths, vias, dbu):
         for i in sorted((j for j in distance if j in alive), key=lambda j: (distance[j], j)):
             if i in anchored or above(pieces[i]):
                 continue
-            if parsed[i]["kind"] == "segment" and parsed[i]["layer"] == "Metal4" and \
-                    any(j in neighbours[i] and "Via4" in pieces[j] for j in kept_above()):
+            if parsed[i]["kind"] == "segment" and parsed[i]["layer"] == FREE_LAYERS[-1] and \
+                    any(j in neighbours[i] and HELD_VIA in pieces[j] for j in kept_above()):
                 continue
             if joined(alive - {i}):
                 alive.discard(i)
@@ -300,7 +308,7 @@ def trim(name, pieces, kept_pins, lost_pins, places, macros, widths, vias, dbu):
 
 
 def above(piece):
-    return piece.split()[0] not in ("Metal1", "Metal2", "Metal3", "Metal4") or bool(re.search(r"\bVia4", piece))
+    return piece.split()[0] not in FREE_LAYERS or bool(re.search(r"\b%s" % HELD_VIA, piece))
 
 
 def entry_text(name, pins, attributes, pieces, fixed=()):
@@ -384,7 +392,13 @@ def main():
     ap.add_argument("--nets", help="the table's nets, one a line (scratch)")
     ap.add_argument("--out", required=True)
     ap.add_argument("--report", help="nets by treatment, trimmed pieces")
+    ap.add_argument("--top-layer", default="Metal4", choices=("Metal4", "Metal5"),
+                    help="highest layer that the table's nets may use")
     args = ap.parse_args()
+    global FREE_LAYERS, HELD_VIA
+    if args.top_layer == "Metal5":
+        FREE_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+        HELD_VIA = "TopVia1"
 
     widths, vias, macros = read_lefs(args.lef)
     d = Def(args.def_path)
@@ -397,7 +411,7 @@ def main():
     report = ["nets of the table: %d (%d new)" % (len(table), len([n for n in table if n not in d.nets]))]
     wiring = {}
     for name in table:
-        upper = any(p.split()[0] == "Metal5" or re.search(r"\bVia4", p) for p in pieces[name])
+        upper = any(above(p) for p in pieces[name])
         if name.startswith("spare_") and not upper:
             # a tie's trunk runs over the spare pins that it leaves, so
             # the tie is routed anew
@@ -406,9 +420,9 @@ def main():
         elif name in lost and pieces[name]:
             staying = [pin for pin in pins[name] if pin not in gained.get(name, [])]
             kept, removed = trim(name, pieces[name], staying, lost[name], d.places, macros, widths, vias, d.dbu)
-            upper = [p for p in removed if p.split()[0] == "Metal5" or re.search(r"\bVia4", p)]
+            upper = [p for p in removed if above(p)]
             if upper:
-                fail("%s: trimming would remove wiring on Via4 or Metal5: %s" % (name, upper[0]))
+                fail("%s: trimming would remove wiring above %s: %s" % (name, FREE_LAYERS[-1], upper[0]))
             report.append("trimmed %s: %d of %d pieces removed" % (name, len(removed), len(pieces[name])))
             wiring[name] = kept
         else:
@@ -451,7 +465,7 @@ def main():
                 if name not in wiring:
                     moved.append(name)
                 if sorted(p for p in rpieces if above(p)) != sorted(p for p in bpieces if above(p)):
-                    fail("%s: its wiring above Metal4 changed" % name)
+                    fail("%s: its wiring above %s changed" % (name, FREE_LAYERS[-1]))
                 if not rpieces and len(rpins) > 1:
                     fail("%s is not routed" % name)
                 out.extend(entry_text(name, pins.get(name, rpins), attributes.get(name, rattr), rpieces))

@@ -1,0 +1,132 @@
+# Release 1.6: the slice laid out again from the patched reassembly buffer,
+# under release 1.5's top with its slice clocks taken ahead of their delay
+# buffers in metal, included by the top Makefile (Physical specification,
+# Release 1.6)
+#
+# The slice is a new run of release 1.1's slice flow and release 1.4's
+# spare clusters, made in a copy of the project whose sources are release
+# 1.6's patched copy. The top is release 1.5's routed layout with a
+# metal-only edit, and each corner's view is written in a session of its
+# own.
+
+RATE_TREE := build/rate/tree
+RATE_TREE_SOURCES := Makefile flow scripts constraints tools designs signoff
+RATE_TREE_PATCHED := rtl tb tests model doc
+
+# The copy: the project's scripts as committed and the patched sources.
+# A file is rewritten only when its content changes, so that make in the
+# copy redoes only the stages whose inputs changed.
+.PHONY: rate-tree
+rate-tree: rate-src
+	rm -rf $(RATE_TREE).new
+	mkdir -p $(RATE_TREE).new $(RATE_TREE)/build
+	cp -r $(RATE_TREE_SOURCES) $(RATE_TREE).new/
+	cd $(RATE_SRC) && cp -r $(RATE_TREE_PATCHED) $(CURDIR)/$(RATE_TREE).new/
+	cd $(RATE_TREE).new && find . -type f | sort | while read -r file; do \
+	    cmp -s "$$file" "../tree/$$file" || { mkdir -p "../tree/$$(dirname "$$file")"; cp "$$file" "../tree/$$file"; }; \
+	done
+	cd $(RATE_TREE) && find $(RATE_TREE_SOURCES) $(RATE_TREE_PATCHED) -type f | sort | while read -r file; do \
+	    test -f "../tree.new/$$file" || rm "$$file"; \
+	done
+	rm -rf $(RATE_TREE).new
+
+# The new slice: synthesis, layout and views by release 1.1's stages, then
+# release 1.4's spare clusters on it, at the release's thread counts
+RATE_SLICE := $(RATE_TREE)/build/spare/slice/final
+RATE_TREE_MAKE = $(MAKE) --no-print-directory -C $(RATE_TREE) THREADS=$(THREADS) PNR_THREADS=$(PNR_THREADS)
+
+.PHONY: rate-slice
+rate-slice: rate-tree
+	+$(RATE_TREE_MAKE) spare-slice
+
+# Release 1.5's top over the new slice. The new slice's registers take
+# their clock 0.514 ns later than release 1.4's (mean arrival 1.955 ns
+# against 1.441 ns), and the top's ECO had put five buf_8 at each slice's
+# clock pin to bring release 1.1's slice level with the hub (0.49 ns). The
+# edit table takes each slice's clock pin to the leaf net ahead of its five
+# buffers, in metal alone, by the method of release 1.5: the table's nets
+# are routed in a scratch session where every other net is fixed, and
+# spliced into release 1.5's DEF. They may use Metal5, because slice 2's
+# clock wire reaches its pin on Metal5; the layers above it are held. With
+# Metal5 counted, the antenna check also reports nets of release 1.5 that
+# the session holds, so only the table's nets must be clean. The buffers stay in place
+# with no load. The slice abstract must be the new slice's but for the
+# antenna figures of its pins, which the new routing changes.
+RATE_DIR = build/rate/evb
+RATE_START = build/metal/evb/final
+RATE_EDITS = eco/rate/clock_edits.csv
+RATE_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+	$(RATE_SLICE)/evb_slice.lef
+# The router repeats its result only at the same thread count
+RATE_THREADS := 8
+RATE_CPUS ?= 0-7
+RATE_PIN = taskset -c $(RATE_CPUS)
+
+$(RATE_DIR)/route/scratch.def: $(RATE_START)/evb_top.def $(RATE_EDITS) scripts/metal_def.py $(RATE_SLICE)/evb_slice.lef
+	diff <(grep -v ANTENNA $(RATE_SLICE)/evb_slice.lef) <(grep -v ANTENNA $(METAL_SLICE)/evb_slice.lef)
+	mkdir -p $(@D)
+	python3 scripts/metal_def.py scratch --def $< --edits $(RATE_EDITS) --lef $(RATE_LEFS) --top-layer Metal5 \
+	    --out $@.tmp --nets $(@D)/nets.txt --report $(@D)/scratch.txt
+	sort -o $(@D)/nets.txt $(@D)/nets.txt
+	mv $@.tmp $@
+
+$(RATE_DIR)/route/routed.def: $(RATE_DIR)/route/scratch.def flow/metal_route.tcl
+	METAL_LEFS="$(RATE_LEFS)" SCRATCH_DEF=$< METAL_NETS=$(@D)/nets.txt ROUTED_DEF=$@.tmp METAL_TOP_LAYER=Metal5 \
+	    DRC_OUT=$(CURDIR)/$(@D)/drc.rpt ANTENNA_OUT=$(@D)/antenna.rpt PNR_THREADS=$(RATE_THREADS) \
+	    $(RATE_PIN) $(PNR_EXE) -exit flow/metal_route.tcl >$(@D)/route.log 2>&1 \
+	    || { tail -n 30 $(@D)/route.log; exit 1; }
+	grep -h 'metal route:\|Number of violations\|ANT-0002' $(@D)/route.log | tail -n 3
+	@test ! -s $(@D)/drc.rpt || { echo "router markers left: $(@D)/drc.rpt"; exit 1; }
+	@grep -q 'Found [0-9]* net violations' $(@D)/route.log || { echo "no antenna report in $(@D)/route.log"; exit 1; }
+	@if grep '^Net: ' $(@D)/antenna.rpt | cut -d' ' -f2 | grep -qxF -f $(@D)/nets.txt; then \
+	    echo "antenna violations on the table's nets: $(@D)/antenna.rpt"; exit 1; fi
+	mv $@.tmp $@
+
+$(RATE_DIR)/route/spliced.def: $(RATE_DIR)/route/routed.def
+	python3 scripts/metal_def.py splice --def $(RATE_START)/evb_top.def --edits $(RATE_EDITS) --lef $(RATE_LEFS) --top-layer Metal5 \
+	    --scratch $(RATE_DIR)/route/scratch.def --routed $< --out $@.tmp --report $(@D)/splice.txt
+	tail -n 1 $(@D)/splice.txt
+	mv $@.tmp $@
+
+# Report and GDS by the release's final stage, in a flow variant of its
+# own; release 1.5's fill stays, so its step is not run
+RATE_WORK = $(CURDIR)/$(RATE_DIR)/orfs
+RATE_RESULTS = $(RATE_WORK)/results/ihp-sg13g2/evb/rate
+RATE_REPORTS = $(RATE_WORK)/reports/ihp-sg13g2/evb/rate
+RATE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/evb/config.mk WORK_HOME=$(RATE_WORK) FLOW_VARIANT=rate \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(RATE_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST_metal)) SLICE_VIEWS=$(CURDIR)/$(RATE_SLICE)
+
+$(RATE_DIR)/final/evb_top.gds: $(RATE_DIR)/route/spliced.def flow/metal_load.tcl flow/final_timing.tcl \
+	    $(RATE_SLICE)/evb_slice.gds $(foreach corner,slow typ fast,$(RATE_SLICE)/evb_slice_$(corner).lib)
+	rm -rf $(RATE_WORK)
+	mkdir -p $(RATE_RESULTS) $(@D)
+	METAL_LEFS="$(RATE_LEFS)" SPLICED_DEF=$< ODB_OUT=$(RATE_RESULTS)/6_1_fill.odb \
+	    $(RATE_PIN) $(PNR_EXE) -exit flow/metal_load.tcl >$(RATE_DIR)/load.log 2>&1 \
+	    || { tail -n 30 $(RATE_DIR)/load.log; exit 1; }
+	grep -h 'metal load:' $(RATE_DIR)/load.log
+	cp $(RATE_START)/evb_top.sdc $(RATE_RESULTS)/5_route.sdc
+	cp $(RATE_START)/evb_top.sdc $(RATE_RESULTS)/6_1_fill.sdc
+	$(RATE_PIN) $(RATE_FLOW) do-6_final.sdc do-6_report do-gds >$(RATE_DIR)/final.log 2>&1 \
+	    || { tail -n 30 $(RATE_DIR)/final.log; exit 1; }
+	$(foreach ext,odb def v sdc,cp $(RATE_RESULTS)/6_final.$(ext) $(@D)/evb_top.$(ext) &&) true
+	cp $(RATE_REPORTS)/6_final_timing.txt $(@D)/timing.txt
+	cp $(RATE_RESULTS)/6_final.gds $@
+	head -n 4 $(@D)/timing.txt
+
+# One view per corner, each in a session of its own
+$(RATE_DIR)/final/evb_top_%.lib: SLICE_VIEWS = $(CURDIR)/$(RATE_SLICE)
+$(RATE_DIR)/final/evb_top_%.lib: $(RATE_DIR)/final/evb_top.gds flow/abstract.tcl flow/cut_resistance.tcl \
+	    constraints/evb_views.sdc build/rules/rcx_%.rules
+	ODB_IN=$(RATE_DIR)/final/evb_top.odb SDC_IN=constraints/evb_views.sdc PARASITICS=extracted \
+	    EXTRACT_RULES=build/rules/rcx_$*.rules \
+	    OUT_DIR=$(RATE_DIR)/final CORNER=$* FLOW_HOME=$(FLOW_HOME) LIBS="$(EVB_LIBS_$*)" ABSTRACT_OPEN_LAYER=none \
+	    $(RATE_PIN) $(PNR_EXE) -exit flow/abstract.tcl >$(RATE_DIR)/final/abstract_$*.log 2>&1 \
+	    || { tail -n 30 $(RATE_DIR)/final/abstract_$*.log; exit 1; }
+
+RATE_VIEWS = $(foreach corner,slow typ fast,$(RATE_DIR)/final/evb_top_$(corner).lib)
+
+.PHONY: rate-evb
+rate-evb: rate-slice metal-evb
+	$(MAKE) --no-print-directory $(RATE_VIEWS)

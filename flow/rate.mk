@@ -30,28 +30,58 @@ rate-tree: rate-src
 	done
 	rm -rf $(RATE_TREE).new
 
-# The new slice: synthesis, layout and views by release 1.1's stages, then
-# release 1.4's spare clusters on it, at the release's thread counts
-RATE_SLICE := $(RATE_TREE)/build/spare/slice/final
+# The new slice: synthesis, layout and views by release 1.1's stages, at the
+# release's thread counts
 RATE_TREE_MAKE = $(MAKE) --no-print-directory -C $(RATE_TREE) THREADS=$(THREADS) PNR_THREADS=$(PNR_THREADS)
+RATE_RUN := $(RATE_TREE)/build/slice/final
+
+# The slice's constraints load every output with 10 fF, but the top's wires
+# from slice 2's BIST fail outputs to the controller carry about 400 fF.
+# Release 1.1's slice drove bist_fail[2] and [3] with a sg13g2_buf_4 that a
+# repair had put there, and the top was timed so; the new run left them
+# sg13g2_buf_1, and the top missed setup by 0.965 ns. An ECO on the routed
+# new slice gives both a sg13g2_buf_4, by release 1.2's edit script.
+RATE_STRONG_PORTS := bist_fail[2] bist_fail[3]
+RATE_PORTS := build/rate/slice/ports
+RATE_SLICE_PIN = taskset -c 0-$$(($(PNR_THREADS) - 1))
+
+$(RATE_PORTS)/evb_slice.odb: $(RATE_RUN)/evb_slice.gds flow/rate_ports.tcl flow/eco_apply.tcl
+	mkdir -p $(@D)
+	ODB_IN=$(RATE_RUN)/evb_slice.odb PATCH_TCL=flow/rate_ports.tcl ODB_OUT=$@.tmp EDITS_OUT=$(@D)/new_cells.txt \
+	    NETS_OUT=$(@D)/nets.txt RATE_STRONG_PORTS="$(RATE_STRONG_PORTS)" PNR_THREADS=$(PNR_THREADS) \
+	    $(RATE_SLICE_PIN) $(PNR_EXE) -exit flow/eco_apply.tcl >$(@D)/apply.log 2>&1 \
+	    || { tail -n 30 $(@D)/apply.log; exit 1; }
+	grep -h '^ports:\|^eco:\|Number of violations' $(@D)/apply.log | tail -n 4
+	ODB_IN=$@.tmp DEF_OUT=$(@D)/evb_slice.def $(RATE_SLICE_PIN) $(PNR_EXE) -exit flow/write_def.tcl \
+	    >$(@D)/write_def.log 2>&1 || { tail -n 30 $(@D)/write_def.log; exit 1; }
+	cp $(RATE_RUN)/evb_slice.sdc $(@D)/evb_slice.sdc
+	rm -rf $(RATE_TREE)/build/spare/slice/apply
+	mv $@.tmp $@
+
+# Release 1.4's spare clusters on the new slice, from the ECO's database.
+# The spares' placing and routing is redone whenever that database changes,
+# since its rule follows the plan alone and the plan may come out the same.
+RATE_SLICE := $(RATE_TREE)/build/spare/slice/final
 
 .PHONY: rate-slice
 rate-slice: rate-tree
-	+$(RATE_TREE_MAKE) spare-slice
+	+$(RATE_TREE_MAKE) final-slice
+	$(MAKE) --no-print-directory $(RATE_PORTS)/evb_slice.odb
+	+$(RATE_TREE_MAKE) spare-slice SPARE_START_slice=$(CURDIR)/$(RATE_PORTS)
 
 # Release 1.5's top over the new slice. The new slice's registers take
 # their clock 0.514 ns later than release 1.4's (mean arrival 1.955 ns
 # against 1.441 ns), and the top's ECO had put five buf_8 at each slice's
 # clock pin to bring release 1.1's slice level with the hub (0.49 ns). The
-# edit table takes each slice's clock pin to the leaf net ahead of its five
-# buffers, in metal alone, by the method of release 1.5: the table's nets
-# are routed in a scratch session where every other net is fixed, and
-# spliced into release 1.5's DEF. They may use Metal5, because slice 2's
-# clock wire reaches its pin on Metal5; the layers above it are held. With
-# Metal5 counted, the antenna check also reports nets of release 1.5 that
-# the session holds, so only the table's nets must be clean. The buffers stay in place
-# with no load. The slice abstract must be the new slice's but for the
-# antenna figures of its pins, which the new routing changes.
+# edit table takes the clock pins of slices 0 and 1 to the leaf net ahead of
+# their five buffers, and those of slices 2 and 3 to the first buffer's
+# output, because the hub's paths from the BIST controller's bist_data into
+# slices 2 and 3 then keep 0.10 ns of setup. The edit is in metal alone, by
+# the method of release 1.5: the table's nets are routed in a scratch
+# session where every other net is fixed, and spliced into release 1.5's
+# DEF. The buffers stay in place, those past the new tap with no load. The
+# slice abstract must be the new slice's but for the antenna figures of its
+# pins, which the new routing changes.
 RATE_DIR = build/rate/evb
 RATE_START = build/metal/evb/final
 RATE_EDITS = eco/rate/clock_edits.csv

@@ -15,7 +15,7 @@ gds = "build/rate/evb/final/evb_top.gds"
 start = "build/metal/evb/final/evb_top.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement"]
 layers = ["TopVia1", "TopMetal1"]
-reason = "release 1.6 lays the slice out again, and the new slice takes its clock later than release 1.4's, so each slice's clock pin is taken ahead of the five delay buffers that release 1.1's top put before it. That is a change of wiring alone: the base layers, ports, pins, outline, every cell's place and the layers above Metal5 stay as they were, and the delay buffers stay with no load. The clock tree changes by those four connections."
+reason = "release 1.6 lays the slice out again, and the new slice takes its clock later than release 1.4's, so each slice's clock pin is taken ahead of the five delay buffers that release 1.1's top put before it, or for slices 2 and 3 ahead of four of them. That is a change of wiring alone: the base layers, ports, pins, outline, every cell's place and the layers above Metal5 stay as they were, and the delay buffers stay with no load. The clock tree changes by those four connections."
 
 [[mode]]
 name = "func"

@@ -10,10 +10,11 @@ synth = "build/rate/tree/build/slice/synth/evb_slice.v"
 def = "build/rate/tree/build/spare/slice/final/evb_slice.def"
 gds = "build/rate/tree/build/spare/slice/final/evb_slice.gds"
 
-# Against the new run's routed slice: the clusters take only sites that
-# fill held, and every release cell stays where and as it was
+# Against the new run's routed slice after its output-buffer ECO: the
+# clusters take only sites that fill held, and every release cell stays
+# where and as it was
 [frozen]
-start = "build/rate/tree/build/slice/final/evb_slice.def"
+start = "build/rate/slice/ports/evb_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     # added to the clock tree: the spare flops, each on a free-running

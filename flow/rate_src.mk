@@ -31,16 +31,15 @@ rate-src: metal-src
 bench-rate: rate-src
 	signoff run signoff/evb_rate.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_rate
 
-# The new bench on release 1.5's reassembly buffer: the sustained and
-# lengths runs must fail, the first failure must be one of the new checks,
-# and each check listed below must report. The runs go on past a failure
-# (+keep_going) so that later checks report too.
+# The new bench on release 1.5's RTL: the sustained and lengths runs must
+# fail, the first failure must be one of the new checks, and each check
+# listed below must report. The runs go on past a failure (+keep_going) so
+# that later checks report too.
 RATE_BAD := build/rate/bench_bad
 RATE_BAD_BUFFER = $(METAL_SRC)/rtl/evb_reassembly_buffer.sv
 RATE_DESIGN_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' \
 	designs/evb_rate.json)
-RATE_BAD_FILES = $(patsubst $(RATE_SRC)/rtl/evb_reassembly_buffer.sv,$(RATE_BAD_BUFFER),$(RATE_DESIGN_FILES)) \
-	$(BENCH_SIM_MODELS)
+RATE_BAD_FILES = $(FILES_metal) $(BENCH_SIM_MODELS) $(RATE_SRC)/tb/evb_tb.sv
 
 RATE_BAD_CHECKS_lengths := 'lengths: payload rate .* with 32-word payloads is below' \
 	'lengths: payload rate .* with 38-word payloads is below' \
@@ -51,9 +50,9 @@ RATE_BAD_CHECKS_sustained := 'sustained: payload rate .* with 32-word payloads i
 define rate_bad_run
 	@log=$(RATE_BAD)/$(1).log; start=$$(date +%s); status=0; \
 	(cd $(RATE_BAD) && $(call bench_simulate,evb_tb,files.f,+test=$(1) +keep_going,$(1).log)) || status=$$?; \
-	echo "$(1) on release 1.5's reassembly buffer: exit $$status in $$(( $$(date +%s) - start )) s"; \
+	echo "$(1) on release 1.5's RTL: exit $$status in $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then tail -n 20 $$log; echo "$(1): the simulator did not finish"; exit 1; fi; \
-	if grep -q '^BENCH PASS' $$log; then echo "$(1): passed on release 1.5's reassembly buffer"; exit 1; fi; \
+	if grep -q '^BENCH PASS' $$log; then echo "$(1): passed on release 1.5's RTL"; exit 1; fi; \
 	first=$$(grep -m 1 '^BENCH FAIL' $$log || true); \
 	matched=0; \
 	for check in $(RATE_BAD_CHECKS_$(1)); do \
@@ -76,7 +75,7 @@ bench-rate-bad: rate-src
 	ln -sfn $(CURDIR)/$(RATE_SRC)/tests $(RATE_BAD)/tests
 	$(call rate_bad_run,sustained)
 	$(call rate_bad_run,lengths)
-	@echo "release 1.6's bench on release 1.5's reassembly buffer: failed at the new checks as expected"
+	@echo "release 1.6's bench on release 1.5's RTL: failed at the new checks as expected"
 
 # Rate with lengths of 38 to 45 payload words at random, at the package's
 # CONTEXTS and at 48, the top of its range. The run fails below the floor

@@ -35,17 +35,25 @@ rate-tree: rate-src
 RATE_TREE_MAKE = $(MAKE) --no-print-directory -C $(RATE_TREE) THREADS=$(THREADS) PNR_THREADS=$(PNR_THREADS)
 RATE_RUN := $(RATE_TREE)/build/slice/final
 
-# The slice's constraints load every output with 10 fF, but the top's wires
-# from slice 2's BIST fail outputs to the controller carry about 400 fF.
-# Release 1.1's slice drove bist_fail[2] and [3] with a sg13g2_buf_4 that a
-# repair had put there, and the top was timed so; the new run left them
-# sg13g2_buf_1, and the top missed setup by 0.965 ns. An ECO on the routed
-# new slice gives both a sg13g2_buf_4, by release 1.2's edit script.
-RATE_STRONG_PORTS := bist_fail[2] bist_fail[3]
+# The slice's constraints load every output with 10 fF, but some of the
+# top's wires from the slices carry 300 to 455 fF. Release 1.1's slice drove
+# bist_fail[2] and [3] with a sg13g2_buf_4, and trq_valid and
+# shf_out_word[13] with a sg13g2_buf_2, which repairs had put there, and
+# the top was built so; the new run left them sg13g2_buf_1, the top missed
+# setup by 0.965 ns at bist_fail[2], and trq_valid and shf_out_word[13]
+# broke the 300 fF limit of their driver. An ECO on the routed new slice
+# gives the four a sg13g2_buf_4, by release 1.2's edit script.
+RATE_STRONG_PORTS := bist_fail[2] bist_fail[3] trq_valid shf_out_word[13]
 RATE_PORTS := build/rate/slice/ports
 RATE_SLICE_PIN = taskset -c 0-$$(($(PNR_THREADS) - 1))
 
-$(RATE_PORTS)/evb_slice.odb: $(RATE_RUN)/evb_slice.gds flow/rate_ports.tcl flow/eco_apply.tcl
+# the port list as a file, rewritten only when it changes
+$(RATE_PORTS)/ports.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RATE_STRONG_PORTS)" >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(RATE_PORTS)/evb_slice.odb: $(RATE_RUN)/evb_slice.gds $(RATE_PORTS)/ports.txt flow/rate_ports.tcl flow/eco_apply.tcl
 	mkdir -p $(@D)
 	ODB_IN=$(RATE_RUN)/evb_slice.odb PATCH_TCL=flow/rate_ports.tcl ODB_OUT=$@.tmp EDITS_OUT=$(@D)/new_cells.txt \
 	    NETS_OUT=$(@D)/nets.txt RATE_STRONG_PORTS="$(RATE_STRONG_PORTS)" PNR_THREADS=$(PNR_THREADS) \

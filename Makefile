@@ -196,14 +196,14 @@ bench-rate-slice: rate-src
 routed-rate-slice: rate-slice
 	signoff run signoff/slice_rate.toml -j $(THREADS) --only $(ROUTED_CHECKS),frozen --out build/signoff_routed_rate_slice
 
-routed-rate: rate-evb
+routed-rate: rate-evb synth-metal
 	signoff run signoff/evb_rate.toml -j $(THREADS) --only $(ROUTED_CHECKS),frozen --out build/signoff_routed_rate
 
 early-rate-slice: rate-slice
 	signoff run signoff/slice_rate.toml -j $(THREADS) --early $(RATE_TREE)/build/slice/place/evb_slice.def \
 	    --out build/signoff_early_rate_slice
 
-early-rate: rate-slice
+early-rate: rate-slice synth-metal
 	signoff run signoff/evb_rate.toml -j $(THREADS) --early $(PLACED_DEF_evb) --out build/signoff_early_rate
 
 check-floorplan-rate: rate-slice
@@ -213,7 +213,7 @@ check-floorplan-rate: rate-slice
 RATE_ROUTED_FOLDERS := RATE_ROOT_SLICE_SIGNOFF=build/signoff_routed_rate_slice \
 	RATE_ROOT_SIGNOFF=build/signoff_routed_rate
 
-equiv-rate:
+equiv-rate: synth-metal
 	+$(MAKE) --no-print-directory rate-root $(RATE_ROUTED_FOLDERS)
 	+$(MAKE) --no-print-directory rate-steps $(RATE_ROUTED_FOLDERS) "RATE_STEPS=equiv-slice equiv-evb"
 

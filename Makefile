@@ -255,11 +255,14 @@ signoff-spare-top: spare-evb eco-src
 signoff-metal: metal-evb metal-src synth-metal
 	signoff run signoff/evb_metal.toml -j $(THREADS)
 
+# SIGNOFF_RECORD=--record renews release 1.6's rows of runs/signoff.csv
+SIGNOFF_RECORD ?=
+
 signoff-rate-slice: rate-slice
-	signoff run signoff/slice_rate.toml -j $(THREADS)
+	signoff run signoff/slice_rate.toml -j $(THREADS) $(SIGNOFF_RECORD)
 
 signoff-rate: rate-evb synth-metal
-	signoff run signoff/evb_rate.toml -j $(THREADS)
+	signoff run signoff/evb_rate.toml -j $(THREADS) $(SIGNOFF_RECORD)
 
 # The routed DEF files of releases 1.1, 1.2, 1.4 and 1.5, made again,
 # against those that were signed off

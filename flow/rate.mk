@@ -168,3 +168,18 @@ RATE_VIEWS = $(foreach corner,slow typ fast,$(RATE_DIR)/final/evb_top_$(corner).
 .PHONY: rate-evb
 rate-evb: rate-slice metal-evb
 	$(MAKE) --no-print-directory $(RATE_VIEWS)
+
+# Pictures: the new slice for the run record, its straps on Metal5 hidden,
+# and the README's routed top, supply straps hidden
+.PHONY: rate-picture rate-readme-picture
+rate-picture: $(RATE_SLICE)/evb_slice.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(RATE_SLICE)/evb_slice.def \
+	    PICTURE_PNG=$(CURDIR)/runs/rate_slice.png PICTURE_RESOLUTION=2.4 \
+	    PICTURE_HIDE="Layers/TopMetal1 Layers/Metal5" \
+	    openroad -no_init -exit flow/picture.tcl >build/rate/slice_picture.log 2>&1
+
+rate-readme-picture: $(RATE_DIR)/final/evb_top.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(RATE_LEFS)" PICTURE_DEF=$(RATE_DIR)/final/evb_top.def \
+	    PICTURE_PNG=$(CURDIR)/doc/evb_top_routed.png PICTURE_RESOLUTION=3 \
+	    PICTURE_HIDE="Layers/TopMetal1" \
+	    openroad -no_init -exit flow/picture.tcl >$(RATE_DIR)/final/readme_picture.log 2>&1

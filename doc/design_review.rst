@@ -704,3 +704,147 @@ rest came up on the trial of the method on release 1.4's top (runs: Release
      - minor
      - The count is fixed at 8 in ``flow/metal.mk``.
      - ``METAL_THREADS`` in ``flow/metal.mk``
+
+Review of release 1.6's pairing across fragments
+------------------------------------------------
+
+Release 1.6 changes how the reassembly buffer pairs words into rows
+(specification, Reassembly buffer), and lays the slice out again. Row R1 is
+the failing case that the change answers. The rest came up while the change
+was simulated and laid out (runs: Release 1.6: pairing across fragments).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A fragment with an odd number of stored words ends in the even half
+       of a row and is written alone, and the next fragment of that source
+       starts with a lone odd word, so each such fragment costs a row write
+       and often a row read more. At 32 payload words the port has no cycle
+       left, and the block carries 39,174 to 39,257 Mb/s.
+     - serious
+     - An even word waits in its staging register also for the first word
+       of the source's next fragment.
+     - the new windows of ``sustained`` and ``lengths``; ``make
+       bench-rate-bad``; the ``[[fault]]`` ``rate_no_mend``
+   * - R2
+     - The next fragment of a source reaches a destination about three
+       fragment times later, so a last word that waits for it would hold the
+       emitter that long.
+     - serious
+     - The read engine takes a fragment's last word from the staging
+       register while it still waits there.
+     - every run of the testbench; the rate checks
+   * - R3
+     - The word taken from the staging register lands four cycles later. If
+       the source's next two words arrive in those cycles, the second one,
+       at an even position, would overwrite the register first.
+     - serious
+     - While the read pipeline carries such a word, an even word of the
+       same source is written alone.
+     - mutant 5 of the sign-off draw, caught by ``virus``
+   * - R4
+     - A close flushed every waiting word of the closing context, so with
+       light traffic the last words of complete fragments were written alone
+       again. A first version of the change fell from 39,643 to 39,409 Mb/s
+       at 30 payload words.
+     - serious
+     - A close writes a waiting word alone only when it is not a fragment's
+       last, that is, for a cut fragment.
+     - the rate checks; the probe over 30 to 45 payload words in the run
+       record
+   * - R5
+     - The flush of a cut fragment's waiting word no longer changes what
+       leaves the block, because the read engine takes that word from the
+       register as well. Mutants 29 and 90 of the sign-off draw, which stop
+       the flush, survive for that reason.
+     - minor
+     - None: the flush costs one port cycle at a close, and was left as it
+       is to keep the change small. Open.
+     - sign-off's mutant report
+   * - R6
+     - With lengths that vary from fragment to fragment, slots are cut by
+       credit or by short queues, and the rate stays below 39,660 Mb/s
+       (39,535.6 Mb/s with 38 to 45 payload words at random).
+     - minor
+     - None in this release. The specification gives 39,500 Mb/s as the
+       floor for mixed lengths, and the README lists the miss.
+     - ``mixed_lengths`` (``make rate-mixed rate-mixed-bad``)
+   * - R7
+     - A first version took the word into the kept-word register, which
+       needed a second data input on all four of them: 915 more cells after
+       synthesis, and the new slice's global route overflowed by 9,838.
+     - serious
+     - See R8.
+     - the run record
+   * - R8
+     - A second version pushed the word into the output queue from the
+       staging register. The staging registers sit in the reassembly channel
+       and the output queue in the east corridor beside the middle strips,
+       so 288 more wires crossed the corridor, and global routing still
+       overflowed by 6,577, most of it there. Soft placement blockages over
+       the corridors cured the overflow but left the SRAM read paths 0.034
+       ns short in the flow, and the repairs filled the room that the spare
+       clusters need.
+     - serious
+     - The word enters the store's even correction register in the cycle
+       before it lands, beside the staging registers, and reaches the
+       output queue on the wires that every even word takes: 361 more cells
+       after synthesis, and the new slice's global route passes as release
+       1.1's does.
+     - sign-off of the new slice; the run record
+   * - R10
+     - The new run's clock tree came out two levels deeper than release
+       1.1's, and the new slice's registers take their clock 0.514 ns later
+       (1.955 against 1.441 ns at the slow corner). Over release 1.5's top
+       unchanged, the hub's paths into the slices missed hold by up to 0.69
+       ns.
+     - serious
+     - Each slice's clock pin is taken ahead of the five delay buffers
+       (0.49 ns) that release 1.1's top had put there, in metal, with the
+       buffers left in place. Slices 2 and 3 keep the first buffer, because
+       the hub's ``bist_data[0]`` paths into them kept only +0.035 and
+       +0.059 ns of setup without it (+0.119 ns with it, hold +0.078 ns).
+     - sign-off of the new top; ``make clock-latency`` on the flat layout
+   * - R11
+     - Slice 2's clock wire reaches its pin on Metal5, so release 1.5's
+       method, which holds Via4 and Metal5, left the old wire over the pin
+       and the router found no access point.
+     - minor
+     - The release 1.6 edit may use Metal5 (``--top-layer Metal5`` and
+       ``METAL_TOP_LAYER``); only TopVia1 and TopMetal1 are held. Release
+       1.5's own edit keeps its defaults, and its top is made again byte for
+       byte.
+     - sign-off's frozen layers; ``make release-layouts``
+   * - R12
+     - The slice's constraints load every output with 10 fF, but some of
+       the top's wires from the slices carry 300 to 455 fF. Release 1.1's
+       slice drove ``bist_fail[2]`` and ``[3]`` with a ``sg13g2_buf_4``, and
+       ``trq_valid`` and ``shf_out_word[13]`` with a ``sg13g2_buf_2``, which
+       repairs had left there by chance; the new run left ``sg13g2_buf_1``,
+       the top missed setup by 0.965 ns at ``bist_fail[2]``, and
+       ``trq_valid`` and ``shf_out_word[13]`` broke their driver's 300 fF
+       limit.
+     - serious
+     - An ECO on the routed new slice gives the four ports a
+       ``sg13g2_buf_4`` (``flow/rate_ports.tcl`` by release 1.2's edit
+       script). The load that the constraints give is left as it is,
+       because release 1.1's slice must still rebuild byte for byte. Open
+       for a later slice.
+     - sign-off of the new top
+   * - R9
+     - The ingress buffer pairs its rows the same way, and at 30 payload
+       words the link delivers exactly the slot rate.
+     - minor
+     - None: the rate holds at 39,680 Mb/s at every fixed length from 30
+       to 45 payload words, because fetches take the port first and a
+       write waits for a free cycle. At 30 payload words, though, two of
+       the four ingress ports were busy in every cycle of a 60,000-cycle
+       window, so the ingress buffer has no cycle in hand there. Open.
+     - the probe over 30 to 45 payload words in the run record

@@ -170,10 +170,11 @@ Trigger side
 ~~~~~~~~~~~~
 
 An accept is one cycle with ``trg_valid`` high. The timing block keeps at
-least 4 cycles between accepts, and in normal operation sends no new accept
-later than 8 cycles after it sees ``trg_busy`` high. The block takes an accept
-while ``trg_busy`` is high if a context is free at its destination, and
-otherwise counts it in ``CTX_LOST`` of that destination and loses the event.
+least 4 cycles between accepts, and in normal operation sends no accept after
+the 8th cycle that follows the first cycle with ``trg_busy`` high. The block
+takes an accept while ``trg_busy`` is high if a context is free at its
+destination, and otherwise counts it in ``CTX_LOST`` of that destination and
+loses the event.
 The power-virus run relies on this: its trigger source ignores ``trg_busy``
 and sends each accept as soon as a context is free, so that every context
 stays live. Accepts are ignored, and
@@ -394,8 +395,8 @@ the top, and are cleared by core reset.
    * - 0x001
      - ``CONFIG``
      - RO
-     - ``CONTEXTS``
-     - [7:0] contexts per destination
+     - see contents
+     - [7:0] contexts per destination (``CONTEXTS``), [15:8] revision of the block (1)
    * - 0x002
      - ``STATUS``
      - RO
@@ -405,12 +406,12 @@ the top, and are cleared by core reset.
      - ``TIMEOUT``
      - RW
      - 0x0200
-     - [15:0] context timeout in units of 64 cycles (32,768 cycles)
+     - [15:0] context timeout in units of 64 cycles (32,768 cycles). A write below 48 stores 48 and a write above 0xFFF0 stores 0xFFF0, whatever ``CONTEXTS``. Bits 31:16 of a write are ignored, so a write of 0x1002F stores 48. A read returns the stored value. With more than 8 contexts, software must keep the higher minimum that the specification gives (Emission)
    * - 0x004
      - ``INJECT``
      - WO
      - 0
-     - [0] single error in each word of the next row written, [1] double error in the even word of the next row written, [2] reassembly buffer (0 ingress), [5:4] slice; reads zero
+     - [0] single error in each word of the next row written, [1] double error in the even word of the next row written (none if that row writes only its odd word), [2] reassembly buffer (0 ingress), [5:4] slice; reads zero
    * - 0x005
      - ``BIST_RESULT``
      - RO
@@ -420,7 +421,7 @@ the top, and are cleared by core reset.
      - ``TRG_ACCEPTS``
      - RW
      - 0
-     - accepts taken (all destinations)
+     - every accept outside core reset and BIST, lost ones included (all destinations)
    * - 0x010 to 0x013
      - ``CTX_STATUS``\ *d*
      - RW

@@ -36,9 +36,11 @@ Operating range
    * - throughput
      - 31 payload words in every 32 cycles at each destination, 39,680 Mb/s in all
    * - full-rate fragments
-     - up to 45 payload words
+     - any fixed length from 30 to 45 payload words, whatever lengths came before (shorter fragments are limited by the link)
+   * - mixed lengths
+     - at least 39,500 Mb/s with lengths of 38 to 45 payload words at random (see Fragment limits)
    * - contexts per destination
-     - ``CONTEXTS`` in ``evb_pkg`` (32; 8 to 48 allowed)
+     - ``CONTEXTS`` in ``evb_pkg`` (8; 8 to 48 allowed)
 
 Words
 -----
@@ -93,7 +95,10 @@ last flag. When *L* is 96 or less, it also carries the CRC result. When *L* is
 over 96, the parser stores the first 96 payload words, marks the 96th with last
 and cut, discards the rest, and still checks the CRC against the trailer: a
 mismatch then counts in ``CRC_ERRORS`` but no stored word carries it. A cut
-fragment counts in ``CUT``. The link is never held while words are discarded.
+fragment counts in ``CUT``. From the 98th payload word to the last, the link
+is never held. The 97th can still wait a cycle, because ``rx_ready`` is
+decided two cycles ahead, and the trailer waits like any other link word,
+as do words discarded as framing errors.
 
 The destination is ``event[1:0]`` of the header.
 
@@ -225,27 +230,28 @@ Emission
 ~~~~~~~~
 
 The emitter waits for the oldest live context. It takes it when all four
-fragments have arrived complete, or when the context's age reaches the timeout
-(``TIMEOUT`` x 64 cycles). The age counts from the accept, and stops in every
-slice while any ``tx`` port has ``tx_valid`` high and ``tx_ready`` low
-(``cfg_age_hold``), so that a stalled serializer delays events but never times
-them out. ``TIMEOUT`` must be at least 2 x ``CONTEXTS`` x 192 / 64 (48 for 8
+fragments have arrived complete, or when the context's age reaches
+``TIMEOUT``. The age counts ticks of one 64-cycle counter that every context
+shares, from the tick in which the accept arrived, so a context times out
+between (``TIMEOUT`` - 1) x 64 and ``TIMEOUT`` x 64 running cycles after its
+accept. The counter stops in every slice while any ``tx`` port has
+``tx_valid`` high and ``tx_ready`` low (``cfg_age_hold``), and those cycles do
+not count, so that a stalled serializer delays events but never times them
+out. ``TIMEOUT`` must be at least 2 x ``CONTEXTS`` x 192 / 64 (48 for 8
 contexts), enough to emit a full set of contexts with 45-word fragments twice
 over, and at most 0xFFF0, because the age is kept modulo 65,536 ticks.
 
-From release 1.5 the register port holds ``TIMEOUT`` to this range: a write
-of 0 to 47 stores 48, a write of 0xFFF1 to 0xFFFF stores 0xFFF0, and a read
-returns the stored value. Up to release 1.4 every value is stored as
-written. Below 48 a context can time out before its four fragments can have
-arrived at full rate (at 0 every live head is taken as soon as it is staged
-and a slot is free), so events leave incomplete and their late fragments are
-dropped as closed. Above 0xFFF0 the age stays at or over the timeout for
-fewer than 16 ticks before the 16-bit age wraps. At 0xFFFF that is one tick
-of 64 cycles, shorter than the 186 cycles of one event with 45-word
-fragments, and a head that is not taken within it waits another 65,536
-ticks (about 26 ms) while its destination emits nothing. Software can tell
-the two behaviours apart by the revision in ``CONFIG[15:8]``, which is 0 up
-to release 1.4 and 1 from release 1.5 (Europa-EVB interface, Registers).
+The register port holds ``TIMEOUT`` between 48 and 0xFFF0 whatever
+``CONTEXTS`` (Europa-EVB interface, Registers). With more than 8 contexts
+the minimum above is higher than 48 (288 with 48 contexts), and software
+must keep to it itself. Below the minimum a context can time out before its
+four fragments can have arrived at full rate, so events leave incomplete and
+their late fragments are dropped as unmatched. Above 0xFFF0 the age would
+stay at or over the timeout for fewer than 16 ticks before the 16-bit age
+wraps. At 0xFFFF that is one tick of 64 cycles, shorter than the 186 cycles
+of one event with 45-word fragments, and a head that is not taken within it
+would wait another 65,536 ticks (about 26 ms) while its destination emits
+nothing.
 
 On taking a context, the emitter closes it: from that cycle no fragment header
 matches it, and further words of a fragment of it that is still arriving are
@@ -269,6 +275,40 @@ An event that times out but is complete when it is taken leaves as a
 complete event. Bit 56 of its header, and ``TIMEOUTS``, mark only events that
 leave incomplete after their timeout. Every built event counts in ``EVENTS``.
 
+Reassembly buffer
+~~~~~~~~~~~~~~~~~
+
+The reassembly buffer of a destination keeps one queue of 128 words for each
+source in 256 rows of two words, built like the ingress buffer from two
+256x64 macros and one 256x32 macro. A word's position in its queue gives its
+row and half. An accepted word at an even position waits in its source's
+staging register for the odd word after it, also when that odd word is the
+first word of the source's next fragment, and the two are written as one row.
+Only a fragment cut by a close has its waiting word written alone.
+
+In the cycles that writes leave free, a read engine serves the emitter's
+commands in order and reads each row once. When a row is read for its even
+word and the odd half already holds the first word of the source's next
+fragment, that word is kept in the source's kept-word register until the
+next fragment is read. A fragment's last word that still waits in the
+staging register is taken from there, so the pairing never delays the end
+of a fragment. Such a word travels through the four-cycle read pipeline
+with the reads ahead of it, and in the cycle before it lands it takes the
+place of the corrected even word in the store's correction register, so it
+joins the output queue as an even word read alone. Until then the staging
+register keeps it, and an even word of the same source that arrives in
+those cycles is written alone.
+
+Every row write and every row read therefore carries two words, apart from
+the words around a close, the first word of a fragment that starts at an odd
+position (read alone when it was not kept), and a last word taken from the
+staging register, which uses no port cycle. For example, four 46-word
+fragments arrive in the 190 cycles of one event and use the port in 184 of
+them. Four fragments of 33 words arrive in 136 cycles, and a source's
+fragments alternate between starting at an even and an odd position, so two
+of them take 33 row writes and 33 row reads, and an event takes 132 port
+cycles.
+
 Fragment limits
 ~~~~~~~~~~~~~~~
 
@@ -277,6 +317,19 @@ fragment while the current event is emitted. Full rate is therefore specified
 for fragments of up to 45 payload words, and the parser cuts fragments after
 96 payload words, which is the longest fragment that a queue can take with
 room to spare.
+
+Full rate also needs fragments of at least 30 payload words. A fragment of *L*
+payload words takes *L* + 2 link cycles for its *L* + 1 stored words, so a
+source delivers 31 stored words in 32 cycles only from *L* = 30 on. Shorter
+fragments arrive at the link's rate of (*L* + 1) / (*L* + 2) words a cycle.
+
+Full rate is derived for one length at a time. When the lengths vary from
+fragment to fragment, the four fragments of an event differ, so one
+source's queue at a destination can fill while another runs short, and a
+slot then carries fewer than 31 words, cut by the destination's credit or
+by the words queued at the source. With lengths of 38 to 45 payload words
+drawn at random the block carries at least 39,500 Mb/s, and the
+``mixed_lengths`` run of the testbench holds it to that floor.
 
 Trigger record
 ~~~~~~~~~~~~~~
@@ -298,7 +351,9 @@ row count two.
 
 The ``INJECT`` register arms a slice to corrupt the next row that it writes
 into the chosen buffer: a single error flips data bit 0 of each word of the row,
-a double error flips data bits 0 and 1 of the even word.
+a double error flips data bits 0 and 1 of the even word. Only the words that
+the row writes are flipped, so a double error spent on a row that writes only
+its odd word corrupts nothing.
 
 Resets
 ------

@@ -615,7 +615,7 @@ Release 1.5: the TIMEOUT range held in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5 makes the register port hold ``TIMEOUT`` to 48 to 0xFFF0 and
-gives the revision, 1, in ``CONFIG[15:8]`` (specification, Emission). The
+gives the revision, 1, in ``CONFIG[15:8]`` (Europa-EVB interface, Registers). The
 fix goes into release 1.4's routed top without touching the base layers, so
 that a chip whose base masks are already made can still take it. Only
 Metal1 to Metal4 and Via1 to Via3 change, and these are the masks of the
@@ -914,3 +914,73 @@ class had +1.302 ns of setup at the slow corner (bit 2, from
 ``access_wdata[8]``) and +0.180 ns of hold at the fast corner (runs: Release
 1.5: trial of the metal-only method). Sign-off's figures are recorded in the
 run record of release 1.5.
+
+Release 1.6: the slice laid out again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 mends the pairing of the reassembly buffer (specification,
+Reassembly buffer). The change is in the slice's RTL alone, so the slice is
+laid out again, and the top is release 1.5's routed top with its slice
+clocks rewired in metal. The RTL of
+releases 1.1 to 1.5 stays as it is, and the change is a set of patches in
+``eco/rate/`` that ``make rate-src`` applies to release 1.5's patched copy,
+together with the new checks of the testbench.
+
+The new slice is a new run of release 1.1's slice flow, with every script
+and setting of that flow, on the patched sources. ``make rate-tree`` makes a
+copy of the project in ``build/rate/tree`` whose sources are the patched
+copy, and ``make rate-slice`` runs the flow there (``make spare-slice``):
+synthesis, floorplan, placement, clock tree, routing, the repair ECO, the
+final stage and the views, then release 1.4's spare clusters as an ECO on
+the routed slice (Spare cells above). The outline, pins, macro plan, power
+grid and constraints are release 1.1's, so the slice's abstract comes out
+the same but for the antenna figures of its pins, and ``flow/rate.mk``
+checks that. Before the spares, an ECO on the routed slice gives
+``bist_fail[2]``, ``bist_fail[3]``, ``trq_valid`` and ``shf_out_word[13]``
+a ``sg13g2_buf_4`` in place of the ``sg13g2_buf_1`` that the run left them
+(``flow/rate_ports.tcl``, applied by release 1.2's edit script
+``flow/eco_apply.tcl``). The constraints load every output with 10 fF, but
+some of the top's wires from the slices carry 300 to 455 fF, and release
+1.1's slice had stronger drivers there, which the top was built with.
+
+The new run's clock tree is deeper than release 1.1's (nine levels against
+seven), and the new slice's registers take their clock at 1.955 ns on
+average at the slow corner, 0.514 ns later than release 1.4's 1.441 ns. Left
+so, the hub's paths into the slices missed hold by up to 0.69 ns. Release
+1.1's top had put five ``buf_8`` at each slice's clock pin (0.49 ns) to bring
+the slices level with the hub. Release 1.6 takes the clock pins of slices
+0 and 1 to the leaf net ahead of those buffers, and those of slices 2 and 3
+to the first buffer's output, by the method of release 1.5 (The ECO above).
+With all five taken away from slices 2 and 3, the BIST controller's
+``bist_data[0]`` reached them with +0.035 and +0.059 ns of setup, because
+the new slice's setup at that pin is 0.14 ns later than release 1.4's. One
+buffer kept ahead of them moves their registers about 0.1 ns later, which
+gives those paths +0.12 ns and leaves hold above 0.05 ns. The edit table
+``eco/rate/clock_edits.csv`` moves the four pins,
+the table's eight nets are routed in a scratch session where every other
+net is fixed, and the splice keeps every other line of release 1.5's DEF.
+Slice 2's clock wire reaches its pin on Metal5, so the table's nets may use
+Metal5, and only TopVia1 and TopMetal1 are held. The delay buffers stay in
+place, those past the new tap with no load, so no cell is added, removed
+or moved. The release's
+final stage then reports and streams the top, and each corner's view is
+written in a session of its own.
+
+The pairing's data path was laid out for the channel. The staging
+registers sit in the reassembly channel beside the store's write port, and
+the output queue in the east corridor. A taken word therefore enters the
+store's even correction register, in the channel, and reaches the queue on
+the wires that every even word takes. Two earlier versions that fed the
+kept-word registers or the queue straight from the staging registers added
+288 wires across the corridor, and global routing overflowed (design
+review, R7 and R8).
+
+Sign-off runs with a configuration for each level. ``signoff/slice_rate.toml``
+judges the new slice, with a frozen table that holds the new run's routed
+slice against the spare clusters, as release 1.4's does. Its goals are
+release 1.4's spare counts and at most 102.69 mW, 0.5% over release 1.4's
+slice. ``signoff/evb_rate.toml`` judges the top over the new slice. Its
+frozen table holds the base layers, ports, pins, outline, every cell's
+place, TopVia1 and TopMetal1 of release 1.5's top, and its goals are no cell
+added, removed, moved or resized, at most the table's 8 nets rerouted and
+at most 444.46 mW, 0.5% over release 1.5's top.

@@ -93,9 +93,9 @@ the finding of the design review (Europa-EVB design review) and the row of
      - checks
      - covers
    * - ``sustained``
-     - all four links at full rate, 31-word payloads, accepts 24 events ahead and held off by ``trg_busy``, minimum timeout
-     - payload rate over 2 x 4,096 cycles after a 2,048-cycle warm-up, at least 39,660 Mb/s; prints ``FIGURE payload_mbps``, ``steady_start_ns`` and ``steady_end_ns``
-     - finding 6; reassembly write before read
+     - all four links at full rate, 31-word payloads, accepts 24 events ahead and held off by ``trg_busy``, minimum timeout; then the same traffic with 32-word and with 38-word payloads
+     - payload rate over 2 x 4,096 cycles after a 2,048-cycle warm-up with 31-word payloads, and over four slot periods of 128 x (*L* + 1) cycles after 4,000 cycles with 32 and 38, each at least 39,660 Mb/s; prints ``FIGURE payload_mbps`` (the lowest of the three), and ``steady_start_ns`` and ``steady_end_ns`` of the first window, which the power runs read
+     - finding 6; reassembly write before read; pairing across fragments (review row R1)
    * - ``virus``
      - all ports at full rate, payload 0xAAAA..., 0xAAAA..., 0x5555..., 0x5555... (0xAAAA... and 0x5555... in turn with ``+virus_order=alternate``), accepts 4 x ``CONTEXTS`` events ahead of the fragments, each one sent as soon as a context is free, minimum timeout
      - ``CTX_STATUS`` of every destination over a 4,096-cycle window: most live equal to ``CONTEXTS``, fewest at least ``CONTEXTS`` - 1; prints the window
@@ -105,9 +105,13 @@ the finding of the design review (Europa-EVB design review) and the row of
      - every event complete, no timeout, no drop, no lost accept
      - finding 1
    * - ``lengths``
-     - payloads of 0, 1, 2, 45, 95, 96, 97 and 4,095 words, with CRC errors and start flags inside fragments, then full rate at 45 words
-     - cut at 96 words with the cut flag and no CRC flag, ``CUT``, ``WORDS`` and ``CRC_ERRORS``; payload rate over 32 x 184 cycles at least 39,660 Mb/s
-     - findings 2 and S5
+     - payloads of 0, 1, 2, 45, 95, 96, 97 and 4,095 words, with CRC errors and start flags inside fragments, then full rate at 45 words; then full rate at 32 and at 38 words, accepts up to 256 events ahead and fragments 8 cycles after their accept, ``TIMEOUT`` at its reset value; then, after a core reset, one event a destination with empty fragments from every source, so that every reassembly queue ends in the odd half of a row, followed by 45-word payloads
+     - cut at 96 words with the cut flag and no CRC flag, ``CUT``, ``WORDS`` and ``CRC_ERRORS``; payload rate over 32 x 184 cycles at least 39,660 Mb/s; the same floor over four slot periods for each later window
+     - findings 2 and S5; pairing across fragments (review row R1)
+   * - ``mixed_lengths``
+     - lengths of 38 to 45 payload words at random, of both parities, with the traffic of the fixed-length windows of ``lengths``; run by ``make rate-mixed`` at ``CONTEXTS`` of the package and at 48, outside sign-off's list
+     - payload rate over 60,000 cycles after 4,000 cycles at least 39,500 Mb/s, the floor for mixed lengths (specification, Operating range); ``+mixed_floor_mbps`` sets another floor, and ``make rate-mixed-bad`` holds it to 39,660 Mb/s, which it must fail
+     - mixed lengths (review row R6)
    * - ``wrap``
      - first events 0x900000 and 0x100000 after core resets, 48 events from 0xFFFFE8 through the wrap, a fragment after its event timed out and one before its accept
      - events in accept order through the wrap; the late and the early fragment dropped as unmatched, the next events intact
@@ -265,22 +269,36 @@ Whole block
      - caught before
      - caught, release 1.1
      - caught, release 1.2
+     - caught, release 1.6
      - bar
    * - all modules
      - 23 of 30
      - 26 of 30
      - 27 of 30
+     - 26 of 30
      - 26
    * - control logic
      - 17 of 20
      - 18 of 20
      - 19 of 20
+     - 18 of 20
      - 14
 
 The release 1.1 figures are those of the top's full sign-off on the layouts
 of release 1.1, with the accepts at a close in ``errors``. Release 1.2
 changes the controller's RTL, so its sign-off draws from the patched text,
 and its figures are those of the ECO top's sign-off (runs: Release 1.2 ECO).
+Release 1.6 changes the reassembly buffer, the pair store and the ingress
+buffer's connection to it, so its draw differs again; its figures are those
+of sign-off's bench checks of the top on release 1.6's patched RTL. Its
+survivors are 12, 22 and 25, as before, and three new ones that change
+nothing at the pins. Mutants 29 and 90 stop the flush of a cut fragment's
+waiting word, which no longer changes what leaves the block, because the
+read engine takes that word from its staging register (design review, R5).
+Mutant 100 enables a data macro on a write that masks its whole half; the
+macro's bit mask still keeps that half as it was, so the mutant costs power
+alone, and every run of the bench passes with it on release 1.5's RTL and
+on release 1.6's.
 
 Three survivors sat in paths that the runs reached only for some sources or
 queues, and are caught since ``review_cases`` stops every source at every

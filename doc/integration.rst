@@ -16,9 +16,11 @@ section Release 1.2 gives what the chip sees of it, with the figures of its
 own clean-checkout ``make signoff``. Release 1.4, commit 879ce26, adds
 spare-cell clusters to both levels of release 1.2 (section Release 1.4).
 Release 1.5, commit 6ffa70b, makes the register port hold the range of
-``TIMEOUT``, as a metal-only ECO of release 1.4's routed top, and is the
-hand-off (section Release 1.5). Release 1.3 is not signed off and is not
-the hand-off (section Release 1.3).
+``TIMEOUT``, as a metal-only ECO of release 1.4's routed top (section
+Release 1.5). Release 1.6, commit 2b9183a, mends the reassembly
+buffer's pairing, lays the slice out again and rewires the top's slice
+clocks in metal, and is the hand-off (section Release 1.6). Release 1.3 is
+not signed off and is not the hand-off (section Release 1.3).
 
 Both levels are signed off by the project's sign-off (``signoff run
 signoff/slice.toml --record`` and ``signoff run signoff/evb.toml
@@ -33,6 +35,47 @@ the block is left to the chip's own DRC. Flat timing of both levels
 together, on each corner's own extraction, leaves +0.209 ns of setup at the
 slow corner and +0.085 ns of hold at the fast one over every mode (``make
 flat-timing`` on the final stages of release 1.1).
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the reassembly buffer's pairing mended
+(specification, Reassembly buffer), so that every fixed fragment length
+from 30 to 45 payload words runs at full rate. The slice is laid out
+again, and the top is release 1.5's with a metal-only edit of its slice
+clocks (specification, Physical, Release 1.6). What the chip sees changes
+as follows:
+
+- The pins, registers and behaviour at the ports are release 1.5's.
+  ``CONFIG`` still reads 0x0108 (revision 1), because the register port is
+  not touched.
+- The slice's GDS, LEF, netlist and views are new. Its outline, pins, pin
+  order, macro plan and power grid are release 1.1's, and its LEF is
+  release 1.4's but for the antenna figures of its pins. It keeps release
+  1.4's 17 spare clusters, planned again on the new layout.
+- In the top, the clock pins of slices 0 and 1 take the leaf net ahead of
+  the five delay buffers that release 1.1 put before them, and those of
+  slices 2 and 3 the first buffer's output, because the new slice's
+  registers take their clock 0.514 ns later. Only wiring up to Metal5
+  differs from release 1.5's top. The base layers, TopVia1, TopMetal1, the
+  pins, the outline and every cell's place and size are release 1.5's, and
+  the delay buffers past each new tap stay in place without load. The
+  hub's spare clusters are release 1.5's.
+
+The views of the new slice are written into
+``build/rate/tree/build/spare/slice/final``, those of the top into
+``build/rate/evb/final``, and ``make rate-scripts`` writes the hand-off set
+into ``build/rate/root/build/views``. In the working build of commit
+2b9183a the new slice passes sign-off with its own configuration
+(``SIGNOFF PASS slice_rate``, 30 checks, DRC and LVS clean) with setup
++0.193 ns and hold +0.082 ns, and the top over it (``SIGNOFF PASS
+evb_rate``) with setup +0.118 ns and hold +0.078 ns, over every mode and
+corner. Flat timing of the top with its four slices leaves +0.102 ns of
+setup and +0.082 ns of hold, the flat clock reaches its latest pin at 4.183
+ns with 0.547 ns of skew at the slow corner, the flat drop at 1.25 times
+virus power is 19.80 mV, and the views are at most +0.108 ns better than
+sign-off (runs: Release 1.6: pairing across fragments). The release's
+clean-checkout ``make signoff`` has not yet run to the end.
 
 Release 1.5
 -----------

@@ -946,7 +946,29 @@ column by its title.
      - 0.529
      - 19,620
      - Release 1.5: the TIMEOUT range held in metal
-   * - releases 1.0 to 1.5: notes and outcome of each, and ``make ci`` on clean clones
+   * - release 1.6, the new slice by release 1.1's flow with its output-buffer ECO and spares (``make rate-slice``, ``signoff run signoff/slice_rate.toml --record``)
+     - slice
+     - GDS
+     - 0.19
+     - 0.00
+     - 0.08
+     - 3,744 edges at global route
+     - 0
+     - 0.614
+     - 18,903
+     - Release 1.6: pairing across fragments
+   * - release 1.6, release 1.5's top over the new slice with its slice clocks rewired in metal (``make rate-evb``, ``signoff run signoff/evb_rate.toml --record``, ``make rate-scripts``)
+     - top
+     - GDS
+     - 0.12
+     - 0.00
+     - 0.08
+     -
+     - 0
+     - 0.529
+     - 19,620
+     - Release 1.6: pairing across fragments
+   * - releases 1.0 to 1.6: notes and outcome of each, and ``make ci`` on clean clones
      - slice and top
      - GDS
      -

@@ -291,6 +291,20 @@ patched RTL, memory BIST and ECC on the routed netlists, the views at most
 (slice) and +0.014 ns (top). The commits after 6ffa70b change documents,
 records and the pictures with their make targets only.
 
+Release 1.6
+-----------
+
+``make signoff THREADS=7 PNR_THREADS=8 SIGNOFF_RECORD=--record`` was
+started on a clean checkout of commit e4e7809 and stopped after 16 minutes,
+still in release 1.1's slice, to leave the machine to CI's run on a clean
+clone of commit db843b0, which passed in 3,789 s. It has not run to the end
+in this session. Release 1.6's sign-off figures therefore come from the
+working build of commit 2b9183a. CI's clean clone of commit db843b0 built
+the same layouts again, byte for byte: the new slice's routed DEF with its
+spares (sha256 80e6707c), its output-buffer ECO (8a1271b8), release 1.5's
+top (1923299f) and release 1.6's top (8b6460da) (Release 1.6: pairing
+across fragments).
+
 Release 1.0 rebuilt
 -------------------
 

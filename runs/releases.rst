@@ -5,8 +5,9 @@ A release is signed off when a clean checkout of its commit passes ``make
 signoff THREADS=14 PNR_THREADS=8``, with ``SIGNOFF PASS`` at each level and
 every project script passing. It stays buildable from that commit: check it
 out and run the same command. The clean-checkout runs themselves, with
-their sign-off lines and figures, are in Release run. Release 1.4 is the
-hand-off, release 1.2 was until then, and release 1.3 was not signed off.
+their sign-off lines and figures, are in Release run. Release 1.6 is the
+hand-off, releases 1.5, 1.4 and 1.2 were until then, and release 1.3 was
+not signed off.
 
 Release 1.0
 -----------
@@ -346,6 +347,33 @@ in release 1.4. Release 1.5 is commit 6ffa70b and the hand-off.
 ``make signoff THREADS=7 PNR_THREADS=8`` on a clean checkout of it passed
 in 4,278 s (Release run), and its layouts are the same, byte for byte, as
 those that the working build signed off and recorded.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the reassembly buffer's pairing (specification,
+Reassembly buffer; physical specification, Release 1.6; Release 1.6:
+pairing across fragments, in runs). The RTL patches, the bench's and the
+fault's stand in ``eco/rate`` on release 1.5's patched copy, so releases
+1.1 to 1.5 are unchanged and are rebuilt byte for byte. The slice is laid
+out again by release 1.1's flow in a copy of the project, with an ECO of
+two output buffers and release 1.4's 17 spare clusters. Release 1.5's top
+takes it with its slice clock pins moved ahead of their delay buffers in
+metal: no cell is added, removed, moved or resized, and 8 nets are
+rerouted. Every fixed length from 30 to 45 payload words now runs at
+39,680 Mb/s; lengths of 38 to 45 at random run at 39,535.6 Mb/s, short of
+the README's 39,660. Release 1.5's patch of the interface page last ran at
+commit d9a4736, since the page itself now describes the delivered block.
+
+In the working build of commit 2b9183a both levels pass sign-off with
+their own configurations (``SIGNOFF PASS slice_rate`` and ``SIGNOFF PASS
+evb_rate``) and every project script passes on the new layouts. Slice setup
+is +0.193 ns and hold +0.082 ns; the top's setup is +0.118 ns and hold
++0.078 ns; flat timing leaves +0.102 ns of setup and +0.082 ns of hold; the
+flat drop is 19.80 mV. A CI run from a clean clone of commit db843b0 passed
+in 3,789 s. The clean-checkout ``make signoff`` of release 1.6 was started
+and stopped unfinished, to leave the machine to that CI run, so release 1.6
+is not yet signed off by the rule above, although it is the hand-off.
 
 RTL freeze
 ----------

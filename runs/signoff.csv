@@ -47,6 +47,22 @@ evb_metal,setup_slack_ns,0.222771
 evb_metal,synth_cells,19620
 evb_metal,timed_endpoints,45001
 evb_metal,wire_length_um,3.87394e+06
+evb_rate,bench_payload_mbps,39680
+evb_rate,bench_steady_end_ns,42865.6
+evb_rate,bench_steady_start_ns,17265.6
+evb_rate,cell_area_um2,528598
+evb_rate,core_area_um2,6.56897e+06
+evb_rate,die_area_um2,6.79484e+06
+evb_rate,excepted_endpoints,8872
+evb_rate,exceptions,15
+evb_rate,hold_slack_ns,0.077988
+evb_rate,max_delays_ns,71.25
+evb_rate,period_ns,6.25
+evb_rate,power_mw,441.645
+evb_rate,setup_slack_ns,0.11757
+evb_rate,synth_cells,19620
+evb_rate,timed_endpoints,45001
+evb_rate,wire_length_um,3.87386e+06
 evb_region,bench_payload_mbps,39680
 evb_region,bench_steady_end_ns,42865.6
 evb_region,bench_steady_start_ns,17265.6
@@ -94,6 +110,21 @@ slice,setup_slack_ns,0.213731
 slice,synth_cells,18542
 slice,timed_endpoints,62405
 slice,wire_length_um,2.41634e+06
+slice_rate,bench_payload_mbps,39680
+slice_rate,bench_steady_end_ns,42865.6
+slice_rate,bench_steady_start_ns,17265.6
+slice_rate,cell_area_um2,613957
+slice_rate,core_area_um2,1.3038e+06
+slice_rate,die_area_um2,1.3148e+06
+slice_rate,excepted_endpoints,0
+slice_rate,exceptions,5
+slice_rate,hold_slack_ns,0.082146
+slice_rate,period_ns,6.25
+slice_rate,power_mw,102.019
+slice_rate,setup_slack_ns,0.192932
+slice_rate,synth_cells,18903
+slice_rate,timed_endpoints,62427
+slice_rate,wire_length_um,2.51319e+06
 slice_region,bench_payload_mbps,39680
 slice_region,bench_steady_end_ns,42865.6
 slice_region,bench_steady_start_ns,17265.6

@@ -76,12 +76,13 @@ Open in release 1.6, each with its record in `runs/` or the design review:
   top's wires from the slices carry 300 to 455 fF; an ECO on the new slice
   gives `bist_fail[2]`, `bist_fail[3]`, `trq_valid` and `shf_out_word[13]`
   the drive that release 1.1's slice had by chance (design review, R12).
-- The delay buffers at the slice clock pins that the new taps pass by stay
-  in the top without load: four at slices 0 and 1, three past the first at
-  slices 2 and 3.
+- The delay buffers that the new clock taps pass by stay in the top, with
+  no load at the end of each chain: five at slices 0 and 1, and four past
+  the kept one at slices 2 and 3.
 - The new slice's registers take their clock 0.514 ns later than release
   1.4's, and slices 2 and 3 keep one delay buffer for the hub's
-  `bist_data[0]` paths (design review, R10).
+  `bist_data[0]` paths; the top's hold is then set at +0.078 ns by
+  `tx2_ready` and `tx3_ready` into those slices (design review, R10).
 - Release 1.5's open items stand for the top: spares that a fix cannot
   take, the taps on nine `access_wdata` registers, `_01444_`'s dead-end
   Metal4 wire, and release 1.4's items (runs: Release 1.5: the TIMEOUT

@@ -174,6 +174,6 @@ flat drop is the judged rail at 1.25 times virus power.
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/`, `scripts/` | floorplan generator, layout hooks and make fragments, the project's checks and flat scripts, release 1.2's ECO, release 1.3's slice clock tree, release 1.4's spares with their check, release 1.5's metal fix with its checks, and release 1.6's new slice and clock edit of the top |
 | `signoff/`, `designs/` | sign-off configurations of each level and release, locked limits, open items |
-| `eco/` | release 1.2's patches on the frozen RTL, benches, case table and open items; `eco/metal/` release 1.5's patches, edit table, gate budget and the spares that a fix cannot take; `eco/rate/` release 1.6's patches of the RTL and bench and the edit table of the top's slice clocks |
+| `eco/` | release 1.2's patches on the frozen RTL, benches, case table and open items; `eco/metal/` release 1.5's patches, edit table, gate budget and the spares that a fix cannot take (its patch of the interface page is no longer applied, since the page describes the delivered block; it last ran at commit d9a4736); `eco/rate/` release 1.6's patches of the RTL and bench and the edit table of the top's slice clocks |
 | `runs/` | run index, a record of each run that decided something, and the release notes |
 | `tools/` | synthesis script, the tool-specific make includes and hooks, and the tools page |

@@ -75,7 +75,8 @@ setup and +0.082 ns of hold, the flat clock reaches its latest pin at 4.183
 ns with 0.547 ns of skew at the slow corner, the flat drop at 1.25 times
 virus power is 19.80 mV, and the views are at most +0.108 ns better than
 sign-off (runs: Release 1.6: pairing across fragments). The release's
-clean-checkout ``make signoff`` has not yet run to the end.
+clean-checkout ``make signoff`` passed at commit 89f4286 on the same
+layouts, byte for byte (runs: Release run, Release 1.6).
 
 Release 1.5
 -----------

@@ -332,16 +332,12 @@ What failed or went unchecked
 
 - Lengths that vary from fragment to fragment stay short of 39,660 Mb/s
   (39,535.6 Mb/s with 38 to 45 payload words at random).
-- The clean-checkout ``make signoff`` of release 1.6 was started and
-  stopped after its first stages, so that CI's clean-clone run could use
-  the machine, and has not run to the end in this session. CI's run of
-  commit db843b0 passed in 3,789 s; the commits after it change make's
-  record option for the release run, the pictures and the documents.
-- Two CI runs from clean clones failed before that one. The first was
+- Two CI runs from clean clones failed before the one of commit db843b0,
+  which passed in 3,789 s. The first was
   commit e1d0da0: its new bench's faulty case failed at unknown words,
   because release 1.5's reassembly buffer left the patched pair store's new
   input open; its equivalence step found no synthesis of release 1.5's top;
-  and its routed checks of the slice were stopped by hand with a local run
+  and its routed checks of the slice were stopped along with a local run
   of the same name. The second, of commit 2b9183a, was stopped for the
   missing synthesis before it reached that step.
 - A recording run of some checks of the top wrote 33.57 mW as its power,

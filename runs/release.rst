@@ -294,16 +294,52 @@ records and the pictures with their make targets only.
 Release 1.6
 -----------
 
-``make signoff THREADS=7 PNR_THREADS=8 SIGNOFF_RECORD=--record`` was
-started on a clean checkout of commit e4e7809 and stopped after 16 minutes,
-still in release 1.1's slice, to leave the machine to CI's run on a clean
-clone of commit db843b0, which passed in 3,789 s. It has not run to the end
-in this session. Release 1.6's sign-off figures therefore come from the
-working build of commit 2b9183a. CI's clean clone of commit db843b0 built
-the same layouts again, byte for byte: the new slice's routed DEF with its
-spares (sha256 80e6707c), its output-buffer ECO (8a1271b8), release 1.5's
-top (1923299f) and release 1.6's top (8b6460da) (Release 1.6: pairing
-across fragments).
+``make signoff THREADS=7 PNR_THREADS=8 SIGNOFF_RECORD=--record`` on a
+clean checkout of commit 89f4286, alone on the machine, took 11,287 s
+(3 hours 8 minutes) and ended ``make signoff passed``. It rebuilt releases
+1.1, 1.2, 1.4 and 1.5 and found their routed DEF files the same, byte for
+byte, as the signed-off ones (``runs/layouts.sha256``), and ran release
+1.4's spare check and release 1.5's edit-table, bench, GDS-comparison,
+spare and path-class checks, each with its faulty cases (about 39 minutes
+in all). It then built release 1.6: the new bench's faulty case on release
+1.5's RTL and the mixed-length run held to 39,660 Mb/s, which both fail as
+they must; the new slice through detailed routing with its output-buffer
+ECO and spares; release 1.5's top over it with the slice clock edit (11
+minutes); the floorplan check with its faulty cases and the early checks
+of both levels; each level signed off with its own configuration, with the
+figures recorded (slice 42 minutes, top 69 minutes); and the project's
+scripts in the patched copy (``make rate-scripts``, 22 minutes)::
+
+    build/metal/evb/final/evb_top.def: OK
+    release 1.6's bench on release 1.5's RTL: failed at the new checks as expected
+    held to 39,660 Mb/s, the mixed-length run fails as expected
+    SIGNOFF PASS slice_rate: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS evb_rate: 32 passed; not applicable: rebuilt, record
+    correlation PASSED: 0 endpoints over the tolerance, 0 errors
+    make rate-scripts passed
+    make signoff passed
+
+The recording runs left ``runs/signoff.csv`` as committed, so every
+recorded figure came out again. The layouts are the same, byte for byte,
+as those of the working build of commit 2b9183a and of CI's clean clone of
+commit db843b0: the new slice's routed DEF with its spares (sha256
+80e6707c), its output-buffer ECO (8a1271b8) and release 1.6's top
+(8b6460da). Slice setup is +0.193 ns and hold +0.082 ns; the top's setup
+is +0.118 ns and hold +0.078 ns; sign-off power is 102.02 mW for the slice
+and 441.64 mW for the top; coverage is 99.58% of lines and 99.24% of
+branches at the top, and mutants 26 of 30 (18 of 20 in control) at the
+top and 27 of 30 (18 of 20) for the slice. The project's scripts gave
+flat setup +0.102 ns and hold +0.082 ns, a flat clock of 4.183 ns latest
+insertion and 0.547 ns skew at the slow corner, a flat drop of 19.80 mV
+against 24 mV, the scan shift of both levels, the four-state reset, both
+levels equal to their RTL, memory BIST and ECC on the routed netlists, and
+the views and correlation within their tolerance (Release 1.6: pairing
+across fragments). The commits after 89f4286 change documents and records
+only.
+
+A first run, on a clean checkout of commit e4e7809, was stopped after 16
+minutes, still in release 1.1's slice, to leave the machine to CI's run
+on a clean clone of commit db843b0; it is not counted.
 
 Release 1.0 rebuilt
 -------------------

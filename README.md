@@ -13,13 +13,11 @@ copies of one hardened port slice `evb_slice` and a hub between them, and holds
 
 Routed top level of release 1.6 (`make rate-readme-picture`), the slices drawn as their abstracts around the hub.
 
-**Release 1.6 is the hand-off.** Its layouts pass sign-off at both levels
+**Release 1.6 is the hand-off.** `make signoff` on a clean checkout of
+commit 89f4286 passed in 11,287 s: both levels pass sign-off
 (`SIGNOFF PASS slice_rate` and `SIGNOFF PASS evb_rate`) and every project
-script in the working build of commit 2b9183a. Its clean-checkout
-`make signoff`, which the project asks of a signed-off release, has not
-yet run to the end: a run was started and stopped to leave the machine to
-CI's clean-clone run. Release 1.5 (commit 6ffa70b) is the last release
-whose clean checkout passed `make signoff`.
+script passes, on layouts that are the same, byte for byte, as those of the
+working build that recorded the figures (runs: Release run, Release 1.6).
 
 ## Release 1.6: targets and results
 
@@ -60,9 +58,6 @@ same layouts (runs: Release 1.6: pairing across fragments).
 
 Open in release 1.6, each with its record in `runs/` or the design review:
 
-- The clean-checkout `make signoff` of release 1.6 has not run to the end
-  (runs: Release run, Release 1.6). CI's clean clone of commit db843b0
-  built the same layouts again byte for byte.
 - Mixed fragment lengths run at 39,535.6 Mb/s, short of the target of
   39,660 Mb/s (above). Full rate is met for every fixed length from 30 to
   45 payload words.
@@ -159,7 +154,7 @@ Each release's notes, and the CI runs on clean clones, are in
 | 1.3 | 2cb6b8d (layout) | not run | `SIGNOFF OPEN` of `slice_region` (power goal) and of `evb_region` (levels) | +0.095 / +0.046 | +0.095 / +0.113 | +0.087 / +0.051 | 20.27 | not signed off, not the hand-off. The slice's tree by region spreads 0.309 ns, and the slice draws 105.8 mW against 99.8 mW asked. Sizing reached 101.5 mW at best (spread 0.39 ns), and the tree's 244 more buffers draw 3.6 mW more than release 1.1's, above the 2.1 mW cut. Not tried: fewer buffers above the leaves, the clock gates' subtrees split by region |
 | 1.4 | 879ce26 | passed, 4,014 s | `SIGNOFF PASS` of `slice_spare` and `evb_spare` | +0.261 / +0.096 | +0.213 / +0.143 | +0.208 / +0.105 | 19.40 | spare clusters on both levels of release 1.2, as an ECO on their routed layouts; the hand-off until release 1.5 |
 | 1.5 | 6ffa70b | passed, 4,278 s | `SIGNOFF PASS` of `slice_spare` and `evb_metal` | +0.223 / +0.097 | +0.213 / +0.143 | +0.155 / +0.104 | 19.40 | `TIMEOUT` held to 48..0xFFF0 and revision 1, as a metal-only ECO of release 1.4's top (Metal1 to Metal4, Via1 to Via3); the hand-off until release 1.6 |
-| 1.6 | 2b9183a (layout) | started and stopped unfinished, to leave the machine to CI | `SIGNOFF PASS` of `slice_rate` and `evb_rate` in the working build | +0.118 / +0.078 | +0.193 / +0.082 | +0.102 / +0.082 | 19.80 | reassembly pairing mended, full rate at every fixed length from 30 to 45 payload words; the slice laid out again, the top's slice clocks rewired in metal; the hand-off, not yet signed off by a clean-checkout run |
+| 1.6 | 89f4286 | passed, 11,287 s | `SIGNOFF PASS` of `slice_rate` and `evb_rate` | +0.118 / +0.078 | +0.193 / +0.082 | +0.102 / +0.082 | 19.80 | reassembly pairing mended, full rate at every fixed length from 30 to 45 payload words; the slice laid out again, the top's slice clocks rewired in metal; the hand-off |
 
 Flat figures are on each corner's own extraction from release 1.1 on. The
 flat drop is the judged rail at 1.25 times virus power.

@@ -78,8 +78,9 @@ bench-rate-bad: rate-src
 	@echo "release 1.6's bench on release 1.5's RTL: failed at the new checks as expected"
 
 # Rate with lengths of 38 to 45 payload words at random, at the package's
-# CONTEXTS and at 48, the top of its range. The run fails below the floor
-# that the specification gives for mixed lengths.
+# CONTEXTS and at 48, the top of its range: the bench's eight sequences, each
+# window held to the floor that the specification gives for mixed lengths,
+# then scripts/mixed_survey.py reads both logs into build/rate/mixed.
 RATE_MIXED := build/rate/mixed
 RATE_MIXED_FILES = $(RATE_DESIGN_FILES) $(BENCH_SIM_MODELS)
 
@@ -91,7 +92,7 @@ define rate_mixed_run
 	@status=0; \
 	(cd $(RATE_MIXED) && $(call bench_simulate,evb_tb,$(1).f,+test=mixed_lengths $(3),$(1).log)) || status=$$?; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(RATE_MIXED)/$(1).log; echo "$(1): the simulator did not finish"; exit 1; fi; \
-	grep -h '^mixed_lengths:\|^BENCH' $(RATE_MIXED)/$(1).log | sed 's/^/$(1): /'
+	grep -h '^mixed_lengths\|^BENCH' $(RATE_MIXED)/$(1).log | sed 's/^/$(1): /'
 endef
 
 .PHONY: rate-mixed
@@ -105,13 +106,75 @@ rate-mixed: rate-src
 	@grep -q '^BENCH PASS' $(RATE_MIXED)/contexts_package.log
 	$(call rate_mixed_run,contexts_48,$(RATE_MIXED)/evb_pkg.sv)
 	@grep -q '^BENCH PASS' $(RATE_MIXED)/contexts_48.log
+	python3 scripts/mixed_survey.py --run "make rate-mixed" --out $(RATE_MIXED)/sequences.csv \
+	    $(RATE_MIXED)/contexts_package.log $(RATE_MIXED)/contexts_48.log
 
 # Held to the README's target of 39,660 Mb/s, which mixed lengths miss, the
-# run must fail at its rate check
+# run must fail at its rate check. The log reader must fail on copies of a
+# good log without its BENCH PASS, with a failure, without a sequence, with
+# a sequence twice and with a line it cannot read.
+MIXED_BAD_LOGS := no_pass failure missing_sequence twice unread
+MIXED_BAD_EDIT_no_pass := /^BENCH PASS/d
+MIXED_BAD_EDIT_failure := /^BENCH PASS/i BENCH FAIL planted
+MIXED_BAD_EDIT_missing_sequence := /^mixed_lengths, sequence 3,/d
+MIXED_BAD_EDIT_twice := /^mixed_lengths, sequence 3,/p
+MIXED_BAD_EDIT_unread := /^mixed_lengths, sequence 3,/s/ Mb\/s over 10000 cycles/ over 10000 cycles/
+
 .PHONY: rate-mixed-bad
 rate-mixed-bad: rate-mixed
 	$(call rate_mixed_run,target,$(RATE_SRC)/rtl/evb_pkg.sv,+mixed_floor_mbps=39660)
 	@grep -q '^BENCH PASS' $(RATE_MIXED)/target.log && { echo "held to 39,660 Mb/s, the run passed"; exit 1; } || true
-	@grep -q '^BENCH FAIL mixed_lengths: payload rate .* is below 39660' $(RATE_MIXED)/target.log \
+	@grep -q '^BENCH FAIL mixed_lengths, sequence 0: payload rate .* over 100000 cycles is below 39660' $(RATE_MIXED)/target.log \
 	    || { echo "the run failed at another check"; exit 1; }
 	@echo "held to 39,660 Mb/s, the mixed-length run fails as expected"
+	@for bad in $(MIXED_BAD_LOGS); do \
+	    case $$bad in \
+	        no_pass) edit='$(MIXED_BAD_EDIT_no_pass)';; failure) edit='$(MIXED_BAD_EDIT_failure)';; \
+	        missing_sequence) edit='$(MIXED_BAD_EDIT_missing_sequence)';; twice) edit='$(MIXED_BAD_EDIT_twice)';; \
+	        unread) edit='$(MIXED_BAD_EDIT_unread)';; \
+	    esac; \
+	    sed "$$edit" $(RATE_MIXED)/contexts_package.log >$(RATE_MIXED)/bad_$$bad.log; \
+	    if cmp -s $(RATE_MIXED)/bad_$$bad.log $(RATE_MIXED)/contexts_package.log; then echo "$$bad: the edit changed nothing"; exit 1; fi; \
+	    if python3 scripts/mixed_survey.py --run test --out $(RATE_MIXED)/bad_$$bad.csv $(RATE_MIXED)/bad_$$bad.log \
+	        >$(RATE_MIXED)/bad_$$bad.out 2>&1; then echo "$$bad: the log reader passed"; exit 1; fi; \
+	    echo "$$bad: $$(tail -n 1 $(RATE_MIXED)/bad_$$bad.out)"; \
+	done
+	@echo "the log reader fails on every broken log as expected"
+
+# Survey of mixed lengths behind the specification's figure: the 256
+# sequences that the mixed-length run can draw, 1,000,000 cycles each, at the
+# package's CONTEXTS and at 48, with no floor. Each run takes 4 sequences;
+# the runs go side by side, two threads each. scripts/mixed_survey.py reads
+# every log, fails on a missing, failed or unread one, and writes
+# runs/mixed_lengths_survey.csv.
+RATE_SURVEY := build/rate/mixed_survey
+SURVEY_FIRSTS := $(shell seq 0 4 252)
+SURVEY_RUNS := $(foreach contexts,contexts_package contexts_48,$(foreach first,$(SURVEY_FIRSTS),$(contexts)_$(first)))
+SURVEY_LOGS := $(SURVEY_RUNS:%=$(RATE_SURVEY)/%.log)
+
+$(RATE_SURVEY)/%.log: BENCH_SIM_TIMEOUT_S = 1200
+$(RATE_SURVEY)/%.log: $(RATE_SURVEY)/ready
+	@run=$*; contexts=$${run%_*}; first=$${run##*_}; rm -f $@; \
+	(cd $(RATE_SURVEY) && $(call bench_simulate,evb_tb,$$contexts.f,+test=mixed_lengths +mixed_first_sequence=$$first \
+	    +mixed_sequences=4 +mixed_cycles=1000000 +mixed_floor_mbps=0,$*.part)) || { tail -n 20 $(RATE_SURVEY)/$*.part; exit 1; }; \
+	mv $(RATE_SURVEY)/$*.part $@; echo "$*: $$(grep -h '^mixed_lengths: lowest\|^BENCH' $@ | tr '\n' ' ')"
+
+$(RATE_SURVEY)/ready: rate-src
+	rm -rf $(RATE_SURVEY)
+	mkdir -p $(RATE_SURVEY)
+	ln -sfn $(CURDIR)/$(RATE_SRC)/tests $(RATE_SURVEY)/tests
+	sed 's/localparam int CONTEXTS = [0-9]*;/localparam int CONTEXTS = 48;/' $(RATE_SRC)/rtl/evb_pkg.sv >$(RATE_SURVEY)/evb_pkg.sv
+	@grep -q 'localparam int CONTEXTS = 48;' $(RATE_SURVEY)/evb_pkg.sv || { echo "CONTEXTS not set to 48"; exit 1; }
+	@for file in $(RATE_MIXED_FILES); do \
+	    test -f $$file || { echo "$$file is missing" >&2; exit 1; }; realpath $$file; \
+	done >$(RATE_SURVEY)/contexts_package.f
+	@for file in $(patsubst $(RATE_SRC)/rtl/evb_pkg.sv,$(RATE_SURVEY)/evb_pkg.sv,$(RATE_MIXED_FILES)); do \
+	    realpath $$file; \
+	done >$(RATE_SURVEY)/contexts_48.f
+	touch $@
+
+.PHONY: rate-mixed-survey
+rate-mixed-survey: rate-src
+	rm -f $(RATE_SURVEY)/ready
+	$(MAKE) --no-print-directory -j $$(( $(THREADS) / $(BENCH_SIM_THREADS) > 0 ? $(THREADS) / $(BENCH_SIM_THREADS) : 1 )) $(SURVEY_LOGS)
+	python3 scripts/mixed_survey.py --run "make rate-mixed-survey" --out runs/mixed_lengths_survey.csv $(SURVEY_LOGS)

@@ -1,14 +1,19 @@
 --- a/tb/evb_tb.sv
 +++ b/tb/evb_tb.sv
-@@ -29,6 +29,7 @@
+@@ -29,6 +29,12 @@
    localparam logic [31:0] ID_VALUE = 32'h45564231;
    localparam logic [15:0] TIMEOUT_DEFAULT = 16'h0200;
    localparam int TIMEOUT_MINIMUM = 2 * CONTEXTS * 192 / 64;
-+  localparam real MIXED_FLOOR_MBPS = 39500.0;
++  // mixed lengths (specification, Operating range and Fragment limits)
++  localparam real MIXED_FLOOR_MBPS = 39250.0;
++  localparam int MIXED_WINDOW_CYCLES = 100000;
++  localparam int MIXED_SETTLE_CYCLES = 6000;
++  localparam int MIXED_SPAN_CYCLES = 200000;
++  localparam int MIXED_SEQUENCES = 8;
    localparam logic [15:0] TIMEOUT_HIGHEST = 16'hFFF0;
    localparam logic [7:0] REVISION = 8'd1;
  
-@@ -459,9 +460,10 @@
+@@ -459,9 +465,10 @@
  
    longint last_accept_cycle;
    longint expected_accepts;
@@ -20,7 +25,7 @@
        @(posedge core_clk);
      end
      trg_valid <= 1'b1;
-@@ -805,6 +807,7 @@
+@@ -805,6 +812,7 @@
    bit gen_abort;
    int gen_length;
    int gen_longest;
@@ -28,7 +33,7 @@
    bit gen_virus;
    bit gen_fill;
    int gen_lead;
-@@ -816,12 +819,13 @@
+@@ -816,12 +824,13 @@
    int gen_sent [PORTS];
    longint gen_hold_until [PORTS];
    int gen_active;
@@ -43,7 +48,7 @@
    endfunction
  
    task automatic generate_accepts();
-@@ -844,7 +848,7 @@
+@@ -844,7 +853,7 @@
        end else begin
          allowed = allowed && trg_busy === 1'b0;
        end
@@ -52,7 +57,7 @@
          int lengths [PORTS];
          logic [19:0] fields;
  
-@@ -876,7 +880,7 @@
+@@ -876,7 +885,7 @@
            break;
          end
          @(posedge core_clk);
@@ -61,7 +66,7 @@
                     link_queue[source].size() > 8) begin
          @(posedge core_clk);
        end else begin
-@@ -1362,9 +1366,12 @@
+@@ -1362,9 +1371,12 @@
    task automatic setup_traffic(input int length, input int lead);
      gen_length = length;
      gen_longest = 45;
@@ -74,7 +79,7 @@
      for (int p = 0; p < PORTS; p++) begin
        gen_hold_until[p] = 0;
        link_valid_percent[p] = 100;
-@@ -1387,10 +1394,34 @@
+@@ -1387,10 +1399,34 @@
      mbps = real'(window_words) * 64.0 / (real'(cycles) * core_period) * 1000.0;
    endtask
  
@@ -109,7 +114,7 @@
      longint release_cycle;
  
      reg_write_word(REG_TIMEOUT, 32'(TIMEOUT_MINIMUM));
-@@ -1401,18 +1432,38 @@
+@@ -1401,18 +1437,38 @@
        @(posedge core_clk);
      end
      measure_window(2 * 4096, mbps, start_ns, end_ns);
@@ -152,7 +157,7 @@
    endtask
  
    task automatic run_virus();
-@@ -1502,10 +1553,76 @@
+@@ -1502,10 +1558,173 @@
      check_counters(where);
    endtask
  
@@ -200,36 +205,133 @@
 +    check_fixed_length("lengths, after empty fragments", 45, first + 24'd4);
 +  endtask
 +
++  // Tx words counted at every cycle of a span: prefix[c] holds the words of
++  // the span's first c cycles.
++  task automatic count_words(input int cycles, ref longint prefix []);
++    window_words = 0;
++    for (int d = 0; d < PORTS; d++) begin
++      counted_words[d] = 0;
++    end
++    prefix = new[cycles + 1];
++    prefix[0] = 0;
++    window_on = 1'b1;
++    for (int c = 1; c <= cycles; c++) begin
++      @(posedge core_clk);
++      prefix[c] = window_words;
++    end
++    window_on = 1'b0;
++  endtask
++
++  // The fewest words in any run of window consecutive cycles of a span
++  function automatic longint fewest_words(ref longint prefix [], input int window);
++    longint fewest;
++    fewest = prefix[window] - prefix[0];
++    for (int c = 1; c + window < prefix.size(); c++) begin
++      if (prefix[c + window] - prefix[c] < fewest) begin
++        fewest = prefix[c + window] - prefix[c];
++      end
++    end
++    return fewest;
++  endfunction
++
++  function automatic real words_mbps(input longint words, input longint cycles);
++    return real'(words) * 64.0 / (real'(cycles) * core_period) * 1000.0;
++  endfunction
++
 +  // Lengths of 38 to 45 payload words at random, of both parities, with the
 +  // traffic of the fixed-length checks. Full rate is not due with mixed
-+  // lengths, and the run holds the rate to the floor that the specification
-+  // gives for them (Operating range), or to another floor given as a plusarg.
++  // lengths. Each sequence starts from a reset at its own first event,
++  // 0x0C0000 + 0x010000 x its number, which draws its own lengths. After
++  // MIXED_SETTLE_CYCLES, every window of MIXED_WINDOW_CYCLES consecutive
++  // cycles in a span of MIXED_SPAN_CYCLES is held to the floor that the
++  // specification gives for mixed lengths (Operating range).
++  //   +mixed_sequences=N        sequences drawn (MIXED_SEQUENCES)
++  //   +mixed_first_sequence=K   number of the first sequence (0)
++  //   +mixed_cycles=C           span measured in each sequence (MIXED_SPAN_CYCLES)
++  //   +mixed_window=W           window held to the floor (MIXED_WINDOW_CYCLES)
++  //   +mixed_floor_mbps=F       another floor (MIXED_FLOOR_MBPS)
++  // Each sequence prints its rate over the span and its lowest rate over
++  // windows of 10,000, 30,000, 60,000 and 100,000 cycles that fit in it.
 +  task automatic run_mixed_lengths();
-+    real mbps;
-+    real start_ns;
-+    real end_ns;
++    const int survey_windows [4] = '{10000, 30000, 60000, 100000};
++    int sequences;
++    int first_sequence;
++    int span;
++    int window;
 +    real floor;
++    longint prefix [];
++    longint all_words;
++    longint all_cycles;
++    real lowest;
++    int lowest_sequence;
 +
++    sequences = MIXED_SEQUENCES;
++    first_sequence = 0;
++    span = MIXED_SPAN_CYCLES;
++    window = MIXED_WINDOW_CYCLES;
 +    floor = MIXED_FLOOR_MBPS;
++    void'($value$plusargs("mixed_sequences=%d", sequences));
++    void'($value$plusargs("mixed_first_sequence=%d", first_sequence));
++    void'($value$plusargs("mixed_cycles=%d", span));
++    void'($value$plusargs("mixed_window=%d", window));
 +    void'($value$plusargs("mixed_floor_mbps=%f", floor));
-+
-+    setup_traffic(-1, 256);
-+    gen_shortest = 38;
-+    fragment_delay = 8;
-+    start_traffic(24'h0C0000, 1000000);
-+    core_cycles(4000);
-+    measure_window(60000, mbps, start_ns, end_ns);
-+    $display("mixed_lengths: %0.1f Mb/s of fragment words with 38- to 45-word payloads", mbps);
-+    if (mbps < floor) begin
-+      fail($sformatf("mixed_lengths: payload rate %0.1f Mb/s is below %0.0f", mbps, floor));
++    if (sequences < 1 || first_sequence < 0 || first_sequence + sequences > 256 || window < 1 || span < window) begin
++      fail($sformatf("mixed_lengths: sequences %0d from %0d, span %0d and window %0d do not fit (1 to 256 sequences numbered 0 to 255, window no longer than the span)",
++                     sequences, first_sequence, span, window));
++      return;
 +    end
-+    stop_traffic();
-+    drain(40000, "mixed_lengths");
-+    check_counters("mixed_lengths");
++    $display("mixed_lengths: %0d sequences from %0d, %0d cycles each after %0d, windows of %0d cycles held to %0.1f Mb/s, CONTEXTS %0d",
++             sequences, first_sequence, span, MIXED_SETTLE_CYCLES, window, floor, CONTEXTS);
++    watchdog_limit = cycle + 400000 + longint'(sequences) * (span + MIXED_SETTLE_CYCLES + 60000);
++    all_words = 0;
++    all_cycles = 0;
++    lowest = 0.0;
++    lowest_sequence = -1;
++
++    for (int k = first_sequence; k < first_sequence + sequences; k++) begin
++      logic [23:0] first;
++      string where;
++      string line;
++      real sequence_lowest;
++
++      first = 24'h0C0000 + 24'(k) * 24'h010000;
++      where = $sformatf("mixed_lengths, sequence %0d", k);
++      core_reset(1'b0);
++      setup_traffic(-1, 256);
++      gen_shortest = 38;
++      fragment_delay = 8;
++      start_traffic(first, 1000000);
++      core_cycles(MIXED_SETTLE_CYCLES);
++      count_words(span, prefix);
++      stop_traffic();
++      drain(40000, where);
++      check_counters(where);
++
++      sequence_lowest = words_mbps(fewest_words(prefix, window), window);
++      line = $sformatf("%s, first event %h: %0.1f Mb/s over %0d cycles", where, first, words_mbps(prefix[span], span), span);
++      foreach (survey_windows[w]) begin
++        if (survey_windows[w] <= span && survey_windows[w] != window) begin
++          line = {line, $sformatf("; lowest %0.1f Mb/s over %0d cycles",
++                                  words_mbps(fewest_words(prefix, survey_windows[w]), survey_windows[w]), survey_windows[w])};
++        end
++      end
++      $display("%s; lowest %0.1f Mb/s over %0d cycles, held to %0.1f", line, sequence_lowest, window, floor);
++      if (sequence_lowest < floor) begin
++        fail($sformatf("%s: payload rate %0.1f Mb/s over %0d cycles is below %0.0f", where, sequence_lowest, window, floor));
++      end
++      if (lowest_sequence < 0 || sequence_lowest < lowest) begin
++        lowest = sequence_lowest;
++        lowest_sequence = k;
++      end
++      all_words += prefix[span];
++      all_cycles += span;
++    end
++    $display("mixed_lengths: lowest %0.1f Mb/s over %0d cycles (sequence %0d), %0.1f Mb/s over all %0d spans",
++             lowest, window, lowest_sequence, words_mbps(all_words, all_cycles), sequences);
    endtask
  
    // Accepts that meet the release of the head of a full ring. The head's
-@@ -2462,6 +2579,8 @@
+@@ -2462,6 +2681,8 @@
      script_running = 1'b0;
      links_enabled = 1'b1;
      last_accept_cycle = -100;
@@ -238,7 +340,7 @@
      expected_accepts = 0;
      window_on = 1'b0;
      gen_active = 0;
-@@ -2518,6 +2637,7 @@
+@@ -2518,6 +2739,7 @@
        "registers": run_registers();
        "bist": run_bist();
        "review_cases": run_review_cases();

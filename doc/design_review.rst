@@ -770,12 +770,16 @@ was simulated and laid out (runs: Release 1.6: pairing across fragments).
      - sign-off's mutant report
    * - R6
      - With lengths that vary from fragment to fragment, slots are cut by
-       credit or by short queues, and the rate stays below 39,660 Mb/s
-       (39,535.6 Mb/s with 38 to 45 payload words at random).
+       credit or by short queues, and the rate stays below 39,660 Mb/s:
+       with 38 to 45 payload words at random, about 39,534 Mb/s on average
+       and down to 39,326.8 Mb/s over 100,000 cycles in 256 sequences of
+       1,000,000 cycles.
      - minor
-     - None in this release. The specification gives 39,500 Mb/s as the
-       floor for mixed lengths, and the README lists the miss.
-     - ``mixed_lengths`` (``make rate-mixed rate-mixed-bad``)
+     - None in this release. The specification gives the average and a
+       floor of 39,250 Mb/s over any 100,000 cycles, both measured, and the
+       README lists the miss.
+     - ``mixed_lengths`` (``make rate-mixed rate-mixed-bad``), ``make
+       rate-mixed-survey``
    * - R7
      - A first version took the word into the kept-word register, which
        needed a second data input on all four of them: 915 more cells after

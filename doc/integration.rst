@@ -49,6 +49,12 @@ as follows:
 - The pins, registers and behaviour at the ports are release 1.5's.
   ``CONFIG`` still reads 0x0108 (revision 1), because the register port is
   not touched.
+- With fragment lengths that vary, the rate is below full rate and the
+  links are held back: with 38 to 45 payload words at random, about
+  39,534 Mb/s on average and at least 39,250 Mb/s over any 100,000 cycles,
+  as measured, and down to 38,478 Mb/s over 10,000 cycles (specification,
+  Fragment limits). Upstream buffering sized for full rate should allow
+  for these dips.
 - The slice's GDS, LEF, netlist and views are new. Its outline, pins, pin
   order, macro plan and power grid are release 1.1's, and its LEF is
   release 1.4's but for the antenna figures of its pins. It keeps release

@@ -38,7 +38,7 @@ Operating range
    * - full-rate fragments
      - any fixed length from 30 to 45 payload words, whatever lengths came before (shorter fragments are limited by the link)
    * - mixed lengths
-     - at least 39,500 Mb/s with lengths of 38 to 45 payload words at random (see Fragment limits)
+     - with lengths of 38 to 45 payload words at random, about 39,534 Mb/s on average and at least 39,250 Mb/s over any 100,000 cycles (625 us), as measured (see Fragment limits)
    * - contexts per destination
      - ``CONTEXTS`` in ``evb_pkg`` (8; 8 to 48 allowed)
 
@@ -327,9 +327,29 @@ Full rate is derived for one length at a time. When the lengths vary from
 fragment to fragment, the four fragments of an event differ, so one
 source's queue at a destination can fill while another runs short, and a
 slot then carries fewer than 31 words, cut by the destination's credit or
-by the words queued at the source. With lengths of 38 to 45 payload words
-drawn at random the block carries at least 39,500 Mb/s, and the
-``mixed_lengths`` run of the testbench holds it to that floor.
+by the words queued at the source. The links are then held back, and
+nothing is lost.
+
+With lengths of 38 to 45 payload words drawn at random, each fragment's
+length on its own, the block carries about 39,534 Mb/s on average and at
+least 39,250 Mb/s over any 100,000 cycles (625 us), from 6,000 cycles after
+the traffic starts. Shorter windows dip further, to 38,478 Mb/s over
+10,000 cycles. The rate counts the fragment words, headers and payload,
+that leave on the four ``tx`` ports, and the traffic is that of the
+full-rate figures: every link offers a word in every cycle, every
+serializer is ready, accepts come up to 256 events ahead of the links as
+far as ``trg_busy`` allows, at least 4 cycles apart, and each fragment's
+header comes at least 8 cycles after its accept.
+
+These figures are measured, not derived. They come from 256 sequences of
+random lengths, 1,000,000 cycles each, at ``CONTEXTS`` of 8 and of 48,
+which give the same rates (runs: Mixed lengths over many sequences). The
+lowest rate over 100,000 cycles in them is 39,326.8 Mb/s, so the floor
+leaves 76 Mb/s in hand, and over each sequence's whole 1,000,000 cycles the
+rate lies between 39,503.0 and 39,562.3 Mb/s. Traffic that runs longer than
+a sequence of the survey is not covered by it. The ``mixed_lengths`` run of
+the testbench draws eight of these sequences and holds every window of
+100,000 cycles in each to the floor.
 
 Trigger record
 ~~~~~~~~~~~~~~

@@ -109,8 +109,8 @@ the finding of the design review (Europa-EVB design review) and the row of
      - cut at 96 words with the cut flag and no CRC flag, ``CUT``, ``WORDS`` and ``CRC_ERRORS``; payload rate over 32 x 184 cycles at least 39,660 Mb/s; the same floor over four slot periods for each later window
      - findings 2 and S5; pairing across fragments (review row R1)
    * - ``mixed_lengths``
-     - lengths of 38 to 45 payload words at random, of both parities, with the traffic of the fixed-length windows of ``lengths``; run by ``make rate-mixed`` at ``CONTEXTS`` of the package and at 48, outside sign-off's list
-     - payload rate over 60,000 cycles after 4,000 cycles at least 39,500 Mb/s, the floor for mixed lengths (specification, Operating range); ``+mixed_floor_mbps`` sets another floor, and ``make rate-mixed-bad`` holds it to 39,660 Mb/s, which it must fail
+     - lengths of 38 to 45 payload words at random, of both parities, with the traffic of the fixed-length windows of ``lengths``, in eight sequences, each from a core reset at its own first event (0x0C0000 + 0x010000 x its number, 0 to 7), which draws its own lengths; run by ``make rate-mixed`` at ``CONTEXTS`` of the package and at 48, outside sign-off's list. ``+mixed_sequences``, ``+mixed_first_sequence``, ``+mixed_cycles`` and ``+mixed_window`` set the count, the first number (up to 255), the span and the window; ``make rate-mixed-survey`` runs all 256 sequences for 1,000,000 cycles each with no floor, and ``scripts/mixed_survey.py`` reads the logs into ``runs/mixed_lengths_survey.csv``
+     - from 6,000 cycles after the traffic starts, the rate over every window of 100,000 consecutive cycles in a span of 200,000 at least 39,250 Mb/s, the floor for mixed lengths (specification, Operating range and Fragment limits); each sequence prints its rate over the span and its lowest over 10,000, 30,000, 60,000 and 100,000 cycles. ``+mixed_floor_mbps`` sets another floor, and ``make rate-mixed-bad`` holds it to 39,660 Mb/s, which it must fail, and gives the log reader copies of a log without its pass, with a failure, without a sequence, with a sequence twice and with a line that it cannot read, each of which it must fail
      - mixed lengths (review row R6)
    * - ``wrap``
      - first events 0x900000 and 0x100000 after core resets, 48 events from 0xFFFFE8 through the wrap, a fragment after its event timed out and one before its accept

@@ -968,6 +968,17 @@ column by its title.
      - 0.529
      - 19,620
      - Release 1.6: pairing across fragments
+   * - release 1.6's RTL, lengths of 38 to 45 payload words at random in 256 sequences of 1,000,000 cycles at ``CONTEXTS`` 8 and 48, in simulation (``make rate-mixed-survey``)
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mixed lengths over many sequences
    * - releases 1.0 to 1.6: notes and outcome of each, and ``make ci`` on clean clones
      - slice and top
      - GDS

@@ -112,7 +112,10 @@ With lengths of 38 to 45 payload words at random, ``make rate-mixed`` gives
 Mb/s of the README's target. In the probe copy, 198 of the window's 7,500
 slots carried fewer than 31 words, 117 of them cut by the destination's
 credit and the rest by the words queued at the source. The specification
-gives 39,500 Mb/s as the floor for mixed lengths, and the run holds to it.
+gave 39,500 Mb/s as the floor for mixed lengths, and the run held to it.
+That figure was one sequence's; the specification's figures for mixed
+lengths now come from a survey of 256 sequences, and the run draws eight
+of them (Mixed lengths over many sequences).
 
 Three ways for the taken word
 -----------------------------
@@ -331,7 +334,9 @@ What failed or went unchecked
 -----------------------------
 
 - Lengths that vary from fragment to fragment stay short of 39,660 Mb/s
-  (39,535.6 Mb/s with 38 to 45 payload words at random).
+  (39,535.6 Mb/s with 38 to 45 payload words at random in the one
+  sequence that the run then drew; about 39,534 Mb/s on average over 256
+  sequences, in Mixed lengths over many sequences).
 - Two CI runs from clean clones failed before the one of commit db843b0,
   which passed in 3,789 s. The first was
   commit e1d0da0: its new bench's faulty case failed at unknown words,

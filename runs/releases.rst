@@ -362,8 +362,9 @@ two output buffers and release 1.4's 17 spare clusters. Release 1.5's top
 takes it with its slice clock pins moved ahead of their delay buffers in
 metal: no cell is added, removed, moved or resized, and 8 nets are
 rerouted. Every fixed length from 30 to 45 payload words now runs at
-39,680 Mb/s; lengths of 38 to 45 at random run at 39,535.6 Mb/s, short of
-the README's 39,660. Release 1.5's patch of the interface page last ran at
+39,680 Mb/s; lengths of 38 to 45 at random run at about 39,534 Mb/s on
+average and at least 39,250 Mb/s over any 100,000 cycles, as measured over
+256 sequences, short of the README's 39,660. Release 1.5's patch of the interface page last ran at
 commit d9a4736, since the page itself now describes the delivered block.
 
 ``make signoff`` on a clean checkout of commit 89f4286 passed in 11,287 s:
@@ -471,3 +472,17 @@ and checked the release of its day.
      - passed; release 1.5's steps took 433 s, and its top came out the
        same, byte for byte, as the working build's (DEF sha256 1923299f);
        the commits after it change records and documents only
+   * - db843b0
+     - 1.6
+     - 3,789 s (63 minutes) on 8 threads, beside a sign-off run of the slice
+     - passed; the new slice and release 1.6's top the same, byte for byte,
+       as the working build's (DEF sha256 80e6707c and 8b6460da)
+   * - 309063d
+     - 1.6, with the mixed-length run over eight sequences
+     - 4,810 s (80 minutes) on 8 threads, beside the mixed-length survey on
+       10 threads
+     - passed; the bench lane took 964 s, of which 150 s for the mixed-length
+       run, its 39,660 Mb/s case and its log reader's broken logs; the new
+       slice and the top the same, byte for byte, as the working build's
+       (DEF sha256 80e6707c and 8b6460da); the commits after it change
+       records and documents only

@@ -18,6 +18,13 @@ commit 89f4286 passed in 11,287 s: both levels pass sign-off
 (`SIGNOFF PASS slice_rate` and `SIGNOFF PASS evb_rate`) and every project
 script passes, on layouts that are the same, byte for byte, as those of the
 working build that recorded the figures (runs: Release run, Release 1.6).
+The bench's mixed-length run changed after that run, at commit f46b393:
+it draws eight sequences of random lengths, and the specification's
+figures for mixed lengths come from a survey of 256 (runs: Mixed lengths
+over many sequences). The RTL, constraints and layouts are those signed
+off. Sign-off's bench checks pass on the new bench: the top's bench (16
+of 16), coverage and mutants with release 1.6's figures, and the slice's
+bench (15 of 15). A whole `make signoff` has not run on the new bench.
 
 ## Release 1.6: targets and results
 
@@ -35,7 +42,7 @@ same layouts (runs: Release 1.6: pairing across fragments).
 |---|---|---|---|
 | payload throughput, `sustained` run (31, 32 and 38 payload words) | 39,660 Mb/s or more | 39,680 Mb/s in each window | bench on the RTL, sign-off |
 | full rate at fixed lengths of 32 and 38 payload words, and at 45 after empty fragments | 39,660 Mb/s or more | 39,680 Mb/s each; the checks fail on release 1.5's RTL | `lengths` run; `make bench-rate-bad` |
-| payload rate with lengths of 38 to 45 payload words at random | 39,660 Mb/s or more | **missed**: 39,535.6 Mb/s at 8 and at 48 contexts. Slots are cut by the destination's credit or by short source queues when the four fragments of an event differ in length; the specification gives 39,500 Mb/s for mixed lengths | `make rate-mixed rate-mixed-bad` |
+| payload rate with lengths of 38 to 45 payload words at random | 39,660 Mb/s or more | **missed**: about 39,534 Mb/s on average and down to 39,326.8 Mb/s over 100,000 cycles, in 256 sequences of 1,000,000 cycles at 8 and at 48 contexts (the same at both). Slots are cut by the destination's credit or by short source queues when the four fragments of an event differ in length; the specification gives the average and a floor of 39,250 Mb/s over any 100,000 cycles, both measured | `make rate-mixed rate-mixed-bad` (eight sequences held to the floor), `make rate-mixed-survey` |
 | line and branch coverage | 90% | 99.58% of lines, 99.24% of branches | top sign-off |
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | top sign-off |
 | mutants caught, slice's own draw | 26 of 30 | 27 of 30, 18 of 20 | slice sign-off |
@@ -58,9 +65,14 @@ same layouts (runs: Release 1.6: pairing across fragments).
 
 Open in release 1.6, each with its record in `runs/` or the design review:
 
-- Mixed fragment lengths run at 39,535.6 Mb/s, short of the target of
-  39,660 Mb/s (above). Full rate is met for every fixed length from 30 to
-  45 payload words.
+- Mixed fragment lengths run at about 39,534 Mb/s on average, short of
+  the target of 39,660 Mb/s (above), and down to 39,326.8 Mb/s over
+  100,000 cycles and 38,478 Mb/s over 10,000 cycles. The specification's
+  floor of 39,250 Mb/s over any 100,000 cycles is measured over 256
+  sequences of 1,000,000 cycles, not derived, and traffic longer than such
+  a sequence is not covered by it (runs: Mixed lengths over many
+  sequences). Full rate is met for every fixed length from 30 to 45
+  payload words.
 - At 30 payload words two of the four ingress ports are busy in every
   cycle, so the ingress buffer has no cycle in hand there, although the
   rate holds (design review, R9).
@@ -99,8 +111,10 @@ The test command, which CI runs, is:
 It checks the delivered design, release 1.6, in two lanes that run side
 by side. The bench lane runs sign-off's lock, design and bench checks of
 both levels, with coverage and mutants at the top, the new bench's faulty
-case on release 1.5's RTL, and the mixed-length run held to the 39,660
-Mb/s target, which must fail. The layout lane builds what release 1.6
+case on release 1.5's RTL, the mixed-length run's eight sequences held
+to the specification's floor at 8 and at 48 contexts, and then held to
+the 39,660 Mb/s target, which must fail, with its log reader given broken
+logs, which it must fail. The layout lane builds what release 1.6
 stands on (release 1.1's slice and top, release 1.2's top, release 1.4's
 spares and release 1.5's top), then the new slice through detailed
 routing with its output-buffer ECO and spares, the floorplan and scan
@@ -108,15 +122,18 @@ check, sign-off's early checks of both levels and its routed and frozen
 checks of both, release 1.5's top over the new slice, and the equivalence
 of both levels' last netlists with the RTL.
 
-A run from a clean clone of commit db843b0 passed in 3,789 s (63 minutes)
-on 8 threads, beside a sign-off run of the slice. That is over the
-30-minute aim, and no check was left out for it. The layout lane takes
-3,783 s: 2,175 s for the releases that release 1.6 stands on, 661 s for the
-new slice, and 947 s for sign-off's early and routed checks, the top's edit
-and the equivalence. The bench lane takes 764 s beside it, 638 s of them
-for the top's bench with coverage and mutants. The checks of earlier
-releases' own ECOs (the byte-for-byte rebuilds, the spare checks, the metal
-fix's GDS comparison and path class) run in `make signoff`.
+A run from a clean clone of commit 309063d passed in 4,810 s (80 minutes)
+on 8 threads, beside the mixed-length survey on 10 threads; the run of
+commit db843b0, beside a sign-off run of the slice, took 3,789 s. That is
+over the 30-minute aim, and no check was left out for it. In the run of
+309063d the layout lane's steps took 2,985 s for the releases that release
+1.6 stands on, 690 s for the new slice, and 1,154 s for sign-off's early
+and routed checks, the top's edit and the equivalence. The bench lane took
+964 s beside them: 670 s for the top's bench with coverage and mutants,
+131 s for the slice's, and 150 s for the mixed-length run with its faulty
+cases. The checks of earlier releases' own ECOs (the byte-for-byte
+rebuilds, the spare checks, the metal fix's GDS comparison and path class)
+run in `make signoff`.
 
 `make signoff` builds release 1.6 from a clean build: releases 1.1, 1.2,
 1.4 and 1.5 made again and compared byte for byte with their signed-off
@@ -133,6 +150,12 @@ held against flat timing and sign-off, and the correlation. The hand-off
 set lands in `build/rate/root/build/views` (integration notes, Release
 1.6). Results go to `build/`. A release stays buildable from its commit
 with the same command.
+
+`make rate-mixed-survey` runs the 256 mixed-length sequences behind the
+specification's figures, 1,000,000 cycles each at 8 and at 48 contexts,
+and writes `runs/mixed_lengths_survey.csv` (about 36 minutes on 14
+threads); neither CI nor
+`make signoff` runs it.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off (only its `SIGNOFF PASS` signs a level off), OpenROAD and

@@ -82,7 +82,8 @@ routed-slice routed-evb: routed-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff_routed_$*
 
 # Continuous integration: every step runs, and any failure fails the whole.
-# CI checks the delivered design, release 1.6. Its bench steps run beside
+# CI checks the delivered design, release 1.7, which is release 1.6 with
+# antenna diodes at the top. Its bench steps run beside
 # the layout steps, on cores that the layout leaves free: sign-off's lock,
 # design and bench checks of both levels with coverage and mutants at the
 # top, the new bench's faulty case and the mixed-length run's. The layout
@@ -90,11 +91,14 @@ routed-slice routed-evb: routed-%:
 # release 1.2's top, release 1.4's spares and release 1.5's top), then the
 # new slice through detailed routing with the floorplan check and sign-off's
 # early, routed and frozen checks, release 1.5's top over it with the same
-# checks, and the equivalence of both levels' last netlists with the RTL.
-# The checks of earlier releases' own ECOs stay in make signoff.
+# checks, and the equivalence of both levels' last netlists with the RTL;
+# then release 1.7's top with its routed and frozen checks, the strict
+# antenna deck on it and on release 1.6's top, which must fail, and its
+# equivalence. The checks of earlier releases' own ECOs stay in make signoff.
 CI_BENCH_STEPS := bench-rate bench-rate-slice bench-rate-bad rate-mixed-bad
 CI_LAYOUT_STEPS := place-slice final-slice place-evb final-evb eco-evb spares metal-evb rate-slice early-rate-slice \
-	check-floorplan-rate routed-rate-slice rate-evb early-rate routed-rate equiv-rate
+	check-floorplan-rate routed-rate-slice rate-evb early-rate routed-rate equiv-rate \
+	antenna-evb routed-antenna antenna-strict-both equiv-antenna
 CI_BENCH_CPUS ?= 8-14
 
 # one lane of steps: $(1) steps, $(2) file for the failed steps, $(3) make
@@ -217,20 +221,54 @@ equiv-rate: synth-metal
 	+$(MAKE) --no-print-directory rate-root $(RATE_ROUTED_FOLDERS)
 	+$(MAKE) --no-print-directory rate-steps $(RATE_ROUTED_FOLDERS) "RATE_STEPS=equiv-slice equiv-evb"
 
+# Release 1.7: release 1.6's top with antenna diodes, through sign-off's
+# routed checks and its frozen table, the strict antenna deck on it and on
+# release 1.6's top, which must fail, and the equivalence of its netlist
+# with the RTL in a copy of release 1.6 that reads the new top
+.PHONY: routed-antenna antenna-strict-both equiv-antenna
+routed-antenna: antenna-evb synth-metal
+	signoff run signoff/evb_antenna.toml -j $(THREADS) --only $(ROUTED_CHECKS),frozen --out build/signoff_routed_antenna
+
+antenna-strict-both:
+	+$(MAKE) --no-print-directory -j 2 antenna-strict antenna-strict-bad ANT_STRICT_THREADS=4
+
+ANT_ROOT_FOLDERS := RATE_ROOT_EVB=build/antenna/evb RATE_ROOT_SLICE_SIGNOFF=build/signoff_routed_rate_slice \
+	RATE_ROOT_SIGNOFF=build/signoff_routed_antenna RATE_ROOT=build/antenna/root \
+	'RATE_ROOT_RUN=release 1.7: release 1.6 with antenna diodes beside the gates that the slices drive and at the hub SRAM'
+
+equiv-antenna: synth-metal
+	+$(MAKE) --no-print-directory rate-root $(ANT_ROOT_FOLDERS)
+	+$(MAKE) --no-print-directory rate-steps $(ANT_ROOT_FOLDERS) "RATE_STEPS=equiv-evb"
+
+# The project's scripts of release 1.6 (make rate-scripts) on release 1.7's
+# top, read on both levels' sign-off folders
+ANT_SIGNED_FOLDERS := RATE_ROOT_EVB=build/antenna/evb RATE_ROOT_SLICE_SIGNOFF=build/signoff/slice_rate \
+	RATE_ROOT_SIGNOFF=build/signoff/evb_antenna RATE_ROOT=build/antenna/root_signed \
+	'RATE_ROOT_RUN=release 1.7: release 1.6 with antenna diodes beside the gates that the slices drive and at the hub SRAM'
+
+.PHONY: antenna-scripts signoff-antenna
+antenna-scripts: synth-metal
+	+$(MAKE) --no-print-directory rate-scripts $(ANT_SIGNED_FOLDERS)
+
+signoff-antenna: antenna-evb synth-metal
+	signoff run signoff/evb_antenna.toml -j $(THREADS) $(SIGNOFF_RECORD)
+
 # Full sign-off of release 1.6 from a clean build: releases 1.1, 1.2, 1.4
 # and 1.5 made again and compared byte for byte with their signed-off
 # layouts, the checks of release 1.4's spares and of release 1.5's metal
 # fix with their faulty cases, then release 1.6: the new bench's faulty
 # case, the new slice and release 1.5's top over it, the floorplan check,
 # each level's early checks and its sign-off with its own configuration,
-# and the project's own scripts on the new layouts. Every step runs, and
-# any failure fails the whole. Releases 1.3 to 1.5 keep their own sign-off
+# and the project's own scripts on the new layouts; then release 1.7: the
+# antenna diodes on release 1.6's top, the strict antenna deck on it and on
+# release 1.6's top, its sign-off and the project's scripts on it. Every
+# step runs, and any failure fails the whole. Releases 1.3 to 1.5 keep their own sign-off
 # targets (signoff-region, signoff-spare-top, signoff-metal and the rest).
 SIGNOFF_STEPS := final-slice final-evb eco-evb spares metal-evb release-layouts release-layouts-bad \
 	spare-check spare-check-bad spare-check-region-bad metal-plan-check bench-metal-bad \
 	metal-gds-compare metal-gds-compare-bad metal-spare-check metal-spare-check-table metal-spare-check-bad \
 	metal-paths-bad bench-rate-bad rate-mixed-bad rate-slice rate-evb check-floorplan-rate early-rate-slice early-rate \
-	signoff-rate-slice signoff-rate rate-scripts
+	signoff-rate-slice signoff-rate rate-scripts antenna-evb antenna-strict-both signoff-antenna antenna-scripts
 
 .PHONY: signoff signoff-slice signoff-evb signoff-eco signoff-region signoff-region-top signoff-spare signoff-spare-top \
 	signoff-metal signoff-rate-slice signoff-rate
@@ -288,7 +326,7 @@ release-layouts-record:
 	mv runs/layouts.sha256.new runs/layouts.sha256
 
 signoff:
-	rm -rf build/slice build/evb build/eco build/region build/spare build/metal build/rate build/signoff build/views \
+	rm -rf build/slice build/evb build/eco build/region build/spare build/metal build/rate build/antenna build/signoff build/views \
 	    build/bist build/ecc build/correlate
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -19,8 +19,9 @@ Release 1.5, commit 6ffa70b, makes the register port hold the range of
 ``TIMEOUT``, as a metal-only ECO of release 1.4's routed top (section
 Release 1.5). Release 1.6, commit 2b9183a, mends the reassembly
 buffer's pairing, lays the slice out again and rewires the top's slice
-clocks in metal, and is the hand-off (section Release 1.6). Release 1.3 is
-not signed off and is not the hand-off (section Release 1.3).
+clocks in metal (section Release 1.6). Release 1.7 adds antenna diodes to
+release 1.6's routed top (section Release 1.7). Release 1.3 is not signed
+off and is not the hand-off (section Release 1.3).
 
 Both levels are signed off by the project's sign-off (``signoff run
 signoff/slice.toml --record`` and ``signoff run signoff/evb.toml
@@ -35,6 +36,35 @@ the block is left to the chip's own DRC. Flat timing of both levels
 together, on each corner's own extraction, leaves +0.209 ns of setup at the
 slow corner and +0.085 ns of hold at the fast one over every mode (``make
 flat-timing`` on the final stages of release 1.1).
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with antenna diodes at the top (specification,
+Physical, Antenna protection). Release 1.6's merged GDS breaks the antenna
+rule on seven gates of the top that the slices drive, up to 557 times the
+gate area on Metal4 against 200, which the chip's own antenna check of the
+merged block would find. What the chip sees changes as follows:
+
+- The pins, pin order, outline, registers and behaviour at the ports are
+  release 1.6's, and so are the slice's GDS, LEF and views.
+- The top holds 949 more ``sg13g2_antennanp`` cells: beside each gate of
+  the top that a slice drives, or beside the driving slice pin where the
+  hub had no free site within 20 um of the gate, and beside each input pin
+  of the hub's SRAM. ``rebuffer2696`` and ``rebuffer6733`` take size 2, and
+  the nets that gained a diode, with others around them, 2,050 nets in
+  all, are routed anew up to Metal5. TopVia1 and TopMetal1 are unchanged.
+- The top's views are written into ``build/antenna/evb/final``, one corner
+  to a session. ``make antenna-scripts`` writes the hand-off set into
+  ``build/antenna/root_signed/build/views``, but it has not run on release
+  1.7, so the set and its flat timing, drop and correlation figures are not
+  yet measured; the figures below for release 1.6 are of release 1.6's top.
+- In the working build of commit 8008b59 the top passes sign-off with its
+  own configuration (``SIGNOFF PASS evb_antenna``, 32 checks, DRC and LVS
+  clean) over release 1.6's slice, with setup +0.128 ns and hold +0.078 ns
+  over every mode and corner, 441.69 mW in the virus window and a static
+  drop of 0.685% on VDD. The stricter antenna deck finds no marker on the
+  merged GDS. No clean-checkout ``make signoff`` has run on release 1.7.
 
 Release 1.6
 -----------

@@ -984,3 +984,52 @@ frozen table holds the base layers, ports, pins, outline, every cell's
 place, TopVia1 and TopMetal1 of release 1.5's top, and its goals are no cell
 added, removed, moved or resized, at most the table's 8 nets rerouted and
 at most 444.46 mW, 0.5% over release 1.5's top.
+
+Antenna protection
+~~~~~~~~~~~~~~~~~~
+
+Every gate of the block meets the antenna rules of the technology LEF, of
+which the binding one is a cumulative metal area of at most 200 times the
+gate area, as the merged GDS stands, with the slices' and SRAMs' own metal
+and gates in it. A driver or a diode protects a gate only from the layer at
+which the metal joins it. The router's check reads the slice's abstract,
+which gives a slice output a driver from the pin, while in the merged
+layout a driver inside the slice may join its Metal4 pin only through the
+slice's Metal5, so a gate of the top on that net has no protection while
+the top's Metal2 to Metal4 wires are made.
+
+The top is protected in three ways:
+
+- Each input pin of a slice has a diode in the channel just outside it,
+  placed by the top's flow before global routing since release 1.1
+  (``flow/evb/slice_diodes.tcl``). The router's antenna repair then adds
+  diodes with a 30% margin on the kit's ratios.
+- Release 1.7 adds, as an ECO on release 1.6's routed top
+  (``flow/antenna_apply.tcl``, ``make antenna-evb``), a
+  ``sg13g2_antennanp`` beside each gate of the top on a net that a slice
+  output drives, unless a diode of the router's repair stands within 20 um
+  of it, and beside each of the 216 input pins of the hub's SRAM, whose
+  own wire takes up to 41% of the limit. The diodes take free sites with
+  every release cell locked. Where no site is free within 20 um of a gate,
+  the diode goes beside the slice pin that drives the net instead, since a
+  diode far from the gate would hang a long branch on a slice output,
+  which has 300 fF to drive. The nets that gained a diode are routed anew
+  and fill is placed again. A second ECO on the routed database
+  (``flow/antenna_eco.tcl``) gives the two inverters ``rebuffer2696`` and
+  ``rebuffer6733`` of the BIST controller's record compare size 2, to keep
+  0.10 ns of setup on that path after the rerouting.
+- The slice itself is release 1.6's. Its SRAMs' inputs have no diodes of
+  their own, and the strict deck below finds no marker inside it.
+
+``make antenna-strict`` reads the merged GDS of the top with a stricter copy
+of the kit's antenna deck, made at run time: each layer's metal counts
+unless a diode or a driver is joined to the gate by that layer, and no
+diode lifts the limit. ``scripts/antenna_markers.py`` reads its report and
+fails on any marker, naming the gate, its net and the ratio, and on a run
+that did not reach the deck's last rule or a report it cannot read. ``make
+antenna-strict-bad`` holds release 1.6's top, which must fail, and the
+reader, which must fail on three broken reports. Sign-off judges the top
+with ``signoff/evb_antenna.toml``, whose frozen table holds it to release
+1.6's routed top: no cell added or removed, every cell's place and size
+kept but for the two inverters (one of them shifted by one site), the
+ports, pins and outline unchanged, and at most 2,100 rerouted nets.

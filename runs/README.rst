@@ -979,7 +979,18 @@ column by its title.
      -
      -
      - Mixed lengths over many sequences
-   * - releases 1.0 to 1.6: notes and outcome of each, and ``make ci`` on clean clones
+   * - release 1.7, release 1.6's top with antenna diodes and two inverters resized, three runs (``make antenna-evb``, ``make antenna-strict antenna-strict-bad``, ``signoff run signoff/evb_antenna.toml --record``)
+     - top
+     - GDS
+     - 0.13
+     - 0.00
+     - 0.08
+     -
+     - 0
+     - 0.534
+     - 19,620
+     - Release 1.7: antenna diodes at the top
+   * - releases 1.0 to 1.7: notes and outcome of each, and ``make ci`` on clean clones
      - slice and top
      - GDS
      -

@@ -7,8 +7,10 @@ synthesis and sign-off but not the layouts), with ``SIGNOFF PASS`` at each level
 every project script passing. It stays buildable from that commit: check it
 out and run the same command. The clean-checkout runs themselves, with
 their sign-off lines and figures, are in Release run. Release 1.6 is the
-hand-off, releases 1.5, 1.4 and 1.2 were until then, and release 1.3 was
-not signed off.
+last release signed off so, releases 1.5, 1.4 and 1.2 were before it, and
+release 1.3 was not signed off. Release 1.7, release 1.6 with antenna
+diodes at the top, has passed sign-off of its top in the working build but
+no clean-checkout run (Release 1.7).
 
 Release 1.0
 -----------
@@ -375,8 +377,23 @@ the working build of commit 2b9183a that recorded the figures. Slice setup
 is +0.193 ns and hold +0.082 ns; the top's setup is +0.118 ns and hold
 +0.078 ns; flat timing leaves +0.102 ns of setup and +0.082 ns of hold; the
 flat drop is 19.80 mV. A CI run from a clean clone of commit db843b0 passed
-in 3,789 s. Release 1.6 is signed off by the rule above, and it is the
-hand-off.
+in 3,789 s. Release 1.6 is signed off by the rule above; release 1.7 replaces it as
+the hand-off once a release run of its own passes.
+
+Release 1.7
+-----------
+
+Release 1.7 adds antenna diodes to release 1.6's routed top (physical
+specification, Antenna protection; Release 1.7: antenna diodes at the top,
+in runs). The merged GDS of release 1.6's top breaks the antenna rule on
+seven gates that the slices drive (up to 557 against 200 on Metal4), which
+sign-off does not see. 949 diodes stand on free sites with every release
+cell locked, a second ECO gives two inverters size 2, and 2,050 nets are
+rerouted. The RTL, the slice, the constraints, the pins and the outline
+are release 1.6's. In the working build of commit 8008b59 the top passes sign-off with its own configuration (``SIGNOFF PASS evb_antenna``, 32 checks, DRC and LVS clean) with setup +0.128 ns and hold +0.078 ns, 441.69 mW and a drop of 0.685%, and the stricter antenna deck finds no marker on its merged GDS, where it finds 56 on release 1.6's top. No clean-checkout ``make signoff``
+has run on release 1.7, so it is not signed off by the rule above; release
+1.6 stays the last release so signed off, and its top's antenna faults are
+open in it.
 
 RTL freeze
 ----------
@@ -486,3 +503,12 @@ and checked the release of its day.
        slice and the top the same, byte for byte, as the working build's
        (DEF sha256 80e6707c and 8b6460da); the commits after it change
        records and documents only
+   * - 8008b59
+     - 1.7
+     - 4,368 s (73 minutes) on 8 threads, beside a sign-off run of the new
+       top
+     - passed; release 1.7's steps took 1,829 s, of which 1,485 s for the
+       strict antenna deck on the new top and on release 1.6's top side by
+       side; the new top the same, byte for byte, as the working build's
+       (DEF sha256 9a02046b); the commit after it changes records and
+       documents only

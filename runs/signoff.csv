@@ -15,6 +15,22 @@ evb,setup_slack_ns,0.260542
 evb,synth_cells,19539
 evb,timed_endpoints,44981
 evb,wire_length_um,3.80866e+06
+evb_antenna,bench_payload_mbps,39680
+evb_antenna,bench_steady_end_ns,42865.6
+evb_antenna,bench_steady_start_ns,17265.6
+evb_antenna,cell_area_um2,533767
+evb_antenna,core_area_um2,6.56897e+06
+evb_antenna,die_area_um2,6.79484e+06
+evb_antenna,excepted_endpoints,8872
+evb_antenna,exceptions,15
+evb_antenna,hold_slack_ns,0.078456
+evb_antenna,max_delays_ns,71.25
+evb_antenna,period_ns,6.25
+evb_antenna,power_mw,441.685
+evb_antenna,setup_slack_ns,0.128336
+evb_antenna,synth_cells,19620
+evb_antenna,timed_endpoints,45001
+evb_antenna,wire_length_um,3.89077e+06
 evb_eco,bench_payload_mbps,39680
 evb_eco,bench_steady_end_ns,42865.6
 evb_eco,bench_steady_start_ns,17265.6

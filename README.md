@@ -11,20 +11,54 @@ copies of one hardened port slice `evb_slice` and a hub between them, and holds
 
 ![Routed top level: four slices around the hub](doc/evb_top_routed.png)
 
-Routed top level of release 1.6 (`make rate-readme-picture`), the slices drawn as their abstracts around the hub.
+Routed top level of release 1.7 (`make antenna-readme-picture`), the slices drawn as their abstracts around the hub.
 
-**Release 1.6 is the hand-off.** `make signoff` on a clean checkout of
-commit 89f4286 passed in 11,287 s: both levels pass sign-off
-(`SIGNOFF PASS slice_rate` and `SIGNOFF PASS evb_rate`) and every project
-script passes, on layouts that are the same, byte for byte, as those of the
-working build that recorded the figures (runs: Release run, Release 1.6).
+**Release 1.7 is release 1.6 with antenna diodes at the top.** The merged
+GDS of release 1.6's top breaks the antenna rule on seven gates that the
+slices drive, up to 557 times the gate area on Metal4 against 200, which
+sign-off's antenna check, reading the slice's abstract, does not see. An
+ECO on release 1.6's routed top puts a diode beside each gate of the top
+that a slice drives, or beside the slice pin that drives it, and beside
+each input pin of the hub's SRAM, 949 in all, and a second ECO resizes two
+inverters (physical specification, Antenna protection; runs: Release 1.7:
+antenna diodes at the top). The RTL, the slice, the constraints, the pins
+and the outline are release 1.6's. The stricter copy of the kit's antenna deck, which reads the merged GDS, finds no marker on release 1.7's top (`make antenna-strict`). Sign-off of the top passes with its own configuration (`SIGNOFF PASS evb_antenna`, 32 checks, in the working build of commit 8008b59), over release 1.6's slice and its `SIGNOFF PASS slice_rate` in the same build. No clean-checkout
+`make signoff` has run on release 1.7, and the project's flat, power,
+scan, BIST, ECC, views and correlation runs have not run on its top.
+
+**Release 1.6** is signed off by its release run: `make signoff` on a
+clean checkout of commit 89f4286 passed in 11,287 s, both levels passing
+sign-off (`SIGNOFF PASS slice_rate` and `SIGNOFF PASS evb_rate`) and every
+project script passing, on layouts that are the same, byte for byte, as
+those of the working build that recorded the figures (runs: Release run,
+Release 1.6). Its top's antenna faults above are not closed in it.
 The bench's mixed-length run changed after that run, at commit f46b393:
 it draws eight sequences of random lengths, and the specification's
 figures for mixed lengths come from a survey of 256 (runs: Mixed lengths
-over many sequences). The RTL, constraints and layouts are those signed
-off. Sign-off's bench checks pass on the new bench: the top's bench (16
-of 16), coverage and mutants with release 1.6's figures, and the slice's
-bench (15 of 15). A whole `make signoff` has not run on the new bench.
+over many sequences). Sign-off's bench checks pass on the new bench: the
+top's bench (16 of 16), coverage and mutants with release 1.6's figures,
+and the slice's bench (15 of 15). A whole `make signoff` has not run on
+the new bench.
+
+## Release 1.7: targets and results
+
+Release 1.7 changes the top alone. Its figures are those of the
+`evb_antenna` rows of `runs/signoff.csv`; the slice and every figure of
+release 1.6's table below that the top's layout does not set stay as they
+are.
+
+| target | specification | measured | from |
+|---|---|---|---|
+| antenna ratio of every gate in the merged GDS, each layer counted until a diode or driver joins it | at most 200, the technology LEF's | no marker on release 1.7's top, the deck run to its last rule; release 1.6's top: seven gates, up to 557.3 | `make antenna-strict` |
+| antennas by the router's check | none | none | top sign-off |
+| setup and hold, every mode, slow and fast corners, extracted | met, with 0.10 ns of setup and 0.05 ns of hold in hand | top +0.128 / +0.078 ns (release 1.6: +0.118 / +0.078) | top sign-off |
+| output load of each slice pin | at most 300 fF, the slice's Liberty | met (the first run drove 328.1 fF at `u_slice0/shf_out_word[50]`) | top sign-off, electrical |
+| size of the edit | no cell added or removed, places and sizes kept | 949 diodes on free sites, two inverters resized, one of them shifted one site, 2,050 nets rerouted | sign-off's frozen table and goals |
+| DRC, LVS, routing | clean | clean: 0 DRC markers (862 rules), LVS clean, 0 router markers | top sign-off |
+| static IR drop at virus power, top | 1.2% | 0.685% (8.22 mV) on VDD, 0.428% (5.14 mV) on VSS | top sign-off |
+| sign-off power, virus window | release 1.6's top plus 0.5% (443.85 mW) | 441.69 mW | top sign-off |
+| flat timing, flat drop, clock, views, correlation, scan, reset, BIST, ECC | as release 1.6 | not run on release 1.7's top | `make antenna-scripts`, in `make signoff` |
+| equivalence of the top's netlist with the RTL | proved | proved, the top's final netlist against the RTL, macros at their pins | `make equiv-antenna` |
 
 ## Release 1.6: targets and results
 
@@ -54,7 +88,7 @@ same layouts (runs: Release 1.6: pairing across fragments).
 | flat setup and hold, every mode, each corner on its own extraction | met | +0.102 / +0.082 ns | `make flat-timing` |
 | the flow's timing against sign-off's | within 0.10 ns | at most +0.016 ns (slice) and +0.019 ns (top) better | `make correlate` |
 | hand-off timing view against sign-off | within 0.15 ns | at most +0.108 ns better (`trg_bcid[0]`) | `make views-compare` |
-| DRC, LVS, antennas, routing | clean | clean at both levels | sign-off of each level |
+| DRC, LVS, antennas, routing | clean | sign-off clean at both levels; the merged top breaks the antenna rule on seven gates that the slices drive (up to 557 against 200), closed in release 1.7 | sign-off of each level; `make antenna-strict-bad` |
 | static IR drop at 1.25 times virus power, flat | 24 mV (2%) | 19.80 mV VDD, 19.39 mV VSS | `make flat-ir` |
 | insertion delay and skew of `core_clk`, flat, slow corner | 5.1 ns, 0.7 ns | 4.183 ns, 0.547 ns | `make clock-latency` |
 | sign-off power, virus window | release 1.4's slice plus 0.5% (102.69 mW), release 1.5's top plus 0.5% (444.46 mW) | slice 102.02 mW, top 441.64 mW | sign-off goals |
@@ -63,7 +97,24 @@ same layouts (runs: Release 1.6: pairing across fragments).
 | size of the top's edit | no cell added, removed, moved or resized; at most the table's 8 nets rerouted | none added, removed, moved or resized; 8 rerouted | sign-off's frozen table |
 | spares of the new slice | release 1.4's 17 clusters of 32 cells | 17 clusters of 32 cells, every cell within 250 um of a cluster (246.6 um) | slice sign-off goals, the planner |
 
-Open in release 1.6, each with its record in `runs/` or the design review:
+Open in release 1.7, each with its record in `runs/` or the design review:
+
+- No clean-checkout `make signoff` has run on release 1.7, and the
+  project's flat timing, flat drop, clock, views, correlation, scan, reset,
+  BIST and ECC runs (`make antenna-scripts`) have not run on its top; the
+  figures of those runs in release 1.6's table are of release 1.6's top.
+- 134 gates that a slice drives had no free site within 20 um, and their
+  diodes stand in the channel along the slice's edge, a median of 69 um
+  and up to 183 um from the slice pin that drives the gate; the strict
+  deck alone says that they protect their gates. The hub's densest rows
+  and the channels by the slice pins have no room for more.
+- The slice's SRAMs have no diodes of their own at their inputs; the
+  strict deck finds no marker inside the slice.
+- The strict deck takes about 15 minutes on the top and runs in CI and in
+  `make signoff`, not in sign-off itself, which sees the slice only as its
+  abstract.
+
+Release 1.6's open items stand:
 
 - Mixed fragment lengths run at about 39,534 Mb/s on average, short of
   the target of 39,660 Mb/s (above), and down to 39,326.8 Mb/s over
@@ -108,7 +159,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the delivered design, release 1.6, in two lanes that run side
+It checks the delivered design, release 1.7, in two lanes that run side
 by side. The bench lane runs sign-off's lock, design and bench checks of
 both levels, with coverage and mutants at the top, the new bench's faulty
 case on release 1.5's RTL, the mixed-length run's eight sequences held
@@ -120,9 +171,20 @@ spares and release 1.5's top), then the new slice through detailed
 routing with its output-buffer ECO and spares, the floorplan and scan
 check, sign-off's early checks of both levels and its routed and frozen
 checks of both, release 1.5's top over the new slice, and the equivalence
-of both levels' last netlists with the RTL.
+of both levels' last netlists with the RTL; then release 1.7's top with
+its diodes, sign-off's routed and frozen checks of it, the strict antenna
+deck on it and on release 1.6's top, which must fail, with its report
+reader given broken reports, which it must fail, and the equivalence of
+its netlist with the RTL.
 
-A run from a clean clone of commit 309063d passed in 4,810 s (80 minutes)
+A run from a clean clone of commit 8008b59 passed in 4,368 s (73 minutes)
+on 8 threads, beside a sign-off run of the new top; release 1.7's steps
+took 1,829 s of it, 1,485 s of which for the two strict antenna runs side
+by side, and its top came out the same, byte for byte, as the working
+build's (DEF sha256 9a02046b). That is over the 30-minute aim, as every
+CI run since release 1.6 has been, and no check was left out for it.
+
+A run from a clean clone of commit 309063d, release 1.6, passed in 4,810 s (80 minutes)
 on 8 threads, beside the mixed-length survey on 10 threads; the run of
 commit db843b0, beside a sign-off run of the slice, took 3,789 s. That is
 over the 30-minute aim, and no check was left out for it. In the run of
@@ -135,7 +197,7 @@ cases. The checks of earlier releases' own ECOs (the byte-for-byte
 rebuilds, the spare checks, the metal fix's GDS comparison and path class)
 run in `make signoff`.
 
-`make signoff` builds release 1.6 from a clean build: releases 1.1, 1.2,
+`make signoff` builds releases 1.6 and 1.7 from a clean build: releases 1.1, 1.2,
 1.4 and 1.5 made again and compared byte for byte with their signed-off
 layouts (`runs/layouts.sha256`), the checks of release 1.4's spares and of
 release 1.5's metal fix with their faulty cases, then release 1.6: the new
@@ -146,9 +208,14 @@ signoff-rate`), and the project's scripts on the new layouts in the patched
 copy (`make rate-scripts`): flat timing, the flat clock, the power runs and
 the flat drop, scan shift of both levels, the four-state reset,
 equivalence of both levels, memory BIST, the ECC bench, the hand-off views
-held against flat timing and sign-off, and the correlation. The hand-off
-set lands in `build/rate/root/build/views` (integration notes, Release
-1.6). Results go to `build/`. A release stays buildable from its commit
+held against flat timing and sign-off, and the correlation. Then release
+1.7: the diodes on release 1.6's top (`make antenna-evb`), the strict
+antenna deck on it and on release 1.6's top (`make antenna-strict-both`),
+its sign-off (`make signoff-antenna`) and the same scripts on its top
+(`make antenna-scripts`), whose hand-off set lands in
+`build/antenna/root_signed/build/views` (integration notes, Release 1.7).
+Release 1.6's set lands in `build/rate/root/build/views`. Results go to
+`build/`. A release stays buildable from its commit
 with the same command.
 
 `make rate-mixed-survey` runs the 256 mixed-length sequences behind the
@@ -178,6 +245,7 @@ Each release's notes, and the CI runs on clean clones, are in
 | 1.4 | 879ce26 | passed, 4,014 s | `SIGNOFF PASS` of `slice_spare` and `evb_spare` | +0.261 / +0.096 | +0.213 / +0.143 | +0.208 / +0.105 | 19.40 | spare clusters on both levels of release 1.2, as an ECO on their routed layouts; the hand-off until release 1.5 |
 | 1.5 | 6ffa70b | passed, 4,278 s | `SIGNOFF PASS` of `slice_spare` and `evb_metal` | +0.223 / +0.097 | +0.213 / +0.143 | +0.155 / +0.104 | 19.40 | `TIMEOUT` held to 48..0xFFF0 and revision 1, as a metal-only ECO of release 1.4's top (Metal1 to Metal4, Via1 to Via3); the hand-off until release 1.6 |
 | 1.6 | 89f4286 | passed, 11,287 s | `SIGNOFF PASS` of `slice_rate` and `evb_rate` | +0.118 / +0.078 | +0.193 / +0.082 | +0.102 / +0.082 | 19.80 | reassembly pairing mended, full rate at every fixed length from 30 to 45 payload words; the slice laid out again, the top's slice clocks rewired in metal; the hand-off |
+| 1.7 | 8008b59 | not run | `SIGNOFF PASS evb_antenna` in the working build, over `slice_rate` | +0.128 / +0.078 | +0.193 / +0.082 | not run | not run | antenna diodes at the top: no marker of the strict antenna deck on the merged GDS, where release 1.6 has seven gates up to 557 against 200; not yet the hand-off, which waits for its release run |
 
 Flat figures are on each corner's own extraction from release 1.1 on. The
 flat drop is the judged rail at 1.25 times virus power.
